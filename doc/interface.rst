@@ -182,7 +182,7 @@ Upstream path
 
 A frame from ``srv_in`` belongs to the login given by ``S_ID[7:0]``. It is accepted when the login's forward entry is valid and names the frame's server port, and its CRC is good. It is then queued for that login behind the login's earlier frames. A frame that fails is discarded and counted (``UP_LOGIN_ERRORS`` or ``UP_CRC_ERRORS``). A frame shorter than 9 or longer than 537 words, or a word outside a frame, is discarded and counted in ``UP_FORMAT_ERRORS``. A SOF inside an open frame discards the open frame (a format error) and starts a new one.
 
-Queued frames are sent round robin over the logins that have frames queued, are not held, and whose uplink is up with credit. When a frame is taken from its queue, its forward entry is read. The S_ID is replaced by the entry's fabric FCID, the CRC is regenerated and the frame is sent on the entry's uplink. If the entry has been made invalid meanwhile, the frame is discarded and counted in ``UP_LOGIN_ERRORS``. Frames of one login leave in the order in which they were accepted. Order between logins is free.
+Queued frames are sent round robin over the logins that have frames queued, are not held, and whose uplink is up with credit. When a frame is taken from its queue, its forward entry is read. The S_ID is replaced by the entry's fabric FCID, the CRC is regenerated and the frame is sent on the entry's uplink. If the entry has been made invalid meanwhile (under a hold), the frame is discarded and counted in ``UP_LOGIN_ERRORS``. The pages of a frame are freed as the egress reads them, so the next frame of the same uplink can be written while the previous one is still being sent. Frames of one login leave in the order in which they were accepted. Order between logins is free.
 
 Upstream admission. The upstream buffer holds 128 pages of 8 bus words, and a maximum frame takes 34 pages. The pages that each uplink's logins hold, in queued frames and in the frame being written, are limited to 60, so the other uplink always has 68. Bit p of ``srv_in_port_ready`` is set only while every uplink that a valid login of port p names has at least 34 pages left in its share. A frame is counted against the uplink of its login's entry at the time it is accepted. If a port block starts a frame from a port whose bit is clear, the frame waits on ``srv_in_ready`` until there is room. At 269 words, a maximum frame is taken in 269 core cycles when pages are free.
 
@@ -200,7 +200,7 @@ Remap
 
 A login is held when software writes its index to ``REMAP`` or when its uplink goes down. A held login is not scheduled, and new frames for it are still accepted and queued. Its frames that had already left the queue drain, which means their EOF has been given to the uplink's transmitter or they have been written off (step 3 of Uplink operation). The login is released once its drain is complete and software has written its forward entry after the hold began. Its queued frames then leave, in order, with the new entry.
 
-A forward write to a login that is not held, whose old entry is valid and whose new entry is valid with a different uplink, is refused with SLVERR, counted in ``REFUSED_WRITES`` and reported in ``IRQ_STATUS``. Every other forward write is accepted. A ``REMAP`` write to a login that is already held has no effect.
+A forward write to a login that is not held and whose old entry is valid is refused with SLVERR when the new entry is invalid or names the other uplink. It is counted in ``REFUSED_WRITES`` and reported in ``IRQ_STATUS``. Every other forward write is accepted, so a login whose entry is invalid (after the clear, for example) can be set up on either uplink directly. Invalidating a login also needs a hold first, because a login could otherwise move to the other uplink through an invalid entry while its frames are still in flight. A ``REMAP`` write to a login that is already held has no effect.
 
 Configuration port
 ------------------
@@ -293,7 +293,7 @@ All registers are 32 bits. Bits not listed read as 0 and ignore writes. Counters
      - ``DOWN_FRAMES0``
      - RO
      - 0
-     - Downstream frames received on uplink 0 and passed to ``srv_out``.
+     - Downstream frames received on uplink 0 and passed to ``srv_out``, including those ending in EOFni or EOFa.
    * - ``0x005C``
      - ``DOWN_FRAMES1``
      - RO
@@ -422,7 +422,7 @@ Resets
    * - ``rst_up_tx_n``
      - Both uplinks go down as in Uplink operation. ``upN_tx_data`` is IDLE and ``upN_tx_link_reset`` is high during the reset.
 
-No port accepts a transfer while the logic behind it is in reset. An access on the first cycle after a reset ends waits until the port is ready: ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are low for two cfg cycles after ``rst_cfg_n`` rises (the synchronizer) and while the core is in reset, and ``srv_in_ready`` is low until the tables are cleared. Receive words before the uplink is up are ignored.
+No port accepts a transfer while the logic behind it is in reset. An access on the first cycle after a reset ends waits until the port is ready: ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are low while the cfg reset is asserted, for about five cfg cycles after ``rst_cfg_n`` rises (the reset synchronizer and the synchronized core state) and while the core is in reset, and ``srv_in_ready`` is low until the tables are cleared. Receive words before the uplink is up are ignored.
 
 After any reset every output is known: ``srv_in_ready``, ``srv_in_port_ready``, ``srv_out_valid``, ``cfg_*`` outputs, ``cfg_irq``, ``upN_tx_*`` and ``scan_out`` are driven to defined levels as soon as their domain's reset is asserted.
 

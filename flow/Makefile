@@ -1,0 +1,113 @@
+# npv_gateway implementation flow: synthesis through global placement
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+ROOT := $(abspath ..)
+BUILD := $(ROOT)/build/flow
+HASH := $(BUILD)/hash
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+
+export FLOW_DIR := $(ROOT)/flow
+export MACRO_DIR := $(BUILD)/macros
+export REPORT_DIR := $(REPORTS)
+export TMPDIR := /tmp
+
+# Sources
+RTL_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.v))
+SDC := constraints/func.sdc
+SDC_FILES := $(ROOT)/constraints/common.sdc $(ROOT)/constraints/func.sdc $(ROOT)/constraints/scan_shift.sdc
+HELPERS := $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/floorplan_settings.tcl
+
+SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_LIBS = $(sort $(wildcard $(MACRO_DIR)/*.lib))
+DONT_USE := *probe* *lpflow* *clkdly* *dlygate* *dlymetal* *tap* *fill* *decap* *diode* *conb* *clkbuf* *clkinv*
+
+# A stage runs again when the content of an input changes, not its date:
+# each input has a stamp holding its checksum, rewritten only on a change
+hash = $(foreach file,$(abspath $(1)),$(if $(filter $(BUILD)/%,$(file)),$(patsubst $(BUILD)/%,$(HASH)/built/%.md5,$(file)),$(patsubst $(ROOT)/%,$(HASH)/source/%.md5,$(file))))
+
+$(HASH)/source/%.md5: FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $(ROOT)/$* | cmp -s - $@ 2>/dev/null || md5sum $(ROOT)/$* > $@
+
+$(HASH)/built/%.md5: $(BUILD)/% FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $< | cmp -s - $@ 2>/dev/null || md5sum $< > $@
+
+FORCE:
+
+# Constraint queries that match nothing are errors too
+RUN = cd $(ROOT) && env
+OPENROAD = openroad -no_init -exit
+check_log = ! grep -E 'STA-03(49|50|66)|not found' $(1)
+
+.PHONY: all ci macros synth units floorplan pdn scan place picture check-floorplan check-floorplan-fails clean
+
+all: place picture
+ci: place picture check-floorplan check-floorplan-fails
+
+macros: $(MACRO_DIR)/done
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/2_pdn.odb
+scan: $(BUILD)/2_scan.odb
+place: $(BUILD)/3_place.odb
+
+$(MACRO_DIR)/done: $(call hash,prepare_macros.py)
+	mkdir -p $(MACRO_DIR)
+	python3 $(FLOW_DIR)/prepare_macros.py $(MACRO_DIR)
+	touch $@
+
+$(BUILD)/1_synth.v: $(call hash,$(RTL_FILES) scripts/synth.tcl) $(MACRO_DIR)/done
+	mkdir -p $(LOGS) $(REPORTS)
+	cd $(ROOT) && TOP=npv_gateway OUT=$@ SLOW_LIB=$(SLOW_LIB) SRAM_LIBS="$(SRAM_LIBS)" \
+	    RTL_FILES="$(RTL_FILES)" DONT_USE="$(DONT_USE)" REPORT=$(REPORTS)/synth_stat.txt \
+	    yosys -q -l $(LOGS)/1_synth.log -c $(FLOW_DIR)/scripts/synth.tcl
+	! grep 'is unknown' $(REPORTS)/synth_stat.txt
+
+# Cell counts by unit, for sizing; not a stage of the flow
+units: $(REPORTS)/synth_units.txt
+
+$(REPORTS)/synth_units.txt: $(call hash,$(RTL_FILES) scripts/synth_units.tcl) $(MACRO_DIR)/done
+	mkdir -p $(LOGS) $(REPORTS)
+	cd $(ROOT) && SLOW_LIB=$(SLOW_LIB) SRAM_LIBS="$(SRAM_LIBS)" RTL_FILES="$(RTL_FILES)" REPORT=$@ \
+	    yosys -q -l $(LOGS)/synth_units.log -c $(FLOW_DIR)/scripts/synth_units.tcl
+
+$(BUILD)/2_floorplan.odb: $(call hash,$(BUILD)/1_synth.v scripts/floorplan.tcl $(HELPERS))
+	$(RUN) NETLIST=$(BUILD)/1_synth.v OUT=$@ $(OPENROAD) $(FLOW_DIR)/scripts/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+$(BUILD)/2_pdn.odb: $(call hash,$(BUILD)/2_floorplan.odb scripts/pdn.tcl $(HELPERS))
+	$(RUN) IN=$(BUILD)/2_floorplan.odb OUT=$@ $(OPENROAD) $(FLOW_DIR)/scripts/pdn.tcl 2>&1 | tee $(LOGS)/2_pdn.log
+
+$(BUILD)/2_scan.odb: $(call hash,$(BUILD)/2_pdn.odb scripts/scan.tcl $(HELPERS))
+	$(RUN) IN=$(BUILD)/2_pdn.odb OUT=$@ $(OPENROAD) $(FLOW_DIR)/scripts/scan.tcl 2>&1 | tee $(LOGS)/2_scan.log
+
+$(BUILD)/3_place.odb: $(call hash,$(BUILD)/2_scan.odb scripts/place.tcl $(HELPERS) $(SDC_FILES))
+	$(RUN) IN=$(BUILD)/2_scan.odb OUT=$@ SDC=$(SDC) $(OPENROAD) $(FLOW_DIR)/scripts/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+	$(call check_log,$(LOGS)/3_place.log)
+
+# Layout picture of the placed design
+LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+picture: $(REPORTS)/3_place.png
+
+$(REPORTS)/3_place.png: $(BUILD)/3_place.odb
+	$(RUN) ODB=$< DEF=$(BUILD)/3_place.def $(OPENROAD) $(FLOW_DIR)/write_def.tcl > $(LOGS)/write_def.log 2>&1
+	klayout -zz -r $(FLOW_DIR)/layout_picture.py -rd layout=$(BUILD)/3_place.def -rd png=$@ \
+	    -rd lefs="$(LEFS) $(wildcard $(MACRO_DIR)/*.lef)"
+
+# Floorplan and scan targets on the placed design
+CHECK = $(OPENROAD) $(ROOT)/scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/3_place.odb
+	$(RUN) ODB=$< $(CHECK) 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# The check must fail on a design that breaks its targets
+check-floorplan-fails: $(BUILD)/3_place.odb
+	! ($(RUN) ODB=$< CASE=$(ROOT)/tests/cases/floorplan_wrong_pins.tcl $(CHECK)) > $(LOGS)/check_floorplan_case.log 2>&1
+	grep -q 'FAIL pins: .*srv_in_valid east' $(LOGS)/check_floorplan_case.log
+
+clean:
+	rm -rf $(BUILD)

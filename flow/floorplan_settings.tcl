@@ -1,0 +1,39 @@
+# Floorplan sizes, shared by the floorplan stage and its check
+
+# Core: 3:2 at 47% starting utilization, counting synthesized cells, taps
+# and macros. Taps take one site in 28 um of every row outside the macros.
+set target_utilization 47.0
+set aspect 1.5
+set tap_share [expr {0.46 / 28.0}]
+set core_x0 10.12
+set core_y0 10.88
+set die_margin_x 10.12
+set die_margin_y 10.88
+
+# Channels and halos (um); the logic strips on the west and east take the
+# rest of the width
+set channel_vertical 100.0
+set channel_horizontal 190.0
+set macro_halo 10.0
+
+# Macro columns west to east and rows north to south (um)
+set column_width {683.1 683.1 683.1}
+set row_height {416.54 416.54 416.54}
+
+# Role, master, instance pattern, column, row (0 is north), orientation.
+# The upstream buffer keeps R0 so that its write port (bottom and left
+# edges) faces the ingress and its read port the egress; the downstream
+# buffer is mirrored so that its write side faces the uplinks.
+set sram_small sky130_sram_1kbyte_1rw1r_32x256_8
+set sram_large sky130_sram_2kbyte_1rw1r_32x512_8
+set macro_grid [list \
+    [list upstream_a_low  $sram_large {*macro_pair\[0\]*low_half.macro}  0 0 R0] \
+    [list upstream_a_high $sram_large {*macro_pair\[0\]*high_half.macro} 1 0 R0] \
+    [list forward_table   $sram_small {*.forward_table.macro}   2 0 R0] \
+    [list upstream_b_low  $sram_large {*macro_pair\[1\]*low_half.macro}  0 1 R0] \
+    [list upstream_b_high $sram_large {*macro_pair\[1\]*high_half.macro} 1 1 R0] \
+    [list queue_table     $sram_small {*queue*.macro}     2 1 R0] \
+    [list downstream_low  $sram_large {*.buffer_low.macro}  0 2 MY] \
+    [list downstream_high $sram_large {*.buffer_high.macro} 1 2 MY] \
+    [list reverse_table   $sram_large {*.reverse_table.macro}   2 2 R0] \
+]

@@ -1,0 +1,47 @@
+# Synthesis to sky130_fd_sc_hd at the slow corner
+yosys -import
+
+set top $::env(TOP)
+set out $::env(OUT)
+set lib $::env(SLOW_LIB)
+set sram_libs $::env(SRAM_LIBS)
+
+# Standard cells and SRAMs are black boxes here
+read_liberty -lib $lib
+foreach sram $sram_libs {
+    read_liberty -lib $sram
+}
+
+# RTL
+read_verilog -sv {*}$::env(RTL_FILES)
+hierarchy -check -top $top
+
+# Generic synthesis, flattened. Adders stay generic so that ABC can
+# restructure them for delay instead of inheriting ripple chains.
+synth -top $top -flatten -noabc
+opt_clean -purge
+
+# Register names survive mapping, so equivalence and the SDC can name them
+splitnets
+yosys rename -wire t:*DFF*
+stat
+
+# Flops, then logic mapped for delay against the core period
+dfflibmap -liberty $lib
+set dont_use {}
+foreach pattern $::env(DONT_USE) {
+    lappend dont_use -dont_use $pattern
+}
+abc -D 12000 -liberty $lib {*}$dont_use
+opt_clean -purge
+
+# Ties and buffered port assignments
+setundef -zero
+hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
+splitnets -ports
+insbuf -buf sky130_fd_sc_hd__buf_2 A X
+opt_clean -purge
+check -assert
+
+tee -o $::env(REPORT) stat -liberty $lib {*}[concat {*}[lmap sram $sram_libs {list -liberty $sram}]]
+write_verilog -noattr -noexpr -nohex -nodec $out

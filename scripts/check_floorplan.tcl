@@ -1,0 +1,300 @@
+# Holds the placed design and the flow's settings to the floorplan and scan targets
+source $::env(FLOW_DIR)/floorplan_settings.tcl
+
+read_db $::env(ODB)
+if {[info exists ::env(CASE)]} {
+    source $::env(CASE)
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc result {name ok detail} {
+    puts [format "%s %s: %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+    if {!$ok} {
+        incr ::failures
+    }
+}
+
+proc um {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+proc plain {name} {
+    return [string map {\\ {}} $name]
+}
+
+# Outline and starting utilization: cells, taps and macros over the core
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set core_area [expr {$core_width * $core_height}]
+set aspect [expr {$core_width / $core_height}]
+result outline [expr {abs($aspect - 1.5) < 0.03}] [format "core %.1f x %.1f um, aspect %.3f" $core_width $core_height $aspect]
+
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER}} continue
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $used / $core_area}]
+result utilization [expr {abs($utilization - $target_utilization) <= 2.0}] [format "%.2f%% (target %.0f +-2)" $utilization $target_utilization]
+
+# Macros: role, orientation and grid place
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+result macro_count [expr {[llength $macros] == [llength $macro_grid]}] "[llength $macros] macros, [llength $macro_grid] in the plan"
+
+foreach entry $macro_grid {
+    lassign $entry role master pattern column row orientation
+    set found [lmap inst $macros {
+        if {[[$inst getMaster] getName] ne $master || ![string match $pattern [plain [$inst getName]]]} continue
+        set inst
+    }]
+    if {[llength $found] != 1} {
+        result macro_$role 0 "[llength $found] instances match $pattern"
+        continue
+    }
+    set inst [lindex $found 0]
+    set box [$inst getBBox]
+    set placed [$inst getOrient]
+    result orientation_$role [expr {$placed eq $orientation}] "[plain [$inst getName]] is $placed, plan $orientation"
+    set status [$inst getPlacementStatus]
+    result fixed_$role [expr {$status in {FIRM LOCKED}}] "placement status $status"
+    dict set grid_place $column $row $box
+}
+
+# Channels between neighbouring macros of the grid
+foreach row {0 1 2} {
+    foreach column {0 1} {
+        if {![dict exists $grid_place $column $row] || ![dict exists $grid_place [expr {$column + 1}] $row]} continue
+        set gap [um [expr {[[dict get $grid_place [expr {$column + 1}] $row] xMin] - [[dict get $grid_place $column $row] xMax]}]]
+        result channel_vertical_${row}_$column [expr {$gap >= 0.9 * $channel_vertical}] [format "%.1f um, plan %.0f" $gap $channel_vertical]
+    }
+}
+foreach column {0 1 2} {
+    foreach row {0 1} {
+        if {![dict exists $grid_place $column $row] || ![dict exists $grid_place $column [expr {$row + 1}]]} continue
+        set gap [um [expr {[[dict get $grid_place $column $row] yMin] - [[dict get $grid_place $column [expr {$row + 1}]] yMax]}]]
+        result channel_horizontal_${row}_$column [expr {$gap >= 0.9 * $channel_horizontal}] [format "%.1f um, plan %.0f" $gap $channel_horizontal]
+    }
+}
+
+# Keep-outs: no standard cell within a macro's halo
+set halo [expr {round($macro_halo * $dbu)}]
+set intruders {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+            [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+            lappend intruders "[plain [$inst getName]] at [plain [$macro getName]]"
+        }
+    }
+}
+result keep_out [expr {![llength $intruders]}] "[llength $intruders] cells inside a macro halo [lrange $intruders 0 4]"
+
+# Pin sides: server west, uplinks east with uplink 0 to the north, the rest south
+set die [$block getDieArea]
+proc side {term {box ""}} {
+    if {$box eq ""} {
+        set box [$term getBBox]
+    }
+    set die [[ord::get_db_block] getDieArea]
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    return inside
+}
+
+set misplaced {}
+set up0_lowest {}
+set up1_highest {}
+set top_layer_ok 1
+foreach term [$block getBTerms] {
+    set name [plain [$term getName]]
+    if {[$term getSigType] in {POWER GROUND}} continue
+    switch -glob -- $name {
+        srv_* { set want west }
+        up0_* - up1_* { set want east }
+        default { set want south }
+    }
+    set got [side $term]
+    if {$got ne $want} {
+        lappend misplaced "$name $got"
+    }
+    set y [[$term getBBox] yMin]
+    if {[string match up0_* $name] && ($up0_lowest eq "" || $y < $up0_lowest)} {
+        set up0_lowest $y
+    }
+    if {[string match up1_* $name] && ($up1_highest eq "" || $y > $up1_highest)} {
+        set up1_highest $y
+    }
+    foreach pin [$term getBPins] {
+        foreach shape [$pin getBoxes] {
+            if {[[$shape getTechLayer] getRoutingLevel] > 4} {
+                set top_layer_ok 0
+            }
+        }
+    }
+}
+result pins [expr {![llength $misplaced]}] "[llength $misplaced] pins off their edge [lrange $misplaced 0 4]"
+result uplink_order [expr {$up0_lowest ne "" && $up1_highest ne "" && $up0_lowest > $up1_highest}] "uplink 0 pins above uplink 1 pins"
+result pin_layers $top_layer_ok "signal pins on met1 to met4"
+
+# Supply pins: met5 strap ends on the west and east edges
+set supply_sides {}
+foreach term [$block getBTerms] {
+    if {[$term getSigType] ni {POWER GROUND}} continue
+    foreach pin [$term getBPins] {
+        foreach shape [$pin getBoxes] {
+            dict incr supply_sides "[[$shape getTechLayer] getName] [side $term $shape]"
+        }
+    }
+}
+set supply_ok [expr {[dict exists $supply_sides "met5 west"] && [dict exists $supply_sides "met5 east"]}]
+foreach key [dict keys $supply_sides] {
+    if {$key ni {"met5 west" "met5 east"}} {
+        set supply_ok 0
+    }
+}
+result supply_pins $supply_ok "$supply_sides"
+
+# Signal routing layers: no signal wire above met4, and the flow routes on met1 to met4
+set high_wires 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 4} {
+            incr high_wires
+        }
+    }
+}
+result wire_layers [expr {$high_wires == 0}] "$high_wires signal wire shapes above met4"
+
+set layer_settings {}
+foreach script [glob $::env(FLOW_DIR)/scripts/*.tcl] {
+    set file [open $script]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*set_routing_layers\s+(.*)$} $line -> arguments]} {
+            lappend layer_settings [list [file tail $script] $arguments]
+        }
+    }
+    close $file
+}
+set layers_ok [expr {[llength $layer_settings] > 0}]
+foreach setting $layer_settings {
+    if {![regexp -- {-signal met1-met4} [lindex $setting 1]] || [regexp -- {met5} [lindex $setting 1]]} {
+        set layers_ok 0
+    }
+}
+result routing_layers $layers_ok "flow settings $layer_settings"
+
+# Scan chains, once stitched: at most 1,200 flops, one clock domain each,
+# never ending on a synchronizer's first stage
+proc clock_root {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} { return [$net getName] }
+        set inst [$driver getInst]
+        set cell [[$inst getMaster] getName]
+        if {[string match *mux2* $cell]} { return [plain [$inst getName]] }
+        if {[string match *dlclkp* $cell]} {
+            set iterm [$inst findITerm CLK]
+        } else {
+            set iterm [$inst findITerm A]
+        }
+        if {$iterm eq "NULL"} { return [plain [$inst getName]] }
+    }
+    return ""
+}
+
+# The scan flop that a net feeds on SCD, through buffers that repair added
+proc scan_load {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set buffer ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
+                return [$iterm getInst]
+            }
+            if {$pin eq "A" && [string match *__buf_* [[[$iterm getInst] getMaster] getName]]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {$buffer eq ""} {
+            return ""
+        }
+        set net [[$buffer findITerm X] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+set scan_flops 0
+set stitched {}
+foreach inst [$block getInsts] {
+    set input [$inst findITerm SCD]
+    if {$input eq "NULL"} continue
+    incr scan_flops
+    if {[$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+        set driver_net [$input getNet]
+        if {[llength [$driver_net getITerms]] + [llength [$driver_net getBTerms]] > 1} {
+            lappend stitched $inst
+        }
+    }
+}
+if {![llength $stitched]} {
+    puts "NOTE chains: $scan_flops scan flops, no chain stitched, chain targets not checked"
+} else {
+    set chains 0
+    foreach term [$block getBTerms] {
+        set name [plain [$term getName]]
+        if {![regexp {^scan_in\[[0-9]+\]$} $name]} continue
+        incr chains
+        set net [$term getNet]
+        set length 0
+        set domains {}
+        set last ""
+        while {$net ne "NULL" && $length <= 5000} {
+            set next [scan_load $net]
+            if {$next eq ""} break
+            incr length
+            set last $next
+            dict incr domains [clock_root [$next findITerm CLK]]
+            set net [[$next findITerm Q] getNet]
+        }
+        result chain_length_$name [expr {$length > 0 && $length <= 1200}] "$length flops"
+        result chain_domain_$name [expr {[dict size $domains] == 1}] "domains [dict keys $domains]"
+        set end [expr {$last eq "" ? "" : [plain [$last getName]]}]
+        result chain_end_$name [expr {![regexp {\.meta(_n)?(\[[0-9]+\])?\$} $end]}] "ends on $end"
+    }
+    result chain_count [expr {$chains == 16}] "$chains chains"
+}
+
+if {$failures} {
+    puts "check_floorplan: $failures targets missed"
+    exit 1
+}
+puts "check_floorplan: all targets met"

@@ -1,0 +1,1851 @@
+// Self-checking testbench of npv_gateway
+`timescale 1ns/1ps
+
+module npv_gateway_tb;
+  import npv_reference_pkg::*;
+
+  // Pass bound of the sustained downstream rate, both uplinks together, until the specification derives it
+  localparam real SUSTAINED_DOWN_MIN_MBPS = 150.0;
+
+  // Clocks
+  real  core_period = 12.0;
+  real  cfg_period = 24.0;
+  real  uplink_period = 18.82;
+  logic clk_core = 1'b0;
+  logic clk_cfg = 1'b0;
+  logic clk_up0_rx = 1'b0;
+  logic clk_up1_rx = 1'b0;
+  logic clk_up_tx = 1'b0;
+  logic clk_scan = 1'b0;
+  bit   rx_run0 = 1;
+  bit   rx_run1 = 1;
+
+  // Resets and test
+  logic rst_core_n = 1'b0;
+  logic rst_cfg_n = 1'b0;
+  logic rst_up0_rx_n = 1'b0;
+  logic rst_up1_rx_n = 1'b0;
+  logic rst_up_tx_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = 16'h0;
+  wire  [15:0] scan_out;
+
+  // Server ports
+  logic        srv_in_valid = 1'b0;
+  wire         srv_in_ready;
+  logic [63:0] srv_in_data = 64'h0;
+  logic        srv_in_sof = 1'b0;
+  logic        srv_in_eof = 1'b0;
+  logic        srv_in_half = 1'b0;
+  logic [3:0]  srv_in_port = 4'h0;
+  wire  [15:0] srv_in_port_ready;
+  wire         srv_out_valid;
+  logic        srv_out_ready = 1'b1;
+  wire  [63:0] srv_out_data;
+  wire         srv_out_sof;
+  wire         srv_out_eof;
+  wire         srv_out_half;
+  wire  [3:0]  srv_out_port;
+
+  // Uplinks
+  wire  [31:0] up0_rx_data;
+  wire  [3:0]  up0_rx_k;
+  wire         up0_rx_link_active;
+  wire  [31:0] up1_rx_data;
+  wire  [3:0]  up1_rx_k;
+  wire         up1_rx_link_active;
+  wire  [31:0] up0_tx_data;
+  wire  [3:0]  up0_tx_k;
+  wire         up0_tx_link_reset;
+  wire  [31:0] up1_tx_data;
+  wire  [3:0]  up1_tx_k;
+  wire         up1_tx_link_reset;
+  logic        loss0 = 1'b0;
+  logic        loss1 = 1'b0;
+  logic        tx_reset_check = 1'b0;
+
+  // Configuration port
+  logic        cfg_awvalid = 1'b0;
+  wire         cfg_awready;
+  logic [15:0] cfg_awaddr = 16'h0;
+  logic        cfg_wvalid = 1'b0;
+  wire         cfg_wready;
+  logic [31:0] cfg_wdata = 32'h0;
+  logic [3:0]  cfg_wstrb = 4'h0;
+  wire         cfg_bvalid;
+  logic        cfg_bready = 1'b0;
+  wire  [1:0]  cfg_bresp;
+  logic        cfg_arvalid = 1'b0;
+  wire         cfg_arready;
+  logic [15:0] cfg_araddr = 16'h0;
+  wire         cfg_rvalid;
+  logic        cfg_rready = 1'b0;
+  wire  [31:0] cfg_rdata;
+  wire  [1:0]  cfg_rresp;
+  wire         cfg_irq;
+
+  npv_gateway dut (
+    .clk_core           (clk_core),
+    .clk_cfg            (clk_cfg),
+    .clk_up0_rx         (clk_up0_rx),
+    .clk_up1_rx         (clk_up1_rx),
+    .clk_up_tx          (clk_up_tx),
+    .clk_scan           (clk_scan),
+    .rst_core_n         (rst_core_n),
+    .rst_cfg_n          (rst_cfg_n),
+    .rst_up0_rx_n       (rst_up0_rx_n),
+    .rst_up1_rx_n       (rst_up1_rx_n),
+    .rst_up_tx_n        (rst_up_tx_n),
+    .test_mode          (test_mode),
+    .scan_en            (scan_en),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out),
+    .srv_in_valid       (srv_in_valid),
+    .srv_in_ready       (srv_in_ready),
+    .srv_in_data        (srv_in_data),
+    .srv_in_sof         (srv_in_sof),
+    .srv_in_eof         (srv_in_eof),
+    .srv_in_half        (srv_in_half),
+    .srv_in_port        (srv_in_port),
+    .srv_in_port_ready  (srv_in_port_ready),
+    .srv_out_valid      (srv_out_valid),
+    .srv_out_ready      (srv_out_ready),
+    .srv_out_data       (srv_out_data),
+    .srv_out_sof        (srv_out_sof),
+    .srv_out_eof        (srv_out_eof),
+    .srv_out_half       (srv_out_half),
+    .srv_out_port       (srv_out_port),
+    .up0_rx_data        (up0_rx_data),
+    .up0_rx_k           (up0_rx_k),
+    .up0_rx_link_active (up0_rx_link_active),
+    .up1_rx_data        (up1_rx_data),
+    .up1_rx_k           (up1_rx_k),
+    .up1_rx_link_active (up1_rx_link_active),
+    .up0_tx_data        (up0_tx_data),
+    .up0_tx_k           (up0_tx_k),
+    .up0_tx_link_reset  (up0_tx_link_reset),
+    .up1_tx_data        (up1_tx_data),
+    .up1_tx_k           (up1_tx_k),
+    .up1_tx_link_reset  (up1_tx_link_reset),
+    .cfg_awvalid        (cfg_awvalid),
+    .cfg_awready        (cfg_awready),
+    .cfg_awaddr         (cfg_awaddr),
+    .cfg_wvalid         (cfg_wvalid),
+    .cfg_wready         (cfg_wready),
+    .cfg_wdata          (cfg_wdata),
+    .cfg_wstrb          (cfg_wstrb),
+    .cfg_bvalid         (cfg_bvalid),
+    .cfg_bready         (cfg_bready),
+    .cfg_bresp          (cfg_bresp),
+    .cfg_arvalid        (cfg_arvalid),
+    .cfg_arready        (cfg_arready),
+    .cfg_araddr         (cfg_araddr),
+    .cfg_rvalid         (cfg_rvalid),
+    .cfg_rready         (cfg_rready),
+    .cfg_rdata          (cfg_rdata),
+    .cfg_rresp          (cfg_rresp),
+    .cfg_irq            (cfg_irq)
+  );
+
+  npv_fabric_model #(.UPLINK(0)) fabric0 (
+    .clk_rx            (clk_up0_rx),
+    .clk_tx            (clk_up_tx),
+    .loss_of_signal    (loss0),
+    .tx_reset_asserted (tx_reset_check),
+    .rx_data           (up0_rx_data),
+    .rx_k              (up0_rx_k),
+    .rx_link_active    (up0_rx_link_active),
+    .tx_data           (up0_tx_data),
+    .tx_k              (up0_tx_k),
+    .tx_link_reset     (up0_tx_link_reset)
+  );
+
+  npv_fabric_model #(.UPLINK(1)) fabric1 (
+    .clk_rx            (clk_up1_rx),
+    .clk_tx            (clk_up_tx),
+    .loss_of_signal    (loss1),
+    .tx_reset_asserted (tx_reset_check),
+    .rx_data           (up1_rx_data),
+    .rx_k              (up1_rx_k),
+    .rx_link_active    (up1_rx_link_active),
+    .tx_data           (up1_tx_data),
+    .tx_k              (up1_tx_k),
+    .tx_link_reset     (up1_tx_link_reset)
+  );
+
+  // Clock generators
+  initial begin
+    #2.0;
+    forever begin
+      clk_core = 1'b1;
+      #(core_period / 2.0);
+      clk_core = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    #5.3;
+    forever begin
+      clk_cfg = 1'b1;
+      #(cfg_period / 2.0);
+      clk_cfg = 1'b0;
+      #(cfg_period / 2.0);
+    end
+  end
+
+  initial begin
+    #3.1;
+    forever begin
+      clk_up_tx = 1'b1;
+      #(uplink_period / 2.0);
+      clk_up_tx = 1'b0;
+      #(uplink_period / 2.0);
+    end
+  end
+
+  // Receive clocks stop at the end of a low phase
+  initial begin
+    #1.2;
+    forever begin
+      wait (rx_run0);
+      clk_up0_rx = 1'b1;
+      #(uplink_period / 2.0);
+      clk_up0_rx = 1'b0;
+      #(uplink_period / 2.0);
+    end
+  end
+
+  initial begin
+    #7.9;
+    forever begin
+      wait (rx_run1);
+      clk_up1_rx = 1'b1;
+      #(uplink_period / 2.0 + 0.001);
+      clk_up1_rx = 1'b0;
+      #(uplink_period / 2.0 + 0.001);
+    end
+  end
+
+  // Run state
+  string   test_name;
+  realtime poll_start;
+  bit      trace_out = 0;
+  bit      trace_gaps = 0;
+  realtime watchdog_ns = 3000000;
+  int      seed;
+  bit      outputs_checked = 0;
+  int      core_reset_cycles = 1000000;
+  int      active_logins = 16;
+
+  // ---------------------------------------------------------------------------
+  // Server input: the port block
+  fc_frame port_queue[16][$];
+  fc_frame in_frame;
+  int      in_beat;
+  int      in_beats;
+  int      in_port_next = 0;
+  int      srv_in_gap_percent = 0;
+  realtime in_sof_time;
+  int      in_last_cycles;
+  int      in_last_words;
+  int      in_frames_taken;
+  bit      in_offer_pending;
+
+  function automatic int beats_of(fc_frame frame);
+    if (frame.stray)
+      return 1;
+    if (frame.truncate_beats > 0)
+      return frame.truncate_beats;
+    return (frame.w.size() + 1) / 2;
+  endfunction
+
+  function automatic int queued_in_frames();
+    int count;
+    count = 0;
+    for (int p = 0; p < 16; p++)
+      count += port_queue[p].size();
+    if (in_frame != null)
+      count++;
+    return count;
+  endfunction
+
+  task automatic present_beat();
+    int first;
+    first = 2 * in_beat;
+    srv_in_valid = 1'b1;
+    srv_in_port = 4'(in_frame.port);
+    srv_in_sof = (in_beat == 0) && !in_frame.stray;
+    srv_in_eof = (in_beat == in_beats - 1) && (in_frame.truncate_beats == 0);
+    if (first + 1 < in_frame.w.size()) begin
+      srv_in_data = {in_frame.w[first], in_frame.w[first + 1]};
+      srv_in_half = 1'b0;
+    end else begin
+      srv_in_data = {in_frame.w[first], 32'h0};
+      srv_in_half = srv_in_eof;
+    end
+  endtask
+
+  initial begin : srv_in_driver
+    int p;
+    forever begin
+      @(posedge clk_core);
+      if (srv_in_valid && srv_in_ready && rst_core_n) begin
+        if (in_beat == 0)
+          in_sof_time = $realtime;
+        in_beat++;
+        in_offer_pending = 0;
+        if (in_beat == in_beats) begin
+          in_last_cycles = int'(($realtime - in_sof_time) / core_period) + 1;
+          in_last_words = in_frame.w.size();
+          in_frames_taken++;
+          if (in_frame.truncate_beats == 0 && !in_frame.stray)
+            model.up_accepted(in_frame, in_frame.port);
+          in_frame = null;
+        end
+      end
+      if (!rst_core_n && in_frame != null) begin
+        in_frame = null;
+        in_offer_pending = 0;
+      end
+      #1;
+      if (in_frame == null && rst_core_n) begin
+        for (int i = 0; i < 16 && in_frame == null; i++) begin
+          p = (in_port_next + i) % 16;
+          if (port_queue[p].size() > 0 && srv_in_port_ready[p] === 1'b1) begin
+            in_frame = port_queue[p].pop_front();
+            in_port_next = (p + 1) % 16;
+          end
+        end
+        // stray words and cut frames need no port ready
+        for (int i = 0; i < 16 && in_frame == null; i++)
+          if (port_queue[i].size() > 0 && (port_queue[i][0].stray || port_queue[i][0].force_start))
+            in_frame = port_queue[i].pop_front();
+        if (in_frame != null) begin
+          in_beat = 0;
+          in_beats = beats_of(in_frame);
+        end
+      end
+      if (in_frame != null && (in_offer_pending || $urandom_range(99, 0) >= srv_in_gap_percent)) begin
+        present_beat();
+        in_offer_pending = 1;
+      end else begin
+        srv_in_valid = 1'b0;
+        srv_in_sof = 1'b0;
+        srv_in_eof = 1'b0;
+        srv_in_half = 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Server output: monitor, stalls and output checks
+  int          srv_out_stall_percent = 0;
+  bit          srv_out_hold = 0;
+  logic [31:0] out_words[$];
+  bit          out_open = 0;
+  int          out_port;
+  realtime     out_first_time;
+  realtime     out_sof_time;
+  int          out_last_cycles;
+  int          out_frames;
+  logic        out_prev_valid = 1'b0;
+  logic        out_prev_ready = 1'b0;
+  logic [72:0] out_prev_word;
+  int          cycles_since_core_reset = 0;
+
+  always @(posedge clk_core) begin
+    logic [72:0] out_word;
+    out_word = {srv_out_data, srv_out_sof, srv_out_eof, srv_out_half, srv_out_port, srv_out_valid};
+    if (!rst_core_n)
+      cycles_since_core_reset = 0;
+    else
+      cycles_since_core_reset++;
+
+    if (outputs_checked) begin
+      if ($isunknown({srv_in_ready, srv_in_port_ready, srv_out_valid, scan_out}))
+        tb_error("unknown value on srv_in_ready, srv_in_port_ready, srv_out_valid or scan_out");
+      if (srv_out_valid && $isunknown({srv_out_data, srv_out_sof, srv_out_eof, srv_out_half, srv_out_port}))
+        tb_error("unknown value on srv_out with srv_out_valid");
+      if (scan_out !== 16'h0)
+        tb_error("scan_out not low in functional mode");
+    end
+    if (!rst_core_n || (outputs_checked && cycles_since_core_reset < 500)) begin
+      if (outputs_checked && (srv_in_ready || srv_in_port_ready != 16'h0 || srv_out_valid))
+        tb_error("server port active during the core reset or the table clear");
+    end
+
+    if (rst_core_n && out_prev_valid && !out_prev_ready && cycles_since_core_reset > 1) begin
+      if (!srv_out_valid || out_word !== out_prev_word)
+        tb_error("srv_out word changed or withdrawn before it was taken");
+    end
+    out_prev_valid = srv_out_valid;
+    out_prev_ready = srv_out_ready;
+    out_prev_word = out_word;
+
+    if (!rst_core_n) begin
+      out_open = 0;
+      out_words.delete();
+    end else if (srv_out_valid && srv_out_ready) begin
+      if (srv_out_sof) begin
+        if (out_open)
+          tb_error("srv_out: SOF inside an open frame");
+        out_open = 1;
+        out_words.delete();
+        out_port = srv_out_port;
+        out_first_time = $realtime;
+        out_words.push_back(srv_out_data[63:32]);
+        out_words.push_back(srv_out_data[31:0]);
+        if (srv_out_eof)
+          tb_error("srv_out: SOF and EOF in one word");
+      end else if (!out_open) begin
+        tb_error("srv_out: word outside a frame");
+      end else begin
+        if (srv_out_port != 4'(out_port))
+          tb_error("srv_out: port changed inside a frame");
+        out_words.push_back(srv_out_data[63:32]);
+        if (!(srv_out_eof && srv_out_half))
+          out_words.push_back(srv_out_data[31:0]);
+        if (out_words.size() > 540) begin
+          tb_error("srv_out: frame without EOF");
+          out_open = 0;
+        end
+      end
+      if (srv_out_eof && out_open) begin
+        if (trace_out)
+          $display("%0.1f ns: srv_out frame of %0d words ends with %08h", $realtime, out_words.size(), out_words[out_words.size() - 1]);
+        out_open = 0;
+        out_last_cycles = int'(($realtime - out_first_time) / core_period) + 1;
+        out_frames++;
+        model.down_observed(out_words, out_port, out_first_time);
+      end
+    end
+    if (srv_out_valid && srv_out_ready && srv_out_sof)
+      out_sof_time = $realtime;
+    if (trace_gaps && out_open && rst_core_n && !(srv_out_valid && srv_out_ready))
+      $display("%0.1f srv_out gap in frame after %0d words: valid %b ready %b", $realtime, out_words.size(),
+               srv_out_valid, srv_out_ready);
+  end
+
+  initial begin : srv_out_stall
+    forever begin
+      @(posedge clk_core);
+      #1;
+      srv_out_ready = !srv_out_hold && ($urandom_range(99, 0) >= srv_out_stall_percent);
+    end
+  end
+
+  // cfg outputs known after reset
+  always @(posedge clk_cfg) begin
+    if (outputs_checked && rst_cfg_n) begin
+      if ($isunknown({cfg_awready, cfg_wready, cfg_bvalid, cfg_arready, cfg_rvalid, cfg_irq}))
+        tb_error("unknown value on a cfg handshake output or cfg_irq");
+      if (cfg_rvalid && $isunknown({cfg_rdata, cfg_rresp}))
+        tb_error("unknown cfg_rdata or cfg_rresp");
+      if (cfg_bvalid && $isunknown(cfg_bresp))
+        tb_error("unknown cfg_bresp");
+    end
+    if (outputs_checked && !rst_cfg_n && cfg_irq !== 1'b0)
+      tb_error("cfg_irq high during rst_cfg_n");
+  end
+
+  // Port trace for debugging, +trace_axi
+  bit trace_axi = 0;
+  always @(posedge clk_cfg) begin
+    if (trace_axi && (cfg_awvalid || cfg_wvalid || cfg_bvalid || cfg_arvalid || cfg_rvalid))
+      $display("%0.1f cfg aw %b/%b %04h w %b/%b %08h %b b %b/%b %0d ar %b/%b %04h r %b/%b %08h %0d",
+               $realtime, cfg_awvalid, cfg_awready, cfg_awaddr, cfg_wvalid, cfg_wready, cfg_wdata, cfg_wstrb,
+               cfg_bvalid, cfg_bready, cfg_bresp, cfg_arvalid, cfg_arready, cfg_araddr, cfg_rvalid, cfg_rready,
+               cfg_rdata, cfg_rresp);
+  end
+
+  // ---------------------------------------------------------------------------
+  // AXI4-Lite master
+  bit axi_busy = 0;
+  bit cfg_arvalid_drop = 0;
+  bit cfg_awvalid_drop = 0;
+  bit cfg_wvalid_drop = 0;
+  int axi_aborted = 0;
+
+  task automatic axi_lock();
+    while (axi_busy)
+      @(posedge clk_cfg);
+    axi_busy = 1;
+  endtask
+
+  // order: 0 address and data together, 1 address first, 2 data first
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, input int order = 0);
+    bit address_done;
+    bit data_done;
+    int cycles;
+    axi_lock();
+    @(posedge clk_cfg);
+    #1;
+    address_done = 0;
+    data_done = 0;
+    cfg_awaddr = address;
+    cfg_wdata = data;
+    cfg_wstrb = strobe;
+    cfg_awvalid = (order != 2);
+    cfg_wvalid = (order != 1);
+    cfg_bready = 1'b1;
+    response = 2'bxx;
+    cycles = 0;
+    forever begin
+      @(posedge clk_cfg);
+      cycles++;
+      if (!rst_cfg_n) begin
+        axi_aborted++;
+        break;
+      end
+      if (cfg_awvalid && cfg_awready)
+        address_done = 1;
+      if (cfg_wvalid && cfg_wready)
+        data_done = 1;
+      if (cfg_bvalid && cfg_bready) begin
+        if (!address_done || !data_done)
+          tb_error($sformatf("AXI write response to %04h before its address and data were taken", address));
+        response = cfg_bresp;
+        break;
+      end
+      if (cycles > 4000) begin
+        tb_error($sformatf("AXI write to %04h timed out", address));
+        break;
+      end
+      #1;
+      if (address_done)
+        cfg_awvalid = 1'b0;
+      if (data_done)
+        cfg_wvalid = 1'b0;
+      if (order == 1 && address_done && !data_done && cycles > 3)
+        cfg_wvalid = 1'b1;
+      if (order == 2 && data_done && !address_done && cycles > 3)
+        cfg_awvalid = 1'b1;
+    end
+    #1;
+    cfg_awvalid = 1'b0;
+    cfg_wvalid = 1'b0;
+    cfg_bready = 1'b0;
+    axi_busy = 0;
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
+                          input bit immediate = 0);
+    int cycles;
+    bit address_done;
+    axi_lock();
+    if (!immediate) begin
+      @(posedge clk_cfg);
+      #1;
+    end
+    cfg_araddr = address;
+    cfg_arvalid = 1'b1;
+    cfg_rready = 1'b1;
+    address_done = 0;
+    data = 32'hxxxxxxxx;
+    response = 2'bxx;
+    cycles = 0;
+    forever begin
+      @(posedge clk_cfg);
+      cycles++;
+      if (!rst_cfg_n) begin
+        axi_aborted++;
+        break;
+      end
+      if (cfg_arvalid && cfg_arready)
+        address_done = 1;
+      if (cfg_rvalid && cfg_rready) begin
+        if (!address_done)
+          tb_error($sformatf("AXI read data for %04h before its address was taken", address));
+        data = cfg_rdata;
+        response = cfg_rresp;
+        break;
+      end
+      if (cycles > 4000) begin
+        tb_error($sformatf("AXI read of %04h timed out", address));
+        break;
+      end
+      #1;
+      if (address_done)
+        cfg_arvalid = 1'b0;
+    end
+    #1;
+    cfg_arvalid = 1'b0;
+    cfg_rready = 1'b0;
+    axi_busy = 0;
+  endtask
+
+  task automatic cfg_write(input logic [15:0] address, input logic [31:0] data,
+                           input logic [1:0] expected = 2'b00, input logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    axi_write(address, data, strobe, response);
+    if (response !== expected)
+      tb_error($sformatf("write %08h to %04h: response %0d, expected %0d", data, address, response, expected));
+  endtask
+
+  task automatic cfg_read(input logic [15:0] address, output logic [31:0] data, input logic [1:0] expected = 2'b00);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== expected)
+      tb_error($sformatf("read of %04h: response %0d, expected %0d", address, response, expected));
+  endtask
+
+  task automatic cfg_expect(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask = 32'hFFFFFFFF);
+    logic [31:0] data;
+    cfg_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      tb_error($sformatf("register %04h reads %08h, expected %08h (mask %08h)", address, data, expected, mask));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tables and traffic
+  function automatic int login_port(int login);
+    return login % 16;
+  endfunction
+
+  function automatic logic [31:0] forward_entry(int login, int uplink);
+    return {1'b1, 1'(uplink), 4'(login_port(login)), 2'b00, fabric_fcid(login, uplink)};
+  endfunction
+
+  function automatic logic [31:0] reverse_entry(int login);
+    return {1'b1, 19'h0, 4'(login_port(login)), 8'(login)};
+  endfunction
+
+  task automatic write_forward(int login, logic [31:0] entry, logic [1:0] expected = 2'b00);
+    logic [1:0] response;
+    axi_write(16'h1000 + 16'(4 * login), entry, 4'hF, response);
+    if (response !== expected)
+      tb_error($sformatf("forward write of login %0d (%08h): response %0d, expected %0d", login, entry, response, expected));
+    if (response === 2'b00)
+      model.forward_written(login, entry);
+    if (response === 2'b10 && entry[31] && model.forward[login][31])
+      model.counter[C_REFUSED]++;
+  endtask
+
+  task automatic write_reverse(int index, logic [31:0] entry);
+    cfg_write(16'h2000 + 16'(4 * index), entry);
+    model.reverse_written(index, entry);
+  endtask
+
+  task automatic write_prefix(logic [15:0] value);
+    cfg_write(16'h0004, {16'h0, value});
+    model.prefix = value;
+  endtask
+
+  // Logins 0..count-1, one per port, ports 8..15 on uplink 1
+  task automatic configure(int count);
+    active_logins = count;
+    write_prefix(16'h7A31);
+    for (int login = 0; login < count; login++) begin
+      write_reverse(login, reverse_entry(login));
+      write_reverse(256 + login, reverse_entry(login));
+    end
+    for (int login = 0; login < count; login++)
+      write_forward(login, forward_entry(login, login_port(login) >= 8));
+  endtask
+
+  function automatic int uplink_of(int login);
+    return model.forward[login][30];
+  endfunction
+
+  task automatic send_up(int login, int words, bit bad_crc = 0, int port = -1);
+    fc_frame frame;
+    frame = build_frame(words, 24'h3C0000 + 24'($urandom_range(65535, 0)), {16'hB2C4, 8'(login)},
+                        bad_crc, SOFN3_WORD, ($urandom_range(1, 0) != 0) ? EOFT_WORD : EOFN_WORD);
+    frame.port = (port < 0) ? login_port(login) : port;
+    port_queue[frame.port].push_back(frame);
+  endtask
+
+  task automatic send_down(int uplink, int login, int words, bit bad_crc = 0);
+    fc_frame frame;
+    frame = build_frame(words, fabric_fcid(login, uplink), 24'h5A0000 + 24'($urandom_range(65535, 0)),
+                        bad_crc, ($urandom_range(1, 0) != 0) ? SOFN3_WORD : SOFI3_WORD,
+                        ($urandom_range(1, 0) != 0) ? EOFT_WORD : EOFN_WORD);
+    fabric[uplink].send_queue.push_back(frame);
+  endtask
+
+  function automatic int random_words();
+    int pick;
+    pick = $urandom_range(9, 0);
+    if (pick < 3)
+      return 537;
+    if (pick < 6)
+      return $urandom_range(40, 9);
+    return $urandom_range(536, 9);
+  endfunction
+
+  // Logins of one uplink among the configured ones
+  function automatic int random_login(int uplink);
+    int login;
+    for (int tries = 0; tries < 100; tries++) begin
+      login = $urandom_range(active_logins - 1, 0);
+      if (model.forward[login][31] && uplink_of(login) == uplink)
+        return login;
+    end
+    return (uplink == 0) ? 0 : 8;
+  endfunction
+
+  function automatic bit traffic_done();
+    return queued_in_frames() == 0 && fabric[0].send_queue.size() == 0 && fabric[1].send_queue.size() == 0 &&
+           !fabric[0].sending && !fabric[1].sending &&
+           model.pending_up(0) == 0 && model.pending_down(0) == 0;
+  endfunction
+
+  function automatic bit all_arrived();
+    return traffic_done() && model.pending_up(1) == 0 && model.pending_down(1) == 0;
+  endfunction
+
+  // Wait until everything sent has arrived, or nothing has moved for 40 us, then settle the losses
+  task automatic wait_quiet(realtime limit, string where);
+    realtime start;
+    realtime last_move;
+    int moved;
+    int now_moved;
+    start = $realtime;
+    last_move = $realtime;
+    moved = -1;
+    while (!all_arrived() && $realtime - start < limit && $realtime - last_move < 40000) begin
+      #500;
+      now_moved = model.up_delivered + model.down_delivered + in_frames_taken;
+      if (now_moved != moved || fabric[0].sending || fabric[1].sending || fabric[0].receiving || fabric[1].receiving) begin
+        moved = now_moved;
+        last_move = $realtime;
+      end
+    end
+    if (!traffic_done())
+      tb_error($sformatf("%s: traffic not done after %0.0f ns (srv_in %0d, fabric %0d/%0d, up %0d, down %0d)",
+                         where, $realtime - start, queued_in_frames(), fabric[0].send_queue.size(), fabric[1].send_queue.size(),
+                         model.pending_up(0), model.pending_down(0)));
+    model.settle();
+  endtask
+
+  task automatic wait_link(int uplink, realtime limit);
+    realtime start;
+    start = $realtime;
+    while (!fabric[uplink].active && $realtime - start < limit)
+      #100;
+    if (!fabric[uplink].active)
+      tb_error($sformatf("uplink %0d not up after %0.0f ns", uplink, limit));
+  endtask
+
+  task automatic wait_tables_ready();
+    logic [31:0] status;
+    realtime start;
+    start = $realtime;
+    status = 0;
+    while (status[0] !== 1'b1 && $realtime - start < 50000)
+      cfg_read(16'h000C, status);
+    if (status[0] !== 1'b1)
+      tb_error("STATUS tables ready never set");
+  endtask
+
+  // Software after a hold: wait until the logins of the uplinks are held, then write their entries
+  task automatic rewrite_held(bit [1:0] uplinks, int move_to = -1);
+    logic [31:0] expected;
+    logic [31:0] held;
+    realtime start;
+    expected = 0;
+    for (int login = 0; login < active_logins && login < 32; login++)
+      if (model.forward[login][31] && uplinks[uplink_of(login)])
+        expected[login] = 1'b1;
+    start = $realtime;
+    held = 0;
+    while ((held & expected) != expected && $realtime - start < 60000)
+      cfg_read(16'h0100, held);
+    if ((held & expected) != expected)
+      tb_error($sformatf("HELD0 %08h, expected bits %08h after the uplink went down", held, expected));
+    for (int login = 0; login < 32; login++)
+      if (expected[login])
+        write_forward(login, forward_entry(login, (move_to < 0) ? uplink_of(login) : move_to));
+  endtask
+
+  task automatic wait_released(realtime limit);
+    logic [31:0] held;
+    realtime start;
+    start = $realtime;
+    held = 32'hFFFFFFFF;
+    while (held != 0 && $realtime - start < limit)
+      cfg_read(16'h0100, held);
+    if (held != 0)
+      tb_error($sformatf("HELD0 still %08h", held));
+  endtask
+
+  // Counters against the model
+  task automatic check_counters(string where);
+    logic [31:0] value[COUNTERS];
+    int normal;
+    for (int i = 0; i < COUNTERS; i++)
+      cfg_read(16'h0040 + 16'(4 * i), value[i]);
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (i == C_DOWN_FRAMES0 || i == C_DOWN_FRAMES1 || i == C_FRAMES_LOST)
+        continue;
+      if (value[i] != 32'(model.counter[i]))
+        tb_error($sformatf("%s: counter %04h is %0d, model %0d", where, 16'h40 + 4 * i, value[i], model.counter[i]));
+    end
+    if (value[C_FRAMES_LOST] != 32'(model.up_lost - model.pcs_cut))
+      tb_error($sformatf("%s: FRAMES_LOST %0d, but %0d frames were lost and %0d cut by the PCS",
+                         where, value[C_FRAMES_LOST], model.up_lost, model.pcs_cut));
+    // DOWN_FRAMES counts at least the good frames and at most every frame passed
+    for (int u = 0; u < 2; u++) begin
+      normal = model.down_normal[u];
+      if (value[C_DOWN_FRAMES0 + u] < 32'(normal) || value[C_DOWN_FRAMES0 + u] > 32'(normal + model.down_other[u] + model.down_aborted_seen))
+        tb_error($sformatf("%s: DOWN_FRAMES%0d is %0d, expected %0d good frames (+%0d other)", where, u,
+                           value[C_DOWN_FRAMES0 + u], normal, model.down_other[u]));
+    end
+    $display("%0.0f ns %s: counters up %0d/%0d/%0d/%0d sent %0d/%0d down %0d/%0d crc %0d lookup %0d aborted %0d refused %0d lost %0d",
+             $realtime, where, value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7],
+             value[8], value[9], value[10], value[11], value[12]);
+  endtask
+
+  function automatic void reset_model_counts();
+    for (int u = 0; u < 2; u++) begin
+      model.down_normal[u] = 0;
+      model.down_other[u] = 0;
+    end
+    model.down_aborted_seen = 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  task automatic power_on();
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    rst_up0_rx_n = 1'b0;
+    rst_up1_rx_n = 1'b0;
+    rst_up_tx_n = 1'b0;
+    #300;
+    rst_up_tx_n = 1'b1;
+    #20;
+    rst_up0_rx_n = 1'b1;
+    rst_up1_rx_n = 1'b1;
+    #20;
+    rst_cfg_n = 1'b1;
+    @(posedge clk_core);
+    #1;
+    rst_core_n = 1'b1;
+    outputs_checked = 1;
+    // a forward write issued as the core reset ends waits for the table clear and is kept
+    if (test_name == "registers") begin
+      write_forward(0, forward_entry(0, 0));
+      cfg_expect(16'h1000, forward_entry(0, 0));
+    end
+    wait_tables_ready();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Background traffic
+  bit background = 0;
+  int background_words_max = 537;
+  int background_gap_ns = 2000;
+
+  task automatic background_traffic();
+    fork
+      begin
+        while (1) begin
+          #(background_gap_ns);
+          if (background) begin
+            for (int u = 0; u < 2; u++) begin
+              if (fabric[u].send_queue.size() < 2 && !fabric[u].pause_send)
+                send_down(u, random_login(u), $urandom_range(background_words_max, 9));
+              if (queued_in_frames() < 6)
+                send_up(random_login(u), $urandom_range(background_words_max, 9));
+            end
+          end
+        end
+      end
+    join_none
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // workload
+  task automatic run_workload();
+    int worst;
+    realtime start;
+    realtime window;
+    real rate;
+    configure(16);
+    wait_link(0, 20000);
+    wait_link(1, 20000);
+
+    // srv_in beats for a maximum frame with pages free
+    send_up(3, 537);
+    wait_quiet(100000, "first frame");
+    if (in_last_words != 537)
+      tb_error("frame_cycles: wrong frame measured on srv_in");
+    worst = in_last_cycles;
+    $display("srv_in: 537-word frame in %0d cycles", in_last_cycles);
+
+    // srv_out beats for a frame that has fully arrived
+    srv_out_hold = 1;
+    send_down(0, 5, 537);
+    poll_start = $realtime;
+    while (!(fabric[0].frames_sent > 0) && $realtime - poll_start < 200000)
+      #20;
+    #3000;
+    srv_out_hold = 0;
+    wait_quiet(100000, "buffered frame");
+    $display("srv_out: buffered 537-word frame in %0d cycles", out_last_cycles);
+    if (out_last_cycles > worst)
+      worst = out_last_cycles;
+    $display("FIGURE frame_cycles %0d", worst);
+    if (worst > 269)
+      tb_error($sformatf("frame_cycles %0d above 269", worst));
+
+    // D_ID latency, srv_out idle and ready
+    model.did_latency_worst = 0;
+    send_down(1, 12, 100);
+    wait_quiet(50000, "latency frame");
+    $display("FIGURE did_latency_cycles %0d", int'($ceil(model.did_latency_last / core_period)));
+    if (model.did_latency_last > 16 * core_period || model.did_latency_last <= 0)
+      tb_error($sformatf("D_ID word left srv_out %0.1f ns after it was sampled, limit 16 core cycles", model.did_latency_last));
+
+    // Sustained maximum frames, both directions, both uplinks
+    fabric[0].clear_statistics();
+    fabric[1].clear_statistics();
+    model.clear_rates();
+    for (int i = 0; i < 10; i++) begin
+      for (int u = 0; u < 2; u++) begin
+        send_down(u, random_login(u), 537);
+        send_up(random_login(u), 537);
+      end
+    end
+    wait_quiet(400000, "maximum frames");
+    for (int u = 0; u < 2; u++) begin
+      window = fabric[u].last_eof_time - fabric[u].first_sof_time;
+      rate = (window > 0) ? fabric[u].bytes_delivered * 1000.0 / window : 0.0;
+      $display("FIGURE up%0d_rate_mbps %0d", u, int'(rate));
+      window = model.down_last[u] - model.down_first[u];
+      rate = (window > 0) ? model.down_bytes[u] * 1000.0 / window : 0.0;
+      $display("FIGURE down%0d_rate_mbps %0d", u, int'(rate));
+    end
+    $display("uplink line rate 212.5 MB/s each way");
+
+    // Mixed frames with random srv_out stalls
+    srv_out_stall_percent = 20;
+    srv_in_gap_percent = 10;
+    for (int i = 0; i < 30; i++) begin
+      for (int u = 0; u < 2; u++) begin
+        send_down(u, random_login(u), random_words());
+        send_up(random_login(u), random_words());
+      end
+    end
+    wait_quiet(600000, "mixed frames");
+    srv_out_stall_percent = 0;
+    srv_in_gap_percent = 0;
+    check_counters("workload");
+
+    // Idle tail
+    $display("FIGURE idle_start_ns %0d", int'($realtime));
+    #20000;
+    $display("FIGURE idle_end_ns %0d", int'($realtime));
+    check_counters("idle tail");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // restart: 20 stops of each receive clock
+  task automatic stop_clock(int uplink, realtime length);
+    if (uplink == 0) begin
+      loss0 = 1'b1;
+      rx_run0 = 0;
+    end else begin
+      loss1 = 1'b1;
+      rx_run1 = 0;
+    end
+    #(length);
+    if (uplink == 0) begin
+      rx_run0 = 1;
+      loss0 = 1'b0;
+    end else begin
+      rx_run1 = 1;
+      loss1 = 1'b0;
+    end
+  endtask
+
+  // Stop a receive clock, and restart it once the other uplink's frames have left the buffer
+  task automatic stop_clock_drained(int uplink, realtime length);
+    realtime start;
+    start = $realtime;
+    if (uplink == 0) begin
+      loss0 = 1'b1;
+      rx_run0 = 0;
+    end else begin
+      loss1 = 1'b1;
+      rx_run1 = 0;
+    end
+    #(length);
+    while (model.down_queue[1 - uplink].size() > 0 && $realtime - start < 50000)
+      #100;
+    #500;
+    if (uplink == 0) begin
+      rx_run0 = 1;
+      loss0 = 1'b0;
+    end else begin
+      rx_run1 = 1;
+      loss1 = 1'b0;
+    end
+  endtask
+
+  task automatic run_restart();
+    logic [31:0] lost_before;
+    logic [31:0] lost_after;
+    int kind;
+    int login;
+    int delivered;
+    configure(16);
+    wait_link(0, 20000);
+    wait_link(1, 20000);
+    background_words_max = 200;
+    background_gap_ns = 1500;
+    background = 1;
+    background_traffic();
+    for (int event_index = 0; event_index < 40; event_index++) begin
+      int u;
+      u = event_index % 2;
+      kind = (event_index / 2) % 3;
+      if (kind == 2) begin
+        background = 0;
+        wait_quiet(200000, "before an idle stop");
+      end
+      cfg_read(16'h0070, lost_before);
+      // the 64-cycle bound needs buffer room, so the other uplink's downstream traffic pauses
+      fabric[1 - u].pause_send = 1;
+      while (fabric[1 - u].sending)
+        #20;
+      $display("%0.0f ns: restart event %0d, uplink %0d, %s", $realtime, event_index, u,
+               (kind == 0) ? "mid-frame" : (kind == 1) ? "mid-remap" : "idle");
+      if (kind == 0) begin
+        // mid-frame: wait until a frame is on the wire in either direction
+        fork
+          begin
+            send_down(u, random_login(u), 300);
+            send_up(random_login(u), 300);
+          end
+        join
+        poll_start = $realtime;
+        while (!(fabric[u].sending || fabric[u].receiving) && $realtime - poll_start < 200000)
+          #20;
+        #($urandom_range(2000, 100));
+      end else if (kind == 1) begin
+        // mid-remap: a software hold that is not yet released
+        login = random_login(u);
+        send_up(login, 200);
+        send_up(login, 200);
+        cfg_write(16'h0018, login);
+        #($urandom_range(800, 100));
+      end
+      stop_clock_drained(u, $urandom_range(3000, 500));
+      rewrite_held(2'b01 << u);
+      wait_link(u, 20000);
+      fabric[1 - u].pause_send = 0;
+      if (kind == 2) begin
+        wait_quiet(200000, "after an idle stop");
+        cfg_read(16'h0070, lost_after);
+        if (lost_after != lost_before)
+          tb_error($sformatf("FRAMES_LOST rose from %0d to %0d over an idle clock stop", lost_before, lost_after));
+        background = 1;
+      end
+      // the uplink passes frames again
+      delivered = fabric[u].frames_delivered;
+      send_up(random_login(u), 60);
+      send_down(u, random_login(u), 60);
+      fork
+        begin
+          realtime start;
+          start = $realtime;
+          while (fabric[u].frames_delivered == delivered && $realtime - start < 100000)
+            #200;
+          if (fabric[u].frames_delivered == delivered)
+            tb_error($sformatf("uplink %0d passes no upstream frame after restart %0d", u, event_index));
+        end
+      join
+      cfg_read(16'h0070, lost_after);
+      if (lost_after - lost_before > 1)
+        tb_error($sformatf("%0d frames written off at one clock stop, at most one is in flight", lost_after - lost_before));
+    end
+    background = 0;
+    wait_quiet(400000, "restart end");
+    wait_released(20000);
+    check_counters("restart");
+    $display("restart: link reset fell at most %0d/%0d receive cycles after a restart",
+             fabric[0].restart_worst, fabric[1].restart_worst);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // remap
+  task automatic run_remap();
+    logic [31:0] value;
+    realtime start;
+    int delivered;
+    configure(16);
+    wait_link(0, 20000);
+    wait_link(1, 20000);
+
+    // Software remap of login 1 with frames queued behind a withheld R_RDY
+    $display("%0.0f ns: Software remap of login 1 with frames queued behind a withheld R_RDY", $realtime);
+    fabric[0].hold_rrdy = 1;
+    delivered = fabric[0].frames_delivered;
+    for (int i = 0; i < 5; i++)
+      send_up(1, 100);
+    poll_start = $realtime;
+    while (fabric[0].frames_delivered == delivered && $realtime - poll_start < 100000)
+      #200;
+    #2000;
+    cfg_write(16'h0014, 32'h3F);
+    cfg_write(16'h0010, 32'h3F);
+    cfg_write(16'h0018, 1);
+    cfg_expect(16'h0100, 32'h2, 32'h2);
+    start = $realtime;
+    value = 0;
+    while (value[1] !== 1'b1 && $realtime - start < 20000)
+      cfg_read(16'h0120, value);
+    if (value[1] !== 1'b1)
+      tb_error("login 1 not drained after REMAP");
+    cfg_expect(16'h0010, 32'h1, 32'h1);
+    if (cfg_irq !== 1'b1)
+      tb_error("cfg_irq low with a drained login and the interrupt enabled");
+    cfg_write(16'h0018, 1);
+    write_forward(1, forward_entry(1, 1));
+    wait_quiet(100000, "software remap");
+    cfg_expect(16'h0100, 32'h0);
+    cfg_expect(16'h0120, 32'h0);
+    fabric[0].release_rrdy();
+
+    // Remap of a streaming login, entry written before the drain is done
+    $display("%0.0f ns: Remap of a streaming login, entry written before the drain is done", $realtime);
+    delivered = fabric[0].frames_delivered;
+    for (int i = 0; i < 12; i++)
+      send_up(2, $urandom_range(537, 9));
+    poll_start = $realtime;
+    while (fabric[0].frames_delivered < delivered + 5 && $realtime - poll_start < 200000)
+      #200;
+    cfg_write(16'h0018, 2);
+    write_forward(2, forward_entry(2, 1));
+    wait_quiet(200000, "streaming remap");
+
+    // Remap by uplink loss with frames queued
+    $display("%0.0f ns: Remap by uplink loss with frames queued", $realtime);
+    fabric[0].hold_rrdy = 1;
+    for (int login = 0; login < 8; login++)
+      for (int i = 0; i < 2; i++)
+        send_up(login, $urandom_range(300, 9));
+    #20000;
+    fabric[0].fail_link = 1;
+    rewrite_held(2'b01, 1);
+    wait_quiet(400000, "remap by link loss");
+    fabric[0].fail_link = 0;
+    fabric[0].hold_rrdy = 0;
+    wait_link(0, 20000);
+    check_counters("after link loss remap");
+
+    // Back to uplink 0 through a software remap
+    for (int login = 0; login < 8; login++)
+      cfg_write(16'h0018, login);
+    for (int login = 0; login < 8; login++)
+      write_forward(login, forward_entry(login, 0));
+    wait_released(20000);
+
+    // DR-6: uplink 0 down and every port sending
+    $display("%0.0f ns: DR-6: uplink 0 down and every port sending", $realtime);
+    fabric[0].fail_link = 1;
+    #5000;
+    fabric[1].clear_statistics();
+    for (int i = 0; i < 2; i++)
+      for (int login = 0; login < 16; login++)
+        send_up(login, 537);
+    start = $realtime;
+    #100000;
+    $display("DR-6: uplink 1 carried %0d frames in %0.0f ns with uplink 0 down", fabric[1].frames_delivered, $realtime - start);
+    if (fabric[1].frames_delivered < 6)
+      tb_error($sformatf("uplink 1 carried only %0d frames while uplink 0 was down", fabric[1].frames_delivered));
+    fabric[0].fail_link = 0;
+    rewrite_held(2'b01);
+    wait_quiet(800000, "DR-6");
+
+    // Case 4: three maximum frames queued for uplink 0 without credit, then uplink 0 fails
+    $display("%0.0f ns: Case 4: three maximum frames queued for uplink 0 without credit, then uplink 0 fails", $realtime);
+    fabric[0].hold_rrdy = 1;
+    send_up(0, 100);
+    poll_start = $realtime;
+    while (model.pending_up(1) > 0 && $realtime - poll_start < 100000)
+      #200;
+    send_up(0, 537);
+    send_up(1, 537);
+    send_up(2, 537);
+    #15000;
+    fabric[0].fail_link = 1;
+    fabric[1].clear_statistics();
+    for (int i = 0; i < 8; i++)
+      send_up(8 + i, 537);
+    #90000;
+    if (fabric[1].frames_delivered < 6)
+      tb_error($sformatf("case 4: uplink 1 carried only %0d of 8 frames while uplink 0 failed", fabric[1].frames_delivered));
+    fabric[0].fail_link = 0;
+    fabric[0].hold_rrdy = 0;
+    rewrite_held(2'b01);
+    wait_quiet(400000, "case 4");
+
+    // Case 1: rx-only clear while an upstream frame is partly sent, then remap to uplink 1
+    $display("%0.0f ns: Case 1: rx-only clear while an upstream frame is partly sent, then remap to uplink 1", $realtime);
+    wait_link(0, 20000);
+    send_up(3, 537);
+    send_up(3, 537);
+    poll_start = $realtime;
+    while (!(fabric[0].receiving) && $realtime - poll_start < 200000)
+      #20;
+    #3000;
+    rst_up0_rx_n = 1'b0;
+    #200;
+    rst_up0_rx_n = 1'b1;
+    rewrite_held(2'b01, 1);
+    for (int i = 0; i < 3; i++)
+      send_up(3, 200);
+    wait_quiet(400000, "case 1");
+    wait_link(0, 20000);
+    check_counters("remap");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // resets
+  task automatic traffic_both_ways(int frames);
+    for (int i = 0; i < frames; i++)
+      for (int u = 0; u < 2; u++) begin
+        send_down(u, random_login(u), $urandom_range(300, 9));
+        send_up(random_login(u), $urandom_range(300, 9));
+      end
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    logic [1:0] response;
+    int delivered[2];
+    int link_ups_before;
+    configure(16);
+    wait_link(0, 20000);
+    wait_link(1, 20000);
+    background_words_max = 400;
+    background = 1;
+    background_traffic();
+    #30000;
+
+    // cfg reset alone: the core keeps going
+    $display("%0.0f ns: cfg reset alone: the core keeps going", $realtime);
+    cfg_write(16'h0014, 32'h18);
+    if (cfg_irq !== 1'b1) begin
+      repeat (20) @(posedge clk_cfg);
+    end
+    if (cfg_irq !== 1'b1)
+      tb_error("cfg_irq low with link-up status enabled");
+    fork
+      begin
+        logic [31:0] data;
+        logic [1:0] lost_response;
+        axi_read(16'h0000, data, lost_response);
+      end
+      begin
+        repeat (3) @(posedge clk_cfg);
+        #2;
+        rst_cfg_n = 1'b0;
+      end
+    join
+    repeat (4) @(posedge clk_cfg);
+    #1;
+    // access in the first cycle after the reset
+    rst_cfg_n = 1'b1;
+    fork
+      begin
+        logic [31:0] data;
+        logic [1:0] first_response;
+        axi_read(16'h0000, data, first_response, 1);
+        if (data !== 32'h4E505631 || first_response !== 2'b00)
+          tb_error($sformatf("ID read in the first cycle after rst_cfg_n returned %08h, response %0d", data, first_response));
+      end
+      begin
+        for (int i = 0; i < 2; i++) begin
+          @(posedge clk_cfg);
+          if (cfg_arready || cfg_awready || cfg_wready)
+            tb_error($sformatf("cfg port ready %0d cycles after rst_cfg_n rose", i));
+        end
+      end
+    join
+    cfg_expect(16'h0014, 32'h18);
+    repeat (20) @(posedge clk_cfg);
+    if (cfg_irq !== 1'b1)
+      tb_error("cfg_irq not restored after rst_cfg_n");
+    cfg_write(16'h0014, 32'h0);
+    #20000;
+
+    // Each uplink's receive reset alone, mid-traffic
+    for (int u = 0; u < 2; u++) begin
+      link_ups_before = fabric[1 - u].link_ups;
+      $display("%0.0f ns: rst_up%0d_rx_n", $realtime, u);
+      poll_start = $realtime;
+      while (!(fabric[u].sending || fabric[u].receiving) && $realtime - poll_start < 200000)
+        #20;
+      #($urandom_range(1500, 200));
+      if (u == 0)
+        rst_up0_rx_n = 1'b0;
+      else
+        rst_up1_rx_n = 1'b0;
+      #300;
+      delivered[1 - u] = fabric[1 - u].frames_delivered;
+      if (u == 0)
+        rst_up0_rx_n = 1'b1;
+      else
+        rst_up1_rx_n = 1'b1;
+      rewrite_held(2'b01 << u);
+      wait_link(u, 20000);
+      #20000;
+      if (fabric[1 - u].link_ups != link_ups_before)
+        tb_error($sformatf("uplink %0d went down at the receive reset of uplink %0d", 1 - u, u));
+    end
+    background = 0;
+    traffic_both_ways(4);
+    wait_quiet(400000, "receive resets");
+    check_counters("receive resets");
+
+    // Transmit reset: both uplinks go down, IDLE and link reset during it
+    $display("%0.0f ns: Transmit reset: both uplinks go down, IDLE and link reset during it", $realtime);
+    background = 1;
+    #20000;
+    poll_start = $realtime;
+    while (!(fabric[0].receiving || fabric[1].receiving) && $realtime - poll_start < 200000)
+      #20;
+    #500;
+    @(posedge clk_up_tx);
+    #1;
+    rst_up_tx_n = 1'b0;
+    tx_reset_check = 1'b1;
+    #400;
+    @(posedge clk_up_tx);
+    #1;
+    tx_reset_check = 1'b0;
+    rst_up_tx_n = 1'b1;
+    rewrite_held(2'b11);
+    wait_link(0, 20000);
+    wait_link(1, 20000);
+    background = 0;
+    traffic_both_ways(4);
+    wait_quiet(400000, "transmit reset");
+    check_counters("transmit reset");
+
+    // Core reset alone, mid-traffic
+    $display("%0.0f ns: Core reset alone, mid-traffic", $realtime);
+    background = 1;
+    #20000;
+    poll_start = $realtime;
+    while (!(fabric[0].sending || fabric[1].receiving) && $realtime - poll_start < 200000)
+      #20;
+    #700;
+    background = 0;
+    rst_core_n = 1'b0;
+    model.core_reset();
+    reset_model_counts();
+    for (int p = 0; p < 16; p++)
+      port_queue[p].delete();
+    fabric[0].send_queue.delete();
+    fabric[1].send_queue.delete();
+    #400;
+    // a frame, a register write and a table write waiting as the reset ends
+    send_up(200, 60, 0, 4);
+    port_queue[4][0].force_start = 1;
+    @(posedge clk_core);
+    #1;
+    rst_core_n = 1'b1;
+    write_prefix(16'h7A31);
+    write_reverse(4, reverse_entry(4));
+    cfg_expect(16'h2000 + 4 * 4, reverse_entry(4));
+    cfg_expect(16'h1000 + 4 * 5, 32'h0);
+    cfg_expect(16'h0004, 32'h7A31);
+    wait_tables_ready();
+    configure(16);
+    wait_link(0, 40000);
+    wait_link(1, 40000);
+    traffic_both_ways(4);
+    wait_quiet(400000, "core reset");
+    check_counters("core reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // errors
+  task automatic run_errors();
+    logic [31:0] value;
+    int aborted;
+    configure(16);
+    wait_link(0, 20000);
+    wait_link(1, 20000);
+
+    // Upstream CRC, invalid login, port mismatch
+    $display("%0.0f ns: Upstream CRC, invalid login, port mismatch", $realtime);
+    send_up(4, 100, 1);
+    send_up(4, 100);
+    send_up(40, 100);
+    send_up(5, 100, 0, 6);
+    send_up(5, 100);
+    wait_quiet(100000, "upstream errors");
+    check_counters("upstream errors");
+
+    // Format errors: short, long, a word outside a frame, a SOF inside an open frame
+    $display("%0.0f ns: Format errors: short, long, a word outside a frame, a SOF inside an open frame", $realtime);
+    send_up(6, 8);
+    send_up(6, 538);
+    send_up(6, 20);
+    port_queue[6][port_queue[6].size() - 1].stray = 1;
+    send_up(6, 100);
+    port_queue[6][port_queue[6].size() - 1].truncate_beats = 10;
+    send_up(6, 100);
+    port_queue[6][port_queue[6].size() - 1].force_start = 1;
+    model.counter[C_UP_FORMAT] += 2;
+    wait_quiet(100000, "format errors");
+    check_counters("format errors");
+
+    // Downstream CRC error and invalid reverse entry
+    $display("%0.0f ns: Downstream CRC error and invalid reverse entry", $realtime);
+    send_down(0, 3, 200, 1);
+    send_down(1, 9, 200);
+    fabric[1].send_queue[0].w[1][7:0] = 8'h80;
+    fabric[1].send_queue[0].w[fabric[1].send_queue[0].w.size() - 2] = frame_crc(fabric[1].send_queue[0].w);
+    send_down(1, 10, 100);
+    wait_quiet(100000, "downstream errors");
+    check_counters("downstream errors");
+
+    // Frame cut by link loss ends with EOFa
+    $display("%0.0f ns: Frame cut by link loss ends with EOFa", $realtime);
+    aborted = model.down_aborted_seen;
+    send_down(0, 2, 537);
+    poll_start = $realtime;
+    while (!(fabric[0].sending && fabric[0].send_index > 200) && $realtime - poll_start < 200000)
+      #20;
+    fabric[0].fail_link = 1;
+    #3000;
+    if (model.down_aborted_seen != aborted + 1)
+      tb_error("frame cut by a link loss did not end with EOFa on srv_out");
+    fabric[0].fail_link = 0;
+    rewrite_held(2'b01);
+    wait_link(0, 20000);
+    send_down(0, 2, 100);
+    wait_quiet(100000, "link loss abort");
+    check_counters("link loss abort");
+
+    // Refused forward write
+    $display("%0.0f ns: Refused forward write", $realtime);
+    cfg_write(16'h0010, 32'h3F);
+    cfg_write(16'h0014, 32'h20);
+    write_forward(6, forward_entry(6, 1), 2'b10);
+    cfg_expect(16'h1000 + 4 * 6, forward_entry(6, 0));
+    cfg_expect(16'h0010, 32'h20, 32'h20);
+    repeat (10) @(posedge clk_cfg);
+    if (cfg_irq !== 1'b1)
+      tb_error("cfg_irq low after a refused write");
+    cfg_write(16'h0010, 32'h20);
+    cfg_expect(16'h0010, 32'h0, 32'h20);
+    repeat (10) @(posedge clk_cfg);
+    if (cfg_irq !== 1'b0)
+      tb_error("cfg_irq high after IRQ_STATUS was cleared");
+    cfg_write(16'h0014, 32'h0);
+
+    // Entry made invalid while frames are queued: discarded at egress
+    $display("%0.0f ns: Entry made invalid while frames are queued: discarded at egress", $realtime);
+    fabric[0].hold_rrdy = 1;
+    send_up(7, 60);
+    poll_start = $realtime;
+    while (model.pending_up(1) > 0 && $realtime - poll_start < 100000)
+      #200;
+    send_up(7, 60);
+    send_up(7, 60);
+    #10000;
+    value = forward_entry(7, 0);
+    value[31] = 1'b0;
+    write_forward(7, value);
+    model.up_discard_queued(7);
+    fabric[0].release_rrdy();
+    #20000;
+    write_forward(7, forward_entry(7, 0));
+    send_up(7, 60);
+    wait_quiet(100000, "egress discard");
+    check_counters("errors");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // stalls
+  task automatic run_stalls();
+    int up_before[2];
+    realtime start;
+    real rate;
+    logic [31:0] lost_before;
+    logic [31:0] lost_after;
+    int up_lost_before;
+    int down_lost_before;
+
+    // DR-3, DR-4, DR-5: server stalled at link-up, both uplinks sending maximum frames
+    $display("%0.0f ns: DR-3, DR-4, DR-5: server stalled at link-up, both uplinks sending maximum frames", $realtime);
+    for (int u = 0; u < 2; u++)
+      for (int i = 0; i < 4; i++)
+        send_down(u, (u == 0) ? i : 8 + i, 537);
+    for (int i = 0; i < 6; i++) begin
+      send_up(i, 537);
+      send_up(8 + i, 537);
+    end
+    #60000;
+    $display("stall at link-up: upstream frames delivered %0d/%0d during the stall",
+             fabric[0].frames_delivered, fabric[1].frames_delivered);
+    if (fabric[0].frames_delivered < 2 || fabric[1].frames_delivered < 2)
+      tb_error("upstream stopped while the server port stalled (R_RDY behind a stalled frame)");
+    srv_out_hold = 0;
+    wait_quiet(400000, "stall at link-up");
+
+    // DR-3: uplink 1 comes up after uplink 0 has filled the buffer
+    $display("%0.0f ns: DR-3: uplink 1 comes up after uplink 0 has filled the buffer", $realtime);
+    fabric[1].fail_link = 1;
+    #3000;
+    rewrite_held(2'b10);
+    srv_out_hold = 1;
+    for (int i = 0; i < 3; i++)
+      send_down(0, i, 537);
+    #40000;
+    fabric[1].fail_link = 0;
+    wait_link(1, 40000);
+    for (int i = 0; i < 3; i++)
+      send_down(1, 8 + i, 537);
+    #40000;
+    srv_out_hold = 0;
+    wait_quiet(400000, "late uplink");
+
+    // Case 2: uplink 1 loses its clock and recovers while the buffer is full
+    $display("%0.0f ns: Case 2: uplink 1 loses its clock and recovers while the buffer is full", $realtime);
+    srv_out_hold = 1;
+    for (int i = 0; i < 3; i++) begin
+      send_down(0, i, 537);
+      send_down(1, 8 + i, 537);
+    end
+    #30000;
+    fabric[1].check_restart = 0;
+    stop_clock(1, 2000);
+    rewrite_held(2'b10);
+    #20000;
+    srv_out_hold = 0;
+    wait_link(1, 60000);
+    fabric[1].check_restart = 1;
+    for (int i = 0; i < 3; i++)
+      send_down(1, 8 + i, 537);
+    wait_quiet(400000, "case 2");
+
+    // Case 3: the PCS raises link active long after the clock returns
+    $display("%0.0f ns: Case 3: the PCS raises link active long after the clock returns", $realtime);
+    cfg_read(16'h0070, lost_before);
+    up_lost_before = model.up_lost;
+    down_lost_before = model.down_lost;
+    fabric[0].link_up_delay = 700;
+    stop_clock(0, 1500);
+    rewrite_held(2'b01);
+    for (int i = 0; i < 3; i++) begin
+      send_up(i, 300);
+      send_down(0, i, 300);
+    end
+    wait_quiet(400000, "case 3");
+    cfg_read(16'h0070, lost_after);
+    if (lost_after != lost_before || model.up_lost != up_lost_before || model.down_lost != down_lost_before)
+      tb_error("case 3: frames lost while the link came up late");
+    fabric[0].link_up_delay = 12;
+
+    // Case 6: sustained downstream rate with both uplinks busy both ways
+    $display("%0.0f ns: Case 6: sustained downstream rate with both uplinks busy both ways", $realtime);
+    model.clear_rates();
+    for (int i = 0; i < 10; i++)
+      for (int u = 0; u < 2; u++) begin
+        send_down(u, random_login(u), 537);
+        send_up(random_login(u), 537);
+      end
+    wait_quiet(400000, "sustained");
+    start = (model.down_first[0] < model.down_first[1]) ? model.down_first[0] : model.down_first[1];
+    rate = (model.down_bytes[0] + model.down_bytes[1]) * 1000.0 /
+           (((model.down_last[0] > model.down_last[1]) ? model.down_last[0] : model.down_last[1]) - start);
+    $display("FIGURE sustained_down_mbps %0d", int'(rate));
+    $display("sustained downstream rate %0.1f MB/s, pass bound %0.0f MB/s total", rate, SUSTAINED_DOWN_MIN_MBPS);
+    if (rate < SUSTAINED_DOWN_MIN_MBPS)
+      tb_error($sformatf("sustained downstream rate %0.1f MB/s below %0.0f MB/s", rate, SUSTAINED_DOWN_MIN_MBPS));
+    check_counters("stalls");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // registers
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [1:0] response;
+    logic [15:0] unmapped[$];
+
+    // identification and reset values
+    cfg_expect(16'h0000, 32'h4E505631);
+    cfg_expect(16'h0003, 32'h4E505631);
+    cfg_expect(16'h0004, 32'h0);
+    cfg_expect(16'h0008, 32'h00000101);
+    cfg_expect(16'h0014, 32'h0);
+    cfg_expect(16'h0018, 32'h0);
+    for (int i = 0; i < COUNTERS; i++)
+      cfg_expect(16'h0040 + 16'(4 * i), 32'h0);
+    for (int i = 0; i < 16; i++)
+      cfg_expect(16'h0100 + 16'(4 * i), 32'h0);
+
+    // read-write bits and strobes
+    cfg_write(16'h0004, 32'hFFFFFFFF);
+    cfg_expect(16'h0004, 32'h0000FFFF);
+    cfg_write(16'h0004, 32'h12345678, 2'b00, 4'b0010);
+    cfg_expect(16'h0004, 32'h000056FF);
+    cfg_write(16'h0004, 32'h12345678, 2'b00, 4'b1101);
+    cfg_expect(16'h0004, 32'h00005678);
+    cfg_write(16'h0004, 32'h0);
+    cfg_write(16'h0008, 32'hAABBCCDD);
+    cfg_expect(16'h0008, 32'h0000CCDD);
+    cfg_write(16'h0008, 32'h00000101);
+    cfg_write(16'h0014, 32'hFFFFFFFF);
+    cfg_expect(16'h0014, 32'h0000003F);
+    cfg_write(16'h0014, 32'h0);
+    cfg_write(16'h0040, 32'h12345678);
+    cfg_expect(16'h0040, 32'h0);
+    cfg_write(16'h000C, 32'hFFFFFFFF);
+    cfg_write(16'h0100, 32'hFFFFFFFF);
+    cfg_expect(16'h0100, 32'h0);
+
+    // write orders
+    begin
+      logic [1:0] r;
+      axi_write(16'h0004, 32'h0000A5A5, 4'hF, r, 1);
+      if (r !== 2'b00)
+        tb_error("write with address first failed");
+      cfg_expect(16'h0004, 32'h0000A5A5);
+      axi_write(16'h0004, 32'h00005A5A, 4'hF, r, 2);
+      if (r !== 2'b00)
+        tb_error("write with data first failed");
+      cfg_expect(16'h0004, 32'h00005A5A);
+    end
+
+    // a read and a write waiting together: the read goes first
+    begin
+      int cycles;
+      bit read_done;
+      bit write_done;
+      axi_lock();
+      @(posedge clk_cfg);
+      #1;
+      cfg_araddr = 16'h0004;
+      cfg_arvalid = 1'b1;
+      cfg_rready = 1'b1;
+      cfg_awaddr = 16'h0004;
+      cfg_awvalid = 1'b1;
+      cfg_wdata = 32'h0000C3C3;
+      cfg_wstrb = 4'hF;
+      cfg_wvalid = 1'b1;
+      cfg_bready = 1'b1;
+      read_done = 0;
+      write_done = 0;
+      cfg_arvalid_drop = 0;
+      cfg_awvalid_drop = 0;
+      cfg_wvalid_drop = 0;
+      cycles = 0;
+      while (!(read_done && write_done) && cycles < 2000) begin
+        @(posedge clk_cfg);
+        cycles++;
+        if (cfg_arvalid && cfg_arready)
+          cfg_arvalid_drop = 1;
+        if (cfg_awvalid && cfg_awready)
+          cfg_awvalid_drop = 1;
+        if (cfg_wvalid && cfg_wready)
+          cfg_wvalid_drop = 1;
+        if (cfg_rvalid && cfg_rready && !read_done) begin
+          read_done = 1;
+          if (write_done)
+            tb_error("write answered before a read that waited with it");
+          if (cfg_rdata !== 32'h00005A5A)
+            tb_error($sformatf("read waiting with a write returned %08h, expected the old 00005A5A", cfg_rdata));
+        end
+        if (cfg_bvalid && cfg_bready && !write_done) begin
+          write_done = 1;
+          if (cfg_bresp !== 2'b00)
+            tb_error("write waiting with a read failed");
+        end
+        #1;
+        if (cfg_arvalid_drop)
+          cfg_arvalid = 1'b0;
+        if (cfg_awvalid_drop)
+          cfg_awvalid = 1'b0;
+        if (cfg_wvalid_drop)
+          cfg_wvalid = 1'b0;
+        if (read_done)
+          cfg_rready = 1'b0;
+        if (write_done)
+          cfg_bready = 1'b0;
+      end
+      if (!(read_done && write_done))
+        tb_error("read and write together did not both finish");
+      cfg_arvalid = 1'b0;
+      cfg_awvalid = 1'b0;
+      cfg_wvalid = 1'b0;
+      cfg_rready = 1'b0;
+      cfg_bready = 1'b0;
+      axi_busy = 0;
+      cfg_expect(16'h0004, 32'h0000C3C3);
+      cfg_write(16'h0004, 32'h0);
+    end
+
+    // unmapped addresses
+    $display("%0.0f ns: unmapped addresses", $realtime);
+    unmapped = '{16'h001C, 16'h003C, 16'h0074, 16'h00FC, 16'h0140, 16'h0800, 16'h0FFC,
+                 16'h1400, 16'h1FFC, 16'h2800, 16'h4000, 16'h8000, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      axi_read(unmapped[i], value, response);
+      if (response !== 2'b11 || value !== 32'h0)
+        tb_error($sformatf("read of unmapped %04h: %08h response %0d", unmapped[i], value, response));
+      axi_write(unmapped[i], 32'hFFFFFFFF, 4'hF, response);
+      if (response !== 2'b11)
+        tb_error($sformatf("write to unmapped %04h: response %0d", unmapped[i], response));
+    end
+
+    // both tables over every address bit
+    $display("%0.0f ns: both tables over every address bit", $realtime);
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
+      int index;
+      logic [31:0] pattern;
+      index = 1 << bit_index;
+      pattern = {1'b0, 31'($urandom())};
+      if (index < 256) begin
+        write_forward(index, pattern);
+        write_forward(255 - index, ~pattern & 32'h7FFFFFFF);
+      end
+      write_reverse(index & 9'h1FF, pattern);
+      write_reverse(511 - index, ~pattern);
+    end
+    write_forward(255, 32'h0);
+    write_reverse(511, 32'h0);
+    for (int i = 0; i < 256; i++)
+      if (model.forward[i] !== 32'h0)
+        cfg_expect(16'h1000 + 16'(4 * i), model.forward[i]);
+    for (int i = 0; i < 512; i++)
+      if (model.reverse[i] !== 32'h0)
+        cfg_expect(16'h2000 + 16'(4 * i), model.reverse[i]);
+    cfg_expect(16'h13FC, 32'h0);
+    cfg_expect(16'h27FC, 32'h0);
+    // table writes with a partial strobe are refused and change nothing
+    cfg_write(16'h1000 + 4 * 3, 32'hDEADBEEF, 2'b10, 4'b0111);
+    cfg_expect(16'h1000 + 4 * 3, model.forward[3]);
+    cfg_write(16'h2000 + 4 * 3, 32'hDEADBEEF, 2'b10, 4'b1000);
+    cfg_expect(16'h2000 + 4 * 3, model.reverse[3]);
+    for (int i = 0; i < 512; i++)
+      if (model.reverse[i] !== 32'h0)
+        write_reverse(i, 32'h0);
+    for (int i = 0; i < 256; i++)
+      if (model.forward[i] !== 32'h0)
+        write_forward(i, 32'h0);
+
+    // live configuration
+    $display("%0.0f ns: live configuration", $realtime);
+    configure(16);
+    wait_link(0, 20000);
+    wait_link(1, 20000);
+    #3000;
+    cfg_read(16'h000C, value);
+    if (value[6:0] !== 7'b1100111 || value[15:8] !== 8'd1 || value[23:16] !== 8'd1)
+      tb_error($sformatf("STATUS %08h with both uplinks up and idle", value));
+    cfg_expect(16'h0010, 32'h18, 32'h18);
+    cfg_write(16'h0010, 32'h18);
+    cfg_expect(16'h0010, 32'h0, 32'h18);
+
+    // HELD, DRAINED, REMAP twice, release by a write
+    $display("%0.0f ns: HELD, DRAINED, REMAP twice, release by a write", $realtime);
+    cfg_write(16'h0018, 32'h00000105);
+    cfg_expect(16'h0100, 32'h20);
+    #2000;
+    cfg_expect(16'h0120, 32'h20);
+    cfg_write(16'h0018, 5);
+    cfg_expect(16'h0100, 32'h20);
+    send_up(5, 100);
+    #20000;
+    if (model.pending_up(0) != 1)
+      tb_error("frame of a held login left before its release");
+    write_forward(5, forward_entry(5, 0));
+    wait_quiet(50000, "release");
+    cfg_expect(16'h0100, 32'h0);
+    cfg_expect(16'h0120, 32'h0);
+
+    // Requests that meet: REMAP while a login streams, an entry rewrite while frames pass
+    $display("%0.0f ns: Requests that meet: REMAP while a login streams, an entry rewrite while frames pass", $realtime);
+    for (int i = 0; i < 8; i++)
+      send_up(9, $urandom_range(200, 9));
+    #($urandom_range(3000, 1000));
+    cfg_write(16'h0018, 9);
+    write_forward(9, forward_entry(9, 0));
+    for (int i = 0; i < 8; i++)
+      send_down(1, 9, $urandom_range(200, 9));
+    #($urandom_range(3000, 1000));
+    write_reverse(256 + 9, reverse_entry(9));
+    wait_quiet(200000, "meeting requests");
+    for (int i = 0; i < 8; i++)
+      send_up(9, $urandom_range(200, 9));
+    wait_quiet(200000, "after remap");
+    check_counters("registers");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  initial begin
+    real period;
+    model = new;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("period_ns=%f", period))
+      core_period = period;
+    core_period_ns = core_period;
+    trace_axi = $test$plusargs("trace_axi");
+    trace_out = $test$plusargs("trace_out");
+    trace_gaps = $test$plusargs("trace_gaps");
+    void'($value$plusargs("error_limit=%d", error_limit));
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    case (test_name)
+      "workload":  seed += 100;
+      "restart":   seed += 200;
+      "remap":     seed += 300;
+      "resets":    seed += 400;
+      "errors":    seed += 500;
+      "stalls":    seed += 600;
+      "registers": seed += 700;
+      default: begin
+        $display("unknown test %s", test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+    void'($urandom(seed));
+    $display("test %s, seed %0d, core period %0.2f ns", test_name, seed, core_period);
+
+    if (test_name == "stalls")
+      srv_out_hold = 1;
+    power_on();
+    case (test_name)
+      "workload":  run_workload();
+      "restart":   run_restart();
+      "remap":     run_remap();
+      "resets":    run_resets();
+      "errors":    run_errors();
+      "stalls":    begin
+                     configure(16);
+                     run_stalls();
+                   end
+      "registers": run_registers();
+      default: ;
+    endcase
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(watchdog_ns);
+    tb_error("watchdog: run did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
