@@ -48,10 +48,10 @@ Test ports
    * - ``scan_en``
      - in
      - 0 in functional operation. 1 shifts the scan chains.
-   * - ``scan_in[15:0]``
+   * - ``scan_in[23:0]``
      - in
      - Scan chain inputs. Unused in functional mode.
-   * - ``scan_out[15:0]``
+   * - ``scan_out[23:0]``
      - out
      - Scan chain outputs. Low in functional mode before chains are stitched.
 

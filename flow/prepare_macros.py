@@ -7,12 +7,13 @@ unseen. The Liberty copies lose the 0.04 ns pin transition limit, which no
 driver meets at the slow corner and which would stop repair_design; the SDC
 sets the limit that the flow works to instead.
 """
+import os
 import pathlib
 import re
 import sys
 
 MACROS = ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"]
-KIT = pathlib.Path("/opt/pdk/sky130A/libs.ref/sky130_sram_macros")
+KIT = pathlib.Path(os.environ["PDK_ROOT"]) / "sky130A/libs.ref/sky130_sram_macros"
 
 
 def lef_copy(text):

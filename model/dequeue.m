@@ -578,7 +578,8 @@ ruleset ingress_go: 0..LOGINS; software: 0..10; event: 0..1; transmit: 0..3; fir
         refused := !held_now & s.shadow[write_login].valid & write_entry.valid &
                    write_entry.uplink != s.shadow[write_login].uplink;
       else
-        refused := !held_now & write_entry.uplink != s.shadow[write_login].uplink;
+        refused := !held_now & s.shadow[write_login].valid &
+                   (!write_entry.valid | write_entry.uplink != s.shadow[write_login].uplink);
       end;
       if !refused then
         n.mark := held_now;

@@ -253,7 +253,7 @@ ruleset l: login_t; valid: boolean; u: uplink_t do
     if FAULT = 2 then
       refuse := !login[l].held & entry[l].valid & valid & entry[l].uplink != u;
     else
-      refuse := !login[l].held & entry[l].uplink != u;
+      refuse := !login[l].held & entry[l].valid & (!valid | entry[l].uplink != u);
     end;
 
     if !refuse then

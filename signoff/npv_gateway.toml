@@ -15,11 +15,14 @@ sdc = ["constraints/func.sdc"]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
 
+# LEF copies with antenna gate areas on the input pins, made by flow/prepare_macros.py
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # Scan flops and chains are stitched in the flow, after synthesis
 [[inserted]]
