@@ -98,7 +98,7 @@ The block's static drop is 3% of 1.8 V (54 mV) on each rail, measured from those
 Test
 ----
 
-``test_mode`` and ``scan_en`` are 0 in functional operation. With ``test_mode`` at 1 every clock root takes ``clk_scan``, asynchronous resets are held off and SRAM selects are inactive. There are 16 scan chains (``scan_in[15:0]`` to ``scan_out[15:0]``) of at most 1,200 flops each, so one load takes at most 48 us at 25 MHz. Chains never cross a clock domain. The SRAMs are not covered by scan.
+``test_mode`` and ``scan_en`` are 0 in functional operation. With ``test_mode`` at 1 every clock root takes ``clk_scan``, asynchronous resets are held off and SRAM selects are inactive. There are 24 scan chains (``scan_in[23:0]`` to ``scan_out[23:0]``) of at most 1,200 flops each, so one load takes at most 48 us at 25 MHz. Chains never cross a clock domain. The SRAMs are not covered by scan.
 
 Hand-off views
 --------------

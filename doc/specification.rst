@@ -89,7 +89,7 @@ After power-up and every core reset, a walk of 512 cycles clears the forward and
 Modes
 -----
 
-There are two modes, ``func`` and ``scan_shift``, with one SDC each. In ``scan_shift`` (``test_mode`` 1, ``scan_en`` 1) every clock root goes through a ``clock_mux`` to ``clk_scan``, clock gates are held open by their test enable, asynchronous resets are held off inside ``reset_sync`` and SRAM selects are held inactive. The flow inserts the scan flops and stitches 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``). A chain never crosses a clock domain and never ends on a synchronizer's first stage.
+There are two modes, ``func`` and ``scan_shift``, with one SDC each. In ``scan_shift`` (``test_mode`` 1, ``scan_en`` 1) every clock root goes through a ``clock_mux`` to ``clk_scan``, clock gates are held open by their test enable, asynchronous resets are held off inside ``reset_sync`` and SRAM selects are held inactive. The flow inserts the scan flops and stitches 24 chains (``scan_in[23:0]``, ``scan_out[23:0]``). A chain never crosses a clock domain and never ends on a synchronizer's first stage.
 
 A chain has at most 1,200 flops, so one load takes at most 48 us at 25 MHz. The size estimate below puts about 13,450 flops in the block at depth 48, about 7,350 of them in the four FIFOs (some 1,840 each). Each receive FIFO's storage is written in its receive domain, and each transmit FIFO's storage in the core, so the receive domains are the large ones outside the core. The chains are shared out by domain as below, and the synthesized counts replace these estimates.
 
@@ -410,7 +410,7 @@ The lock holds while the hold fits, t\ :sub:`f` + t\ :sub:`g` - 7 <= 64, and whi
 
 ``srv_out`` serves one frame at a time, in the order in which the frames' first words reached the buffer. A frame that starts less than 171 words after the other uplink's waits for it, because that frame holds ``srv_out`` until its EOF arrives, and then catches up at 3.14 words for each word that arrives. Its drain, and so its R_RDY, is late by at most 537 / 2.14 = 251 words. That delay moves the later uplink's frames away from the earlier one's, so it happens once and not in every period. The phase between the two uplinks then only drifts with their 200 ppm difference.
 
-The bench measures each uplink's rate from the SOF of one downstream frame to the SOF of the tenth after it. Allowing the one delay of 251 words in those ten periods gives 559 + 25 = 584 words a frame, so the workload run passes when each uplink sustains at least 195 MB/s downstream and both together at least 390 MB/s.
+The bench measures each uplink's rate from the SOF of its second downstream frame in the sustained part to the SOF of the tenth after it. The first period is left out, because an upstream frame that is already under way when the sustained part starts can hold that period's R_RDY back by up to one whole upstream frame, before the SOF hold has anything to act on. Allowing the one delay of 251 words in the ten periods measured gives 559 + 25 = 584 words a frame, so the workload run passes when each uplink sustains at least 195 MB/s downstream and both together at least 390 MB/s.
 
 Upstream pages and shares
 ~~~~~~~~~~~~~~~~~~~~~~~~~

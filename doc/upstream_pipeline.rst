@@ -23,7 +23,7 @@ Storage
      - next page of the free list, and so also the next page within a frame (see Free list)
    * - ``frame_info[127:0]``
      - flops, ``queue_manager``
-     - for the first page of each queued frame: last page (7 bits), last bus word in that page (3), ``half`` (1), page count (6), share uplink (1)
+     - for the first page of each queued frame: last bus word in its last page (3 bits), ``half`` (1), page count (6), share uplink (1). The last page itself is not kept, because the egress finds it by counting pages along the links.
    * - ``frame_next[127:0][6:0]``
      - flops, ``queue_manager``
      - for the first page of each queued frame that has a successor: first page of the next frame of the same login
@@ -71,8 +71,8 @@ Each uplink's share is 60 pages. ``used[u]`` counts the pages of the queued fram
      - ``used[u] += enqueue_pages - 34``, ``reserve_active <= 0``
    * - ``discard`` with ``reserve_active`` (reservation on u)
      - ``used[u] -= 34``, ``reserve_active <= 0``
-   * - page return accepted (share uplink s, n pages)
-     - ``used[s] -= n``
+   * - egress page return accepted (share uplink s)
+     - ``used[s] -= 1``
 
 All four may fall in one cycle, and the changes add. ``room[u] <= (used'[u] <= 26)`` is registered from the new value, so ``room`` shows an event in the cycle after its pulse, and ``srv_in_port_ready`` one cycle later. ``up_ingress`` raises ``frame_start`` only while ``room[u]`` is set, which bounds ``used[u]`` by 60. Frames on ``srv_in`` are at least 5 bus words apart at their login check, so ``room`` always reflects the previous frame's reservation. The share uplink of a frame is the uplink that its login's entry named at the login check, and the frame's pages return to that share even when the login has moved to the other uplink since.
 
@@ -150,9 +150,9 @@ Scheduler
    * - SC0 (p)
      - Choose uplink u, the other one than in the previous pass when both are candidates.
    * - SC1 (p+1)
-     - Register ``e[i] = nonempty[i] & ~held[i] & (login_uplink[i] == u)``.
+     - Register ``s = last[u] + 1``.
    * - SC2 (p+2)
-     - Register the OR of each group of 16 and whether the group of ``s = last[u] + 1`` has a set bit at or above ``s[3:0]``.
+     - Register the OR of each group of 16 of ``e[i] = nonempty[i] & ~held[i] & (login_uplink[i] == u)`` and whether the group of ``s`` has a set bit at or above ``s[3:0]``. ``e`` is not registered, and SC2 and SC4 read it from the current flops.
    * - SC3 (p+3)
      - Register the group: the first group after ``s[7:4]`` with a bit set, starting with ``s``'s own group above ``s[3:0]``, and wrapping to the lowest group.
    * - SC4 (p+4)
@@ -160,7 +160,7 @@ Scheduler
    * - SC5 (p+5)
      - Check login L again with current flops: ``~held[L]``, ``nonempty[L]``, ``login_uplink[L] == u``, ``uplink_up[u]``, ``credit_available[u]``, and not (``pending[1-u]`` with ``pending_login[1-u] == L``). If it passes, register the commit.
    * - commit (d = p+6)
-     - ``dequeue_request[u]``, ``dequeue_login = L``, ``credit_take[u]``, ``forward_lookup`` and ``forward_lookup_login = L`` are high for this one cycle. ``busy[u]``, ``pending[u]``, ``pending_login[u] = L`` and ``last[u] = L`` take effect at the end of p+5, so they are seen from d.
+     - ``dequeue_request[u]``, ``dequeue_login = L``, ``credit_take[u]``, ``forward_lookup`` and ``forward_lookup_login = L`` are high for this one cycle. ``busy[u]`` and ``pending[u]`` take effect at the end of p+5, so they are seen from d. ``pending_login[u] = L`` and ``last[u] = L`` are loaded from ``dequeue_login`` at the end of d, which keeps the 256-bit check off their load path. They are read first by the next pass's SC1 (d+1) and SC5 (d+5), so the later load makes no difference.
    * - d+2
      - ``entry_valid[u]``: ``forward_lookup_entry`` belongs to uplink u's egress.
 
@@ -175,11 +175,11 @@ Each ``up_egress`` handles one frame at a time.
 2. At ``dequeue_valid`` it registers the frame's first page and ``frame_info``. If the entry is invalid or names the other uplink, the frame is discarded. The egress waits until the frame is its uplink's only outstanding frame (``outstanding_one``, that is ``outstanding[u] == 1``), then pulses ``credit_return`` and a login error and returns the pages.
 3. Otherwise it reads the frame's words in order through the upstream buffer's read port, following ``page_next`` from page to page, and keeps at most 4 words read ahead of the split stage. Each bus word gives two transmission words (one for the EOF word with ``half``). The SOF and EOF words keep their value and get ``k = 4'b1000``. Header word 1 gets the entry's FCID in ``[23:0]``. The CRC register starts at all ones on the SOF, takes every word from header word 0 to the last payload word after the rewrite, and its one's complement replaces the received CRC word.
 4. Words are written to the transmit FIFO while ``tx_ready``. ``tx_valid`` is forced low while ``uplink_up`` is low.
-5. After the EOF word is taken, the pages are returned (first, last, count, share uplink) and held until ``page_return_accept``. ``egress_done`` pulses in the cycle after the accept.
+5. Each page goes back to the free list and to its share as soon as the read of its last word is granted, one page at a time (``page_return_page``). The frame's last page is the one read when the page count is down to one. The return is held until ``page_return_accept``, and the read that would end the next page waits while it is held. So a second maximum frame of the same uplink can be written while the first is still being sent. After the EOF word is taken and the last return is accepted, ``egress_done`` pulses.
 
-On ``transmit_flushed`` the egress abandons its frame in any state after step 1, and also a frame whose ``dequeue_valid`` comes later: it writes no more words, pulses neither ``credit_return`` nor a counter, and returns the pages. The remap controller writes that frame off with the others.
+On ``transmit_flushed`` the egress abandons its frame in any state after step 1, and also a frame whose ``dequeue_valid`` comes later: it writes no more words, pulses neither ``credit_return`` nor a counter, and returns the pages that it has not yet returned, one a cycle at most, walking the links from the page being read (a page goes back only after its link has been taken). A discarded frame returns its whole chain the same way. The remap controller writes an abandoned frame off with the others.
 
-The upstream buffer's read port serves one egress in each cycle, round robin when both ask. An egress returns its pages only after it has issued every read of them, and a returned page is written again at the earliest three cycles later, so a page is never read and written in one cycle.
+The upstream buffer's read port serves one egress in each cycle, round robin when both ask. A page is returned only after every read of it has been granted. Its link has already been taken into the egress's read address by then, so the appends that follow may overwrite it. A returned page joins the free list at its tail, behind at least 6 free pages, so it is written again many cycles after its last read.
 
 Remap controller
 ----------------
@@ -213,11 +213,12 @@ The drain is kept per uplink rather than per login. A hold in cycle c takes, one
 Forward write decision, for the ``forward_write`` pulse of one table write in cycle c:
 
 - ``held_now = held[L] | hold_set[L]``
-- ``refused = ~held_now & entry[30] != login_uplink[L]``
+- ``refused = ~held_now & old[31] & (~entry[31] | entry[30] != old[30])``, where ``old`` is the entry that ``core_regs`` read from the table before the write
+- ``hold_set[L]`` here is formed from ``old`` rather than from the shadow vectors, which hold the same values at that time because the previous write has completed, and this saves two 256-input selections
 - at the end of c: ``forward_write_done <= ~refused``, ``forward_write_refused <= refused``, ``mark <= ~refused & held_now``, ``mark_login <= L``
 - ``write_busy = forward_write | mark``
 
-The uplink bit is compared whether or not the old or the new entry is valid. Comparing only between valid entries would let software move a login that is not held through an invalid entry, and the login's next frame could then leave on the new uplink ahead of a frame still in the old uplink's FIFO. A login therefore moves to another uplink only through a hold, also when it is configured for the first time on uplink 1.
+Only a login whose old entry is valid can have frames in flight on an uplink, so only such a login is kept on its uplink. A write that would make it invalid is refused too, because the login could otherwise move to the other uplink in two writes through the invalid entry, and its next frame could then leave ahead of a frame still in the old uplink's FIFO. A login whose entry is invalid, after the table clear for example, can be set up on either uplink without a hold.
 
 So an accepted write to a held login in cycle c sets ``written`` at the end of c+1, ``release_check`` is high in c+3 at the earliest, and ``held`` falls at the end of c+3. ``core_regs`` updates its shadow at the end of c+2 and writes the table in c+2 (c+3 if it meets a lookup), so the first dequeue after the release, checked at SC5 in c+4 or later, sees the new entry in both.
 
@@ -233,8 +234,8 @@ Hazards and their resolution
      - Q0 issues no operation on a login that is in Q1, Q2 or Q3. The later operation reads the entry written by the earlier one, and the queue table never sees a read and a write of one address in one cycle. The enqueue waits at most 3 cycles.
    * - Enqueue of F2 meets a committed dequeue of a login that holds only F1.
      - Either order gives the queue {F2}. Enqueue first: the entry becomes {F2, F1} with ``frame_next[F1] = F2``, and the dequeue takes F1 and leaves {F2, F2}. Dequeue first: F1 is taken, the queue is empty, and the enqueue writes {F2, F2}.
-   * - A pass picks from ``e``, which is 4 cycles old at SC5.
-     - SC5 checks ``held``, ``nonempty``, ``login_uplink``, ``uplink_up`` and ``credit_available`` of the picked login again.
+   * - A pass picks its group from ``e`` at SC2 and its login at SC4, so the pick can be up to 3 cycles old at SC5, and the group may have lost its set bits by SC4.
+     - A group with no set bit at SC4 ends the pass without a pick. SC5 checks ``held``, ``nonempty``, ``login_uplink``, ``uplink_up`` and ``credit_available`` of the picked login again.
    * - The other uplink has committed a dequeue of the same login that has not yet cleared ``nonempty``.
      - SC5 rejects a login equal to ``pending_login`` of the other uplink.
    * - A hold in cycle c and the SC5 check in c: the check reads ``held`` before the hold, so a dequeue of that login can still commit in c+1.
@@ -252,7 +253,7 @@ Hazards and their resolution
    * - A frame discarded at the egress would complete ahead of older frames in the transmit FIFO.
      - The egress holds the discard's ``credit_return`` until the frame is its uplink's only outstanding one (see Remap controller).
    * - Page returns from the ingress and both egresses in one cycle.
-     - One append in a cycle: ``discard`` first, then the egresses in turn. An egress holds its return until ``page_return_accept``.
+     - One append in a cycle: ``discard`` first, then the egresses in turn. An egress holds its return until ``page_return_accept`` and does not end another page's reads meanwhile.
    * - Two writers of the flop tables.
      - There are none: ``page_next`` is written only by the append, ``frame_info`` only by the enqueue input, ``frame_next`` and ``nonempty`` only by Q3.
 
@@ -302,7 +303,7 @@ These signals join the upstream units in addition to those of the unit interface
    * - ``dequeue_request[1:0]``, ``dequeue_login[7:0]``
      - scheduler to queue and egress
      - the commit, one cycle long
-   * - ``dequeue_valid[1:0]``, ``dequeue_first_page[6:0]``, ``dequeue_last_page[6:0]``, ``dequeue_last_word[2:0]``, ``dequeue_half``, ``dequeue_pages[5:0]``, ``dequeue_share_uplink``
+   * - ``dequeue_valid[1:0]``, ``dequeue_first_page[6:0]``, ``dequeue_last_word[2:0]``, ``dequeue_half``, ``dequeue_pages[5:0]``, ``dequeue_share_uplink``
      - queue to egress and scheduler
      - the dequeued frame, in Q3
    * - ``entry_valid[1:0]``
@@ -311,9 +312,9 @@ These signals join the upstream units in addition to those of the unit interface
    * - ``link_pageN[6:0]``, ``link_nextN[6:0]``
      - both
      - ``link_next`` is ``page_next`` of the ``link_page`` of the previous cycle
-   * - ``page_return[1:0]``, ``page_return_firstN[6:0]``, ``page_return_lastN[6:0]``, ``page_return_pagesN[5:0]``, ``page_return_uplink[1:0]``, ``page_return_accept[1:0]``
+   * - ``page_return[1:0]``, ``page_return_pageN[6:0]``, ``page_return_uplink[1:0]``, ``page_return_accept[1:0]``
      - both
-     - a frame's page chain goes back to the free list and its share
+     - one page goes back to the free list and to the share of ``page_return_uplink``
    * - ``egress_done[1:0]``
      - egress to scheduler
      - the egress is free again

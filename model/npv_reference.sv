@@ -101,6 +101,8 @@ package npv_reference_pkg;
     bit          stray;
     int          truncate_beats;
     bit          force_start;
+    // downstream frames that the gateway must end with EOFa (too short or too long)
+    bit          expect_abort;
   endclass
 
   int unsigned next_tag = 32'h0000_1000;
@@ -148,6 +150,8 @@ package npv_reference_pkg;
     int      rrdy_delay_min = 2;
     int      rrdy_delay_max = 40;
     bit      pause_send;
+    // frames that the fabric lets the gateway send after a link-up, as TX_CREDIT is set
+    int      login_credit = 1;
     bit      check_restart = 1;
     fc_frame send_queue[$];
     // link state
@@ -177,8 +181,19 @@ package npv_reference_pkg;
     realtime sent_eof_time;
     int      rrdy_received;
     bit      link_reset_during_loss;
+    realtime link_reset_rise_time;
+    // downstream SOF and EOF sent, R_RDY received, for the sustained rate
+    realtime sof_times[$];
+    realtime eof_times[$];
+    realtime rrdy_times[$];
+    int      eof_since_up;
+    int      rrdy_since_up;
+    int      early_rrdy;
 
     function void clear_statistics();
+      sof_times.delete();
+      eof_times.delete();
+      rrdy_times.delete();
       frames_delivered = 0;
       bytes_delivered = 0;
       first_sof_time = -1;
@@ -203,6 +218,7 @@ package npv_reference_pkg;
     int          history_position[256];
     logic [15:0] prefix;
     longint unsigned counter[COUNTERS];
+    bit          held[256];
 
     fc_frame login_queue[256][$];
     fc_frame down_queue[2][$];
@@ -217,15 +233,17 @@ package npv_reference_pkg;
     int down_delivered;
     int down_aborted_seen;
     int down_crc_seen;
-    int down_normal[2];
-    int down_other[2];
+    int down_seen[2];
+    int down_untagged;
     int clear_events[2];
+    int tx_reset_events;
     realtime core_reset_time;
 
     // statistics per uplink for rates
     longint  down_bytes[2];
     realtime down_first[2];
     realtime down_last[2];
+    realtime down_sof_times[2][$];
     realtime did_latency_worst;
     realtime did_latency_last;
 
@@ -245,6 +263,7 @@ package npv_reference_pkg;
           login_queue[i][j].void_frame = 1;
         login_queue[i].delete();
         login_last_eof[i] = -1;
+        held[i] = 0;
       end
       foreach (reverse[i])
         reverse[i] = 0;
@@ -258,21 +277,32 @@ package npv_reference_pkg;
         counter[i] = 0;
       up_lost = 0;
       pcs_cut = 0;
+      tx_reset_events = 0;
+      for (int u = 0; u < 2; u++)
+        down_seen[u] = 0;
+      down_untagged = 0;
       core_reset_time = $realtime;
     endfunction
 
-    // Table writes as accepted by the gateway
+    // Table writes as accepted by the gateway. An accepted write to a held login leads to its
+    // release once its drain is complete, so the login is taken as no longer held.
     function void forward_written(int login, logic [31:0] entry);
       forward[login] = entry;
       forward_history[login].push_back(entry);
+      held[login] = 0;
+    endfunction
+
+    function void remap_written(int login);
+      held[login] = 1;
     endfunction
 
     function void reverse_written(int index, logic [31:0] entry);
       reverse[index] = entry;
     endfunction
 
-    function bit forward_would_refuse(int login, logic [31:0] entry, bit held);
-      return !held && forward[login][31] && entry[31] && entry[30] != forward[login][30];
+    // A login not held with a valid entry keeps a valid entry on its uplink
+    function bit forward_would_refuse(int login, logic [31:0] entry);
+      return !held[login] && forward[login][31] && (!entry[31] || entry[30] != forward[login][30]);
     endfunction
 
     // Upstream: frame taken on srv_in up to its EOF
@@ -400,10 +430,13 @@ package npv_reference_pkg;
     // Every frame still queued for an uplink may be lost by a clear
     function void uplink_clear(int uplink);
       clear_events[uplink]++;
-      for (int login = 0; login < 256; login++)
+      for (int login = 0; login < 256; login++) begin
+        if (forward[login][31] && forward[login][30] == 1'(uplink))
+          held[login] = 1;
         if (forward[login][30] == 1'(uplink) || !forward[login][31])
           for (int i = 0; i < login_queue[login].size(); i++)
             login_queue[login][i].lossable = 1;
+      end
       for (int i = 0; i < down_queue[uplink].size(); i++)
         down_queue[uplink][i].lossable = 1;
     endfunction
@@ -453,9 +486,13 @@ package npv_reference_pkg;
         counter[C_DOWN_ABORTED]++;
         down_aborted_seen++;
       end
+      // a frame too short to carry its tag
+      if (words.size() < 9 && eof == EOFA_WORD) begin
+        down_untagged++;
+        return;
+      end
       if (words.size() < 8) begin
-        if (eof != EOFA_WORD)
-          tb_error($sformatf("srv_out: frame of %0d words not ended with EOFa", words.size()));
+        tb_error($sformatf("srv_out: frame of %0d words not ended with EOFa", words.size()));
         return;
       end
       if (!by_tag.exists(words[6])) begin
@@ -490,24 +527,26 @@ package npv_reference_pkg;
         void'(down_queue[uplink].pop_front());
       if (port != frame.expect_port)
         tb_error($sformatf("srv_out: frame %08h on port %0d, expected %0d", frame.tag, port, frame.expect_port));
+      down_seen[uplink]++;
+      if (frame.expect_abort && eof != EOFA_WORD)
+        tb_error($sformatf("srv_out: frame %08h of %0d words ended with %08h, expected EOFa", frame.tag, frame.w.size(), eof));
       if (eof == EOFA_WORD) begin
-        if (!frame.lossable)
+        if (!frame.lossable && !frame.expect_abort)
           tb_error($sformatf("srv_out: frame %08h of uplink %0d ended with EOFa with no clear", frame.tag, uplink));
+        if (frame.expect_abort && frame.w.size() > 537 && words.size() != 537)
+          tb_error($sformatf("srv_out: frame %08h of %0d words left as %0d words, expected 536 and EOFa", frame.tag, frame.w.size(), words.size()));
         compare_words($sformatf("srv_out aborted frame %08h", frame.tag), words, frame.expect_w, words.size() - 2);
-        down_other[uplink]++;
       end else begin
         compare_words($sformatf("srv_out frame %08h", frame.tag), words, frame.expect_w, words.size());
         if (eof == EOFNI_WORD) begin
           counter[C_DOWN_CRC]++;
           down_crc_seen++;
-          down_other[uplink]++;
-        end else begin
-          down_normal[uplink]++;
         end
         if (down_first[uplink] < 0)
           down_first[uplink] = first_beat_time;
         down_last[uplink] = $realtime;
         down_bytes[uplink] += 4 * words.size();
+        down_sof_times[uplink].push_back(first_beat_time);
       end
       // measured to the core edge that put the SOF word on srv_out
       if (frame.did_sample_time > 0) begin
@@ -523,6 +562,7 @@ package npv_reference_pkg;
         down_bytes[u] = 0;
         down_first[u] = -1;
         down_last[u] = 0;
+        down_sof_times[u].delete();
       end
     endfunction
 

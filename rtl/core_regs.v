@@ -53,6 +53,8 @@ module core_regs (
   output reg           forward_write,
   output wire [7:0]    forward_write_login,
   output wire [31:0]   forward_write_entry,
+  output wire          forward_write_old_valid,
+  output wire          forward_write_old_uplink,
   input  wire          forward_write_done,
   input  wire          forward_write_refused,
 
@@ -485,7 +487,7 @@ module core_regs (
 
       clock_gate gate (
         .clk         (clk),
-        .enable      (counter_active[counter_index]),
+        .enable      (counter_active[counter_index] | ~rst_n),
         .test_enable (test_mode),
         .gclk        (counter_clock)
       );
@@ -651,6 +653,9 @@ module core_regs (
     end
   end
 
+  assign forward_write_old_valid = old_valid;
+  assign forward_write_old_uplink = old_uplink;
+
   // Shadow update, one clock gate for each group of 32 logins
   reg [7:0] shadow_group_write;
 
@@ -671,7 +676,7 @@ module core_regs (
 
       clock_gate gate (
         .clk         (clk),
-        .enable      (shadow_group_write[group_index]),
+        .enable      (shadow_group_write[group_index] | ~rst_n),
         .test_enable (test_mode),
         .gclk        (shadow_clock)
       );
@@ -726,7 +731,7 @@ module core_regs (
 
   clock_gate use_gate (
     .clk         (clk),
-    .enable      (use_update),
+    .enable      (use_update | ~rst_n),
     .test_enable (test_mode),
     .gclk        (use_clock)
   );

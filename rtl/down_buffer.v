@@ -35,6 +35,8 @@ module down_buffer #(
   input  wire [3:0]  down_port0,
   input  wire [3:0]  down_port1,
   input  wire [1:0]  down_discard,
+  input  wire [1:0]  down_frame_end,
+  input  wire [1:0]  down_frame_closing,
 
   // credit interface
   input  wire [1:0]  uplink_committed,
@@ -418,9 +420,11 @@ module down_buffer #(
   reg  [4:0] pending0;
   reg  [4:0] pending1;
   reg  [1:0] committed_seen;
+  reg  [1:0] counted;
   reg  [3:0] phase;
   reg  [1:0] grant_pulse;
   wire [1:0] arrival;
+  wire [1:0] earned;
   wire [1:0] login;
   wire [1:0] may_grant;
   wire       space_ok;
@@ -429,6 +433,10 @@ module down_buffer #(
   assign arrival[1] = (in_start & pick) | down_discard[1];
   assign login = uplink_committed & ~committed_seen;
 
+  // A frame leaves the owed credit at its start and earns its R_RDY at its end
+  assign earned[0] = down_frame_end[0] & (arrival[0] ? (outstanding0 != 3'd0) : counted[0]);
+  assign earned[1] = down_frame_end[1] & (arrival[1] ? (outstanding1 != 3'd0) : counted[1]);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       outstanding0 <= 3'd0;
@@ -436,6 +444,7 @@ module down_buffer #(
       pending0 <= 5'd0;
       pending1 <= 5'd0;
       committed_seen <= 2'b00;
+      counted <= 2'b00;
       phase <= 4'd0;
       grant_pulse <= 2'b00;
     end else begin
@@ -446,21 +455,29 @@ module down_buffer #(
       if (uplink_clear[0]) begin
         outstanding0 <= 3'd0;
         pending0 <= 5'd0;
+        counted[0] <= 1'b0;
       end else if (login[0]) begin
         outstanding0 <= 3'd1;
       end else begin
         outstanding0 <= outstanding0 + {2'd0, may_grant[0]} - {2'd0, arrival[0] & (outstanding0 != 3'd0)};
-        pending0 <= pending0 + {4'd0, arrival[0] & (outstanding0 != 3'd0)} - {4'd0, may_grant[0]};
+        pending0 <= pending0 + {4'd0, earned[0]} - {4'd0, may_grant[0]};
+        if (arrival[0]) begin
+          counted[0] <= outstanding0 != 3'd0;
+        end
       end
 
       if (uplink_clear[1]) begin
         outstanding1 <= 3'd0;
         pending1 <= 5'd0;
+        counted[1] <= 1'b0;
       end else if (login[1]) begin
         outstanding1 <= 3'd1;
       end else begin
         outstanding1 <= outstanding1 + {2'd0, may_grant[1]} - {2'd0, arrival[1] & (outstanding1 != 3'd0)};
-        pending1 <= pending1 + {4'd0, arrival[1] & (outstanding1 != 3'd0)} - {4'd0, may_grant[1]};
+        pending1 <= pending1 + {4'd0, earned[1]} - {4'd0, may_grant[1]};
+        if (arrival[1]) begin
+          counted[1] <= outstanding1 != 3'd0;
+        end
       end
     end
   end
@@ -506,15 +523,17 @@ module down_buffer #(
   assign may_grant[1] = space_ok & (phase == 4'd8) & (pending1 != 5'd0) & uplink_committed[1] & ~uplink_clear[1] & ~login[1];
   assign rrdy_owed = grant_pulse;
 
-  // An R_RDY is owed soon when the shortfall is less than the server drains in 64 uplink words
+  // An R_RDY is owed soon when the shortfall is less than the server drains in 64 uplink words.
+  // The frame's end pulse bridges the cycle between closing and pending, because a
+  // one-cycle gap would let uplink_tx start the SOF that it is holding.
   reg [1:0] soon;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       soon <= 2'b00;
     end else begin
-      soon[0] <= (pending0 != 5'd0) & (committed <= LIMIT + SOON_WORDS);
-      soon[1] <= (pending1 != 5'd0) & (committed <= LIMIT + SOON_WORDS);
+      soon[0] <= ((pending0 != 5'd0) | down_frame_end[0] | down_frame_closing[0]) & (committed <= LIMIT + SOON_WORDS);
+      soon[1] <= ((pending1 != 5'd0) | down_frame_end[1] | down_frame_closing[1]) & (committed <= LIMIT + SOON_WORDS);
     end
   end
 

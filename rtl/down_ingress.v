@@ -40,6 +40,8 @@ module down_ingress #(
   output wire        down_half,
   output wire [3:0]  down_port,
   output wire        down_discard,
+  output wire        down_frame_end,
+  output wire        down_frame_closing,
 
   // counter pulses
   output wire        count_down_frames,
@@ -48,6 +50,7 @@ module down_ingress #(
   output wire        count_down_aborted
 );
 
+  localparam [9:0]  CLOSING_WORDS  = 10'd497;
   localparam [31:0] EOF_ABORT      = 32'hBC95F5F5;
   localparam [31:0] EOF_NORMAL_INV = 32'hBC8AD5D5;
   localparam [31:0] CRC_PRESET     = 32'hFFFFFFFF;
@@ -207,6 +210,7 @@ module down_ingress #(
 
   // Control
   reg discard_pulse;
+  reg end_pulse;
   reg lookup_error_pulse;
   reg frames_pulse;
   reg crc_pulse;
@@ -227,12 +231,14 @@ module down_ingress #(
       lookup_request <= 1'b0;
       lookup_wait <= 2'd0;
       discard_pulse <= 1'b0;
+      end_pulse <= 1'b0;
       lookup_error_pulse <= 1'b0;
       frames_pulse <= 1'b0;
       crc_pulse <= 1'b0;
       aborted_pulse <= 1'b0;
     end else begin
       discard_pulse <= 1'b0;
+      end_pulse <= 1'b0;
       lookup_error_pulse <= 1'b0;
       frames_pulse <= 1'b0;
       crc_pulse <= 1'b0;
@@ -270,6 +276,7 @@ module down_ingress #(
               state <= STATE_LOOKUP;
             end else if (fifo_valid) begin
               discard_pulse <= 1'b1;
+              end_pulse <= 1'b1;
               aborted_pulse <= 1'b1;
               state <= STATE_IDLE;
             end
@@ -342,6 +349,7 @@ module down_ingress #(
           STATE_END: begin
             if (emit_fire) begin
               frame_open <= 1'b0;
+              end_pulse <= ~discard_after & ~clear;
               frames_pulse <= 1'b1;
               aborted_pulse <= end_abort;
               state <= (discard_after & ~clear) ? STATE_DISCARD : STATE_IDLE;
@@ -350,6 +358,7 @@ module down_ingress #(
 
           STATE_DISCARD: begin
             if (fifo_valid & (head_sof | head_eof)) begin
+              end_pulse <= 1'b1;
               state <= STATE_IDLE;
             end
           end
@@ -444,6 +453,10 @@ module down_ingress #(
   assign down_half = out_half;
   assign down_port = out_port;
   assign down_discard = discard_pulse;
+
+  // The frame has ended on the link and earns its R_RDY, and it is near its end
+  assign down_frame_end = end_pulse;
+  assign down_frame_closing = frame_open & ((word_count >= CLOSING_WORDS) | (state != STATE_PASS));
 
   assign reverse_lookup = lookup_request;
   assign reverse_lookup_index = {UPLINK_BIT[0], did_word[7:0]};

@@ -20,8 +20,8 @@ module npv_gateway #(
   // test
   input  wire         test_mode,
   input  wire         scan_en,
-  input  wire [15:0]  scan_in,
-  output wire [15:0]  scan_out,
+  input  wire [23:0]  scan_in,
+  output wire [23:0]  scan_out,
 
   // server in
   input  wire         srv_in_valid,
@@ -80,7 +80,7 @@ module npv_gateway #(
 );
 
   // Scan chains are stitched by the flow
-  assign scan_out = 16'd0;
+  assign scan_out = 24'd0;
 
   // Clock roots
   wire clk_core_root;
@@ -191,6 +191,8 @@ module npv_gateway #(
   wire         forward_write;
   wire [7:0]   forward_write_login;
   wire [31:0]  forward_write_entry;
+  wire         forward_write_old_valid;
+  wire         forward_write_old_uplink;
   wire         forward_write_done;
   wire         forward_write_refused;
   wire [255:0] held;
@@ -323,6 +325,8 @@ module npv_gateway #(
     .forward_write         (forward_write),
     .forward_write_login   (forward_write_login),
     .forward_write_entry   (forward_write_entry),
+    .forward_write_old_valid (forward_write_old_valid),
+    .forward_write_old_uplink (forward_write_old_uplink),
     .forward_write_done    (forward_write_done),
     .forward_write_refused (forward_write_refused),
     .prefix                (prefix),
@@ -351,7 +355,6 @@ module npv_gateway #(
   wire        enqueue;
   wire [7:0]  enqueue_login;
   wire [6:0]  enqueue_first_page;
-  wire [6:0]  enqueue_last_page;
   wire [2:0]  enqueue_last_word;
   wire        enqueue_half;
   wire [5:0]  enqueue_pages;
@@ -389,7 +392,6 @@ module npv_gateway #(
     .enqueue            (enqueue),
     .enqueue_login      (enqueue_login),
     .enqueue_first_page (enqueue_first_page),
-    .enqueue_last_page  (enqueue_last_page),
     .enqueue_last_word  (enqueue_last_word),
     .enqueue_half       (enqueue_half),
     .enqueue_pages      (enqueue_pages),
@@ -412,7 +414,6 @@ module npv_gateway #(
   wire [255:0] nonempty;
   wire [1:0]   dequeue_valid;
   wire [6:0]   dequeue_first_page;
-  wire [6:0]   dequeue_last_page;
   wire [2:0]   dequeue_last_word;
   wire         dequeue_half;
   wire [5:0]   dequeue_pages;
@@ -426,12 +427,8 @@ module npv_gateway #(
   wire [6:0]  link_next0;
   wire [6:0]  link_next1;
   wire [1:0]  page_return;
-  wire [6:0]  page_return_first0;
-  wire [6:0]  page_return_first1;
-  wire [6:0]  page_return_last0;
-  wire [6:0]  page_return_last1;
-  wire [5:0]  page_return_pages0;
-  wire [5:0]  page_return_pages1;
+  wire [6:0]  page_return_page0;
+  wire [6:0]  page_return_page1;
   wire [1:0]  page_return_uplink;
   wire [1:0]  page_return_accept;
 
@@ -447,7 +444,6 @@ module npv_gateway #(
     .enqueue              (enqueue),
     .enqueue_login        (enqueue_login),
     .enqueue_first_page   (enqueue_first_page),
-    .enqueue_last_page    (enqueue_last_page),
     .enqueue_last_word    (enqueue_last_word),
     .enqueue_half         (enqueue_half),
     .enqueue_pages        (enqueue_pages),
@@ -464,7 +460,6 @@ module npv_gateway #(
     .nonempty             (nonempty),
     .dequeue_valid        (dequeue_valid),
     .dequeue_first_page   (dequeue_first_page),
-    .dequeue_last_page    (dequeue_last_page),
     .dequeue_last_word    (dequeue_last_word),
     .dequeue_half         (dequeue_half),
     .dequeue_pages        (dequeue_pages),
@@ -474,12 +469,8 @@ module npv_gateway #(
     .link_next0           (link_next0),
     .link_next1           (link_next1),
     .page_return          (page_return),
-    .page_return_first0   (page_return_first0),
-    .page_return_first1   (page_return_first1),
-    .page_return_last0    (page_return_last0),
-    .page_return_last1    (page_return_last1),
-    .page_return_pages0   (page_return_pages0),
-    .page_return_pages1   (page_return_pages1),
+    .page_return_page0    (page_return_page0),
+    .page_return_page1    (page_return_page1),
     .page_return_uplink   (page_return_uplink),
     .page_return_accept   (page_return_accept)
   );
@@ -487,7 +478,6 @@ module npv_gateway #(
   up_scheduler scheduler (
     .clk                  (clk_core_root),
     .rst_n                (core_rst_n),
-    .test_mode            (test_mode),
     .nonempty             (nonempty),
     .held                 (held),
     .login_uplink         (login_uplink),
@@ -512,6 +502,8 @@ module npv_gateway #(
     .forward_write         (forward_write),
     .forward_write_login   (forward_write_login),
     .forward_write_entry   (forward_write_entry),
+    .forward_write_old_valid (forward_write_old_valid),
+    .forward_write_old_uplink (forward_write_old_uplink),
     .forward_write_done    (forward_write_done),
     .forward_write_refused (forward_write_refused),
     .login_valid           (login_valid),
@@ -570,7 +562,6 @@ module npv_gateway #(
     .forward_lookup_entry (forward_lookup_entry),
     .dequeue_valid        (dequeue_valid[0]),
     .dequeue_first_page   (dequeue_first_page),
-    .dequeue_last_page    (dequeue_last_page),
     .dequeue_last_word    (dequeue_last_word),
     .dequeue_half         (dequeue_half),
     .dequeue_pages        (dequeue_pages),
@@ -591,9 +582,7 @@ module npv_gateway #(
     .outstanding_one      (outstanding_one[0]),
     .count_login_error    (count_up_login_egress[0]),
     .page_return          (page_return[0]),
-    .page_return_first    (page_return_first0),
-    .page_return_last     (page_return_last0),
-    .page_return_pages    (page_return_pages0),
+    .page_return_page     (page_return_page0),
     .page_return_uplink   (page_return_uplink[0]),
     .page_return_accept   (page_return_accept[0]),
     .egress_done          (egress_done[0])
@@ -610,7 +599,6 @@ module npv_gateway #(
     .forward_lookup_entry (forward_lookup_entry),
     .dequeue_valid        (dequeue_valid[1]),
     .dequeue_first_page   (dequeue_first_page),
-    .dequeue_last_page    (dequeue_last_page),
     .dequeue_last_word    (dequeue_last_word),
     .dequeue_half         (dequeue_half),
     .dequeue_pages        (dequeue_pages),
@@ -631,9 +619,7 @@ module npv_gateway #(
     .outstanding_one      (outstanding_one[1]),
     .count_login_error    (count_up_login_egress[1]),
     .page_return          (page_return[1]),
-    .page_return_first    (page_return_first1),
-    .page_return_last     (page_return_last1),
-    .page_return_pages    (page_return_pages1),
+    .page_return_page     (page_return_page1),
     .page_return_uplink   (page_return_uplink[1]),
     .page_return_accept   (page_return_accept[1]),
     .egress_done          (egress_done[1])
@@ -650,6 +636,8 @@ module npv_gateway #(
   wire [3:0]  down_port0;
   wire [3:0]  down_port1;
   wire [1:0]  down_discard;
+  wire [1:0]  down_frame_end;
+  wire [1:0]  down_frame_closing;
   wire [1:0]  rrdy_owed;
   wire [1:0]  rrdy_soon;
   wire [1:0]  room_for_login;
@@ -682,6 +670,8 @@ module npv_gateway #(
     .down_half            (down_half[0]),
     .down_port            (down_port0),
     .down_discard         (down_discard[0]),
+    .down_frame_end       (down_frame_end[0]),
+    .down_frame_closing   (down_frame_closing[0]),
     .rrdy_owed            (rrdy_owed[0]),
     .rrdy_soon            (rrdy_soon[0]),
     .room_for_login       (room_for_login[0]),
@@ -743,6 +733,8 @@ module npv_gateway #(
     .down_half            (down_half[1]),
     .down_port            (down_port1),
     .down_discard         (down_discard[1]),
+    .down_frame_end       (down_frame_end[1]),
+    .down_frame_closing   (down_frame_closing[1]),
     .rrdy_owed            (rrdy_owed[1]),
     .rrdy_soon            (rrdy_soon[1]),
     .room_for_login       (room_for_login[1]),
@@ -795,6 +787,8 @@ module npv_gateway #(
     .down_port0       (down_port0),
     .down_port1       (down_port1),
     .down_discard     (down_discard),
+    .down_frame_end   (down_frame_end),
+    .down_frame_closing (down_frame_closing),
     .uplink_committed (uplink_committed),
     .uplink_clear     (uplink_clear),
     .rrdy_owed        (rrdy_owed),

@@ -23,7 +23,6 @@ module queue_manager (
   input  wire          enqueue,
   input  wire [7:0]    enqueue_login,
   input  wire [6:0]    enqueue_first_page,
-  input  wire [6:0]    enqueue_last_page,
   input  wire [2:0]    enqueue_last_word,
   input  wire          enqueue_half,
   input  wire [5:0]    enqueue_pages,
@@ -46,7 +45,6 @@ module queue_manager (
   // up_egress, both
   output reg  [1:0]    dequeue_valid,
   output reg  [6:0]    dequeue_first_page,
-  output reg  [6:0]    dequeue_last_page,
   output reg  [2:0]    dequeue_last_word,
   output reg           dequeue_half,
   output reg  [5:0]    dequeue_pages,
@@ -56,12 +54,8 @@ module queue_manager (
   output reg  [6:0]    link_next0,
   output reg  [6:0]    link_next1,
   input  wire [1:0]    page_return,
-  input  wire [6:0]    page_return_first0,
-  input  wire [6:0]    page_return_first1,
-  input  wire [6:0]    page_return_last0,
-  input  wire [6:0]    page_return_last1,
-  input  wire [5:0]    page_return_pages0,
-  input  wire [5:0]    page_return_pages1,
+  input  wire [6:0]    page_return_page0,
+  input  wire [6:0]    page_return_page1,
   input  wire [1:0]    page_return_uplink,
   output wire [1:0]    page_return_accept
 );
@@ -88,7 +82,7 @@ module queue_manager (
   reg reserve_uplink;
 
   // Frame end and next-frame links, indexed by a frame's first page
-  reg [17:0] frame_info [0:127];
+  reg [10:0] frame_info [0:127];
   reg [6:0]  frame_next [0:127];
 
   wire info_clock;
@@ -101,7 +95,7 @@ module queue_manager (
   );
 
   always @(posedge info_clock) begin
-    frame_info[enqueue_first_page] <= {reserve_uplink, enqueue_pages, enqueue_half, enqueue_last_word, enqueue_last_page};
+    frame_info[enqueue_first_page] <= {reserve_uplink, enqueue_pages, enqueue_half, enqueue_last_word};
   end
 
   // Request registers
@@ -239,7 +233,7 @@ module queue_manager (
   // Q2: entry read, new entry and the dequeued frame
   wire [6:0]  head;
   wire [6:0]  tail;
-  wire [17:0] head_info;
+  wire [10:0] head_info;
   wire [6:0]  head_next;
   wire        single;
   assign head = table_read[6:0];
@@ -271,7 +265,6 @@ module queue_manager (
       q3_link_target <= 7'd0;
       dequeue_valid <= 2'd0;
       dequeue_first_page <= 7'd0;
-      dequeue_last_page <= 7'd0;
       dequeue_last_word <= 3'd0;
       dequeue_half <= 1'b0;
       dequeue_pages <= 6'd0;
@@ -308,11 +301,10 @@ module queue_manager (
       dequeue_valid <= {q2_valid & ~q2_enqueue & q2_uplink, q2_valid & ~q2_enqueue & ~q2_uplink};
       if (q2_valid & ~q2_enqueue) begin
         dequeue_first_page <= head;
-        dequeue_last_page <= head_info[6:0];
-        dequeue_last_word <= head_info[9:7];
-        dequeue_half <= head_info[10];
-        dequeue_pages <= head_info[16:11];
-        dequeue_share_uplink <= head_info[17];
+        dequeue_last_word <= head_info[2:0];
+        dequeue_half <= head_info[3];
+        dequeue_pages <= head_info[9:4];
+        dequeue_share_uplink <= head_info[10];
       end
     end
   end
@@ -341,8 +333,8 @@ module queue_manager (
   assign page_return_accept[0] = page_return[0] & ~discard_push & (~page_return[1] | ~return_turn);
   assign page_return_accept[1] = page_return[1] & ~discard_push & (~page_return[0] | return_turn);
   assign push = discard_push | (|page_return_accept);
-  assign push_first = discard_push ? discard_first_page : page_return_accept[1] ? page_return_first1 : page_return_first0;
-  assign push_last = discard_push ? discard_last_page : page_return_accept[1] ? page_return_last1 : page_return_last0;
+  assign push_first = discard_push ? discard_first_page : page_return_accept[1] ? page_return_page1 : page_return_page0;
+  assign push_last = discard_push ? discard_last_page : page_return_accept[1] ? page_return_page1 : page_return_page0;
 
   // Free list through the page links
   reg [895:0] page_links;
@@ -412,12 +404,10 @@ module queue_manager (
   reg  [5:0] used0;
   reg  [5:0] used1;
   wire       reserve_end;
-  wire [5:0] return_pages;
   wire       return_uplink;
   wire       returning;
   assign reserve_end = (enqueue | discard) & reserve_active;
   assign returning = |page_return_accept;
-  assign return_pages = page_return_accept[1] ? page_return_pages1 : page_return_pages0;
   assign return_uplink = page_return_accept[1] ? page_return_uplink[1] : page_return_uplink[0];
 
   wire [6:0] add0;
@@ -428,8 +418,8 @@ module queue_manager (
   wire [6:0] used1_next;
   assign add0 = ((frame_start & ~frame_start_uplink) ? 7'd34 : 7'd0) + ((enqueue & ~reserve_uplink) ? {1'b0, enqueue_pages} : 7'd0);
   assign add1 = ((frame_start & frame_start_uplink) ? 7'd34 : 7'd0) + ((enqueue & reserve_uplink) ? {1'b0, enqueue_pages} : 7'd0);
-  assign remove0 = ((reserve_end & ~reserve_uplink) ? 7'd34 : 7'd0) + ((returning & ~return_uplink) ? {1'b0, return_pages} : 7'd0);
-  assign remove1 = ((reserve_end & reserve_uplink) ? 7'd34 : 7'd0) + ((returning & return_uplink) ? {1'b0, return_pages} : 7'd0);
+  assign remove0 = ((reserve_end & ~reserve_uplink) ? 7'd34 : 7'd0) + {6'd0, returning & ~return_uplink};
+  assign remove1 = ((reserve_end & reserve_uplink) ? 7'd34 : 7'd0) + {6'd0, returning & return_uplink};
   assign used0_next = {1'b0, used0} + add0 - remove0;
   assign used1_next = {1'b0, used1} + add1 - remove1;
 

@@ -20,6 +20,8 @@ module remap_controller (
   input  wire         forward_write,
   input  wire [7:0]   forward_write_login,
   input  wire [31:0]  forward_write_entry,
+  input  wire         forward_write_old_valid,
+  input  wire         forward_write_old_uplink,
   output reg          forward_write_done,
   output reg          forward_write_refused,
   input  wire [255:0] login_valid,
@@ -136,10 +138,14 @@ module remap_controller (
   end
 
   // Forward write decision
+  // A login that is not held may not leave its valid entry's uplink, neither
+  // directly nor through an invalid entry, while its frames may be in flight.
   wire held_now;
+  wire moves_away;
   wire refused;
-  assign held_now = held_flags[forward_write_login] | hold_set[forward_write_login];
-  assign refused = ~held_now & (forward_write_entry[30] != login_uplink[forward_write_login]);
+  assign held_now = held_flags[forward_write_login] | (remap_request & (remap_login == forward_write_login)) | (forward_write_old_valid & uplink_down[forward_write_old_uplink]);
+  assign moves_away = ~forward_write_entry[31] | (forward_write_entry[30] != forward_write_old_uplink);
+  assign refused = ~held_now & forward_write_old_valid & moves_away;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -4,8 +4,9 @@
 // frame's page chain from the queue manager a few cycles after that. The egress
 // reads the frame's bus words in page order through the shared read port, keeping
 // at most four ahead, splits them into transmission words, puts the fabric FCID
-// into S_ID and replaces the CRC word, and writes the transmit FIFO. When the EOF
-// is taken, or the frame is discarded or abandoned, its pages go back.
+// into S_ID and replaces the CRC word, and writes the transmit FIFO. Each page goes
+// back to the free list as soon as its last word has been read. A discarded or
+// abandoned frame walks the rest of its chain and returns it page by page.
 `default_nettype none
 
 module up_egress #(
@@ -21,7 +22,6 @@ module up_egress #(
   input  wire [31:0] forward_lookup_entry,
   input  wire        dequeue_valid,
   input  wire [6:0]  dequeue_first_page,
-  input  wire [6:0]  dequeue_last_page,
   input  wire [2:0]  dequeue_last_word,
   input  wire        dequeue_half,
   input  wire [5:0]  dequeue_pages,
@@ -53,11 +53,9 @@ module up_egress #(
   output reg         count_login_error,
 
   // page return
-  output wire        page_return,
-  output wire [6:0]  page_return_first,
-  output wire [6:0]  page_return_last,
-  output wire [5:0]  page_return_pages,
-  output wire        page_return_uplink,
+  output reg         page_return,
+  output reg  [6:0]  page_return_page,
+  output reg         page_return_uplink,
   input  wire        page_return_accept,
 
   output reg         egress_done
@@ -72,15 +70,14 @@ module up_egress #(
 
   reg [2:0] state;
   reg       abandon;
+  reg [5:0] pages_left;
+  wire      return_complete;
+  wire      walk_return;
 
   // Frame descriptor and entry
   reg        entry_good;
   reg [23:0] fabric_id;
-  reg [6:0]  first_page;
-  reg [6:0]  last_page;
   reg [2:0]  last_word;
-  reg [5:0]  page_count;
-  reg        share_uplink;
   reg [9:0]  crc_index;
   reg [9:0]  before_crc_index;
 
@@ -156,7 +153,7 @@ module up_egress #(
           end
         end
         default: begin
-          if (page_return_accept) begin
+          if (return_complete) begin
             state <= STATE_IDLE;
             egress_done <= 1'b1;
           end
@@ -183,22 +180,14 @@ module up_egress #(
     if (!rst_n) begin
       entry_good <= 1'b0;
       fabric_id <= 24'd0;
-      first_page <= 7'd0;
-      last_page <= 7'd0;
       last_word <= 3'd0;
-      page_count <= 6'd0;
-      share_uplink <= 1'b0;
       crc_index <= 10'd0;
       before_crc_index <= 10'd0;
     end else if (capture_entry) begin
       entry_good <= entry_ok;
       fabric_id <= forward_lookup_entry[23:0];
     end else begin
-      first_page <= dequeue_first_page;
-      last_page <= dequeue_last_page;
       last_word <= dequeue_last_word;
-      page_count <= dequeue_pages;
-      share_uplink <= dequeue_share_uplink;
       crc_index <= {dequeue_pages - 6'd1, dequeue_last_word, ~dequeue_half} - 10'd1;
       before_crc_index <= {dequeue_pages - 6'd1, dequeue_last_word, ~dequeue_half} - 10'd2;
     end
@@ -210,12 +199,19 @@ module up_egress #(
   reg       reads_done;
   reg [2:0] read_credit;
   reg [1:0] grant_delay;
+  reg       link_ready;
 
   wire grant_taken;
   wire pop;
-  assign read_request = (state == STATE_SEND) & ~reads_done & (read_credit != 3'd0);
+  wire read_last;
+  wire page_end;
+  wire page_read;
+  assign read_last = (pages_left == 6'd1) & (read_word == last_word);
+  assign page_end = (read_word == 3'd7) | read_last;
+  assign read_request = (state == STATE_SEND) & ~reads_done & (read_credit != 3'd0) & ~(page_end & page_return);
   assign read_address = {read_page, read_word};
   assign grant_taken = read_request & read_grant;
+  assign page_read = grant_taken & page_end;
   assign link_page = read_page;
 
   always @(posedge clk or negedge rst_n) begin
@@ -225,17 +221,21 @@ module up_egress #(
       reads_done <= 1'b0;
       read_credit <= 3'd4;
       grant_delay <= 2'd0;
+      link_ready <= 1'b0;
     end else begin
-      if (start_send) begin
+      link_ready <= ~capture_descriptor & ~page_read & ~walk_return;
+      if (capture_descriptor) begin
         read_page <= dequeue_first_page;
         read_word <= 3'd0;
         reads_done <= 1'b0;
+      end else if (walk_return) begin
+        read_page <= link_next;
       end else if (grant_taken) begin
         read_word <= read_word + 3'd1;
         if (read_word == 3'd7) begin
           read_page <= link_next;
         end
-        if ((read_page == last_page) & (read_word == last_word)) begin
+        if (read_last) begin
           reads_done <= 1'b1;
         end
       end
@@ -385,33 +385,6 @@ module up_egress #(
     end
   end
 
-  // Taps of CRC output bit out_index over {data[63:0], crc[31:0]} for one step over
-  // the top data_bits of data. The step is built as one XOR reduction per output bit,
-  // because the serial form maps to about 19 gate levels for 64 bits.
-  localparam [31:0] POLYNOMIAL = 32'h04C11DB7;
-
-  function [95:0] crc_taps;
-    input integer out_index;
-    input integer data_bits;
-    reg [3071:0] taps;
-    reg [95:0]   feedback;
-    integer      step;
-    integer      bit_index;
-    begin
-      for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin
-        taps[96*bit_index +: 96] = 96'd1 << bit_index;
-      end
-      for (step = 63; step >= 64 - data_bits; step = step - 1) begin
-        feedback = taps[96*31 +: 96] ^ (96'd1 << (32 + step));
-        for (bit_index = 31; bit_index > 0; bit_index = bit_index - 1) begin
-          taps[96*bit_index +: 96] = taps[96*(bit_index-1) +: 96] ^ (POLYNOMIAL[bit_index] ? feedback : 96'd0);
-        end
-        taps[95:0] = feedback;
-      end
-      crc_taps = taps[96*out_index +: 96];
-    end
-  endfunction
-
   // Transmission word
   wire [31:0] raw_word;
   wire [31:0] rewritten;
@@ -419,15 +392,12 @@ module up_egress #(
   assign raw_word = low_half ? word_data[31:0] : word_data[63:32];
   assign rewritten = word_id ? {raw_word[31:24], fabric_id} : raw_word;
 
-  wire [95:0] crc_input;
-  assign crc_input = {rewritten, 32'd0, crc};
-
-  genvar crc_bit;
-  generate
-    for (crc_bit = 0; crc_bit < 32; crc_bit = crc_bit + 1) begin : crc_step
-      assign crc_next[crc_bit] = ^(crc_input & crc_taps(crc_bit, 32));
-    end
-  endgenerate
+  crc32_next crc_step (
+    .crc_in  (crc),
+    .data    ({rewritten, 32'd0}),
+    .half    (1'b1),
+    .crc_out (crc_next)
+  );
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -494,12 +464,34 @@ module up_egress #(
     end
   end
 
-  // Page return
-  assign page_return = state == STATE_RETURN;
-  assign page_return_first = first_page;
-  assign page_return_last = last_page;
-  assign page_return_pages = page_count;
-  assign page_return_uplink = share_uplink;
+  // Page return, one page as its last word is read, else one page of the walk.
+  // The link of a returned page has already been taken into read_page, so the
+  // appends that follow may overwrite it.
+  assign walk_return = (state == STATE_RETURN) & ~page_return & link_ready & (pages_left != 6'd0);
+  assign return_complete = (~page_return | page_return_accept) & (pages_left == 6'd0);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pages_left <= 6'd0;
+      page_return <= 1'b0;
+      page_return_page <= 7'd0;
+      page_return_uplink <= 1'b0;
+    end else begin
+      if (capture_descriptor) begin
+        pages_left <= dequeue_pages;
+        page_return_uplink <= dequeue_share_uplink;
+      end else if (page_read | walk_return) begin
+        pages_left <= pages_left - 6'd1;
+      end
+
+      if (page_read | walk_return) begin
+        page_return <= 1'b1;
+        page_return_page <= read_page;
+      end else if (page_return_accept) begin
+        page_return <= 1'b0;
+      end
+    end
+  end
 
 endmodule
 

@@ -36,7 +36,6 @@ module up_ingress (
   output reg           enqueue,
   output reg  [7:0]    enqueue_login,
   output reg  [6:0]    enqueue_first_page,
-  output reg  [6:0]    enqueue_last_page,
   output reg  [2:0]    enqueue_last_word,
   output reg           enqueue_half,
   output reg  [5:0]    enqueue_pages,
@@ -314,33 +313,6 @@ module up_ingress (
   end
 
   // CRC check with one word of lookahead
-  // Taps of CRC output bit out_index over {data[63:0], crc[31:0]} for one step over
-  // the top data_bits of data. The step is built as one XOR reduction per output bit,
-  // because the serial form maps to about 19 gate levels for 64 bits.
-  localparam [31:0] POLYNOMIAL = 32'h04C11DB7;
-
-  function [95:0] crc_taps;
-    input integer out_index;
-    input integer data_bits;
-    reg [3071:0] taps;
-    reg [95:0]   feedback;
-    integer      step;
-    integer      bit_index;
-    begin
-      for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin
-        taps[96*bit_index +: 96] = 96'd1 << bit_index;
-      end
-      for (step = 63; step >= 64 - data_bits; step = step - 1) begin
-        feedback = taps[96*31 +: 96] ^ (96'd1 << (32 + step));
-        for (bit_index = 31; bit_index > 0; bit_index = bit_index - 1) begin
-          taps[96*bit_index +: 96] = taps[96*(bit_index-1) +: 96] ^ (POLYNOMIAL[bit_index] ? feedback : 96'd0);
-        end
-        taps[95:0] = feedback;
-      end
-      crc_taps = taps[96*out_index +: 96];
-    end
-  endfunction
-
   reg [31:0] crc_full;
   reg [31:0] crc_high;
   reg [31:0] low_word;
@@ -350,18 +322,20 @@ module up_ingress (
   wire        crc_load;
   assign crc_load = take_sof | (take_word & ~a_eof);
 
-  wire [95:0] full_input;
-  wire [95:0] high_input;
-  assign full_input = {a_sof ? {a_data[31:0], 32'd0} : a_data, a_sof ? 32'hFFFF_FFFF : crc_full};
-  assign high_input = {a_data, crc_full};
+  // On the SOF word only header word 0 in [31:0] is taken
+  crc32_next full_step (
+    .crc_in  (a_sof ? 32'hFFFF_FFFF : crc_full),
+    .data    (a_sof ? {a_data[31:0], 32'd0} : a_data),
+    .half    (a_sof),
+    .crc_out (crc_full_next)
+  );
 
-  genvar crc_bit;
-  generate
-    for (crc_bit = 0; crc_bit < 32; crc_bit = crc_bit + 1) begin : crc_step
-      assign crc_full_next[crc_bit] = a_sof ? ^(full_input & crc_taps(crc_bit, 32)) : ^(full_input & crc_taps(crc_bit, 64));
-      assign crc_high_next[crc_bit] = ^(high_input & crc_taps(crc_bit, 32));
-    end
-  endgenerate
+  crc32_next high_step (
+    .crc_in  (crc_full),
+    .data    (a_data),
+    .half    (1'b1),
+    .crc_out (crc_high_next)
+  );
 
   assign crc_ok = a_half ? (low_word == ~crc_high) : (a_data[63:32] == ~crc_full);
 
@@ -394,7 +368,6 @@ module up_ingress (
       enqueue <= 1'b0;
       enqueue_login <= 8'd0;
       enqueue_first_page <= 7'd0;
-      enqueue_last_page <= 7'd0;
       enqueue_last_word <= 3'd0;
       enqueue_half <= 1'b0;
       enqueue_pages <= 6'd0;
@@ -411,7 +384,6 @@ module up_ingress (
       if (frame_good) begin
         enqueue_login <= frame_login;
         enqueue_first_page <= first_page;
-        enqueue_last_page <= end_last_page;
         enqueue_last_word <= word_index[2:0];
         enqueue_half <= a_half;
         enqueue_pages <= end_pages;

@@ -1,16 +1,15 @@
 // Upstream scheduler: round robin over eligible logins, one dequeue pass at a time
 //
-// A pass serves one uplink whose egress is free: it registers the logins that are
-// non-empty, not held and on that uplink, picks a group of 16 and then a login in
-// it, round robin from the uplink's last pick, and checks the pick again against
-// the current flops before committing the dequeue. The commit starts the forward
+// A pass serves one uplink whose egress is free: from the logins that are non-empty,
+// not held and on that uplink it picks a group of 16 and then a login in it, round
+// robin from the uplink's last pick, and checks the pick again against the current
+// flops before committing the dequeue. The commit starts the forward
 // lookup, takes a credit and marks the egress busy until it reports done.
 `default_nettype none
 
 module up_scheduler (
   input  wire         clk,
   input  wire         rst_n,
-  input  wire         test_mode,
 
   // eligibility
   input  wire [255:0] nonempty,
@@ -53,24 +52,10 @@ module up_scheduler (
   assign candidate = uplink_up & credit_available & ~busy;
   assign choose = (candidate == 2'b11) ? ~served_last : candidate[1];
 
-  // Eligible logins of the pass
-  reg  [255:0] eligible;
-  wire         eligible_clock;
-
-  clock_gate eligible_gate (
-    .clk         (clk),
-    .enable      ((step == STEP_LOAD) | ~rst_n),
-    .test_enable (test_mode),
-    .gclk        (eligible_clock)
-  );
-
-  always @(posedge eligible_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      eligible <= 256'd0;
-    end else begin
-      eligible <= nonempty & ~held & (login_uplink ^ {256{~uplink}});
-    end
-  end
+  // Eligible logins of the pass, taken from the live vectors at each step.
+  // A login that changes during the pass is caught by the final check.
+  wire [255:0] eligible;
+  assign eligible = nonempty & ~held & (login_uplink ^ {256{~uplink}});
 
   // Round robin start, one past the last pick
   reg  [7:0] start;
@@ -235,9 +220,20 @@ module up_scheduler (
       dequeue_request <= {commit & uplink, commit & ~uplink};
       credit_take <= {commit & uplink, commit & ~uplink};
       forward_lookup <= commit;
-      if (commit) begin
+
+      // The logins load at every check and the login registers of the
+      // uplink one cycle after its commit, to keep them off the check's path.
+      if (step == STEP_CHECK) begin
         dequeue_login <= pick;
         forward_lookup_login <= pick;
+      end
+      if (dequeue_request[0]) begin
+        pending_login0 <= dequeue_login;
+        last0 <= dequeue_login;
+      end
+      if (dequeue_request[1]) begin
+        pending_login1 <= dequeue_login;
+        last1 <= dequeue_login;
       end
       request_delay <= dequeue_request;
       entry_valid <= request_delay;
@@ -245,8 +241,6 @@ module up_scheduler (
       if (commit & ~uplink) begin
         busy[0] <= 1'b1;
         pending[0] <= 1'b1;
-        pending_login0 <= pick;
-        last0 <= pick;
       end else begin
         if (egress_done[0]) begin
           busy[0] <= 1'b0;
@@ -258,8 +252,6 @@ module up_scheduler (
       if (commit & uplink) begin
         busy[1] <= 1'b1;
         pending[1] <= 1'b1;
-        pending_login1 <= pick;
-        last1 <= pick;
       end else begin
         if (egress_done[1]) begin
           busy[1] <= 1'b0;

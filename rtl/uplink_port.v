@@ -41,6 +41,8 @@ module uplink_port #(
   output wire        down_half,
   output wire [3:0]  down_port,
   output wire        down_discard,
+  output wire        down_frame_end,
+  output wire        down_frame_closing,
 
   // down_buffer credit interface
   input  wire        rrdy_owed,
@@ -219,6 +221,8 @@ module uplink_port #(
     .down_half            (down_half),
     .down_port            (down_port),
     .down_discard         (down_discard),
+    .down_frame_end       (down_frame_end),
+    .down_frame_closing   (down_frame_closing),
     .count_down_frames    (count_down_frames),
     .count_down_crc       (count_down_crc),
     .count_down_lookup    (count_down_lookup),

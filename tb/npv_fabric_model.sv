@@ -125,12 +125,14 @@ module npv_fabric_model #(
         state.active = 1;
         active_q <= 1'b1;
         state.fabric_credit = 1;
-        state.gateway_credit = 1;
+        state.gateway_credit = state.login_credit;
         state.rrdy_owed = 0;
         state.rrdy_due.delete();
         state.rrdy_withheld = 0;
         state.sending = 0;
         state.link_ups++;
+        state.eof_since_up = 0;
+        state.rrdy_since_up = 0;
         gap_words = 0;
         idle_run = 0;
         rx_data <= IDLE_WORD;
@@ -150,6 +152,8 @@ module npv_fabric_model #(
         state.sending = 0;
         state.frames_sent++;
         state.sent_eof_time = $realtime;
+        state.eof_times.push_back($realtime);
+        state.eof_since_up++;
         gap_words = 0;
         idle_run = 0;
       end
@@ -164,6 +168,7 @@ module npv_fabric_model #(
                  state.send_queue.size() > 0 && !state.pause_send) begin
       state.current = state.send_queue.pop_front();
       state.fabric_credit--;
+      state.sof_times.push_back($realtime);
       model.down_sent(UPLINK, state.current);
       rx_data <= state.current.w[0];
       rx_k <= K_ORDERED;
@@ -183,11 +188,19 @@ module npv_fabric_model #(
   bit          passing;
   int          tx_gap;
   int          tx_idle_run;
+  logic        link_reset_q = 1'b0;
 
   always @(posedge clk_tx) begin
     word = tx_data;
     word_k = tx_k;
     passing = state.active && !loss_of_signal && !tx_link_reset;
+    if (tx_link_reset === 1'b1 && link_reset_q !== 1'b1)
+      state.link_reset_rise_time = $realtime;
+    link_reset_q = tx_link_reset;
+    // the link reset comes first, so a frame in progress is cut with no EOF and none starts
+    if (tx_link_reset === 1'b1 && !tx_reset_asserted && word_k == K_ORDERED && word[31:24] == 8'hBC &&
+        (is_sof(word, word_k) || (is_eof(word, word_k) && state.receiving)))
+      tb_error($sformatf("uplink %0d: %08h on the transmit side during link reset", UPLINK, word));
     if (tx_link_reset) begin
       state.reset_seen_high = 1;
       if (loss_of_signal)
@@ -259,6 +272,15 @@ module npv_fabric_model #(
       if (passing) begin
         state.fabric_credit++;
         state.rrdy_received++;
+        state.rrdy_times.push_back($realtime);
+        // an R_RDY returns a frame that has been received, so it follows that frame's EOF
+        state.rrdy_since_up++;
+        if (state.rrdy_since_up > state.eof_since_up) begin
+          state.early_rrdy++;
+          if (state.early_rrdy == 1)
+            tb_error($sformatf("uplink %0d: R_RDY %0d since link-up before the EOF of frame %0d (%0d words into it)", UPLINK,
+                               state.rrdy_since_up, state.rrdy_since_up, state.send_index));
+        end
       end
       tx_gap++;
       tx_idle_run = 0;

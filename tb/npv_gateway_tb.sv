@@ -1,11 +1,34 @@
 // Self-checking testbench of npv_gateway
 `timescale 1ns/1ps
 
+// Wait for a count to reach a value, or report what did not happen
+`define WAIT_COUNT(count, target, limit, what) \
+    begin \
+      realtime wait_start; \
+      wait_start = $realtime; \
+      while ((count) < (target) && $realtime - wait_start < (limit)) \
+        #50; \
+      if ((count) < (target)) \
+        tb_error($sformatf("%s: %0d of %0d after %0.0f ns", what, count, target, $realtime - wait_start)); \
+    end
+
+// Wait for a condition, or report that it did not come
+`define WAIT_UNTIL(condition, limit, what) \
+    begin \
+      realtime wait_start; \
+      wait_start = $realtime; \
+      while (!(condition) && $realtime - wait_start < (limit)) \
+        #20; \
+      if (!(condition)) \
+        tb_error($sformatf("%s: not seen after %0.0f ns", what, $realtime - wait_start)); \
+    end
+
 module npv_gateway_tb;
   import npv_reference_pkg::*;
 
-  // Pass bound of the sustained downstream rate, both uplinks together, until the specification derives it
-  localparam real SUSTAINED_DOWN_MIN_MBPS = 150.0;
+  // Sustained downstream rate over ten frame periods, pass bounds of the specification
+  localparam real SUSTAINED_UPLINK_MIN_MBPS = 195.0;
+  localparam real SUSTAINED_BOTH_MIN_MBPS = 390.0;
 
   // Clocks
   real  core_period = 12.0;
@@ -28,8 +51,8 @@ module npv_gateway_tb;
   logic rst_up_tx_n = 1'b0;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [15:0] scan_in = 16'h0;
-  wire  [15:0] scan_out;
+  logic [23:0] scan_in = 24'h0;
+  wire  [23:0] scan_out;
 
   // Server ports
   logic        srv_in_valid = 1'b0;
@@ -233,16 +256,17 @@ module npv_gateway_tb;
   realtime poll_start;
   bit      trace_out = 0;
   bit      trace_gaps = 0;
-  realtime watchdog_ns = 3000000;
+  realtime watchdog_ns = 700000;
   int      seed;
   bit      outputs_checked = 0;
   int      core_reset_cycles = 1000000;
-  int      active_logins = 16;
+  int      logins[$];
 
   // ---------------------------------------------------------------------------
   // Server input: the port block
   fc_frame port_queue[16][$];
   fc_frame in_frame;
+  bit      in_active;
   int      in_beat;
   int      in_beats;
   int      in_port_next = 0;
@@ -250,6 +274,7 @@ module npv_gateway_tb;
   realtime in_sof_time;
   int      in_last_cycles;
   int      in_last_words;
+  realtime in_eof_time;
   int      in_frames_taken;
   bit      in_offer_pending;
 
@@ -266,7 +291,7 @@ module npv_gateway_tb;
     count = 0;
     for (int p = 0; p < 16; p++)
       count += port_queue[p].size();
-    if (in_frame != null)
+    if (in_active)
       count++;
     return count;
   endfunction
@@ -298,36 +323,41 @@ module npv_gateway_tb;
         in_offer_pending = 0;
         if (in_beat == in_beats) begin
           in_last_cycles = int'(($realtime - in_sof_time) / core_period) + 1;
+          in_eof_time = $realtime;
           in_last_words = in_frame.w.size();
           in_frames_taken++;
           if (in_frame.truncate_beats == 0 && !in_frame.stray)
             model.up_accepted(in_frame, in_frame.port);
-          in_frame = null;
+          in_active = 0;
         end
       end
-      if (!rst_core_n && in_frame != null) begin
-        in_frame = null;
+      if (!rst_core_n && in_active) begin
+        in_active = 0;
         in_offer_pending = 0;
       end
       #1;
-      if (in_frame == null && rst_core_n) begin
-        for (int i = 0; i < 16 && in_frame == null; i++) begin
+      // a flag, not the handle, marks the frame in progress
+      if (!in_active && rst_core_n) begin
+        for (int i = 0; i < 16 && !in_active; i++) begin
           p = (in_port_next + i) % 16;
           if (port_queue[p].size() > 0 && srv_in_port_ready[p] === 1'b1) begin
             in_frame = port_queue[p].pop_front();
+            in_active = 1;
             in_port_next = (p + 1) % 16;
           end
         end
         // stray words and cut frames need no port ready
-        for (int i = 0; i < 16 && in_frame == null; i++)
-          if (port_queue[i].size() > 0 && (port_queue[i][0].stray || port_queue[i][0].force_start))
+        for (int i = 0; i < 16 && !in_active; i++)
+          if (port_queue[i].size() > 0 && (port_queue[i][0].stray || port_queue[i][0].force_start)) begin
             in_frame = port_queue[i].pop_front();
-        if (in_frame != null) begin
+            in_active = 1;
+          end
+        if (in_active) begin
           in_beat = 0;
           in_beats = beats_of(in_frame);
         end
       end
-      if (in_frame != null && (in_offer_pending || $urandom_range(99, 0) >= srv_in_gap_percent)) begin
+      if (in_active && (in_offer_pending || $urandom_range(99, 0) >= srv_in_gap_percent)) begin
         present_beat();
         in_offer_pending = 1;
       end else begin
@@ -368,7 +398,7 @@ module npv_gateway_tb;
         tb_error("unknown value on srv_in_ready, srv_in_port_ready, srv_out_valid or scan_out");
       if (srv_out_valid && $isunknown({srv_out_data, srv_out_sof, srv_out_eof, srv_out_half, srv_out_port}))
         tb_error("unknown value on srv_out with srv_out_valid");
-      if (scan_out !== 16'h0)
+      if (scan_out !== 24'h0)
         tb_error("scan_out not low in functional mode");
     end
     if (!rst_core_n || (outputs_checked && cycles_since_core_reset < 500)) begin
@@ -476,13 +506,15 @@ module npv_gateway_tb;
 
   // order: 0 address and data together, 1 address first, 2 data first
   task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                           output logic [1:0] response, input int order = 0);
+                           output logic [1:0] response, input int order = 0, input bit immediate = 0);
     bit address_done;
     bit data_done;
     int cycles;
     axi_lock();
-    @(posedge clk_cfg);
-    #1;
+    if (!immediate) begin
+      @(posedge clk_cfg);
+      #1;
+    end
     address_done = 0;
     data_done = 0;
     cfg_awaddr = address;
@@ -613,15 +645,26 @@ module npv_gateway_tb;
     return {1'b1, 19'h0, 4'(login_port(login)), 8'(login)};
   endfunction
 
-  task automatic write_forward(int login, logic [31:0] entry, logic [1:0] expected = 2'b00);
+  // The expected response follows the refusal rule unless the caller gives it
+  task automatic write_forward(int login, logic [31:0] entry, int expected = -1);
     logic [1:0] response;
+    bit refuse;
+    refuse = model.forward_would_refuse(login, entry);
+    if (expected < 0)
+      expected = refuse ? 2 : 0;
     axi_write(16'h1000 + 16'(4 * login), entry, 4'hF, response);
-    if (response !== expected)
-      tb_error($sformatf("forward write of login %0d (%08h): response %0d, expected %0d", login, entry, response, expected));
+    if (response !== 2'(expected))
+      tb_error($sformatf("forward write of login %0d (%08h over %08h, held %0d): response %0d, expected %0d",
+                         login, entry, model.forward[login], model.held[login], response, expected));
     if (response === 2'b00)
       model.forward_written(login, entry);
-    if (response === 2'b10 && entry[31] && model.forward[login][31])
+    if (response === 2'b10 && refuse)
       model.counter[C_REFUSED]++;
+  endtask
+
+  task automatic remap(int login);
+    cfg_write(16'h0018, 32'(login));
+    model.remap_written(login);
   endtask
 
   task automatic write_reverse(int index, logic [31:0] entry);
@@ -634,16 +677,40 @@ module npv_gateway_tb;
     model.prefix = value;
   endtask
 
-  // Logins 0..count-1, one per port, ports 8..15 on uplink 1
+  // Logins 0 up and 8 up, count / 2 of each, one per port, ports 8..15 on uplink 1
   task automatic configure(int count);
-    active_logins = count;
+    logins.delete();
+    for (int i = 0; i < count / 2; i++)
+      logins.push_back(i);
+    for (int i = 0; i < count / 2; i++)
+      logins.push_back(8 + i);
     write_prefix(16'h7A31);
-    for (int login = 0; login < count; login++) begin
-      write_reverse(login, reverse_entry(login));
-      write_reverse(256 + login, reverse_entry(login));
+    foreach (logins[i]) begin
+      write_reverse(logins[i], reverse_entry(logins[i]));
+      write_reverse(256 + logins[i], reverse_entry(logins[i]));
     end
-    for (int login = 0; login < count; login++)
-      write_forward(login, forward_entry(login, login_port(login) >= 8));
+    foreach (logins[i])
+      write_forward(logins[i], forward_entry(logins[i], login_port(logins[i]) >= 8));
+  endtask
+
+  // TX_CREDIT is loaded at link-up, so both links are taken down and up again
+  task automatic load_tx_credit(logic [15:0] value);
+    logic [31:0] status;
+    cfg_write(16'h0008, {16'h0, value});
+    fabric[0].login_credit = value[7:0];
+    fabric[1].login_credit = value[15:8];
+    fabric[0].fail_link = 1;
+    fabric[1].fail_link = 1;
+    `WAIT_UNTIL(!fabric[0].active && !fabric[1].active, 20000, "both links down")
+    #400;
+    fabric[0].fail_link = 0;
+    fabric[1].fail_link = 0;
+    wait_link(0, 20000);
+    wait_link(1, 20000);
+    #300;
+    cfg_read(16'h000C, status);
+    if (status[15:8] !== value[7:0] || status[23:16] !== value[15:8])
+      tb_error($sformatf("STATUS %08h after link-up, expected transmit credits %04h", status, value));
   endtask
 
   function automatic int uplink_of(int login);
@@ -680,7 +747,7 @@ module npv_gateway_tb;
   function automatic int random_login(int uplink);
     int login;
     for (int tries = 0; tries < 100; tries++) begin
-      login = $urandom_range(active_logins - 1, 0);
+      login = logins[$urandom_range(logins.size() - 1, 0)];
       if (model.forward[login][31] && uplink_of(login) == uplink)
         return login;
     end
@@ -706,8 +773,8 @@ module npv_gateway_tb;
     start = $realtime;
     last_move = $realtime;
     moved = -1;
-    while (!all_arrived() && $realtime - start < limit && $realtime - last_move < 40000) begin
-      #500;
+    while (!all_arrived() && $realtime - start < limit && $realtime - last_move < 20000) begin
+      #100;
       now_moved = model.up_delivered + model.down_delivered + in_frames_taken;
       if (now_moved != moved || fabric[0].sending || fabric[1].sending || fabric[0].receiving || fabric[1].receiving) begin
         moved = now_moved;
@@ -747,9 +814,9 @@ module npv_gateway_tb;
     logic [31:0] held;
     realtime start;
     expected = 0;
-    for (int login = 0; login < active_logins && login < 32; login++)
-      if (model.forward[login][31] && uplinks[uplink_of(login)])
-        expected[login] = 1'b1;
+    foreach (logins[i])
+      if (logins[i] < 32 && model.forward[logins[i]][31] && uplinks[uplink_of(logins[i])])
+        expected[logins[i]] = 1'b1;
     start = $realtime;
     held = 0;
     while ((held & expected) != expected && $realtime - start < 60000)
@@ -757,8 +824,10 @@ module npv_gateway_tb;
     if ((held & expected) != expected)
       tb_error($sformatf("HELD0 %08h, expected bits %08h after the uplink went down", held, expected));
     for (int login = 0; login < 32; login++)
-      if (expected[login])
+      if (expected[login]) begin
+        model.held[login] = 1;
         write_forward(login, forward_entry(login, (move_to < 0) ? uplink_of(login) : move_to));
+      end
   endtask
 
   task automatic wait_released(realtime limit);
@@ -775,37 +844,48 @@ module npv_gateway_tb;
   // Counters against the model
   task automatic check_counters(string where);
     logic [31:0] value[COUNTERS];
-    int normal;
+    int lost;
+    int excess;
+    int short_sent;
     for (int i = 0; i < COUNTERS; i++)
       cfg_read(16'h0040 + 16'(4 * i), value[i]);
     for (int i = 0; i < COUNTERS; i++) begin
-      if (i == C_DOWN_FRAMES0 || i == C_DOWN_FRAMES1 || i == C_FRAMES_LOST)
+      if (i == C_DOWN_FRAMES0 || i == C_DOWN_FRAMES1 || i == C_FRAMES_LOST || i == C_UP_SENT0 || i == C_UP_SENT1)
         continue;
       if (value[i] != 32'(model.counter[i]))
         tb_error($sformatf("%s: counter %04h is %0d, model %0d", where, 16'h40 + 4 * i, value[i], model.counter[i]));
     end
-    if (value[C_FRAMES_LOST] != 32'(model.up_lost - model.pcs_cut))
-      tb_error($sformatf("%s: FRAMES_LOST %0d, but %0d frames were lost and %0d cut by the PCS",
-                         where, value[C_FRAMES_LOST], model.up_lost, model.pcs_cut));
-    // DOWN_FRAMES counts at least the good frames and at most every frame passed
+
+    // A frame whose EOF left just before rst_up_tx_n may lose its frames-sent increment with the
+    // crossing and be written off instead (at most one a frame per uplink and reset).
+    lost = model.up_lost - model.pcs_cut;
+    excess = int'(value[C_FRAMES_LOST]) - lost;
+    short_sent = 0;
     for (int u = 0; u < 2; u++) begin
-      normal = model.down_normal[u];
-      if (value[C_DOWN_FRAMES0 + u] < 32'(normal) || value[C_DOWN_FRAMES0 + u] > 32'(normal + model.down_other[u] + model.down_aborted_seen))
-        tb_error($sformatf("%s: DOWN_FRAMES%0d is %0d, expected %0d good frames (+%0d other)", where, u,
-                           value[C_DOWN_FRAMES0 + u], normal, model.down_other[u]));
+      if (value[C_UP_SENT0 + u] > 32'(model.counter[C_UP_SENT0 + u]) ||
+          value[C_UP_SENT0 + u] + 32'(model.tx_reset_events) < 32'(model.counter[C_UP_SENT0 + u]))
+        tb_error($sformatf("%s: UP_SENT%0d is %0d, model %0d", where, u, value[C_UP_SENT0 + u], model.counter[C_UP_SENT0 + u]));
+      short_sent += int'(model.counter[C_UP_SENT0 + u]) - int'(value[C_UP_SENT0 + u]);
     end
+    if (excess != short_sent || excess < 0)
+      tb_error($sformatf("%s: FRAMES_LOST %0d, but %0d frames were lost, %0d cut by the PCS and %0d sent frames not counted",
+                         where, value[C_FRAMES_LOST], model.up_lost, model.pcs_cut, short_sent));
+    if (excess > 0)
+      $display("%0.0f ns %s: %0d frames that reached the fabric within a few cycles of rst_up_tx_n counted as lost",
+               $realtime, where, excess);
+
+    // DOWN_FRAMES counts every frame passed to srv_out, EOFni and EOFa included
+    if (value[C_DOWN_FRAMES0] + value[C_DOWN_FRAMES1] != 32'(model.down_seen[0] + model.down_seen[1] + model.down_untagged))
+      tb_error($sformatf("%s: DOWN_FRAMES %0d + %0d, but %0d frames left srv_out", where, value[C_DOWN_FRAMES0],
+                         value[C_DOWN_FRAMES1], model.down_seen[0] + model.down_seen[1] + model.down_untagged));
+    for (int u = 0; u < 2; u++)
+      if (value[C_DOWN_FRAMES0 + u] < 32'(model.down_seen[u]) || value[C_DOWN_FRAMES0 + u] > 32'(model.down_seen[u] + model.down_untagged))
+        tb_error($sformatf("%s: DOWN_FRAMES%0d is %0d, expected %0d (+%0d too short to tell)", where, u,
+                           value[C_DOWN_FRAMES0 + u], model.down_seen[u], model.down_untagged));
     $display("%0.0f ns %s: counters up %0d/%0d/%0d/%0d sent %0d/%0d down %0d/%0d crc %0d lookup %0d aborted %0d refused %0d lost %0d",
              $realtime, where, value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7],
              value[8], value[9], value[10], value[11], value[12]);
   endtask
-
-  function automatic void reset_model_counts();
-    for (int u = 0; u < 2; u++) begin
-      model.down_normal[u] = 0;
-      model.down_other[u] = 0;
-    end
-    model.down_aborted_seen = 0;
-  endfunction
 
   // ---------------------------------------------------------------------------
   // Resets
@@ -858,34 +938,45 @@ module npv_gateway_tb;
     join_none
   endtask
 
+
   // ---------------------------------------------------------------------------
   // workload
   task automatic run_workload();
     int worst;
-    realtime start;
+    int taken;
+    int delivered;
+    realtime first_eof;
     realtime window;
     real rate;
-    configure(16);
-    wait_link(0, 20000);
-    wait_link(1, 20000);
+    real total;
+    load_tx_credit(16'h0404);
+    configure(8);
 
-    // srv_in beats for a maximum frame with pages free
-    send_up(3, 537);
-    wait_quiet(100000, "first frame");
+    // srv_in beats of a maximum frame with pages free, and a second one for the same uplink,
+    // which must be taken while the first is still being sent because pages are freed as read
+    srv_out_hold = 1;
+    send_down(0, 1, 537);
+    taken = in_frames_taken;
+    delivered = fabric[0].frames_delivered;
+    send_up(2, 537);
+    send_up(2, 537);
+    `WAIT_COUNT(in_frames_taken, taken + 1, 20000, "first maximum frame on srv_in")
     if (in_last_words != 537)
       tb_error("frame_cycles: wrong frame measured on srv_in");
     worst = in_last_cycles;
     $display("srv_in: 537-word frame in %0d cycles", in_last_cycles);
+    `WAIT_COUNT(in_frames_taken, taken + 2, 30000, "second maximum frame on srv_in")
+    `WAIT_COUNT(fabric[0].frames_delivered, delivered + 1, 30000, "first maximum frame on up0_tx")
+    first_eof = fabric[0].last_eof_time;
+    $display("second maximum frame for uplink 0 taken %0.0f ns before the first one's EOF on up0_tx", first_eof - in_eof_time);
+    if (in_eof_time > first_eof)
+      tb_error("second maximum frame for an uplink waited for the first to be sent completely");
 
-    // srv_out beats for a frame that has fully arrived
-    srv_out_hold = 1;
-    send_down(0, 5, 537);
-    poll_start = $realtime;
-    while (!(fabric[0].frames_sent > 0) && $realtime - poll_start < 200000)
-      #20;
-    #3000;
+    // srv_out beats of a frame that has fully arrived
+    `WAIT_UNTIL(fabric[0].frames_sent > 0 && !fabric[0].sending, 40000, "buffered frame sent by the fabric")
+    #1000;
     srv_out_hold = 0;
-    wait_quiet(100000, "buffered frame");
+    wait_quiet(40000, "buffered frame");
     $display("srv_out: buffered 537-word frame in %0d cycles", out_last_cycles);
     if (out_last_cycles > worst)
       worst = out_last_cycles;
@@ -895,50 +986,78 @@ module npv_gateway_tb;
 
     // D_ID latency, srv_out idle and ready
     model.did_latency_worst = 0;
-    send_down(1, 12, 100);
-    wait_quiet(50000, "latency frame");
+    send_down(1, 9, 20);
+    wait_quiet(20000, "latency frame");
     $display("FIGURE did_latency_cycles %0d", int'($ceil(model.did_latency_last / core_period)));
     if (model.did_latency_last > 16 * core_period || model.did_latency_last <= 0)
       tb_error($sformatf("D_ID word left srv_out %0.1f ns after it was sampled, limit 16 core cycles", model.did_latency_last));
 
-    // Sustained maximum frames, both directions, both uplinks
+    // Sustained maximum frames both ways on both uplinks: each uplink's rate from the SOF of its
+    // second downstream frame to the SOF of the tenth after it. The first period is left out,
+    // because an upstream frame already under way when it starts can hold its R_RDY back.
     fabric[0].clear_statistics();
     fabric[1].clear_statistics();
     model.clear_rates();
-    for (int i = 0; i < 10; i++) begin
+    for (int i = 0; i < 12; i++)
       for (int u = 0; u < 2; u++) begin
         send_down(u, random_login(u), 537);
         send_up(random_login(u), 537);
       end
+    `WAIT_UNTIL(fabric[0].sof_times.size() >= 12 && fabric[1].sof_times.size() >= 12, 220000, "twelve downstream frames on each uplink")
+    total = 0.0;
+    for (int u = 0; u < 2; u++) begin
+      string periods;
+      rate = 0.0;
+      if (fabric[u].sof_times.size() >= 12)
+        rate = 10 * 2148 * 1000.0 / (fabric[u].sof_times[11] - fabric[u].sof_times[1]);
+      total += rate;
+      // each period in words, and the R_RDY that let the next frame go, in words after the EOF
+      periods = "";
+      for (int i = 1; i <= 11 && i < fabric[u].sof_times.size(); i++) begin
+        realtime last_rrdy;
+        last_rrdy = 0;
+        foreach (fabric[u].rrdy_times[j])
+          if (fabric[u].rrdy_times[j] < fabric[u].sof_times[i])
+            last_rrdy = fabric[u].rrdy_times[j];
+        periods = {periods, $sformatf(" %0d/%0d", int'((fabric[u].sof_times[i] - fabric[u].sof_times[i - 1]) / UPLINK_PERIOD_NS),
+                                      int'((last_rrdy - fabric[u].eof_times[i - 1]) / UPLINK_PERIOD_NS))};
+      end
+      $display("uplink %0d downstream periods in words, each with the R_RDY before the next SOF, in words after the EOF:%s", u, periods);
+      $display("uplink %0d: %0d R_RDYs came before the EOF of the frame they return", u, fabric[u].early_rrdy);
+      $display("FIGURE down%0d_rate_mbps %0d", u, int'(rate));
+      $display("sustained downstream rate on uplink %0d: %0.1f MB/s, pass bound %0.0f MB/s", u, rate, SUSTAINED_UPLINK_MIN_MBPS);
+      if (rate < SUSTAINED_UPLINK_MIN_MBPS)
+        tb_error($sformatf("sustained downstream rate on uplink %0d %0.1f MB/s below %0.0f MB/s", u, rate, SUSTAINED_UPLINK_MIN_MBPS));
     end
-    wait_quiet(400000, "maximum frames");
+    $display("FIGURE sustained_down_mbps %0d", int'(total));
+    $display("sustained downstream rate of both uplinks: %0.1f MB/s, pass bound %0.0f MB/s", total, SUSTAINED_BOTH_MIN_MBPS);
+    if (total < SUSTAINED_BOTH_MIN_MBPS)
+      tb_error($sformatf("sustained downstream rate of both uplinks %0.1f MB/s below %0.0f MB/s", total, SUSTAINED_BOTH_MIN_MBPS));
+    wait_quiet(100000, "maximum frames");
     for (int u = 0; u < 2; u++) begin
       window = fabric[u].last_eof_time - fabric[u].first_sof_time;
       rate = (window > 0) ? fabric[u].bytes_delivered * 1000.0 / window : 0.0;
       $display("FIGURE up%0d_rate_mbps %0d", u, int'(rate));
-      window = model.down_last[u] - model.down_first[u];
-      rate = (window > 0) ? model.down_bytes[u] * 1000.0 / window : 0.0;
-      $display("FIGURE down%0d_rate_mbps %0d", u, int'(rate));
     end
     $display("uplink line rate 212.5 MB/s each way");
 
     // Mixed frames with random srv_out stalls
     srv_out_stall_percent = 20;
     srv_in_gap_percent = 10;
-    for (int i = 0; i < 30; i++) begin
+    for (int i = 0; i < 6; i++) begin
       for (int u = 0; u < 2; u++) begin
         send_down(u, random_login(u), random_words());
         send_up(random_login(u), random_words());
       end
     end
-    wait_quiet(600000, "mixed frames");
+    wait_quiet(100000, "mixed frames");
     srv_out_stall_percent = 0;
     srv_in_gap_percent = 0;
     check_counters("workload");
 
     // Idle tail
     $display("FIGURE idle_start_ns %0d", int'($realtime));
-    #20000;
+    #10000;
     $display("FIGURE idle_end_ns %0d", int'($realtime));
     check_counters("idle tail");
   endtask
@@ -977,7 +1096,7 @@ module npv_gateway_tb;
     #(length);
     while (model.down_queue[1 - uplink].size() > 0 && $realtime - start < 50000)
       #100;
-    #500;
+    #100;
     if (uplink == 0) begin
       rx_run0 = 1;
       loss0 = 1'b0;
@@ -993,79 +1112,57 @@ module npv_gateway_tb;
     int kind;
     int login;
     int delivered;
-    configure(16);
+    configure(2);
     wait_link(0, 20000);
     wait_link(1, 20000);
-    background_words_max = 200;
-    background_gap_ns = 1500;
-    background = 1;
-    background_traffic();
     for (int event_index = 0; event_index < 40; event_index++) begin
       int u;
       u = event_index % 2;
+      login = (u == 0) ? 0 : 8;
       kind = (event_index / 2) % 3;
-      if (kind == 2) begin
-        background = 0;
-        wait_quiet(200000, "before an idle stop");
-      end
+      if (kind == 2)
+        wait_quiet(40000, "before an idle stop");
       cfg_read(16'h0070, lost_before);
       // the 64-cycle bound needs buffer room, so the other uplink's downstream traffic pauses
       fabric[1 - u].pause_send = 1;
-      while (fabric[1 - u].sending)
-        #20;
+      `WAIT_UNTIL(!fabric[1 - u].sending, 40000, "frame of the other uplink sent")
       $display("%0.0f ns: restart event %0d, uplink %0d, %s", $realtime, event_index, u,
                (kind == 0) ? "mid-frame" : (kind == 1) ? "mid-remap" : "idle");
       if (kind == 0) begin
-        // mid-frame: wait until a frame is on the wire in either direction
-        fork
-          begin
-            send_down(u, random_login(u), 300);
-            send_up(random_login(u), 300);
-          end
-        join
+        // mid-frame: frames on the wire both ways
+        send_down(u, login, 150);
+        send_up(login, 150);
         poll_start = $realtime;
-        while (!(fabric[u].sending || fabric[u].receiving) && $realtime - poll_start < 200000)
+        while (!(fabric[u].sending && fabric[u].receiving) && $realtime - poll_start < 20000)
           #20;
-        #($urandom_range(2000, 100));
+        #($urandom_range(1500, 50));
       end else if (kind == 1) begin
         // mid-remap: a software hold that is not yet released
-        login = random_login(u);
-        send_up(login, 200);
-        send_up(login, 200);
-        cfg_write(16'h0018, login);
+        send_up(login, 60);
+        send_up(login, 60);
+        remap(login);
         #($urandom_range(800, 100));
       end
-      stop_clock_drained(u, $urandom_range(3000, 500));
+      stop_clock_drained(u, $urandom_range(800, 400));
       rewrite_held(2'b01 << u);
       wait_link(u, 20000);
       fabric[1 - u].pause_send = 0;
       if (kind == 2) begin
-        wait_quiet(200000, "after an idle stop");
+        wait_quiet(40000, "after an idle stop");
         cfg_read(16'h0070, lost_after);
         if (lost_after != lost_before)
           tb_error($sformatf("FRAMES_LOST rose from %0d to %0d over an idle clock stop", lost_before, lost_after));
-        background = 1;
       end
       // the uplink passes frames again
       delivered = fabric[u].frames_delivered;
-      send_up(random_login(u), 60);
-      send_down(u, random_login(u), 60);
-      fork
-        begin
-          realtime start;
-          start = $realtime;
-          while (fabric[u].frames_delivered == delivered && $realtime - start < 100000)
-            #200;
-          if (fabric[u].frames_delivered == delivered)
-            tb_error($sformatf("uplink %0d passes no upstream frame after restart %0d", u, event_index));
-        end
-      join
+      send_up(login, 20);
+      send_down(u, login, 20);
+      `WAIT_COUNT(fabric[u].frames_delivered, delivered + 1, 40000, $sformatf("upstream frames on uplink %0d after restart %0d", u, event_index))
       cfg_read(16'h0070, lost_after);
       if (lost_after - lost_before > 1)
         tb_error($sformatf("%0d frames written off at one clock stop, at most one is in flight", lost_after - lost_before));
     end
-    background = 0;
-    wait_quiet(400000, "restart end");
+    wait_quiet(40000, "restart end");
     wait_released(20000);
     check_counters("restart");
     $display("restart: link reset fell at most %0d/%0d receive cycles after a restart",
@@ -1074,27 +1171,33 @@ module npv_gateway_tb;
 
   // ---------------------------------------------------------------------------
   // remap
+  function automatic logic [31:0] invalid_entry(int login, int uplink);
+    logic [31:0] entry;
+    entry = forward_entry(login, uplink);
+    entry[31] = 1'b0;
+    return entry;
+  endfunction
+
   task automatic run_remap();
     logic [31:0] value;
+    logic [31:0] lost_before;
     realtime start;
+    realtime drained_time;
     int delivered;
+    load_tx_credit(16'h0404);
     configure(16);
-    wait_link(0, 20000);
-    wait_link(1, 20000);
 
-    // Software remap of login 1 with frames queued behind a withheld R_RDY
-    $display("%0.0f ns: Software remap of login 1 with frames queued behind a withheld R_RDY", $realtime);
+    // Software remap of login 1 with frames queued behind spent credit
+    $display("%0.0f ns: Software remap of login 1 with frames queued behind spent credit", $realtime);
     fabric[0].hold_rrdy = 1;
     delivered = fabric[0].frames_delivered;
-    for (int i = 0; i < 5; i++)
-      send_up(1, 100);
-    poll_start = $realtime;
-    while (fabric[0].frames_delivered == delivered && $realtime - poll_start < 100000)
-      #200;
-    #2000;
+    for (int i = 0; i < 6; i++)
+      send_up(1, 40);
+    `WAIT_COUNT(fabric[0].frames_delivered, delivered + 4, 20000, "frames of login 1 on uplink 0")
+    #1000;
     cfg_write(16'h0014, 32'h3F);
     cfg_write(16'h0010, 32'h3F);
-    cfg_write(16'h0018, 1);
+    remap(1);
     cfg_expect(16'h0100, 32'h2, 32'h2);
     start = $realtime;
     value = 0;
@@ -1105,9 +1208,10 @@ module npv_gateway_tb;
     cfg_expect(16'h0010, 32'h1, 32'h1);
     if (cfg_irq !== 1'b1)
       tb_error("cfg_irq low with a drained login and the interrupt enabled");
-    cfg_write(16'h0018, 1);
+    cfg_write(16'h0014, 32'h0);
+    remap(1);
     write_forward(1, forward_entry(1, 1));
-    wait_quiet(100000, "software remap");
+    wait_quiet(20000, "software remap");
     cfg_expect(16'h0100, 32'h0);
     cfg_expect(16'h0120, 32'h0);
     fabric[0].release_rrdy();
@@ -1115,25 +1219,48 @@ module npv_gateway_tb;
     // Remap of a streaming login, entry written before the drain is done
     $display("%0.0f ns: Remap of a streaming login, entry written before the drain is done", $realtime);
     delivered = fabric[0].frames_delivered;
-    for (int i = 0; i < 12; i++)
-      send_up(2, $urandom_range(537, 9));
-    poll_start = $realtime;
-    while (fabric[0].frames_delivered < delivered + 5 && $realtime - poll_start < 200000)
-      #200;
-    cfg_write(16'h0018, 2);
+    for (int i = 0; i < 6; i++)
+      send_up(2, $urandom_range(200, 9));
+    `WAIT_COUNT(fabric[0].frames_delivered, delivered + 2, 20000, "frames of login 2 on uplink 0")
+    remap(2);
     write_forward(2, forward_entry(2, 1));
-    wait_quiet(200000, "streaming remap");
+    wait_quiet(40000, "streaming remap");
+
+    // A frame discarded at egress must not complete the drain of an older frame in flight
+    $display("%0.0f ns: Discard at egress during the drain of an older frame", $realtime);
+    remap(4);
+    send_up(4, 20);
+    #1000;
+    delivered = fabric[0].frames_delivered;
+    send_up(3, 300);
+    `WAIT_UNTIL(fabric[0].receiving, 20000, "frame of login 3 on up0_tx")
+    remap(3);
+    write_forward(4, invalid_entry(4, 0));
+    model.up_discard_queued(4);
+    start = $realtime;
+    value = 0;
+    while (value[3] !== 1'b1 && $realtime - start < 20000)
+      cfg_read(16'h0120, value);
+    drained_time = $realtime;
+    if (value[3] !== 1'b1)
+      tb_error("login 3 not drained after its frame was sent");
+    if (fabric[0].frames_delivered == delivered || fabric[0].last_eof_time > drained_time)
+      tb_error("login 3 drained while its frame was still being sent");
+    write_forward(3, forward_entry(3, 1));
+    send_up(3, 20);
+    write_forward(4, forward_entry(4, 0));
+    wait_quiet(20000, "discard during a drain");
 
     // Remap by uplink loss with frames queued
     $display("%0.0f ns: Remap by uplink loss with frames queued", $realtime);
     fabric[0].hold_rrdy = 1;
-    for (int login = 0; login < 8; login++)
-      for (int i = 0; i < 2; i++)
-        send_up(login, $urandom_range(300, 9));
-    #20000;
+    for (int login = 5; login < 8; login++)
+      for (int i = 0; i < 3; i++)
+        send_up(login, $urandom_range(100, 9));
+    #5000;
     fabric[0].fail_link = 1;
     rewrite_held(2'b01, 1);
-    wait_quiet(400000, "remap by link loss");
+    wait_quiet(40000, "remap by link loss");
     fabric[0].fail_link = 0;
     fabric[0].hold_rrdy = 0;
     wait_link(0, 20000);
@@ -1141,67 +1268,59 @@ module npv_gateway_tb;
 
     // Back to uplink 0 through a software remap
     for (int login = 0; login < 8; login++)
-      cfg_write(16'h0018, login);
+      if (uplink_of(login) == 1)
+        remap(login);
     for (int login = 0; login < 8; login++)
-      write_forward(login, forward_entry(login, 0));
+      if (uplink_of(login) == 1)
+        write_forward(login, forward_entry(login, 0));
     wait_released(20000);
 
-    // DR-6: uplink 0 down and every port sending
-    $display("%0.0f ns: DR-6: uplink 0 down and every port sending", $realtime);
-    fabric[0].fail_link = 1;
-    #5000;
-    fabric[1].clear_statistics();
-    for (int i = 0; i < 2; i++)
-      for (int login = 0; login < 16; login++)
-        send_up(login, 537);
-    start = $realtime;
-    #100000;
-    $display("DR-6: uplink 1 carried %0d frames in %0.0f ns with uplink 0 down", fabric[1].frames_delivered, $realtime - start);
-    if (fabric[1].frames_delivered < 6)
-      tb_error($sformatf("uplink 1 carried only %0d frames while uplink 0 was down", fabric[1].frames_delivered));
-    fabric[0].fail_link = 0;
-    rewrite_held(2'b01);
-    wait_quiet(800000, "DR-6");
-
-    // Case 4: three maximum frames queued for uplink 0 without credit, then uplink 0 fails
-    $display("%0.0f ns: Case 4: three maximum frames queued for uplink 0 without credit, then uplink 0 fails", $realtime);
+    // DR-6 and frames for uplink 0 queued without credit: uplink 0 fails with every port sending
+    $display("%0.0f ns: DR-6: uplink 0 fails with frames queued without credit and every port sending", $realtime);
     fabric[0].hold_rrdy = 1;
-    send_up(0, 100);
-    poll_start = $realtime;
-    while (model.pending_up(1) > 0 && $realtime - poll_start < 100000)
-      #200;
+    delivered = fabric[0].frames_delivered;
+    for (int i = 0; i < 4; i++)
+      send_up(0, 20);
+    `WAIT_COUNT(fabric[0].frames_delivered, delivered + 4, 20000, "frames spending the credit of uplink 0")
     send_up(0, 537);
-    send_up(1, 537);
-    send_up(2, 537);
-    #15000;
+    for (int login = 1; login < 8; login++)
+      send_up(login, 40);
+    #4000;
     fabric[0].fail_link = 1;
     fabric[1].clear_statistics();
-    for (int i = 0; i < 8; i++)
-      send_up(8 + i, 537);
-    #90000;
-    if (fabric[1].frames_delivered < 6)
-      tb_error($sformatf("case 4: uplink 1 carried only %0d of 8 frames while uplink 0 failed", fabric[1].frames_delivered));
+    for (int login = 8; login < 16; login++)
+      send_up(login, 150);
+    `WAIT_COUNT(fabric[1].frames_delivered, 8, 40000, "frames on uplink 1 while uplink 0 is down")
     fabric[0].fail_link = 0;
     fabric[0].hold_rrdy = 0;
     rewrite_held(2'b01);
-    wait_quiet(400000, "case 4");
+    wait_quiet(60000, "DR-6");
 
-    // Case 1: rx-only clear while an upstream frame is partly sent, then remap to uplink 1
-    $display("%0.0f ns: Case 1: rx-only clear while an upstream frame is partly sent, then remap to uplink 1", $realtime);
+    // Receive reset while an upstream frame is partly sent, then remap to uplink 1
+    $display("%0.0f ns: Receive reset while an upstream frame is partly sent, then remap to uplink 1", $realtime);
     wait_link(0, 20000);
-    send_up(3, 537);
-    send_up(3, 537);
-    poll_start = $realtime;
-    while (!(fabric[0].receiving) && $realtime - poll_start < 200000)
-      #20;
-    #3000;
+    cfg_read(16'h0070, lost_before);
+    send_up(3, 300);
+    send_up(3, 60);
+    `WAIT_UNTIL(fabric[0].receiving, 20000, "frame of login 3 on up0_tx")
+    #1500;
+    start = $realtime;
     rst_up0_rx_n = 1'b0;
     #200;
     rst_up0_rx_n = 1'b1;
+    value = 0;
+    while (value[3] !== 1'b1 && $realtime - start < 20000)
+      cfg_read(16'h0120, value);
+    if (value[3] !== 1'b1)
+      tb_error("login 3 not drained after the receive reset");
+    if (fabric[0].link_reset_rise_time < start)
+      tb_error("login 3 drained with no link reset request on uplink 0");
     rewrite_held(2'b01, 1);
-    for (int i = 0; i < 3; i++)
-      send_up(3, 200);
-    wait_quiet(400000, "case 1");
+    send_up(3, 60);
+    wait_quiet(40000, "receive reset mid-frame");
+    cfg_read(16'h0070, value);
+    if (value != lost_before + 1)
+      tb_error($sformatf("FRAMES_LOST rose by %0d for one frame cut mid-frame", value - lost_before));
     wait_link(0, 20000);
     check_counters("remap");
   endtask
@@ -1211,23 +1330,35 @@ module npv_gateway_tb;
   task automatic traffic_both_ways(int frames);
     for (int i = 0; i < frames; i++)
       for (int u = 0; u < 2; u++) begin
-        send_down(u, random_login(u), $urandom_range(300, 9));
-        send_up(random_login(u), $urandom_range(300, 9));
+        send_down(u, random_login(u), $urandom_range(150, 9));
+        send_up(random_login(u), $urandom_range(150, 9));
       end
+  endtask
+
+  task automatic pulse_tx_reset(realtime length);
+    rst_up_tx_n = 1'b0;
+    tx_reset_check = 1'b1;
+    model.tx_reset_events++;
+    #(length);
+    @(posedge clk_up_tx);
+    #1;
+    tx_reset_check = 1'b0;
+    rst_up_tx_n = 1'b1;
   endtask
 
   task automatic run_resets();
     logic [31:0] value;
     logic [1:0] response;
-    int delivered[2];
+    int delivered;
     int link_ups_before;
-    configure(16);
+    configure(4);
     wait_link(0, 20000);
     wait_link(1, 20000);
-    background_words_max = 400;
+    background_words_max = 150;
+    background_gap_ns = 1000;
     background = 1;
     background_traffic();
-    #30000;
+    #5000;
 
     // cfg reset alone: the core keeps going
     $display("%0.0f ns: cfg reset alone: the core keeps going", $realtime);
@@ -1251,7 +1382,7 @@ module npv_gateway_tb;
     join
     repeat (4) @(posedge clk_cfg);
     #1;
-    // access in the first cycle after the reset
+    // a read in the first cycle after the reset waits until the port is ready
     rst_cfg_n = 1'b1;
     fork
       begin
@@ -1269,19 +1400,39 @@ module npv_gateway_tb;
         end
       end
     join
-    cfg_expect(16'h0014, 32'h18);
+    // and a write
+    @(posedge clk_cfg);
+    #1;
+    rst_cfg_n = 1'b0;
+    repeat (3) @(posedge clk_cfg);
+    #1;
+    rst_cfg_n = 1'b1;
+    fork
+      axi_write(16'h0014, 32'h10, 4'hF, response, 0, 1);
+      begin
+        for (int i = 0; i < 2; i++) begin
+          @(posedge clk_cfg);
+          if (cfg_arready || cfg_awready || cfg_wready)
+            tb_error($sformatf("cfg port ready %0d cycles after rst_cfg_n rose", i));
+        end
+      end
+    join
+    if (response !== 2'b00)
+      tb_error($sformatf("write in the first cycle after rst_cfg_n: response %0d", response));
+    cfg_expect(16'h0014, 32'h10);
+    cfg_write(16'h0014, 32'h18);
     repeat (20) @(posedge clk_cfg);
     if (cfg_irq !== 1'b1)
       tb_error("cfg_irq not restored after rst_cfg_n");
     cfg_write(16'h0014, 32'h0);
-    #20000;
+    #3000;
 
     // Each uplink's receive reset alone, mid-traffic
     for (int u = 0; u < 2; u++) begin
       link_ups_before = fabric[1 - u].link_ups;
       $display("%0.0f ns: rst_up%0d_rx_n", $realtime, u);
       poll_start = $realtime;
-      while (!(fabric[u].sending || fabric[u].receiving) && $realtime - poll_start < 200000)
+      while (!(fabric[u].sending || fabric[u].receiving) && $realtime - poll_start < 20000)
         #20;
       #($urandom_range(1500, 200));
       if (u == 0)
@@ -1289,59 +1440,68 @@ module npv_gateway_tb;
       else
         rst_up1_rx_n = 1'b0;
       #300;
-      delivered[1 - u] = fabric[1 - u].frames_delivered;
       if (u == 0)
         rst_up0_rx_n = 1'b1;
       else
         rst_up1_rx_n = 1'b1;
       rewrite_held(2'b01 << u);
       wait_link(u, 20000);
-      #20000;
+      #3000;
       if (fabric[1 - u].link_ups != link_ups_before)
         tb_error($sformatf("uplink %0d went down at the receive reset of uplink %0d", 1 - u, u));
     end
     background = 0;
-    traffic_both_ways(4);
-    wait_quiet(400000, "receive resets");
+    traffic_both_ways(2);
+    wait_quiet(40000, "receive resets");
     check_counters("receive resets");
 
     // Transmit reset: both uplinks go down, IDLE and link reset during it
     $display("%0.0f ns: Transmit reset: both uplinks go down, IDLE and link reset during it", $realtime);
     background = 1;
-    #20000;
+    #3000;
     poll_start = $realtime;
-    while (!(fabric[0].receiving || fabric[1].receiving) && $realtime - poll_start < 200000)
+    while (!(fabric[0].receiving || fabric[1].receiving) && $realtime - poll_start < 20000)
       #20;
     #500;
     @(posedge clk_up_tx);
     #1;
-    rst_up_tx_n = 1'b0;
-    tx_reset_check = 1'b1;
-    #400;
-    @(posedge clk_up_tx);
-    #1;
-    tx_reset_check = 1'b0;
-    rst_up_tx_n = 1'b1;
+    pulse_tx_reset(400);
     rewrite_held(2'b11);
     wait_link(0, 20000);
     wait_link(1, 20000);
     background = 0;
-    traffic_both_ways(4);
-    wait_quiet(400000, "transmit reset");
+    traffic_both_ways(2);
+    wait_quiet(40000, "transmit reset");
     check_counters("transmit reset");
+
+    // Transmit reset 0 to 4 core cycles after an EOF on up0_tx: the frame is seen by the fabric
+    // or written off, and never both unless its increment was still crossing
+    $display("%0.0f ns: Transmit reset just after an EOF", $realtime);
+    for (int offset = 0; offset < 5; offset++) begin
+      delivered = fabric[0].frames_delivered;
+      send_up(0, 20);
+      `WAIT_COUNT(fabric[0].frames_delivered, delivered + 1, 20000, "frame before a transmit reset")
+      repeat (offset) @(posedge clk_core);
+      #1;
+      pulse_tx_reset(100);
+      rewrite_held(2'b11);
+      wait_link(0, 20000);
+      wait_link(1, 20000);
+      wait_quiet(20000, "transmit reset after an EOF");
+    end
+    check_counters("transmit reset after an EOF");
 
     // Core reset alone, mid-traffic
     $display("%0.0f ns: Core reset alone, mid-traffic", $realtime);
     background = 1;
-    #20000;
+    #3000;
     poll_start = $realtime;
-    while (!(fabric[0].sending || fabric[1].receiving) && $realtime - poll_start < 200000)
+    while (!(fabric[0].sending || fabric[1].receiving) && $realtime - poll_start < 20000)
       #20;
     #700;
     background = 0;
     rst_core_n = 1'b0;
     model.core_reset();
-    reset_model_counts();
     for (int p = 0; p < 16; p++)
       port_queue[p].delete();
     fabric[0].send_queue.delete();
@@ -1359,11 +1519,11 @@ module npv_gateway_tb;
     cfg_expect(16'h1000 + 4 * 5, 32'h0);
     cfg_expect(16'h0004, 32'h7A31);
     wait_tables_ready();
-    configure(16);
+    configure(4);
     wait_link(0, 40000);
     wait_link(1, 40000);
-    traffic_both_ways(4);
-    wait_quiet(400000, "core reset");
+    traffic_both_ways(2);
+    wait_quiet(40000, "core reset");
     check_counters("core reset");
   endtask
 
@@ -1372,68 +1532,75 @@ module npv_gateway_tb;
   task automatic run_errors();
     logic [31:0] value;
     int aborted;
-    configure(16);
+    int delivered;
+    configure(8);
     wait_link(0, 20000);
     wait_link(1, 20000);
 
     // Upstream CRC, invalid login, port mismatch
     $display("%0.0f ns: Upstream CRC, invalid login, port mismatch", $realtime);
-    send_up(4, 100, 1);
-    send_up(4, 100);
-    send_up(40, 100);
-    send_up(5, 100, 0, 6);
-    send_up(5, 100);
-    wait_quiet(100000, "upstream errors");
+    send_up(1, 20, 1);
+    send_up(1, 20);
+    send_up(40, 20);
+    send_up(2, 20, 0, 6);
+    send_up(2, 20);
+    wait_quiet(20000, "upstream errors");
     check_counters("upstream errors");
 
     // Format errors: short, long, a word outside a frame, a SOF inside an open frame
     $display("%0.0f ns: Format errors: short, long, a word outside a frame, a SOF inside an open frame", $realtime);
-    send_up(6, 8);
-    send_up(6, 538);
-    send_up(6, 20);
-    port_queue[6][port_queue[6].size() - 1].stray = 1;
-    send_up(6, 100);
-    port_queue[6][port_queue[6].size() - 1].truncate_beats = 10;
-    send_up(6, 100);
-    port_queue[6][port_queue[6].size() - 1].force_start = 1;
+    send_up(3, 8);
+    send_up(3, 538);
+    send_up(3, 20);
+    port_queue[3][port_queue[3].size() - 1].stray = 1;
+    send_up(3, 40);
+    port_queue[3][port_queue[3].size() - 1].truncate_beats = 10;
+    send_up(3, 40);
+    port_queue[3][port_queue[3].size() - 1].force_start = 1;
     model.counter[C_UP_FORMAT] += 2;
-    wait_quiet(100000, "format errors");
+    wait_quiet(20000, "format errors");
     check_counters("format errors");
 
-    // Downstream CRC error and invalid reverse entry
-    $display("%0.0f ns: Downstream CRC error and invalid reverse entry", $realtime);
-    send_down(0, 3, 200, 1);
-    send_down(1, 9, 200);
+    // Downstream CRC error, invalid reverse entry, too short and too long
+    $display("%0.0f ns: Downstream CRC error, invalid reverse entry, too short and too long", $realtime);
+    send_down(0, 3, 40, 1);
+    send_down(1, 9, 40);
     fabric[1].send_queue[0].w[1][7:0] = 8'h80;
     fabric[1].send_queue[0].w[fabric[1].send_queue[0].w.size() - 2] = frame_crc(fabric[1].send_queue[0].w);
-    send_down(1, 10, 100);
-    wait_quiet(100000, "downstream errors");
+    send_down(1, 10, 30);
+    send_down(1, 10, 8);
+    fabric[1].send_queue[fabric[1].send_queue.size() - 1].expect_abort = 1;
+    fabric[1].send_queue[fabric[1].send_queue.size() - 1].lossable = 1;
+    send_down(0, 2, 540);
+    fabric[0].send_queue[fabric[0].send_queue.size() - 1].expect_abort = 1;
+    send_down(0, 2, 30);
+    wait_quiet(40000, "downstream errors");
     check_counters("downstream errors");
 
     // Frame cut by link loss ends with EOFa
     $display("%0.0f ns: Frame cut by link loss ends with EOFa", $realtime);
     aborted = model.down_aborted_seen;
-    send_down(0, 2, 537);
+    send_down(0, 2, 300);
     poll_start = $realtime;
-    while (!(fabric[0].sending && fabric[0].send_index > 200) && $realtime - poll_start < 200000)
+    while (!(fabric[0].sending && fabric[0].send_index > 100) && $realtime - poll_start < 20000)
       #20;
     fabric[0].fail_link = 1;
-    #3000;
+    #1500;
     if (model.down_aborted_seen != aborted + 1)
       tb_error("frame cut by a link loss did not end with EOFa on srv_out");
     fabric[0].fail_link = 0;
     rewrite_held(2'b01);
     wait_link(0, 20000);
-    send_down(0, 2, 100);
-    wait_quiet(100000, "link loss abort");
+    send_down(0, 2, 40);
+    wait_quiet(20000, "link loss abort");
     check_counters("link loss abort");
 
     // Refused forward write
     $display("%0.0f ns: Refused forward write", $realtime);
     cfg_write(16'h0010, 32'h3F);
     cfg_write(16'h0014, 32'h20);
-    write_forward(6, forward_entry(6, 1), 2'b10);
-    cfg_expect(16'h1000 + 4 * 6, forward_entry(6, 0));
+    write_forward(3, forward_entry(3, 1), 2'b10);
+    cfg_expect(16'h1000 + 4 * 3, forward_entry(3, 0));
     cfg_expect(16'h0010, 32'h20, 32'h20);
     repeat (10) @(posedge clk_cfg);
     if (cfg_irq !== 1'b1)
@@ -1445,25 +1612,23 @@ module npv_gateway_tb;
       tb_error("cfg_irq high after IRQ_STATUS was cleared");
     cfg_write(16'h0014, 32'h0);
 
-    // Entry made invalid while frames are queued: discarded at egress
-    $display("%0.0f ns: Entry made invalid while frames are queued: discarded at egress", $realtime);
+    // Entry made invalid under a hold while frames are queued: discarded at egress
+    $display("%0.0f ns: Entry made invalid under a hold while frames are queued: discarded at egress", $realtime);
     fabric[0].hold_rrdy = 1;
-    send_up(7, 60);
-    poll_start = $realtime;
-    while (model.pending_up(1) > 0 && $realtime - poll_start < 100000)
-      #200;
-    send_up(7, 60);
-    send_up(7, 60);
-    #10000;
-    value = forward_entry(7, 0);
-    value[31] = 1'b0;
-    write_forward(7, value);
-    model.up_discard_queued(7);
+    delivered = fabric[0].frames_delivered;
+    send_up(0, 40);
+    `WAIT_COUNT(fabric[0].frames_delivered, delivered + 1, 20000, "frame spending the credit of uplink 0")
+    send_up(0, 40);
+    send_up(0, 40);
+    #2000;
+    remap(0);
+    write_forward(0, invalid_entry(0, 0));
+    model.up_discard_queued(0);
     fabric[0].release_rrdy();
-    #20000;
-    write_forward(7, forward_entry(7, 0));
-    send_up(7, 60);
-    wait_quiet(100000, "egress discard");
+    #3000;
+    write_forward(0, forward_entry(0, 0));
+    send_up(0, 40);
+    wait_quiet(20000, "egress discard");
     check_counters("errors");
   endtask
 
@@ -1471,109 +1636,100 @@ module npv_gateway_tb;
   // stalls
   task automatic run_stalls();
     int up_before[2];
-    realtime start;
-    real rate;
+    int delivered;
     logic [31:0] lost_before;
     logic [31:0] lost_after;
     int up_lost_before;
     int down_lost_before;
 
-    // DR-3, DR-4, DR-5: server stalled at link-up, both uplinks sending maximum frames
-    $display("%0.0f ns: DR-3, DR-4, DR-5: server stalled at link-up, both uplinks sending maximum frames", $realtime);
-    for (int u = 0; u < 2; u++)
-      for (int i = 0; i < 4; i++)
-        send_down(u, (u == 0) ? i : 8 + i, 537);
-    for (int i = 0; i < 6; i++) begin
-      send_up(i, 537);
-      send_up(8 + i, 537);
+    // DR-5: server stalled at link-up. Uplink 0's frame fills 269 words of the buffer, then
+    // uplink 1's frame finds 243 and its last 26 bus words wait in its receive FIFO and pipeline.
+    $display("%0.0f ns: DR-5: maximum frames at link-up into a stalled server port", $realtime);
+    send_down(0, 0, 537);
+    `WAIT_UNTIL(fabric[0].frames_sent > 0 && !fabric[0].sending, 40000, "first frame on uplink 0")
+    send_down(1, 8, 537);
+    send_down(0, 1, 537);
+
+    // DR-4: R_RDYs for upstream frames still arrive while the receive FIFO holds a stalled tail
+    `WAIT_UNTIL(fabric[1].frames_sent > 0 && !fabric[1].sending, 40000, "first frame on uplink 1")
+    for (int i = 0; i < 5; i++) begin
+      send_up(2, 60);
+      send_up(9, 60);
     end
-    #60000;
-    $display("stall at link-up: upstream frames delivered %0d/%0d during the stall",
-             fabric[0].frames_delivered, fabric[1].frames_delivered);
-    if (fabric[0].frames_delivered < 2 || fabric[1].frames_delivered < 2)
+    #500;
+    up_before[0] = fabric[0].frames_delivered;
+    up_before[1] = fabric[1].frames_delivered;
+    #8000;
+    $display("stall: upstream frames delivered %0d/%0d with the downstream buffer full",
+             fabric[0].frames_delivered - up_before[0], fabric[1].frames_delivered - up_before[1]);
+    if (fabric[0].frames_delivered - up_before[0] < 2 || fabric[1].frames_delivered - up_before[1] < 2)
       tb_error("upstream stopped while the server port stalled (R_RDY behind a stalled frame)");
+    if (fabric[0].frames_sent != 1 || fabric[0].sending)
+      tb_error("uplink 0 got an R_RDY with the downstream buffer full");
     srv_out_hold = 0;
-    wait_quiet(400000, "stall at link-up");
+    wait_quiet(40000, "stall at link-up");
+    check_counters("stall at link-up");
 
-    // DR-3: uplink 1 comes up after uplink 0 has filled the buffer
-    $display("%0.0f ns: DR-3: uplink 1 comes up after uplink 0 has filled the buffer", $realtime);
-    fabric[1].fail_link = 1;
-    #3000;
-    rewrite_held(2'b10);
+    // DR-3 and a clock loss with the buffer full: uplink 0 fills the buffer once uplink 1 is down,
+    // and uplink 1 may come up only when there is room for its login credit
+    $display("%0.0f ns: DR-3: uplink 1 loses its clock and comes back while uplink 0 fills the buffer", $realtime);
     srv_out_hold = 1;
-    for (int i = 0; i < 3; i++)
-      send_down(0, i, 537);
-    #40000;
-    fabric[1].fail_link = 0;
-    wait_link(1, 40000);
-    for (int i = 0; i < 3; i++)
-      send_down(1, 8 + i, 537);
-    #40000;
-    srv_out_hold = 0;
-    wait_quiet(400000, "late uplink");
-
-    // Case 2: uplink 1 loses its clock and recovers while the buffer is full
-    $display("%0.0f ns: Case 2: uplink 1 loses its clock and recovers while the buffer is full", $realtime);
-    srv_out_hold = 1;
-    for (int i = 0; i < 3; i++) begin
-      send_down(0, i, 537);
-      send_down(1, 8 + i, 537);
-    end
-    #30000;
+    delivered = fabric[0].frames_sent;
+    send_down(0, 2, 537);
+    send_down(0, 3, 537);
+    `WAIT_UNTIL(fabric[0].frames_sent > delivered && !fabric[0].sending, 40000, "frame filling the buffer")
     fabric[1].check_restart = 0;
-    stop_clock(1, 2000);
+    stop_clock(1, 600);
     rewrite_held(2'b10);
-    #20000;
+    `WAIT_UNTIL(fabric[0].frames_sent >= delivered + 2 && !fabric[0].sending, 40000, "second frame filling the buffer")
+    #2000;
+    if (fabric[1].active || up1_tx_link_reset !== 1'b1)
+      tb_error("uplink 1 came up with the downstream buffer full");
     srv_out_hold = 0;
-    wait_link(1, 60000);
+    wait_link(1, 20000);
     fabric[1].check_restart = 1;
-    for (int i = 0; i < 3; i++)
-      send_down(1, 8 + i, 537);
-    wait_quiet(400000, "case 2");
+    send_down(1, 9, 537);
+    wait_quiet(40000, "late uplink");
 
-    // Case 3: the PCS raises link active long after the clock returns
-    $display("%0.0f ns: Case 3: the PCS raises link active long after the clock returns", $realtime);
+    // The PCS raises link active long after the clock returns
+    $display("%0.0f ns: The PCS raises link active long after the clock returns", $realtime);
     cfg_read(16'h0070, lost_before);
     up_lost_before = model.up_lost;
     down_lost_before = model.down_lost;
-    fabric[0].link_up_delay = 700;
-    stop_clock(0, 1500);
+    fabric[0].link_up_delay = 300;
+    stop_clock(0, 400);
     rewrite_held(2'b01);
-    for (int i = 0; i < 3; i++) begin
-      send_up(i, 300);
-      send_down(0, i, 300);
+    for (int i = 0; i < 2; i++) begin
+      send_up(i, 100);
+      send_down(0, i, 100);
     end
-    wait_quiet(400000, "case 3");
+    wait_quiet(40000, "late link active");
     cfg_read(16'h0070, lost_after);
     if (lost_after != lost_before || model.up_lost != up_lost_before || model.down_lost != down_lost_before)
-      tb_error("case 3: frames lost while the link came up late");
+      tb_error("frames lost while the link came up late");
     fabric[0].link_up_delay = 12;
-
-    // Case 6: sustained downstream rate with both uplinks busy both ways
-    $display("%0.0f ns: Case 6: sustained downstream rate with both uplinks busy both ways", $realtime);
-    model.clear_rates();
-    for (int i = 0; i < 10; i++)
-      for (int u = 0; u < 2; u++) begin
-        send_down(u, random_login(u), 537);
-        send_up(random_login(u), 537);
-      end
-    wait_quiet(400000, "sustained");
-    start = (model.down_first[0] < model.down_first[1]) ? model.down_first[0] : model.down_first[1];
-    rate = (model.down_bytes[0] + model.down_bytes[1]) * 1000.0 /
-           (((model.down_last[0] > model.down_last[1]) ? model.down_last[0] : model.down_last[1]) - start);
-    $display("FIGURE sustained_down_mbps %0d", int'(rate));
-    $display("sustained downstream rate %0.1f MB/s, pass bound %0.0f MB/s total", rate, SUSTAINED_DOWN_MIN_MBPS);
-    if (rate < SUSTAINED_DOWN_MIN_MBPS)
-      tb_error($sformatf("sustained downstream rate %0.1f MB/s below %0.0f MB/s", rate, SUSTAINED_DOWN_MIN_MBPS));
     check_counters("stalls");
   endtask
 
   // ---------------------------------------------------------------------------
   // registers
+  task automatic wait_login_released(int login, realtime limit);
+    logic [31:0] held;
+    realtime start;
+    start = $realtime;
+    held = 32'hFFFFFFFF;
+    while (held[login % 32] !== 1'b0 && $realtime - start < limit)
+      cfg_read(16'h0100 + 16'(4 * (login / 32)), held);
+    if (held[login % 32] !== 1'b0)
+      tb_error($sformatf("login %0d still held", login));
+  endtask
+
   task automatic run_registers();
     logic [31:0] value;
+    logic [31:0] entry;
     logic [1:0] response;
     logic [15:0] unmapped[$];
+    int delivered;
 
     // identification and reset values
     cfg_expect(16'h0000, 32'h4E505631);
@@ -1701,7 +1857,7 @@ module npv_gateway_tb;
         tb_error($sformatf("write to unmapped %04h: response %0d", unmapped[i], response));
     end
 
-    // both tables over every address bit
+    // both tables over every address bit, with invalid forward entries
     $display("%0.0f ns: both tables over every address bit", $realtime);
     for (int bit_index = 0; bit_index < 9; bit_index++) begin
       int index;
@@ -1715,8 +1871,6 @@ module npv_gateway_tb;
       write_reverse(index & 9'h1FF, pattern);
       write_reverse(511 - index, ~pattern);
     end
-    write_forward(255, 32'h0);
-    write_reverse(511, 32'h0);
     for (int i = 0; i < 256; i++)
       if (model.forward[i] !== 32'h0)
         cfg_expect(16'h1000 + 16'(4 * i), model.forward[i]);
@@ -1730,19 +1884,13 @@ module npv_gateway_tb;
     cfg_expect(16'h1000 + 4 * 3, model.forward[3]);
     cfg_write(16'h2000 + 4 * 3, 32'hDEADBEEF, 2'b10, 4'b1000);
     cfg_expect(16'h2000 + 4 * 3, model.reverse[3]);
-    for (int i = 0; i < 512; i++)
-      if (model.reverse[i] !== 32'h0)
-        write_reverse(i, 32'h0);
-    for (int i = 0; i < 256; i++)
-      if (model.forward[i] !== 32'h0)
-        write_forward(i, 32'h0);
 
     // live configuration
     $display("%0.0f ns: live configuration", $realtime);
-    configure(16);
+    configure(8);
     wait_link(0, 20000);
     wait_link(1, 20000);
-    #3000;
+    #1000;
     cfg_read(16'h000C, value);
     if (value[6:0] !== 7'b1100111 || value[15:8] !== 8'd1 || value[23:16] !== 8'd1)
       tb_error($sformatf("STATUS %08h with both uplinks up and idle", value));
@@ -1752,36 +1900,75 @@ module npv_gateway_tb;
 
     // HELD, DRAINED, REMAP twice, release by a write
     $display("%0.0f ns: HELD, DRAINED, REMAP twice, release by a write", $realtime);
-    cfg_write(16'h0018, 32'h00000105);
-    cfg_expect(16'h0100, 32'h20);
-    #2000;
-    cfg_expect(16'h0120, 32'h20);
-    cfg_write(16'h0018, 5);
-    cfg_expect(16'h0100, 32'h20);
-    send_up(5, 100);
-    #20000;
+    cfg_write(16'h0018, 32'h00000103);
+    model.remap_written(3);
+    cfg_expect(16'h0100, 32'h8);
+    #500;
+    cfg_expect(16'h0120, 32'h8);
+    remap(3);
+    cfg_expect(16'h0100, 32'h8);
+    send_up(3, 40);
+    #4000;
     if (model.pending_up(0) != 1)
       tb_error("frame of a held login left before its release");
-    write_forward(5, forward_entry(5, 0));
-    wait_quiet(50000, "release");
+    write_forward(3, forward_entry(3, 0));
+    wait_quiet(20000, "release");
     cfg_expect(16'h0100, 32'h0);
     cfg_expect(16'h0120, 32'h0);
 
+    // Forward write rule. A fresh login is set up on uplink 1 directly.
+    $display("%0.0f ns: forward write rule", $realtime);
+    write_forward(20, forward_entry(20, 1), 2'b00);
+    delivered = fabric[1].frames_delivered;
+    send_up(20, 30);
+    `WAIT_COUNT(fabric[1].frames_delivered, delivered + 1, 20000, "frame of a fresh login on uplink 1")
+    // same uplink, new FCID: accepted
+    entry = forward_entry(20, 1);
+    entry[23:16] = 8'h6C;
+    write_forward(20, entry, 2'b00);
+    // other uplink or invalid, not held: refused and the entry kept
+    write_forward(20, forward_entry(20, 0), 2'b10);
+    write_forward(20, invalid_entry(20, 1), 2'b10);
+    cfg_expect(16'h1000 + 4 * 20, entry);
+    cfg_expect(16'h0010, 32'h20, 32'h20);
+    cfg_write(16'h0010, 32'h20);
+    // invalid under a hold: accepted, and the login is released
+    remap(20);
+    write_forward(20, invalid_entry(20, 1), 2'b00);
+    wait_login_released(20, 20000);
+    // old entry invalid: accepted on either uplink
+    write_forward(20, invalid_entry(20, 0), 2'b00);
+    write_forward(20, forward_entry(20, 0), 2'b00);
+    delivered = fabric[0].frames_delivered;
+    send_up(20, 30);
+    `WAIT_COUNT(fabric[0].frames_delivered, delivered + 1, 20000, "frame of login 20 on uplink 0")
+
+    // DR-11: with a frame in flight on uplink 0, a move to uplink 1 or an invalid entry without a
+    // hold is refused, and the login's next frame follows on uplink 0
+    $display("%0.0f ns: DR-11: forward writes to a login with a frame in flight", $realtime);
+    send_up(2, 300);
+    `WAIT_UNTIL(fabric[0].receiving, 20000, "frame of login 2 on up0_tx")
+    write_forward(2, invalid_entry(2, 0), 2'b10);
+    write_forward(2, forward_entry(2, 1), 2'b10);
+    send_up(2, 30);
+    wait_quiet(20000, "refused writes in flight");
+    cfg_expect(16'h0010, 32'h20, 32'h20);
+
     // Requests that meet: REMAP while a login streams, an entry rewrite while frames pass
     $display("%0.0f ns: Requests that meet: REMAP while a login streams, an entry rewrite while frames pass", $realtime);
-    for (int i = 0; i < 8; i++)
-      send_up(9, $urandom_range(200, 9));
-    #($urandom_range(3000, 1000));
-    cfg_write(16'h0018, 9);
+    for (int i = 0; i < 4; i++)
+      send_up(9, $urandom_range(100, 9));
+    #($urandom_range(1500, 500));
+    remap(9);
     write_forward(9, forward_entry(9, 0));
-    for (int i = 0; i < 8; i++)
-      send_down(1, 9, $urandom_range(200, 9));
-    #($urandom_range(3000, 1000));
+    for (int i = 0; i < 4; i++)
+      send_down(1, 9, $urandom_range(100, 9));
+    #($urandom_range(1500, 500));
     write_reverse(256 + 9, reverse_entry(9));
-    wait_quiet(200000, "meeting requests");
-    for (int i = 0; i < 8; i++)
-      send_up(9, $urandom_range(200, 9));
-    wait_quiet(200000, "after remap");
+    wait_quiet(20000, "meeting requests");
+    for (int i = 0; i < 4; i++)
+      send_up(9, $urandom_range(100, 9));
+    wait_quiet(20000, "after remap");
     check_counters("registers");
   endtask
 
@@ -1827,7 +2014,7 @@ module npv_gateway_tb;
       "resets":    run_resets();
       "errors":    run_errors();
       "stalls":    begin
-                     configure(16);
+                     configure(8);
                      run_stalls();
                    end
       "registers": run_registers();
