@@ -103,6 +103,8 @@ Ingress
    * - EOF, e
      - CRC and length are settled in A, and ``enqueue`` or ``discard`` is registered (seen at e + 1).
 
+No decision is made while A holds a SOF or EOF word (a short frame can end with its check still pending, and then it gets no decision), so A stalls only on a word in the middle of a frame. The RTL uses this to keep ``room`` off the page choice at a frame's start and end: the kept page, the spare page and the page count at EOF are formed from stage A and the frame state alone, and only the page of a middle word waits for the stall.
+
 Writes go from stage A through one register to port 0 of the upstream buffer. A frame is written only while it is open and has not failed, and a page is taken only when a word is written into it. A frame that fails before its pages reach two keeps its single page for the next frame instead of returning it, and that is correct because nothing has been taken from the free list since, so ``page_next`` of the kept page is still ``free_head``. A frame with two or more pages returns all of them with ``discard``, and ``discard`` with ``discard_pages`` of 0 only ends a reservation. So a returned chain from the ingress is at least 9 cycles after the previous one, and ``discard`` pulses that return pages are never adjacent.
 
 The CRC is checked with a lookahead of one word. For each word other than the EOF word the ingress registers the CRC after the whole word and after its high half only, with its low half. At EOF the received CRC word is the low half of the previous word (EOF word with ``half``) or the high half of the EOF word (without ``half``), and it must equal the one's complement of the matching register. A frame that ends is counted once, in this order: format error (length, or a SOF in an open frame), login error, CRC error, or accepted (``UP_FRAMES``).

@@ -176,10 +176,12 @@ module up_ingress (
   wire take_outside;
   wire take_eof;
   wire frame_ending;
-  assign take_sof = take & a_sof;
+  // Stage A never stalls on a SOF or EOF word, so those words are taken
+  // without waiting for the share check and stay off the share_room path.
+  assign take_sof = a_valid & a_sof;
   assign take_word = take & ~a_sof & in_frame;
   assign take_outside = take & ~a_sof & ~in_frame;
-  assign take_eof = take_word & a_eof;
+  assign take_eof = a_valid & ~a_sof & a_eof & in_frame;
   assign frame_ending = (take_sof & in_frame) | take_eof;
 
   wire [2:0] word_slot;
@@ -192,10 +194,12 @@ module up_ingress (
   reg       check_uplink;
 
   // A short frame may end while its check is pending, and then no decision is made.
+  wire boundary;
   wire decide;
   wire decide_start;
   wire decide_fail;
-  assign decide = check_valid & ~(a_valid & (a_sof | a_eof));
+  assign boundary = a_valid & (a_sof | a_eof);
+  assign decide = check_valid & ~boundary;
   assign decide_start = decide & check_ok & share_room[check_uplink];
   assign decide_fail = decide & ~check_ok;
   assign stall = decide & check_ok & ~share_room[check_uplink];
@@ -232,6 +236,9 @@ module up_ingress (
   assign end_failed = frame_ending & ~frame_good;
 
   // Page for the word in A
+  wire       open_word;
+  wire       sof_page;
+  wire       eof_page;
   wire       writing;
   wire       need_page;
   wire       use_kept;
@@ -239,14 +246,22 @@ module up_ingress (
   wire [6:0] word_page;
   wire [5:0] end_pages;
   wire [6:0] end_last_page;
-  assign writing = (take_sof & ~a_eof) | (take_word & ~login_failed & ~decide_fail & ~too_long & (word_index != 9'd269));
+  assign open_word = ~login_failed & ~too_long & (word_index != 9'd269);
+  assign sof_page = take_sof & ~a_eof;
+  assign writing = sof_page | (take_word & open_word & ~decide_fail);
   assign need_page = writing & (word_slot == 3'd0);
-  assign end_pages = page_count + {5'd0, take_eof & need_page};
-  assign end_last_page = (take_eof & need_page) ? page_number : current_page;
+
+  // Page counts at the end of a frame, formed apart from the stall. An EOF
+  // word is never stalled and never meets a decision.
+  assign eof_page = take_eof & open_word & (word_index[2:0] == 3'd0);
+  assign end_pages = page_count + {5'd0, eof_page};
+  assign end_last_page = eof_page ? page_number : current_page;
   assign keep_page = end_failed & (end_pages == 6'd1);
   assign return_pages = end_failed & (end_pages >= 6'd2);
-  assign use_kept = need_page & take_sof & keep_page;
-  assign use_spare = need_page & take_sof & spare_valid;
+
+  // A SOF inside an open frame fails that frame, and it keeps its only page
+  assign use_kept = sof_page & in_frame & (page_count == 6'd1);
+  assign use_spare = sof_page & spare_valid;
   assign page_request = need_page & ~use_kept & ~use_spare;
   assign word_page = ~need_page ? current_page : use_kept ? first_page : use_spare ? spare_page : page_number;
 
