@@ -86,8 +86,8 @@ proc chain_clock {port direction} {
             if {[llength $clock_pin]} {
                 return [get_property $clock_pin clocks]
             }
-            # Through buffers that placement added
-            if {[string match *__buf_* [get_property $cell ref_name]]} {
+            # Through buffers that placement added or resized
+            if {[regexp {__(clk)?buf_[0-9]+$} [get_property $cell ref_name]]} {
                 set other [expr {$direction eq "input" ? "X" : "A"}]
                 set next [connected_pins [get_pins -of_objects $cell -filter "lib_pin_name == $other"]]
             }
@@ -123,11 +123,38 @@ set reset_ports [must_find ports {rst_core_n rst_cfg_n rst_up0_rx_n rst_up1_rx_n
 set_max_delay -ignore_clock_latency 12.0 -from $reset_ports
 set_false_path -hold -from $reset_ports
 
+# Registers of a pin list, grouped by the clock at their clock pin, and
+# the clocks other than one
+proc by_clock {pins} {
+    set groups {}
+    foreach pin $pins {
+        set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
+        set clocks [get_property $clock_pin clocks]
+        if {[llength $clocks] != 1} {
+            error "[get_full_name $pin] has [llength $clocks] clocks"
+        }
+        dict lappend groups [get_name [lindex $clocks 0]] $pin
+    }
+    return $groups
+}
+
+proc other_clocks {name} {
+    return [lmap clock [all_clocks] {
+        if {[get_name $clock] eq $name} continue
+        set clock
+    }]
+}
+
 # Reset synchronizers: the clear of another domain (the clock monitor's
-# hold, a raw reset) asserts both flops asynchronously
+# hold, a raw reset) asserts both flops asynchronously. A clear from the
+# synchronizer's own domain keeps its recovery and removal checks.
 set reset_sync_clears [register_pins RESET_B {\.(meta|sync)_n\$_DFF_}]
-set_max_delay -ignore_clock_latency 12.0 -to $reset_sync_clears
-set_false_path -hold -to $reset_sync_clears
+dict for {clock pins} [by_clock $reset_sync_clears] {
+    # Clears from other domains, bounded to one core period
+    set_max_delay -ignore_clock_latency 12.0 -from [other_clocks $clock] -to $pins
+    # No removal check against an unrelated clock
+    set_false_path -hold -from [other_clocks $clock] -to $pins
+}
 
 # Bit synchronizers: levels, Gray counts, the handshake's request and
 # acknowledge and the interrupt enter their first stage from another domain
@@ -136,16 +163,22 @@ set_max_delay -ignore_clock_latency 12.0 -to $sync_inputs
 set_false_path -hold -to $sync_inputs
 
 # FIFO storage rows are written in the source domain and read through the
-# read index mux in the other one, stable while the Gray pointers cross
+# read index mux in the other one, stable while the Gray pointers cross.
+# Paths inside the writing domain (scan, the row's own enable) stay timed.
 set fifo_rows [register_pins CLK {\.rows\[[0-9]+\]\.word(\[[0-9]+\])?\$_DFF}]
-set_max_delay -ignore_clock_latency 12.0 -from $fifo_rows
-set_false_path -hold -from $fifo_rows
+dict for {clock pins} [by_clock $fifo_rows] {
+    # Storage read in the other domain, bounded to one core period
+    set_max_delay -ignore_clock_latency 12.0 -from $pins -to [other_clocks $clock]
+    # No hold check against an unrelated clock
+    set_false_path -hold -from $pins -to [other_clocks $clock]
+}
 
 # Handshake data, held stable from request to acknowledge in each direction
 set request_fields [register_pins CLK {\.request_(write|address|data|strobe)(\[[0-9]+\])?\$_DFF}]
 set_max_delay -ignore_clock_latency 12.0 -from $request_fields -to [get_clocks core]
 set_false_path -hold -from $request_fields -to [get_clocks core]
 
+# Response data and code, held stable from acknowledge to the next request
 set response_fields [register_pins CLK {\.response_(data|code)(\[[0-9]+\])?\$_DFF}]
 set_max_delay -ignore_clock_latency 12.0 -from $response_fields -to [get_clocks cfg]
 set_false_path -hold -from $response_fields -to [get_clocks cfg]

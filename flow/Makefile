@@ -43,10 +43,10 @@ RUN = cd $(ROOT) && env
 OPENROAD = openroad -no_init -exit
 check_log = ! grep -E 'STA-03(49|50|66)|not found' $(1)
 
-.PHONY: all ci macros synth units floorplan pdn scan place picture check-floorplan check-floorplan-fails clean
+.PHONY: all ci macros synth units floorplan pdn scan place congestion summary picture check-floorplan check-floorplan-fails clean
 
-all: place picture
-ci: place picture check-floorplan check-floorplan-fails
+all: place congestion picture
+ci: place congestion picture check-floorplan check-floorplan-fails
 
 macros: $(MACRO_DIR)/done
 synth: $(BUILD)/1_synth.v
@@ -66,6 +66,7 @@ $(BUILD)/1_synth.v: $(call hash,$(RTL_FILES) scripts/synth.tcl) $(MACRO_DIR)/don
 	    RTL_FILES="$(RTL_FILES)" DONT_USE="$(DONT_USE)" REPORT=$(REPORTS)/synth_stat.txt \
 	    yosys -q -l $(LOGS)/1_synth.log -c $(FLOW_DIR)/scripts/synth.tcl
 	! grep 'is unknown' $(REPORTS)/synth_stat.txt
+	cat $(RTL_FILES) | md5sum | cut -c1-12 > $(BUILD)/1_synth.rtl_hash
 
 # Cell counts by unit, for sizing; not a stage of the flow
 units: $(REPORTS)/synth_units.txt
@@ -88,6 +89,29 @@ $(BUILD)/3_place.odb: $(call hash,$(BUILD)/2_scan.odb scripts/place.tcl $(HELPER
 	$(RUN) IN=$(BUILD)/2_scan.odb OUT=$@ SDC=$(SDC) $(OPENROAD) $(FLOW_DIR)/scripts/place.tcl 2>&1 | tee $(LOGS)/3_place.log
 	$(call check_log,$(LOGS)/3_place.log)
 
+# Congestion estimate from a global route of the placed design
+CONGESTION_ITERATIONS := 10
+
+congestion: $(REPORTS)/congestion.rpt
+
+$(REPORTS)/congestion.rpt: $(call hash,$(BUILD)/3_place.odb scripts/congestion.tcl $(HELPERS))
+	$(RUN) IN=$(BUILD)/3_place.odb CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) \
+	    $(OPENROAD) $(FLOW_DIR)/scripts/congestion.tcl 2>&1 | tee $(LOGS)/3_congestion.log
+	sed -n '/Final congestion report/,/Total wirelength/p' $(LOGS)/3_congestion.log > $@.new
+	test -s $@.new
+	mv $@.new $@
+	$(MAKE) -s summary
+
+# Placement figures for the run record, with the RTL they came from
+summary:
+	( echo "# Placement of npv_gateway"; echo; \
+	  echo "Placed $$(date -u -r $(BUILD)/3_place.odb '+%Y-%m-%d %H:%M UTC') from RTL content $$(cat $(BUILD)/1_synth.rtl_hash)."; echo; \
+	  echo '```'; cat $(REPORTS)/place_timing.txt; echo '```'; echo; \
+	  echo "Worst paths, one for each endpoint:"; echo; \
+	  echo '```'; head -11 $(REPORTS)/place_worst_paths.txt; echo '```'; echo; \
+	  echo "Global route congestion:"; echo; \
+	  echo '```'; cat $(REPORTS)/congestion.rpt; echo '```' ) > $(REPORTS)/place_summary.md
+
 # Layout picture of the placed design
 LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
@@ -102,12 +126,14 @@ $(REPORTS)/3_place.png: $(BUILD)/3_place.odb
 CHECK = $(OPENROAD) $(ROOT)/scripts/check_floorplan.tcl
 
 check-floorplan: $(BUILD)/3_place.odb
-	$(RUN) ODB=$< $(CHECK) 2>&1 | tee $(LOGS)/check_floorplan.log
+	$(RUN) ODB=$< FLOORPLAN_ODB=$(BUILD)/2_floorplan.odb $(CHECK) 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # The check must fail on a design that breaks its targets
 check-floorplan-fails: $(BUILD)/3_place.odb
-	! ($(RUN) ODB=$< CASE=$(ROOT)/tests/cases/floorplan_wrong_pins.tcl $(CHECK)) > $(LOGS)/check_floorplan_case.log 2>&1
+	! ($(RUN) ODB=$< FLOORPLAN_ODB=$(BUILD)/2_floorplan.odb CASE=$(ROOT)/tests/cases/floorplan_wrong_pins.tcl $(CHECK)) > $(LOGS)/check_floorplan_case.log 2>&1
 	grep -q 'FAIL pins: .*srv_in_valid east' $(LOGS)/check_floorplan_case.log
+	! ($(RUN) ODB=$< FLOORPLAN_ODB=$(BUILD)/2_floorplan.odb CASE=$(ROOT)/tests/cases/floorplan_joined_chains.tcl $(CHECK)) > $(LOGS)/check_floorplan_chains.log 2>&1
+	grep -q 'FAIL chain_length_scan_in\[0\]' $(LOGS)/check_floorplan_chains.log
 
 clean:
 	rm -rf $(BUILD)

@@ -10,10 +10,13 @@ set core_y0 10.88
 set die_margin_x 10.12
 set die_margin_y 10.88
 
-# Channels and halos (um); the logic strips on the west and east take the
-# rest of the width
+# Channels and halos (um). Every macro has pins on its top and bottom
+# edges, so each row has a channel above and below it: the north channel
+# and the two between the rows are as planned, and the south channel,
+# which holds the cfg logic, takes the rest of the height. The logic
+# strips on the west and east take the rest of the width.
 set channel_vertical 100.0
-set channel_horizontal 190.0
+set channel_horizontal 195.0
 set macro_halo 10.0
 
 # Macro columns west to east and rows north to south (um)
@@ -37,3 +40,8 @@ set macro_grid [list \
     [list downstream_high $sram_large {*.buffer_high.macro} 1 2 MY] \
     [list reverse_table   $sram_large {*.reverse_table.macro}   2 2 R0] \
 ]
+
+# Scan chains: one clock domain each, at most 1,200 flops (48 us a load
+# at 25 MHz)
+set scan_chain_count 24
+set scan_chain_limit 1200

@@ -6,7 +6,7 @@ set macro_dir $::env(MACRO_DIR)
 set slow_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 set macro_libs [lsort [glob $macro_dir/*.lib]]
 
-set_thread_count 8
+set_thread_count 6
 
 proc read_technology {} {
     global platform_dir macro_dir
@@ -32,21 +32,15 @@ proc set_wire_models {} {
     source $platform_dir/setRC.tcl
 }
 
-# Reads a checkpoint with its views and constraints
+# Reads a checkpoint with its views and constraints. A constraint whose
+# query finds nothing is only a warning to the timer, and an error here.
 proc load_checkpoint {odb} {
     read_timing_views
     read_db $odb
-    read_sdc $::env(SDC)
-    set_wire_models
-}
-
-# Messages that mean a constraint found nothing are errors in this flow
-proc fail_on_unmatched {log} {
-    set file [open $log]
-    set text [read $file]
-    close $file
-    set misses [regexp -all -inline -line {^.*(not found|matches nothing).*$} $text]
+    tee -variable messages [list read_sdc $::env(SDC)]
+    set misses [regexp -all -inline -line {^.*(not found|no valid objects|matches nothing).*$} $messages]
     if {[llength $misses]} {
         error "constraints that match nothing:\n[join $misses \n]"
     }
+    set_wire_models
 }

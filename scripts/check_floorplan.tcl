@@ -33,14 +33,25 @@ set core_area [expr {$core_width * $core_height}]
 set aspect [expr {$core_width / $core_height}]
 result outline [expr {abs($aspect - 1.5) < 0.03}] [format "core %.1f x %.1f um, aspect %.3f" $core_width $core_height $aspect]
 
-set used 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] in {CORE_SPACER}} continue
-    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+# Starting utilization is that of the floorplan: synthesized cells, taps
+# and macros over the core. Scan flops and placement buffers come later and
+# are reported beside it.
+proc utilization {block} {
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_SPACER}} continue
+        set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set core [$block getCoreArea]
+    return [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]
 }
-set utilization [expr {100.0 * $used / $core_area}]
-result utilization [expr {abs($utilization - $target_utilization) <= 2.0}] [format "%.2f%% (target %.0f +-2)" $utilization $target_utilization]
+
+set start [odb::read_db [odb::dbDatabase_create] $::env(FLOORPLAN_ODB)]
+set starting [utilization [[$start getChip] getBlock]]
+set placed [utilization $block]
+result utilization [expr {abs($starting - $target_utilization) <= 2.0}] \
+    [format "%.2f%% at the floorplan (target %.0f +-2), %.2f%% placed" $starting $target_utilization $placed]
 
 # Macros: role, orientation and grid place
 set macros {}
@@ -85,6 +96,27 @@ foreach column {0 1 2} {
         result channel_horizontal_${row}_$column [expr {$gap >= 0.9 * $channel_horizontal}] [format "%.1f um, plan %.0f" $gap $channel_horizontal]
     }
 }
+
+# North and south channels: each macro row has room for its top and bottom
+# edge pins, the north row included
+set north_gap ""
+set south_gap ""
+foreach column {0 1 2} {
+    if {[dict exists $grid_place $column 0]} {
+        set gap [um [expr {[$core yMax] - [[dict get $grid_place $column 0] yMax]}]]
+        if {$north_gap eq "" || $gap < $north_gap} {
+            set north_gap $gap
+        }
+    }
+    if {[dict exists $grid_place $column 2]} {
+        set gap [um [expr {[[dict get $grid_place $column 2] yMin] - [$core yMin]}]]
+        if {$south_gap eq "" || $gap < $south_gap} {
+            set south_gap $gap
+        }
+    }
+}
+result channel_north [expr {$north_gap ne "" && $north_gap >= 0.9 * $channel_horizontal}] [format "%s um, plan %.0f" $north_gap $channel_horizontal]
+result channel_south [expr {$south_gap ne "" && $south_gap >= 0.9 * $channel_horizontal}] [format "%s um, plan %.0f" $south_gap $channel_horizontal]
 
 # Keep-outs: no standard cell within a macro's halo
 set halo [expr {round($macro_halo * $dbu)}]
@@ -227,71 +259,89 @@ proc clock_root {iterm} {
     return ""
 }
 
-# The scan flop that a net feeds on SCD, through buffers that repair added
-proc scan_load {net} {
-    for {set depth 0} {$depth < 16} {incr depth} {
-        set buffer ""
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set pin [[$iterm getMTerm] getName]
-            if {$pin eq "SCD"} {
-                return [$iterm getInst]
+# The scan flop that a net feeds on SCD, and the ports that it reaches,
+# through the buffers that repair added
+proc is_buffer {inst} {
+    return [string match {*__*buf_[0-9]*} [[$inst getMaster] getName]]
+}
+
+proc scan_loads {net} {
+    set flops {}
+    set ports {}
+    set nets [list $net]
+    for {set depth 0} {[llength $nets] && $depth < 16} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach term [$net getBTerms] {
+                if {[$term getIoType] eq "OUTPUT"} {
+                    lappend ports [plain [$term getName]]
+                }
             }
-            if {$pin eq "A" && [string match *__buf_* [[[$iterm getInst] getMaster] getName]]} {
-                set buffer [$iterm getInst]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "SCD"} {
+                    lappend flops $inst
+                } elseif {$pin eq "A" && [is_buffer $inst]} {
+                    set out [[$inst findITerm X] getNet]
+                    if {$out ne "NULL"} {
+                        lappend next $out
+                    }
+                }
             }
         }
-        if {$buffer eq ""} {
-            return ""
-        }
-        set net [[$buffer findITerm X] getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
+        set nets $next
     }
-    return ""
+    return [list $flops $ports]
 }
 
 set scan_flops 0
-set stitched {}
+set stitched 0
 foreach inst [$block getInsts] {
     set input [$inst findITerm SCD]
     if {$input eq "NULL"} continue
     incr scan_flops
-    if {[$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
-        set driver_net [$input getNet]
-        if {[llength [$driver_net getITerms]] + [llength [$driver_net getBTerms]] > 1} {
-            lappend stitched $inst
-        }
+    set net [$input getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr stitched
     }
 }
-if {![llength $stitched]} {
-    puts "NOTE chains: $scan_flops scan flops, no chain stitched, chain targets not checked"
-} else {
-    set chains 0
-    foreach term [$block getBTerms] {
-        set name [plain [$term getName]]
-        if {![regexp {^scan_in\[[0-9]+\]$} $name]} continue
-        incr chains
-        set net [$term getNet]
-        set length 0
-        set domains {}
-        set last ""
-        while {$net ne "NULL" && $length <= 5000} {
-            set next [scan_load $net]
-            if {$next eq ""} break
-            incr length
-            set last $next
-            dict incr domains [clock_root [$next findITerm CLK]]
-            set net [[$next findITerm Q] getNet]
+
+# Each chain runs from scan_in[i] to scan_out[i]
+set chains 0
+set chained 0
+foreach term [$block getBTerms] {
+    set name [plain [$term getName]]
+    if {![regexp {^scan_in\[([0-9]+)\]$} $name -> index]} continue
+    incr chains
+    set net [$term getNet]
+    set length 0
+    set domains {}
+    set last ""
+    set ports {}
+    set forks 0
+    while {$net ne "NULL" && $length <= 5000} {
+        lassign [scan_loads $net] next ports
+        if {[llength $next] > 1} {
+            incr forks
         }
-        result chain_length_$name [expr {$length > 0 && $length <= 1200}] "$length flops"
-        result chain_domain_$name [expr {[dict size $domains] == 1}] "domains [dict keys $domains]"
-        set end [expr {$last eq "" ? "" : [plain [$last getName]]}]
-        result chain_end_$name [expr {![regexp {\.meta(_n)?(\[[0-9]+\])?\$} $end]}] "ends on $end"
+        if {![llength $next]} break
+        set next [lindex $next 0]
+        incr length
+        set last $next
+        dict incr domains [clock_root [$next findITerm CLK]]
+        set net [[$next findITerm Q] getNet]
     }
-    result chain_count [expr {$chains == 16}] "$chains chains"
+    incr chained $length
+    result chain_length_$name [expr {$length > 0 && $length <= $scan_chain_limit && !$forks}] "$length flops, limit $scan_chain_limit"
+    result chain_domain_$name [expr {[dict size $domains] == 1}] "domains [dict keys $domains]"
+    set end [expr {$last eq "" ? "" : [plain [$last getName]]}]
+    result chain_end_$name [expr {$end ne "" && ![regexp {\.meta(_n)?(\[[0-9]+\])?\$} $end]}] "ends on $end"
+    result chain_out_$name [expr {"scan_out\[$index\]" in $ports}] "last flop reaches $ports"
 }
+result chain_count [expr {$chains == $scan_chain_count}] "$chains chains, plan $scan_chain_count"
+result chain_flops [expr {$stitched == $scan_flops && $chained == $scan_flops}] "$chained of $scan_flops scan flops on a chain"
 
 if {$failures} {
     puts "check_floorplan: $failures targets missed"

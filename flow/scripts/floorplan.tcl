@@ -26,7 +26,7 @@ set core_height [expr {ceil($core_width / $aspect / 2.72) * 2.72}]
 puts [format "core %.2f x %.2f um for %.0f um2 of cells and %.0f um2 of macros" $core_width $core_height $cell_area $macro_area]
 
 # Outline: logic strips, three macro columns and two channels across,
-# three macro rows and two channels up, with the cfg logic below them
+# three macro rows and four channels up, the cfg logic in the southern one
 initialize_floorplan \
     -die_area [list 0 0 [expr {$core_x0 + $core_width + $die_margin_x}] [expr {$core_y0 + $core_height + $die_margin_y}]] \
     -core_area [list $core_x0 $core_y0 [expr {$core_x0 + $core_width}] [expr {$core_y0 + $core_height}]] \
@@ -75,10 +75,11 @@ foreach width $column_width {
     set x [expr {$x + $width + $channel_vertical}]
 }
 
-# Row top edges, north to south; macros hang from them. A top edge 0.8 um
-# above a multiple of 6.9 um leaves the macro's pins on the routing grid.
+# Row top edges, north to south, below the north channel; macros hang
+# from them. A top edge 0.8 um above a multiple of 6.9 um leaves the
+# macro's pins on the routing grid.
 set row_top {}
-set y $core_top
+set y [expr {$core_top - $channel_horizontal}]
 foreach height $row_height {
     lappend row_top [expr {floor(($y - 0.8) / 6.9) * 6.9 + 0.8}]
     set y [expr {$y - $height - $channel_horizontal}]

@@ -1,4 +1,4 @@
-# Global placement, timing-driven at the slow corner, then legalized
+# Global placement at the slow corner, then repair and legalization
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/checks.tcl
 
@@ -10,73 +10,116 @@ check_constraints
 check_crossings
 check_macros
 
-# Placement
 set_dont_use [get_lib_cells {*/*probe* */*lpflow* */*clkdly* */*dlygate* */*dlymetal*}]
-global_placement -timing_driven -skip_initial_place -density 0.5 -pad_left 1 -pad_right 1
+
+# Port buffers. buffer_ports passes over inputs under case analysis, so
+# scan_en and test_mode get theirs by name (insert_buffer crashes here
+# unless it is given the new names).
+foreach port {scan_en test_mode} {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $port -buffer_name ${port}_buffer -net_name ${port}_tree
+}
+buffer_ports -inputs -outputs
+
+# Scan enable, test mode and the resets reach thousands of flops. Their
+# buffer trees are built by fanout before placement, because repairing a
+# net of that size on placement parasitics rebuilds its Steiner tree after
+# every buffer and stalls for many minutes. The case analysis on scan_en
+# and test_mode would leave their nets out, so it is lifted for this step.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -pre_placement -buffer_gain 4.0
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Timing-driven placement: with the large nets buffered it costs about
+# three minutes, and left the worst setup slack at -0.3 ns where a
+# wire-driven placement of the same netlist left -4.2 ns
+global_placement -timing_driven -density 0.5 -pad_left 1 -pad_right 1
+
+# Slew, capacitance and fanout on placement parasitics
+estimate_parasitics -placement
+repair_design
 
 # conb_1 beside some cells breaks npc.2, so it keeps a site free each side
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
 
-# Every cell's supply pins on the grid, once the cells sit in rows;
-# buffers from timing-driven placement join the supplies first
+# Every cell's supply pins on the grid, once the cells sit in rows
 global_connect
 check_supplies
 
-# Slow-corner timing with placement parasitics
+# Slow-corner slack with placement parasitics, for each capture clock:
+# its own paths, the crossings bounded by set_max_delay into it, and the
+# recovery checks of its asynchronously reset flops
 estimate_parasitics -placement
-set file [open $reports/place_timing.txt w]
-puts $file [format "%-8s %10s %10s %10s" clock wns_ns tns_ns endpoints]
-foreach clock [all_clocks] {
-    set name [get_name $clock]
-    set ends [find_timing_paths -to $clock -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-    set worst 1.0
-    set total 0.0
-    foreach end $ends {
-        set slack [$end slack]
-        if {$slack < $worst} {
-            set worst $slack
-        }
-        if {$slack < 0} {
-            set total [expr {$total + $slack}]
-        }
+proc add_slack {kind slack} {
+    upvar totals totals
+    if {![dict exists $totals $kind]} {
+        dict set totals $kind [list $slack 0.0 0 0]
     }
-    if {![llength $ends]} {
-        puts $file [format "%-8s %10s %10s %10d" $name - - 0]
-        continue
+    lassign [dict get $totals $kind] worst total failing count
+    if {$slack < $worst} {
+        set worst $slack
     }
-    puts $file [format "%-8s %10.3f %10.3f %10d" $name [sta::time_sta_ui $worst] [sta::time_sta_ui $total] [llength $ends]]
+    if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+    }
+    dict set totals $kind [list $worst $total $failing [incr count]]
 }
-close $file
-report_worst_slack -max > $reports/place_worst.txt
-report_tns >> $reports/place_worst.txt
 
-# The ten worst setup paths over all clocks, start and end
+set file [open $reports/place_timing.txt w]
+puts $file "Setup at ss_100C_1v60 with placement parasitics, 5% derates (10% on the SRAMs) and the SDC's uncertainty"
+puts $file ""
+puts $file [format "%-8s %-9s %9s %10s %8s %9s" clock paths wns_ns tns_ns failing endpoints]
+set design_worst 0.0
+set design_total 0.0
+foreach clock [all_clocks] {
+    set totals {}
+    foreach end [find_timing_paths -to $clock -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        if {[$end is_path_delay]} {
+            set kind crossing
+        } elseif {[$end check_role] in {recovery removal}} {
+            set kind recovery
+        } else {
+            set kind setup
+        }
+        add_slack $kind [sta::time_sta_ui [$end slack]]
+    }
+    foreach kind {setup crossing recovery} {
+        if {![dict exists $totals $kind]} continue
+        lassign [dict get $totals $kind] worst total failing count
+        puts $file [format "%-8s %-9s %9.3f %10.3f %8d %9d" [get_name $clock] $kind $worst $total $failing $count]
+        set design_worst [expr {min($design_worst, $worst)}]
+        set design_total [expr {$design_total + $total}]
+    }
+}
+puts $file ""
+puts $file [format "design   all       %9.3f %10.3f" $design_worst $design_total]
+close $file
+
+# The twenty worst setup paths over all clocks, one for each endpoint,
+# with their cell count
+set ends [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+set ends [lsort -real -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : ([$a slack] > [$b slack] ? 1 : 0)}}}} $ends]
 set file [open $reports/place_worst_paths.txt w]
-puts $file [format "%8s  %-8s %s -> %s" slack_ns capture startpoint endpoint]
-foreach end [lrange [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] 0 9] {
-    set pins [lreverse [[$end path] pins]]
-    set start [lindex $pins 0]
-    foreach pin $pins {
-        set cell [get_cells -quiet -of_objects $pin]
-        if {[llength $cell] && [regexp {__s?e?df} [get_property $cell ref_name]]} {
-            set start $pin
-            break
+puts $file [format "%8s %6s %-7s %-8s %s -> %s" slack_ns cells capture kind startpoint endpoint]
+foreach end [lrange $ends 0 19] {
+    set path [$end path]
+    set cells 0
+    foreach pin [$path pins] {
+        if {[get_property $pin direction] eq "output"} {
+            incr cells
         }
     }
-    puts $file [format "%8.3f  %-8s %s -> %s" [sta::time_sta_ui [$end slack]] [get_name [$end target_clk]] \
-        [get_full_name $start] [get_full_name [lindex $pins end]]]
+    set kind [expr {[$end is_path_delay] ? "crossing" : [$end check_role]}]
+    puts $file [format "%8.3f %6d %-7s %-8s %s -> %s" [sta::time_sta_ui [$end slack]] $cells \
+        [get_name [$end target_clk]] $kind [get_full_name [[$path start_path] pin]] [get_full_name [$end pin]]]
 }
 close $file
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} > $reports/place_paths.txt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -fields {fanout cap slew input_pins} -digits 3 > $reports/place_paths.txt
+
+# The constraints again, on the buffered netlist
+check_constraints
 
 write_db $::env(OUT)
-
-# Congestion estimate from a global route that may overflow
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
-set_routing_layers -signal met1-met4 -clock met3-met4
-global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose

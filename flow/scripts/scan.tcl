@@ -1,14 +1,15 @@
-# Scan: flops become scan flops, then 16 chains stitched by location,
+# Scan: flops become scan flops, then 24 chains stitched by location,
 # one clock domain to a chain and at most 1,200 flops each
 source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/floorplan_settings.tcl
 
 read_timing_views
 read_db $::env(IN)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-set chain_count 16
-set chain_limit 1200
+set chain_count $scan_chain_count
+set chain_limit $scan_chain_limit
 
 proc plain {name} {
     return [string map {\\ {}} $name]
@@ -105,7 +106,7 @@ dict for {domain members} $domains {
     dict set allocation $domain $count
     incr used $count
 }
-# With more flops than 16 chains of 1,200 hold, each domain keeps one chain
+# With more flops than 24 chains of 1,200 hold, each domain keeps one chain
 # and the rest follow the flop counts; the floorplan check reports the
 # chains over the limit
 if {$used > $chain_count} {
