@@ -1,22 +1,26 @@
 # npv_gateway: top-level targets
 SIGNOFF_CONFIG := signoff/npv_gateway.toml
+DOCS := $(filter-out doc/index.rst,$(wildcard doc/*.rst)) model/README.rst $(wildcard runs/*.rst)
 
-.PHONY: ci bench early flow-ci model place signoff clean
+.PHONY: ci bench flow-ci early docs model place signoff clean
 
-# CI: lock, design rules, bench, mutants; flow through global placement; early sign-off; floorplan targets
-ci: bench flow-ci early check-floorplan
+# What CI runs: lock, design rules, bench and mutants; the flow through global
+# placement with its checks; early sign-off on the placed database; documents
+ci: bench flow-ci early docs
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/ci_bench
 
 flow-ci:
 	$(MAKE) -C flow ci
 
 early: flow-ci
-	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.odb --out build/signoff/ci_early
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.odb -j 8 --out build/signoff/ci_early
 
-check-floorplan: flow-ci
-	$(MAKE) -C flow check-floorplan
+# Every document renders without a warning
+docs:
+	mkdir -p build/docs
+	for file in $(DOCS); do python3 -m docutils --halt=2 --report=2 $$file build/docs/$$(basename $$file .rst).html || exit 1; done
 
 model:
 	$(MAKE) -C model model
@@ -26,4 +30,7 @@ place:
 
 signoff:
 	$(MAKE) -C flow all
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full
+
+clean:
+	rm -rf build/flow build/signoff build/docs build/model

@@ -61,7 +61,8 @@ set_output_delay {*}$outside -min 0.0 $cfg_outputs
 
 # Scan ports carry nothing in functional mode. Once the chains are stitched
 # each one meets a register of a single domain, and is timed on that
-# domain's clock with no outside delay so that no port is left unconstrained.
+# domain's clock with a 2 ns allowance for the tester's wiring, so that no
+# port is left unconstrained.
 proc connected_pins {pin} {
     set pins {}
     set iterator [$pin connected_pin_iterator]
@@ -101,7 +102,7 @@ foreach port [get_ports scan_in*] {
     set clock [chain_clock $port input]
     if {[llength $clock] == 1} {
         set outside [at_mean_arrival $clock]
-        set_input_delay {*}$outside -max 0.0 $port
+        set_input_delay {*}$outside -max 2.0 $port
         set_input_delay {*}$outside -min 0.0 $port
     }
 }
@@ -109,7 +110,7 @@ foreach port [get_ports scan_out*] {
     set clock [chain_clock $port output]
     if {[llength $clock] == 1} {
         set outside [at_mean_arrival $clock]
-        set_output_delay {*}$outside -max 0.0 $port
+        set_output_delay {*}$outside -max 2.0 $port
         set_output_delay {*}$outside -min 0.0 $port
     }
 }

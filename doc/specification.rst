@@ -91,26 +91,31 @@ Modes
 
 There are two modes, ``func`` and ``scan_shift``, with one SDC each. In ``scan_shift`` (``test_mode`` 1, ``scan_en`` 1) every clock root goes through a ``clock_mux`` to ``clk_scan``, clock gates are held open by their test enable, asynchronous resets are held off inside ``reset_sync`` and SRAM selects are held inactive. The flow inserts the scan flops and stitches 24 chains (``scan_in[23:0]``, ``scan_out[23:0]``). A chain never crosses a clock domain and never ends on a synchronizer's first stage.
 
-A chain has at most 1,200 flops, so one load takes at most 48 us at 25 MHz. The size estimate below puts about 13,450 flops in the block at depth 48, about 7,350 of them in the four FIFOs (some 1,840 each). Each receive FIFO's storage is written in its receive domain, and each transmit FIFO's storage in the core, so the receive domains are the large ones outside the core. The chains are shared out by domain as below, and the synthesized counts replace these estimates.
+A chain has at most 1,200 flops, so one load takes at most 48 us at 25 MHz. The plan's estimate was about 13,450 flops at depth 48. Synthesis of commit d3002d1 gave 17,867, because the forward table's flop shadow and the per-login remap vectors were not in the estimate (see the first synthesis record in ``runs/``). Each receive FIFO's storage is written in its receive domain, and each transmit FIFO's storage in the core. The flow shares the 24 chains out by domain and stitches each by location:
 
 .. list-table::
    :header-rows: 1
 
    * - Domain
-     - Flops, estimate
+     - Flops
      - Chains
    * - core
-     - about 9,300
-     - 10 (about 930 each)
-   * - up0_rx, up1_rx
-     - about 1,950 each
-     - 2 each
+     - 13,940
+     - 17 of 820
+   * - up0_rx
+     - 1,719
+     - 3 of 573
+   * - up1_rx
+     - 1,719
+     - 2 of 860 and 859
    * - up_tx
-     - a few hundred
+     - 226
      - 1
    * - cfg
-     - a few hundred
+     - 263
      - 1
+
+In ``scan_shift`` the tester's budget is 10 ns in and 10 ns out on every port, against the 40 ns scan clock. In ``func`` the scan ports are static, and their delays allow 2 ns for the tester's wiring so that no port is left unconstrained.
 
 Memories
 --------
@@ -188,7 +193,7 @@ Every column is as wide as the 2 KB macro, since the reverse table sits in the e
      - 3 x 416.54 um rows, 4 x 195 um channels
      - 2,029.6 um
 
-This gives a core of about 3.04 by 2.03 mm (6.17 mm\ :sup:`2`), which is 3:2. The nine macros cover 7 x 0.2845 + 2 x 0.1907 = 2.373 mm\ :sup:`2`, 38.5% of it.
+This gives a core of about 3.04 by 2.03 mm (6.17 mm\ :sup:`2`), which is 3:2. The synthesized count replaced this estimate at the floorplan stage. At commit d3002d1 the 58,751 cells (17,867 flops) give a core of 3,179.5 by 2,121.6 um at 46.9% starting utilization with 47,871 taps. The columns and vertical channels stay as above, the logic strips grow to 465 um, and the extra height goes to the south channel (284 um), with the north channel at 199 um and the two between the rows at 191 and 198 um, because each row's top edge sits on the 6.9 um grid. The nine macros cover 7 x 0.2845 + 2 x 0.1907 = 2.373 mm\ :sup:`2`, 38.5% of it.
 
 The cell count is estimated by part, with the FIFOs at depth 48. Each step of 8 in depth costs about 1,700 cells across the four FIFOs.
 

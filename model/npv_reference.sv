@@ -189,6 +189,8 @@ package npv_reference_pkg;
     int      eof_since_up;
     int      rrdy_since_up;
     int      early_rrdy;
+    // downstream EOFs sent while an upstream frame was coming in, each making an R_RDY due mid-frame
+    int      down_eof_in_up_frame;
 
     function void clear_statistics();
       sof_times.delete();
@@ -290,6 +292,11 @@ package npv_reference_pkg;
       forward[login] = entry;
       forward_history[login].push_back(entry);
       held[login] = 0;
+    endfunction
+
+    // No frame of the login is in flight, so its later frames all leave with this entry or a newer one
+    function void forward_settled(int login);
+      history_position[login] = forward_history[login].size() - 1;
     endfunction
 
     function void remap_written(int login);

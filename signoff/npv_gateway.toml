@@ -31,12 +31,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
-# Scan ports: static in functional mode; in scan shift the tester's budget on the 40 ns scan clock
+# Scan ports: static in functional mode with 2 ns for the tester's wiring;
+# in scan shift the tester's budget on the 40 ns scan clock
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = "*"

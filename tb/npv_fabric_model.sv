@@ -151,6 +151,8 @@ module npv_fabric_model #(
       if (state.send_index == state.current.w.size()) begin
         state.sending = 0;
         state.frames_sent++;
+        if (state.receiving)
+          state.down_eof_in_up_frame++;
         state.sent_eof_time = $realtime;
         state.eof_times.push_back($realtime);
         state.eof_since_up++;

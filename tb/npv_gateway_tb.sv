@@ -942,6 +942,7 @@ module npv_gateway_tb;
   // ---------------------------------------------------------------------------
   // workload
   task automatic run_workload();
+    int eof_in_frame[2];
     int worst;
     int taken;
     int delivered;
@@ -1053,6 +1054,26 @@ module npv_gateway_tb;
     wait_quiet(100000, "mixed frames");
     srv_out_stall_percent = 0;
     srv_in_gap_percent = 0;
+
+    // Upstream frames back to back, of lengths that put each SOF at a new place in the transmit
+    // FIFO, so its pointers wrap many times; downstream frames meanwhile make R_RDYs come due
+    // while upstream frames are being sent
+    $display("%0.0f ns: back-to-back upstream frames of many lengths, R_RDYs due mid-frame", $realtime);
+    for (int u = 0; u < 2; u++)
+      eof_in_frame[u] = fabric[u].down_eof_in_up_frame;
+    for (int i = 0; i < 48; i++)
+      for (int u = 0; u < 2; u++) begin
+        send_up(random_login(u), 9 + (i * 23 + u * 7) % 90);
+        if (i % 3 == 0)
+          send_down(u, random_login(u), 9 + (i * 37) % 200);
+      end
+    wait_quiet(100000, "back-to-back upstream frames");
+    for (int u = 0; u < 2; u++) begin
+      $display("uplink %0d: %0d downstream EOFs while an upstream frame was being sent", u,
+               fabric[u].down_eof_in_up_frame - eof_in_frame[u]);
+      if (fabric[u].down_eof_in_up_frame == eof_in_frame[u])
+        tb_error($sformatf("uplink %0d: no R_RDY came due while an upstream frame was being sent", u));
+    end
     check_counters("workload");
 
     // Idle tail
@@ -1525,6 +1546,39 @@ module npv_gateway_tb;
     traffic_both_ways(2);
     wait_quiet(40000, "core reset");
     check_counters("core reset");
+
+    // Core reset at several points of an upstream frame with R_RDYs owed to the fabric
+    for (int k = 0; k < 6; k++) begin
+      int due_before[2];
+      $display("%0.0f ns: core reset %0d inside an upstream frame with R_RDYs owed", $realtime, k);
+      for (int u = 0; u < 2; u++) begin
+        due_before[u] = fabric[u].down_eof_in_up_frame;
+        send_up(random_login(u), 537);
+        for (int i = 0; i < 3; i++)
+          send_down(u, random_login(u), 150);
+      end
+      `WAIT_UNTIL((fabric[0].receiving && fabric[0].down_eof_in_up_frame > due_before[0]) ||
+                  (fabric[1].receiving && fabric[1].down_eof_in_up_frame > due_before[1]), 40000,
+                  "downstream EOF inside an upstream frame")
+      #(37.0 * k + 5.0);
+      rst_core_n = 1'b0;
+      model.core_reset();
+      for (int p = 0; p < 16; p++)
+        port_queue[p].delete();
+      fabric[0].send_queue.delete();
+      fabric[1].send_queue.delete();
+      #200;
+      @(posedge clk_core);
+      #1;
+      rst_core_n = 1'b1;
+      wait_tables_ready();
+      configure(4);
+      wait_link(0, 40000);
+      wait_link(1, 40000);
+      traffic_both_ways(1);
+      wait_quiet(40000, "core reset inside an upstream frame");
+    end
+    check_counters("core resets inside upstream frames");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1970,6 +2024,227 @@ module npv_gateway_tb;
       send_up(9, $urandom_range(100, 9));
     wait_quiet(20000, "after remap");
     check_counters("registers");
+
+    login_sweep();
+    check_counters("login sweep");
+    scheduler_spread();
+    check_counters("scheduler spread");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Every login: entries, frames, holds and releases
+  function automatic int bit_of(int value, int index);
+    return (value >> index) & 1;
+  endfunction
+
+  // Port, uplink and FCID differ between neighbours and between rounds; each group of 32 logins
+  // has 16 on each uplink
+  function automatic logic [31:0] sweep_entry(int login, int round);
+    int uplink;
+    int port;
+    uplink = bit_of(login, 0) ^ bit_of(login, 3) ^ bit_of(login, 5) ^ bit_of(login, 6) ^ (round % 2);
+    port = (5 * login + login / 16 + 3 * round) % 16;
+    return {1'b1, 1'(uplink), 4'(port), 2'b00, 8'(8'h40 + 8'(3 * login) + 8'(16 * round)),
+            8'(login) ^ 8'hA5 ^ 8'(8'h3C * round), 8'(login)};
+  endfunction
+
+  function automatic int entry_port(int login);
+    return model.forward[login][29:26];
+  endfunction
+
+  task automatic send_own_port(int login, int words);
+    send_up(login, words, 0, entry_port(login));
+  endtask
+
+  // One short frame for every login from its own port, and frames from a wrong port for a spread
+  // of logins, each differing in one port bit
+  task automatic sweep_frames(string where);
+    int delivered[2];
+    int expected[2];
+    for (int u = 0; u < 2; u++) begin
+      delivered[u] = fabric[u].frames_delivered;
+      expected[u] = 0;
+    end
+    for (int login = 0; login < 256; login++) begin
+      send_own_port(login, 9 + login % 8);
+      expected[uplink_of(login)]++;
+    end
+    for (int login = 1; login < 256; login += 12)
+      send_up(login, 12, 0, entry_port(login) ^ (1 << (login % 4)));
+    send_up(85, 12, 0, entry_port(85) ^ 2);
+    send_up(85, 12, 0, entry_port(85) ^ 1);
+    wait_quiet(200000, where);
+    for (int u = 0; u < 2; u++)
+      if (fabric[u].frames_delivered - delivered[u] != expected[u])
+        tb_error($sformatf("%s: %0d frames on uplink %0d, expected %0d", where, fabric[u].frames_delivered - delivered[u], u, expected[u]));
+  endtask
+
+  task automatic expect_held(logic [31:0] expected, int word, string where);
+    logic [31:0] held;
+    realtime start;
+    start = $realtime;
+    cfg_read(16'h0100 + 16'(4 * word), held);
+    while (held !== expected && $realtime - start < 20000)
+      cfg_read(16'h0100 + 16'(4 * word), held);
+    if (held !== expected)
+      tb_error($sformatf("%s: HELD%0d %08h, expected %08h", where, word, held, expected));
+  endtask
+
+  // Hold every login, then batch by batch of 32: queue a frame for each, see that none leaves,
+  // write the new entries (the uplink moves) and see the batch released and its frames leave
+  // with the new entries
+  task automatic hold_sweep(int round, bit descending);
+    int batch;
+    int login;
+    int delivered;
+    int held_frames;
+    int expected;
+    logic [31:0] entry;
+    for (int i = 0; i < 256; i++)
+      remap(i);
+    for (int w = 0; w < 8; w++) begin
+      expect_held(32'hFFFFFFFF, w, "every login held");
+      cfg_expect(16'h0120 + 16'(4 * w), 32'hFFFFFFFF);
+    end
+    for (int b = 0; b < 8; b++) begin
+      batch = descending ? 7 - b : b;
+      delivered = fabric[0].frames_delivered + fabric[1].frames_delivered;
+      expected = 0;
+      for (int i = 0; i < 32; i++) begin
+        send_own_port(32 * batch + i, 9 + i % 8);
+        if (model.forward[32 * batch + i][31])
+          expected++;
+      end
+      `WAIT_UNTIL(queued_in_frames() == 0, 20000, "frames of held logins taken")
+      #2000;
+      held_frames = model.pending_up(0);
+      if (held_frames != expected || fabric[0].frames_delivered + fabric[1].frames_delivered != delivered)
+        tb_error($sformatf("batch %0d: %0d frames left while held, %0d queued, expected %0d", batch,
+                           fabric[0].frames_delivered + fabric[1].frames_delivered - delivered, held_frames, expected));
+      // in the first move every seventh login is made invalid, and its queued frame is discarded
+      for (int i = 0; i < 32; i++) begin
+        login = 32 * batch + (descending ? 31 - i : i);
+        entry = sweep_entry(login, round);
+        if (round == 1 && login % 7 == 3)
+          entry[31] = 1'b0;
+        write_forward(login, entry);
+        model.forward_settled(login);
+        if (!entry[31])
+          model.up_discard_queued(login);
+      end
+      expect_held(32'h0, batch, $sformatf("batch %0d released", batch));
+      cfg_expect(16'h0120 + 16'(4 * batch), 32'h0);
+      `WAIT_UNTIL(model.pending_up(0) == 0, 40000, $sformatf("frames of batch %0d sent after the release", batch))
+    end
+  endtask
+
+  task automatic login_sweep();
+    logic [31:0] value;
+    $display("%0.0f ns: login sweep: every forward entry", $realtime);
+    for (int u = 0; u < 2; u++)
+      fabric[u].rrdy_delay_max = 8;
+    // logins in use are held first, so that any entry is accepted
+    for (int login = 0; login < 256; login++)
+      if (model.forward[login][31])
+        remap(login);
+    for (int login = 0; login < 256; login++)
+      write_forward(login, sweep_entry(login, 0));
+    for (int w = 0; w < 8; w++)
+      expect_held(32'h0, w, "released after the sweep writes");
+    for (int login = 0; login < 256; login += 17)
+      cfg_expect(16'h1000 + 16'(4 * login), sweep_entry(login, 0));
+    sweep_frames("login sweep, first entries");
+
+    // the frames queued under the next holds come from the ports of these entries
+    $display("%0.0f ns: login sweep: hold every login, move it to the other uplink", $realtime);
+    hold_sweep(1, 0);
+
+    $display("%0.0f ns: login sweep: hold every login, move it back, highest first", $realtime);
+    hold_sweep(2, 1);
+    sweep_frames("login sweep, entries moved back");
+    for (int u = 0; u < 2; u++)
+      fabric[u].rrdy_delay_max = 40;
+    cfg_read(16'h0010, value);
+    if (value[0] !== 1'b1)
+      tb_error("IRQ_STATUS drain bit not set after the holds");
+    cfg_write(16'h0010, 32'h3F);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Frames queued for logins in every scheduler group while the uplinks have no credit
+  function automatic int first_login_on(int uplink, int from);
+    for (int login = from; login < 256; login++)
+      if (model.forward[login][31] && uplink_of(login) == uplink)
+        return login;
+    return from;
+  endfunction
+
+  task automatic spend_credit();
+    logic [31:0] status;
+    int delivered[2];
+    for (int u = 0; u < 2; u++) begin
+      fabric[u].hold_rrdy = 1;
+      `WAIT_UNTIL(fabric[u].rrdy_due.size() == 0 && fabric[u].rrdy_owed == 0 && !fabric[u].receiving, 20000, "R_RDYs returned")
+      delivered[u] = fabric[u].frames_delivered;
+    end
+    for (int u = 0; u < 2; u++)
+      send_own_port(first_login_on(u, 48), 9);
+    for (int u = 0; u < 2; u++)
+      `WAIT_COUNT(fabric[u].frames_delivered, delivered[u] + 1, 20000, $sformatf("frame spending the credit of uplink %0d", u))
+    #500;
+    cfg_read(16'h000C, status);
+    if (status[23:8] !== 16'h0)
+      tb_error($sformatf("STATUS %08h, expected no transmit credit on either uplink", status));
+  endtask
+
+  task automatic scheduler_spread();
+    int picked[2];
+    int login;
+    int delivered;
+    // One login at a time with frames behind each other, in every group of 16 on both uplinks:
+    // each later frame is found after the round robin wraps round to the login's group
+    $display("%0.0f ns: frames of one login at a time in every scheduler group", $realtime);
+    for (int u = 0; u < 2; u++)
+      fabric[u].rrdy_delay_max = 8;
+    for (int group = 0; group < 16; group++) begin
+      delivered = fabric[0].frames_delivered + fabric[1].frames_delivered;
+      for (int u = 0; u < 2; u++)
+        for (int i = 0; i < 3; i++)
+          send_own_port(first_login_on(u, 16 * group), $urandom_range(16, 9));
+      `WAIT_COUNT(fabric[0].frames_delivered + fabric[1].frames_delivered, delivered + 6, 20000,
+                  $sformatf("frames of one login in group %0d", group))
+    end
+    wait_quiet(20000, "one login at a time");
+    for (int u = 0; u < 2; u++)
+      fabric[u].rrdy_delay_max = 40;
+
+    $display("%0.0f ns: frames queued in every scheduler group without credit", $realtime);
+    for (int round = 0; round < 3; round++) begin
+      spend_credit();
+      delivered = fabric[0].frames_delivered + fabric[1].frames_delivered;
+      // one login of each uplink in each group of 16, two frames for every third
+      for (int group = 0; group < 16; group++) begin
+        picked[0] = -1;
+        picked[1] = -1;
+        for (int i = 0; i < 16; i++) begin
+          login = 16 * group + (i + 5 * round + group) % 16;
+          if (picked[uplink_of(login)] < 0)
+            picked[uplink_of(login)] = login;
+        end
+        for (int u = 0; u < 2; u++) begin
+          send_own_port(picked[u], $urandom_range(16, 9));
+          if ((group + round) % 3 == 0)
+            send_own_port(picked[u], $urandom_range(16, 9));
+        end
+      end
+      `WAIT_UNTIL(queued_in_frames() == 0, 20000, "frames for every group taken")
+      #2000;
+      if (fabric[0].frames_delivered + fabric[1].frames_delivered != delivered)
+        tb_error("frames sent with no transmit credit");
+      fabric[0].release_rrdy();
+      fabric[1].release_rrdy();
+      wait_quiet(100000, "frames in every scheduler group");
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2002,6 +2277,8 @@ module npv_gateway_tb;
       end
     endcase
     void'($urandom(seed));
+    if (test_name == "registers")
+      watchdog_ns = 2500000;
     $display("test %s, seed %0d, core period %0.2f ns", test_name, seed, core_period);
 
     if (test_name == "stalls")
@@ -2027,9 +2304,10 @@ module npv_gateway_tb;
     $finish;
   end
 
-  // Watchdog
+  // Watchdog, its limit set by the test at time 0
   initial begin
-    #(watchdog_ns);
+    #1;
+    #(watchdog_ns - 1);
     tb_error("watchdog: run did not finish");
     $display("BENCH FAIL");
     $finish;

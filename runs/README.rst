@@ -1,0 +1,70 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is setup at the slow corner (ss_100C_1v60) with the SDC's uncertainty and 5% derates (10% on the SRAMs), on placement parasitics unless the stage says otherwise. Overflow is the total of a global route that is allowed to overflow, taken as a congestion estimate after placement. Cell area is the standard-cell area with taps. The commit names the RTL that the run synthesized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Core WNS (ns)
+     - Core TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - synth-1
+     - dc0db8b
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 59,404 cells
+     - 01_first_synthesis.rst
+   * - place-1
+     - dc0db8b
+     - global placement, stopped after 20 min in the resizer
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 02_placement.rst
+   * - place-2
+     - before d3021c6
+     - placement
+     - -0.572
+     - -25.9
+     - n/a
+     - 70,328
+     - n/a
+     - n/a
+     - 02_placement.rst
+   * - place-3
+     - d3021c6
+     - placement
+     - -0.939
+     - -2.28
+     - n/a
+     - 61,785
+     - n/a
+     - n/a
+     - 02_placement.rst
+   * - place-4
+     - d3002d1
+     - placement
+     - -0.115
+     - -1.62
+     - n/a
+     - 53,488
+     - n/a
+     - 791,385 um2 with taps
+     - 02_placement.rst
+
+n/a means the stage did not produce the figure. Hold needs the clock tree, and DRC needs detailed routing.
