@@ -65,8 +65,8 @@ The plan was reviewed before design work by working concrete cases through it, a
    * - DR-11
      - Software moves login L to uplink 1 while L has a frame in flight on uplink 0. The next frame leaves on uplink 1 ahead of it.
      - minor
-     - A forward write that changes the uplink of a login that is not held is refused with SLVERR and counted.
-     - registers run
+     - A forward write to a login that is not held, over a valid entry, is refused with SLVERR and counted when the new entry is invalid or names the other uplink. The remap model found that refusing only a change between two valid entries lets a login move through an invalid entry, so invalidating needs a hold too.
+     - registers run, remap and dequeue models
    * - DR-12
      - Servers offer 400 MB/s to uplink 0 and 200 MB/s to uplink 1 in one stream. Uplink 0's backlog blocks the stream, and uplink 1 gets about 106 MB/s.
      - minor
@@ -102,3 +102,25 @@ The plan was reviewed before design work by working concrete cases through it, a
      - serious
      - ``rrdy_soon`` makes ``uplink_tx`` hold the next upstream SOF for at most 64 words so that the R_RDY goes first. The specification derives the rate and the pass bound.
      - workload run
+
+The two Murphi models found two more faults before the remap and dequeue RTL was written, and both are fixed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MC-1
+     - A login that is not held is written invalid and then valid on the other uplink. Its next frame leaves on the new uplink while an older frame is still in the old uplink's transmit FIFO.
+     - serious
+     - The refusal rule of DR-11 covers an invalid new entry over a valid one.
+     - remap and dequeue models (seeded fault), registers run
+   * - MC-2
+     - A frame discarded at the egress counts back at once while older frames of the same uplink are still in the transmit FIFO, so a held login is marked drained with a frame still in flight.
+     - serious
+     - The egress holds the discard's credit return until that frame is the only one outstanding on its uplink.
+     - dequeue model (seeded fault), remap run
