@@ -121,4 +121,4 @@ Hand-off views
    * - SDC
      - ``func`` and ``scan_shift``, with the clocks, port delays and crossing bounds
 
-The SRAMs have a typical view only, so every timing arc of the Liberty model that passes through an SRAM is an estimate, derated by 10% in the block's sign-off. ``make`` builds every view from the repository.
+The SRAMs have a typical view only, so every timing arc of the Liberty model that passes through an SRAM is an estimate, derated by 10% in the block's sign-off. The views are written by the flow's last stages from the routed database. Those stages do not yet complete, because the block is not yet routed, so no view has been delivered so far (see the README for what is open).

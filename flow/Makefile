@@ -45,7 +45,7 @@ check_log = ! grep -E 'STA-03(49|50|66)|not found' $(1)
 
 .PHONY: all ci macros synth units floorplan pdn scan place congestion summary picture check-floorplan check-floorplan-fails clean
 
-all: place congestion picture
+all: place congestion picture gds
 ci: place congestion picture check-floorplan check-floorplan-fails
 
 macros: $(MACRO_DIR)/done
@@ -137,3 +137,6 @@ check-floorplan-fails: $(BUILD)/3_place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# Clock tree, routing and finishing
+include $(FLOW_DIR)/stages.mk

@@ -67,4 +67,25 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - 791,385 um2 with taps
      - 02_placement.rst
 
+   * - cts-1
+     - before d3021c6 (place-2)
+     - clock tree with setup and hold repair at both corners
+     - +0.069
+     - 0.000
+     - +0.046
+     - n/a
+     - n/a
+     - 1,019,916 um2, 75,224 cells
+     - 03_clock_tree.rst
+   * - grt-1
+     - before d3021c6 (place-2)
+     - global route, with congestion
+     - -18.155
+     - -6470
+     - -3.885
+     - 57,621
+     - n/a
+     - 1,019,916 um2
+     - 03_clock_tree.rst
+
 n/a means the stage did not produce the figure. Hold needs the clock tree, and DRC needs detailed routing.

@@ -44,3 +44,9 @@ name = "*"
 modes = ["scan_shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# The SRAM views limit address and mask transitions to 0.04 ns, which no kit
+# cell meets; the SDC's transition limit holds these pins instead
+[[timing.macro_pin]]
+name = ["*.macro/addr0*", "*.macro/addr1*", "*.macro/wmask0*"]
+reason = "the SRAM Liberty sets a 0.04 ns transition limit on address and mask pins that no driver in the kit meets"

@@ -1,0 +1,101 @@
+# One corner a session, and the slack table, for the stages from the clock tree on
+#
+# Each session loads one corner, as sign-off does: CORNER is slow (the
+# default) or fast.
+source $::env(FLOW_DIR)/platform.tcl
+
+set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set corner_name [dict get {slow ss_100C_1v60 fast ff_n40C_1v95} $corner]
+
+# The SRAMs have a typical view alone, which serves both corners under the
+# SDC's 10% derate
+proc load_corner {odb} {
+    global slow_lib fast_lib macro_libs corner
+    read_liberty [expr {$corner eq "slow" ? $slow_lib : $fast_lib}]
+    foreach lib $macro_libs {
+        read_liberty $lib
+    }
+    read_db $odb
+    read_sdc $::env(SDC)
+    set_wire_models
+}
+
+proc set_flow_dont_use {} {
+    set_dont_use [get_lib_cells {*/*probe* */*lpflow* */*clkdly* */*dlygate* */*dlymetal*}]
+}
+
+# Worst and total slack of each kind of check into one clock. The ends of
+# one search are freed by the next, so each list is read before the next.
+proc slack_kinds {clock side} {
+    set kinds {}
+    set seen {}
+    foreach limit {{-slack_max 0.0 -group_path_count 1000000} {-group_path_count 1}} {
+        foreach end [find_timing_paths -to $clock -path_delay $side -endpoint_path_count 1 \
+                         -unique_paths_to_endpoint {*}$limit] {
+            set pin [get_full_name [$end pin]]
+            if {[dict exists $seen $pin]} continue
+            dict set seen $pin 1
+            set role [$end check_role]
+            if {[$end is_path_delay]} {
+                set kind crossing
+            } elseif {$role in {recovery removal}} {
+                set kind $role
+            } else {
+                set kind [expr {$side eq "max" ? "setup" : "hold"}]
+            }
+            set slack [sta::time_sta_ui [$end slack]]
+            if {![dict exists $kinds $kind]} {
+                dict set kinds $kind [list $slack 0.0 0]
+            }
+            lassign [dict get $kinds $kind] worst total failing
+            if {$slack < $worst} {
+                set worst $slack
+            }
+            if {$slack < 0} {
+                set total [expr {$total + $slack}]
+                incr failing
+            }
+            dict set kinds $kind [list $worst $total $failing]
+        }
+    }
+    return $kinds
+}
+
+# Setup and hold for each clock at the session's corner
+proc report_slack_table {file_name title} {
+    global corner_name
+    set file [open $file_name w]
+    puts $file "$title, $corner_name"
+    puts $file ""
+    puts $file [format "%-8s %-9s %9s %10s %8s" clock check wns_ns tns_ns failing]
+    foreach clock [all_clocks] {
+        foreach side {max min} {
+            dict for {kind values} [slack_kinds $clock $side] {
+                lassign $values worst total failing
+                puts $file [format "%-8s %-9s %9.3f %10.3f %8d" [get_name $clock] $kind $worst $total $failing]
+            }
+        }
+    }
+    close $file
+    set file [open $file_name]
+    puts [read $file]
+    close $file
+}
+
+# Cell area without fill, taps or macros, and the count of cells
+proc report_area {file_name} {
+    set area 0.0
+    set count 0
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [string match *tapvpwrvgnd* [$master getName]]} continue
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+        incr count
+    }
+    set file [open $file_name w]
+    puts $file [format "cells %d\ncell_area_um2 %.0f" $count $area]
+    close $file
+    puts [format "cells %d, cell area %.0f um2" $count $area]
+}

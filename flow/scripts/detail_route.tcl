@@ -1,0 +1,10 @@
+# Detailed route on met1 to met4 along the global route's guides
+source $::env(FLOW_DIR)/platform.tcl
+
+read_db $::env(IN)
+set reports $::env(REPORT_DIR)
+
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+    -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+write_db $::env(OUT)

@@ -1,0 +1,111 @@
+# Clock tree, routing and finishing stages, included by the flow's Makefile
+
+STAGE_HELPERS := $(HELPERS) $(FLOW_DIR)/scripts/corners.tcl
+PDK_LAYOUTS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+
+# Wall time and peak memory of a stage, for the run record
+timed = /usr/bin/time -f '$(1) %e s %M kB' -a -o $(REPORTS)/stage_times.txt
+
+.PHONY: cts grt route final gds route-summary clock-report reset-report clock-report-fails reset-report-fails
+
+cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_grt.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+# The tree and its repair run in separate sessions, because the constraints
+# are read again once the tree is built, and one corner a session
+$(BUILD)/4_cts.odb: $(call hash,$(BUILD)/3_place.odb scripts/cts.tcl scripts/cts_repair.tcl $(STAGE_HELPERS) $(SDC_FILES))
+	$(RUN) IN=$(BUILD)/3_place.odb OUT=$(BUILD)/4_cts_tree.odb SDC=$(SDC) $(call timed,4_cts_tree) $(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl 2>&1 | tee $(LOGS)/4_cts_tree.log
+	$(RUN) IN=$(BUILD)/4_cts_tree.odb OUT=$(BUILD)/4_cts_slow.odb SDC=$(SDC) CORNER=slow $(call timed,4_cts_slow) \
+	    $(OPENROAD) $(FLOW_DIR)/scripts/cts_repair.tcl 2>&1 | tee $(LOGS)/4_cts_slow.log
+	$(RUN) IN=$(BUILD)/4_cts_slow.odb OUT=$@ SDC=$(SDC) CORNER=fast $(call timed,4_cts_fast) \
+	    $(OPENROAD) $(FLOW_DIR)/scripts/cts_repair.tcl 2>&1 | tee $(LOGS)/4_cts_fast.log
+	$(call check_log,$(LOGS)/4_cts_slow.log)
+	$(call check_log,$(LOGS)/4_cts_fast.log)
+	$(MAKE) -s $(addprefix -f ,$(MAKEFILE_LIST)) route-summary
+
+$(BUILD)/5_grt.odb: $(call hash,$(BUILD)/4_cts.odb scripts/global_route.tcl $(STAGE_HELPERS) $(SDC_FILES))
+	$(RUN) IN=$(BUILD)/4_cts.odb OUT=$@ SDC=$(SDC) $(call timed,5_grt) $(OPENROAD) $(FLOW_DIR)/scripts/global_route.tcl 2>&1 | tee $(LOGS)/5_grt.log
+	$(call check_log,$(LOGS)/5_grt.log)
+	$(MAKE) -s $(addprefix -f ,$(MAKEFILE_LIST)) route-summary
+
+# Detailed routing starts only from a global route without overflow, since
+# an overflowing guide set runs for hours and does not finish clean
+$(BUILD)/5_route.odb: $(call hash,$(BUILD)/5_grt.odb scripts/detail_route.tcl $(HELPERS))
+	! grep 'GRT-0115' $(LOGS)/5_grt.log
+	$(RUN) IN=$(BUILD)/5_grt.odb OUT=$@ $(call timed,5_route) timeout 150m $(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl > $(LOGS)/5_route.log 2>&1
+	$(MAKE) -s $(addprefix -f ,$(MAKEFILE_LIST)) route-summary
+
+$(BUILD)/final.odb: $(call hash,$(BUILD)/5_route.odb scripts/finish.tcl $(STAGE_HELPERS) $(SDC_FILES))
+	$(RUN) IN=$(BUILD)/5_route.odb OUT=$@ SDC=$(SDC) CORNER=slow $(call timed,final) \
+	    $(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl 2>&1 | tee $(LOGS)/final.log
+	$(RUN) IN=$@ OUT=$@ SDC=$(SDC) CORNER=fast $(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl 2>&1 | tee $(LOGS)/final_fast.log
+	$(call check_log,$(LOGS)/final.log)
+	$(MAKE) -s $(addprefix -f ,$(MAKEFILE_LIST)) route-summary
+
+$(BUILD)/final.gds: $(call hash,$(BUILD)/final.odb scripts/gds.py)
+	klayout -zz -r $(FLOW_DIR)/scripts/gds.py -rd design_def=$(BUILD)/final.def -rd out_gds=$@ -rd top=npv_gateway \
+	    -rd tech=$(PLATFORM_DIR)/sky130hd.lyt \
+	    -rd lefs="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(MACRO_DIR)/*.lef)" \
+	    -rd layouts="$(PDK_LAYOUTS)" 2>&1 | tee $(LOGS)/final_gds.log
+
+# Stage figures for the run record
+route-summary:
+	( echo "# Clock tree and routing of npv_gateway"; echo; \
+	  echo "From placement of RTL content $$(cat $(BUILD)/1_synth.rtl_hash)."; \
+	  for stage in cts grt final; do \
+	    ls $(REPORTS)/$${stage}_*.txt > /dev/null 2>&1 || continue; \
+	    echo; echo "## $$stage"; echo; echo '```'; \
+	    for table in $(REPORTS)/$${stage}_before_repair_*.txt $(REPORTS)/$${stage}_timing_*.txt $(REPORTS)/$${stage}_area.txt; do \
+	      test -f $$table && { cat $$table; echo; }; \
+	    done; echo '```'; \
+	  done; \
+	  if test -f $(LOGS)/5_grt.log; then \
+	    echo; echo "Global route overflow:"; echo; echo '```'; \
+	    grep -A10 'Final congestion report' $(LOGS)/5_grt.log | tail -11; \
+	    grep 'GRT-0115' $(LOGS)/5_grt.log | tail -1; echo '```'; fi; \
+	  if test -f $(LOGS)/5_route.log; then \
+	    echo; echo "Detailed route violations by iteration:"; echo; echo '```'; \
+	    grep -E 'Number of violations|DRT-0199|DRT-0198' $(LOGS)/5_route.log | tail -20; echo '```'; fi; \
+	  if test -f $(REPORTS)/final_drc.rpt; then \
+	    echo; echo "Final checks: $$(grep -c 'violation type' $(REPORTS)/final_drc.rpt || true) router rule markers, $$(grep -E 'violated|Found' $(LOGS)/final.log | grep -i antenna | tail -1)"; fi; \
+	  for table in $(REPORTS)/clock_func_*.txt $(REPORTS)/clock_scan_shift_*.txt $(REPORTS)/reset_release_*.txt; do \
+	    test -f $$table || continue; \
+	    echo; echo '```'; cat $$table; echo '```'; \
+	  done; \
+	  if test -f $(REPORTS)/stage_times.txt; then \
+	    echo; echo "Stage times:"; echo; echo '```'; cat $(REPORTS)/stage_times.txt; echo '```'; fi ) > $(REPORTS)/route_summary.md
+
+# Clock insertion and skew, and reset release, on the latest routed stage
+REPORT_ODB ?= $(BUILD)/final.odb
+
+clock-report: $(REPORT_ODB)
+	for run in func:slow func:fast scan_shift:slow scan_shift:fast; do \
+	    mode=$${run%:*}; corner=$${run#*:}; \
+	    $(RUN) ODB=$(REPORT_ODB) MODE=$$mode CORNER=$$corner REPORT=$(REPORTS)/clock_$${mode}_$$corner.txt \
+	        $(OPENROAD) $(ROOT)/scripts/clock_report.tcl > $(LOGS)/clock_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    cat $(REPORTS)/clock_$${mode}_$$corner.txt; \
+	done; test -z "$$failed"
+
+reset-report: $(REPORT_ODB)
+	for corner in slow fast; do \
+	    $(RUN) ODB=$(REPORT_ODB) CORNER=$$corner REPORT=$(REPORTS)/reset_release_$$corner.txt \
+	        $(OPENROAD) $(ROOT)/scripts/reset_report.tcl > $(LOGS)/reset_release_$$corner.log 2>&1 || failed=1; \
+	    cat $(REPORTS)/reset_release_$$corner.txt; \
+	done; test -z "$$failed"
+
+# Each check must fail on a design that breaks its limits
+clock-report-fails: $(REPORT_ODB)
+	! ($(RUN) ODB=$(REPORT_ODB) MODE=func REPORT=$(REPORTS)/clock_case.txt CASE=$(ROOT)/tests/cases/clock_loaded_root.tcl \
+	    $(OPENROAD) $(ROOT)/scripts/clock_report.tcl) > $(LOGS)/clock_case.log 2>&1
+	grep -E '^core .* FAIL$$' $(REPORTS)/clock_case.txt
+
+reset-report-fails: $(REPORT_ODB)
+	! ($(RUN) ODB=$(REPORT_ODB) REPORT=$(REPORTS)/reset_case.txt CASE=$(ROOT)/tests/cases/reset_loaded_release.tcl \
+	    $(OPENROAD) $(ROOT)/scripts/reset_report.tcl) > $(LOGS)/reset_case.log 2>&1
+	grep -E '^core_reset_sync .* FAIL$$' $(REPORTS)/reset_case.txt

@@ -8,11 +8,11 @@ The block is hardened flat in sky130hd at 83.33 MHz (12.0 ns) with nine SRAM mac
 
 ## Targets and results
 
-Figures come from commit d3002d1 (RTL) and b7e8595 (bench), each from the run named in the last column; `runs/` holds the records.
+Figures come from the RTL of commit d3002d1 and the bench of commit b7e8595, except the clock tree figures (cts-1), which were taken on an earlier placement (place-2, the RTL just before d3021c6). Each row names its run, and `runs/` holds the records.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 12.0 ns at ss_100C_1v60 | setup WNS -0.115 ns after placement; +0.069 ns after the clock tree and repair (placement parasitics) | place-4, cts-1 |
+| Core clock | 12.0 ns at ss_100C_1v60 | setup WNS -0.115 ns after placement (place-4); +0.069 ns after the clock tree and repair on place-2 (placement parasitics); -18.2 ns with global-route parasitics (grt-1) | place-4, cts-1, grt-1 |
 | Other clocks | 24.0 ns cfg, 18.82 ns uplinks | positive slack after placement (cfg +7.4, up0_rx +7.2, up1_rx +4.9, up_tx +2.6 ns) | place-4 |
 | Hold | 50 ps uncertainty, slow and fast corners | +0.048 ns slow, +0.046 ns fast after the clock tree (placement parasitics) | cts-1 |
 | `frame_cycles` | at most 269 | 269 | bench workload |
@@ -24,8 +24,8 @@ Figures come from commit d3002d1 (RTL) and b7e8595 (bench), each from the run na
 | Size | about 38,000 placed cells planned (41,400 at FIFO depth 48) | 58,751 cells, 17,867 flops synthesized | synth at d3002d1 |
 | Starting utilization, outline | 47%, 3:2 | 46.9%, core 3,179.5 by 2,121.6 um | place-4 |
 | Scan | chains of at most 1,200 flops, one domain each | 24 chains, longest 860 flops | place-4, floorplan check |
-| Skew and insertion | core 0.6 ns and 3.5 ns, others 0.5 ns and 3.0 ns | not met yet (see below) | cts-1 |
-| Recovery and removal | both corners | met after the clock tree (placement parasitics) | cts-1 |
+| Skew and insertion | core 0.6 ns and 3.5 ns, others 0.5 ns and 3.0 ns | not met: core 4.82 to 7.60 ns, skew 2.78 ns at the slow corner; cfg met | cts-1 |
+| Reset release | recovery and removal at both corners, release within one period | all 12 synchronizers pass; the core release reaches its 7,726 pins 7.95 ns after the edge at the slow corner (recovery +2.83, removal +1.81 ns) | cts-1, reset report |
 | Idle power | within 15% of full load | not measured | |
 | Static IR drop | 3% per rail | not measured | |
 | Sign-off | SIGNOFF PASS at both corners | not run whole | |
@@ -42,8 +42,8 @@ Closed:
 - The flow through placement at 12.0 ns, with scan chains stitched, and its CI checks.
 
 Open:
-- Clock trees: the stock tree builder gives core insertion of about 5 to 8 ns with 2.8 ns of skew at placement parasitics, against 3.5 and 0.6 ns. The trunk and regional gate structure of the specification is not built yet.
-- Congestion: the global route estimate after placement overflows (53,488 in total), mostly at the SRAM pin edges and in the channel between the south and middle rows. Detailed routing waits for it.
+- Clock trees: the stock tree builder gives core insertion of 4.8 to 7.6 ns with 2.8 ns of skew at the slow corner (placement parasitics), against 3.5 and 0.6 ns. The trunk and regional gate structure of the specification is not built yet.
+- Congestion: the global route after the clock tree overflows (57,621 in total), at the SRAM pin edges and in the channels between the macro rows, and with its parasitics the core clock fails setup by 18 ns. Detailed routing waits for both.
 - Routing, GDS, the whole sign-off run, idle power, IR drop, gate-level simulation, coverage and the project's own scan-shift and four-state simulations.
 - The size is 58,751 cells against the plan's 41,400, mostly the forward table's flop shadow and the per-login remap vectors. The RTL is not frozen.
 - Three mutants survive (transmit FIFO start level, an unreset read-pair select, an R_RDY guard reached only by an empty FIFO inside a frame); none changes what the ports show in the bench's runs.
