@@ -323,7 +323,7 @@ All registers are 32 bits. Bits not listed read as 0 and ignore writes. Counters
      - ``FRAMES_LOST``
      - RO
      - 0
-     - Upstream frames taken from their queue and written off by an uplink clear.
+     - Upstream frames taken from their queue and written off by an uplink clear. After ``rst_up_tx_n`` it can include one frame for each uplink whose EOF had just been given to the PCS, because that frame's count was still crossing to the core when the reset cleared it.
    * - ``0x0100`` to ``0x011C``
      - ``HELD0`` to ``HELD7``
      - RO

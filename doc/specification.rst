@@ -566,7 +566,14 @@ A met5 strap of width w, fed at both ends and collecting current from a band of 
 Protocol model
 --------------
 
-The remap protocol and the dequeue pipeline that reads the queue and forward tables and writes them later are model-checked in Murphi before their RTL, at two logins, two uplinks and three frames. The models, what they found, what they check and what they leave out are described with them in the model directory, and ``make model`` runs them. Each counterexample becomes a test of the bench.
+The remap protocol and the dequeue pipeline that reads the queue and forward tables and writes them later are model-checked in Murphi before their RTL, at two logins, two uplinks and three frames. ``make model`` runs them, and the model directory's README gives their state counts, checks and what each leaves out (among others, ``dequeue.m`` runs with uplink events switched off and checks deadlock as a state with no move, not as liveness). Each counterexample is a test of the bench.
+
+The models found two faults in the plan as first written, and the specification now carries their fixes:
+
+- A login that is not held could move to the other uplink through an invalid entry (written invalid, then valid on the other uplink), and its next frame could pass one still in the old uplink's transmit FIFO. A forward write to a login that is not held is therefore refused over a valid entry when the new entry is invalid or names the other uplink (review row MC-1).
+- A frame discarded at the egress counted back at once, while older frames of the same uplink were still in the transmit FIFO, so a held login could be marked drained too early. The egress now holds the discard's credit return until that frame is the only one outstanding on its uplink (review row MC-2).
+
+They also confirmed three rules that the writer had to decide: frames taken for an uplink are written off only after its transmitter has stopped behind a link reset; a frame's pages go back to the share that counted them, not to its login's current uplink; and after ``rst_up_tx_n`` a frames-sent increment still crossing is cleared with its crossing, so ``FRAMES_LOST`` may include at most one frame per uplink that did reach the fabric.
 
 Figures, derived and measured
 -----------------------------
