@@ -2,11 +2,11 @@
 SIGNOFF_CONFIG := signoff/npv_gateway.toml
 DOCS := $(filter-out doc/index.rst,$(wildcard doc/*.rst)) model/README.rst $(wildcard runs/*.rst)
 
-.PHONY: ci bench flow-ci early docs model place signoff clean
+.PHONY: ci bench flow-ci early docs model place four-state signoff clean
 
 # What CI runs: lock, design rules, bench and mutants; the flow through global
 # placement with its checks; early sign-off on the placed database; documents
-ci: bench flow-ci early docs
+ci: bench flow-ci early four-state docs
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/ci_bench
@@ -28,7 +28,14 @@ model:
 place:
 	$(MAKE) -C flow place
 
-signoff:
+# No control output unknown after any reset (Icarus, four-state), and the
+# same check seen to fail on designs with an unreset control flop
+four-state:
+	scripts/four_state.sh
+	CASE=tests/cases/four_state_unreset_walk.patch scripts/four_state.sh | grep -q 'srv_in_ready unknown'
+	CASE=tests/cases/four_state_unreset_write_address.patch scripts/four_state.sh | grep -q 'cfg_awready unknown'
+
+signoff: four-state
 	$(MAKE) -C flow all
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full
 

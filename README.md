@@ -44,7 +44,7 @@ Closed:
 Open:
 - Clock trees: the stock tree builder gives core insertion of 4.8 to 7.6 ns with 2.8 ns of skew at the slow corner (placement parasitics), against 3.5 and 0.6 ns. The trunk and regional gate structure of the specification is not built yet.
 - Congestion: the global route after the clock tree overflows (57,621 in total), at the SRAM pin edges and in the channels between the macro rows, and with its parasitics the core clock fails setup by 18 ns. Detailed routing waits for both.
-- Routing, GDS, the whole sign-off run, idle power, IR drop, gate-level simulation, coverage and the project's own scan-shift and four-state simulations.
+- Routing, GDS, the whole sign-off run, idle power, IR drop, gate-level simulation, coverage and the project's own scan-shift simulation. The four-state reset simulation passes (16 control outputs known through every reset, `make four-state`).
 - The size is 58,751 cells against the plan's 41,400, mostly the forward table's flop shadow and the per-login remap vectors. The RTL is not frozen.
 - Three mutants survive (transmit FIFO start level, an unreset read-pair select, an R_RDY guard reached only by an empty FIFO inside a frame); none changes what the ports show in the bench's runs.
 
@@ -72,9 +72,10 @@ The project needs the machine's `signoff` command (the sign-off: only `SIGNOFF P
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: lock, design rules, bench and mutants through `signoff`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check with its failing case |
+| `make ci` | the test command that CI runs: lock, design rules, bench and mutants through `signoff`, the flow through global placement with the floorplan check and its failing cases, `signoff run --early` on the placed database, the four-state reset simulation with its failing cases, and a render of every document |
 | `make model` | both Murphi models and their seeded faults (outside CI, about 7 minutes) |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
+| `make four-state` | Icarus four-state simulation: no control output unknown after any reset |
 | `make signoff` | the whole flow and the full sign-off run |
 
 `build/` holds every result. It is not committed and can be a link to a cache folder.
