@@ -2,7 +2,7 @@
 SIGNOFF_CONFIG := signoff/npv_gateway.toml
 DOCS := $(filter-out doc/index.rst,$(wildcard doc/*.rst)) model/README.rst $(wildcard runs/*.rst)
 
-.PHONY: ci bench flow-ci early docs model place four-state signoff clean
+.PHONY: ci bench flow-ci early docs model place four-state scan-shift signoff clean
 
 # What CI runs: lock, design rules, bench and mutants; the flow through global
 # placement with its checks; early sign-off on the placed database; documents
@@ -35,7 +35,12 @@ four-state:
 	CASE=tests/cases/four_state_unreset_walk.patch scripts/four_state.sh | grep -q 'srv_in_ready unknown'
 	CASE=tests/cases/four_state_unreset_write_address.patch scripts/four_state.sh | grep -q 'cfg_awready unknown'
 
-signoff: four-state
+# Shift through every chain of the placed netlist, and the same run on a cut chain
+scan-shift: flow-ci
+	scripts/scan_shift.sh
+	scripts/scan_shift.sh --case tests/cases/scan_cut_chain.sed
+
+signoff: four-state scan-shift
 	$(MAKE) -C flow all
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full
 

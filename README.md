@@ -44,7 +44,7 @@ Closed:
 Open:
 - Clock trees: the stock tree builder gives core insertion of 4.8 to 7.6 ns with 2.8 ns of skew at the slow corner (placement parasitics), against 3.5 and 0.6 ns. The trunk and regional gate structure of the specification is not built yet.
 - Congestion: the global route after the clock tree overflows (57,621 in total), at the SRAM pin edges and in the channels between the macro rows, and with its parasitics the core clock fails setup by 18 ns. Detailed routing waits for both.
-- Routing, GDS, the whole sign-off run, idle power, IR drop, gate-level simulation, coverage and the project's own scan-shift simulation. The four-state reset simulation passes (16 control outputs known through every reset, `make four-state`).
+- Routing, GDS, the whole sign-off run, idle power, IR drop, gate-level simulation and coverage. The project's own four-state reset simulation passes (16 control outputs known through every reset, `make four-state`), and so does its scan shift simulation on the placed netlist of d3002d1 (all 24 chains at their flow lengths, a 1,024-bit pattern intact on each, `make scan-shift`).
 - The size is 58,751 cells against the plan's 41,400, mostly the forward table's flop shadow and the per-login remap vectors. The RTL is not frozen.
 - Three mutants survive (transmit FIFO start level, an unreset read-pair select, an R_RDY guard reached only by an empty FIFO inside a frame); none changes what the ports show in the bench's runs.
 
@@ -76,6 +76,7 @@ The project needs the machine's `signoff` command (the sign-off: only `SIGNOFF P
 | `make model` | both Murphi models and their seeded faults (outside CI, about 7 minutes) |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make four-state` | Icarus four-state simulation: no control output unknown after any reset |
+| `make scan-shift` | shift simulation of every scan chain on the placed netlist (about 7 minutes) |
 | `make signoff` | the whole flow and the full sign-off run |
 
 `build/` holds every result. It is not committed and can be a link to a cache folder.
