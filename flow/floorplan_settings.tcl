@@ -17,6 +17,21 @@ set die_margin_y 10.88
 # strips on the west and east take the rest of the width.
 set channel_vertical 100.0
 set channel_horizontal 195.0
+
+# The channels between the rows carry the vertical channels' traffic and
+# every crossing of the die from west to east, and overflowed in global
+# route at 195 um (runs/02_placement.rst, runs/03_clock_tree.rst): they
+# are widened to 250 um and the north channel narrowed to 180 um, keeping
+# every channel at or above the plan's minimum. The crossroads of the
+# vertical and horizontal channels keep no logic.
+set channel_north 180.0
+set channel_between 250.0
+set crossroads_margin 60.0
+
+# The channels between the rows keep no logic across these macro columns,
+# so that they carry only the macros' pins and the traffic between the
+# strips. Over all three columns the west strip overflowed instead.
+set open_tunnel_columns {0 1}
 set macro_halo 10.0
 
 # Macro columns west to east and rows north to south (um)

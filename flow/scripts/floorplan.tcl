@@ -79,10 +79,10 @@ foreach width $column_width {
 # from them. A top edge 0.8 um above a multiple of 6.9 um leaves the
 # macro's pins on the routing grid.
 set row_top {}
-set y [expr {$core_top - $channel_horizontal}]
+set y [expr {$core_top - $channel_north}]
 foreach height $row_height {
     lappend row_top [expr {floor(($y - 0.8) / 6.9) * 6.9 + 0.8}]
-    set y [expr {$y - $height - $channel_horizontal}]
+    set y [expr {$y - $height - $channel_between}]
 }
 
 foreach entry $macro_grid {
@@ -113,6 +113,41 @@ foreach row {0 1 2} {
             [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
         $blockage setSoft
     }
+}
+
+# Soft blockages at the crossroads, where each vertical channel meets the
+# horizontal channels above and below its rows
+foreach column {0 1} {
+    set left [expr {[lindex $column_left $column] + [lindex $column_width $column] - $crossroads_margin}]
+    set right [expr {[lindex $column_left [expr {$column + 1}]] + $crossroads_margin}]
+    set tops [list $core_top]
+    set bottoms {}
+    foreach row {0 1 2} {
+        set top [lindex $row_top $row]
+        lappend bottoms $top
+        lappend tops [expr {$top - [lindex $row_height $row]}]
+    }
+    lappend bottoms $core_bottom
+    foreach top $tops bottom $bottoms {
+        set blockage [odb::dbBlockage_create $block \
+            [expr {round($left * $dbu)}] [expr {round(($bottom + $macro_halo) * $dbu)}] \
+            [expr {round($right * $dbu)}] [expr {round(($top - $macro_halo) * $dbu)}]]
+        $blockage setSoft
+    }
+}
+
+# Soft blockages over the channels between the rows
+foreach row {0 1} {
+    set top [expr {[lindex $row_top $row] - [lindex $row_height $row] - $macro_halo}]
+    set bottom [expr {[lindex $row_top [expr {$row + 1}]] + $macro_halo}]
+    set first [lindex $open_tunnel_columns 0]
+    set last [lindex $open_tunnel_columns end]
+    set left [expr {[lindex $column_left $first] - $macro_halo}]
+    set right [expr {[lindex $column_left $last] + [lindex $column_width $last] + $macro_halo}]
+    set blockage [odb::dbBlockage_create $block \
+        [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
+    $blockage setSoft
 }
 
 # Pins

@@ -31,8 +31,12 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Timing-driven placement: with the large nets buffered it costs about
 # three minutes, and left the worst setup slack at -0.3 ns where a
-# wire-driven placement of the same netlist left -4.2 ns
-global_placement -timing_driven -density 0.5 -pad_left 1 -pad_right 1
+# wire-driven placement of the same netlist left -4.2 ns. At a target
+# density of 0.5 the placer packed the horizontal channels and left the
+# west strip nearly empty, and global route overflowed there
+# (runs/02_placement.rst); the cells take about a quarter of the free
+# core, so the target is 0.35.
+global_placement -timing_driven -density 0.35 -pad_left 1 -pad_right 1
 
 # Slew, capacitance and fanout on placement parasitics
 estimate_parasitics -placement
