@@ -9,7 +9,7 @@ DOCS := $(filter-out doc/index.rst,$(wildcard doc/*.rst)) model/README.rst $(wil
 ci: bench flow-ci early four-state docs
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/ci_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_bench
 
 flow-ci:
 	$(MAKE) -C flow ci

@@ -457,6 +457,12 @@ package npv_reference_pkg;
       frame.uplink = uplink;
       frame.sent_time = $realtime;
       by_tag[frame.tag] = frame;
+      // A frame shorter than 9 words is counted as aborted. With no header word it has no D_ID
+      // to look up, so nothing of it reaches srv_out.
+      if (frame.w.size() < 3) begin
+        counter[C_DOWN_ABORTED]++;
+        return;
+      end
       index = {uplink[0], frame.w[1][7:0]};
       entry = reverse[index];
       if (!entry[31]) begin

@@ -50,3 +50,19 @@ output_ns = [0.0, 10.0]
 [[timing.macro_pin]]
 name = ["*.macro/addr0*", "*.macro/addr1*", "*.macro/wmask0*"]
 reason = "the SRAM Liberty sets a 0.04 ns transition limit on address and mask pins that no driver in the kit meets"
+
+# Coverage exclusions, unreachable arms only
+[[coverage.exclude]]
+module = "cfg_regs"
+text = ["default: begin"]
+reason = "state is two bits and is only ever loaded with STATE_IDLE (its reset value), STATE_WAIT or STATE_RELEASE, so the fourth code that the default arm handles never occurs"
+
+[[coverage.exclude]]
+module = "uplink_control"
+text = ["default: begin"]
+reason = "state resets to STATE_HOLD_RX and is only ever loaded with the seven named codes 0 to 6, so code 7, which the default arm handles, never occurs"
+
+[[coverage.exclude]]
+module = "down_buffer"
+text = ["3'd3: owed_words = 12'd807;", "default: owed_words = 12'd1076;"]
+reason = "outstanding_total never exceeds 2. A login (room_for_login) and an R_RDY grant (may_grant) each add one outstanding credit, and both need committed <= LIMIT (269) while committed already holds 269 words for every outstanding credit, so at most one is outstanding when either adds one. The ten phases leave the registered committed time to follow each event before the next."

@@ -226,6 +226,7 @@ module npv_fabric_model #(
         tb_error($sformatf("uplink %0d: gap of %0d words (%0d IDLE last) before a SOF", UPLINK, tx_gap, tx_idle_run));
       tx_words.delete();
       tx_words.push_back(word);
+      state.received_words = 1;
       state.receiving = 1;
       frame_whole = passing;
       frame_late = !passing && ($realtime - state.inactive_since > 40 * UPLINK_PERIOD_NS);
@@ -291,6 +292,7 @@ module npv_fabric_model #(
         if (word_k != 4'b0000 && passing)
           tb_error($sformatf("uplink %0d: K flags %b on a frame data word", UPLINK, word_k));
         tx_words.push_back(word);
+        state.received_words = tx_words.size();
         if (tx_words.size() > 600) begin
           tb_error($sformatf("uplink %0d: frame without EOF", UPLINK));
           state.receiving = 0;

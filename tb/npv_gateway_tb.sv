@@ -1272,6 +1272,37 @@ module npv_gateway_tb;
     write_forward(4, forward_entry(4, 0));
     wait_quiet(20000, "discard during a drain");
 
+    // Uplink 0 fails while a discard waits behind an older frame still on the wire. Both were
+    // taken from their queues, so both are written off, and the discard counts in FRAMES_LOST
+    // instead of UP_LOGIN_ERRORS.
+    $display("%0.0f ns: Uplink loss while a discard at egress waits for an older frame", $realtime);
+    cfg_read(16'h0070, lost_before);
+    remap(4);
+    send_up(4, 20);
+    #1000;
+    delivered = fabric[0].frames_delivered;
+    send_up(5, 537);
+    `WAIT_UNTIL(fabric[0].receiving, 20000, "frame of login 5 on up0_tx")
+    write_forward(4, invalid_entry(4, 0));
+    model.up_discard_queued(4);
+    // The discard is taken once the older frame is all in the 48-word transmit FIFO. The link
+    // fails 20 words before that frame's EOF, early enough for the link reset to cut it.
+    `WAIT_UNTIL(fabric[0].received_words >= 517, 20000, "frame of login 5 near its end on up0_tx")
+    fabric[0].fail_link = 1;
+    model.counter[C_UP_LOGIN_ERRORS]--;
+    model.up_lost++;
+    rewrite_held(2'b01);
+    fabric[0].fail_link = 0;
+    wait_link(0, 20000);
+    write_forward(4, forward_entry(4, 0));
+    wait_quiet(40000, "loss during a discard");
+    if (fabric[0].frames_delivered != delivered)
+      tb_error("frame of login 5 reached the fabric although its uplink failed before its EOF");
+    cfg_read(16'h0070, value);
+    if (value != lost_before + 2)
+      tb_error($sformatf("FRAMES_LOST rose by %0d, expected 2 for a frame cut and a discard taken", value - lost_before));
+    check_counters("loss during a discard");
+
     // Remap by uplink loss with frames queued
     $display("%0.0f ns: Remap by uplink loss with frames queued", $realtime);
     fabric[0].hold_rrdy = 1;
@@ -1370,6 +1401,7 @@ module npv_gateway_tb;
   task automatic run_resets();
     logic [31:0] value;
     logic [1:0] response;
+    int aborted;
     int delivered;
     int link_ups_before;
     configure(4);
@@ -1547,6 +1579,39 @@ module npv_gateway_tb;
     wait_quiet(40000, "core reset");
     check_counters("core reset");
 
+    // cfg reset while a table write waits in the core for the table clear: the write still takes
+    // effect, and the read that follows the reset gets its own response
+    $display("%0.0f ns: cfg reset while a table write waits for the table clear", $realtime);
+    rst_core_n = 1'b0;
+    model.core_reset();
+    #400;
+    @(posedge clk_core);
+    #1;
+    rst_core_n = 1'b1;
+    aborted = axi_aborted;
+    fork
+      axi_write(16'h2000 + 16'(4 * 9'h1F0), 32'h80000A5C, 4'hF, response);
+      begin
+        repeat (40) @(posedge clk_cfg);
+        #2;
+        rst_cfg_n = 1'b0;
+      end
+    join
+    if (axi_aborted != aborted + 1)
+      tb_error("table write answered before the table clear was done");
+    repeat (4) @(posedge clk_cfg);
+    #1;
+    rst_cfg_n = 1'b1;
+    model.reverse_written(9'h1F0, 32'h80000A5C);
+    cfg_expect(16'h2000 + 16'(4 * 9'h1F0), 32'h80000A5C);
+    wait_tables_ready();
+    configure(4);
+    wait_link(0, 40000);
+    wait_link(1, 40000);
+    traffic_both_ways(1);
+    wait_quiet(40000, "cfg reset during the table clear");
+    check_counters("cfg reset during the table clear");
+
     // Core reset at several points of an upstream frame with R_RDYs owed to the fabric
     for (int k = 0; k < 6; k++) begin
       int due_before[2];
@@ -1615,6 +1680,20 @@ module npv_gateway_tb;
     wait_quiet(20000, "format errors");
     check_counters("format errors");
 
+    // SOF and EOF in one bus word, a frame far over the maximum, a SOF after a cut frame of one
+    // page, and a good frame after them
+    $display("%0.0f ns: Format errors: SOF and EOF in one word, 600 words, a SOF after a one-page cut", $realtime);
+    send_up(3, 2);
+    send_up(3, 600);
+    send_up(3, 40);
+    port_queue[3][port_queue[3].size() - 1].truncate_beats = 3;
+    send_up(3, 30);
+    port_queue[3][port_queue[3].size() - 1].force_start = 1;
+    send_up(3, 20);
+    model.counter[C_UP_FORMAT] += 1;
+    wait_quiet(20000, "more format errors");
+    check_counters("more format errors");
+
     // Downstream CRC error, invalid reverse entry, too short and too long
     $display("%0.0f ns: Downstream CRC error, invalid reverse entry, too short and too long", $realtime);
     send_down(0, 3, 40, 1);
@@ -1630,6 +1709,25 @@ module npv_gateway_tb;
     send_down(0, 2, 30);
     wait_quiet(40000, "downstream errors");
     check_counters("downstream errors");
+
+    // A frame of SOF, D_ID word and EOF ends with EOFa; one of SOF and EOF alone has no D_ID
+    // to look up, so nothing reaches srv_out and it is only counted as aborted. Both earn their
+    // R_RDY, or the frames behind them would not come.
+    $display("%0.0f ns: Downstream frames of three and two words", $realtime);
+    for (int u = 0; u < 2; u++) begin
+      fc_frame frame;
+      send_down(u, 10 - 8 * u, 9);
+      frame = fabric[u].send_queue[fabric[u].send_queue.size() - 1];
+      frame.w = {frame.w[0], frame.w[1], frame.w[frame.w.size() - 1]};
+      frame.expect_abort = 1;
+      frame.lossable = 1;
+      send_down(u, 10 - 8 * u, 9);
+      frame = fabric[u].send_queue[fabric[u].send_queue.size() - 1];
+      frame.w = {frame.w[0], frame.w[frame.w.size() - 1]};
+      send_down(u, 10 - 8 * u, 30);
+    end
+    wait_quiet(40000, "downstream frames of three and two words");
+    check_counters("downstream frames of three and two words");
 
     // Frame cut by link loss ends with EOFa
     $display("%0.0f ns: Frame cut by link loss ends with EOFa", $realtime);
@@ -1688,6 +1786,16 @@ module npv_gateway_tb;
 
   // ---------------------------------------------------------------------------
   // stalls
+
+  // srv_out takes a word in few cycles at first, so the buffer stays full while the words that
+  // waited outside it, the CRC and the EOF come in
+  task automatic release_slowly(realtime length);
+    srv_out_stall_percent = 95;
+    srv_out_hold = 0;
+    #(length);
+    srv_out_stall_percent = 0;
+  endtask
+
   task automatic run_stalls();
     int up_before[2];
     int delivered;
@@ -1720,7 +1828,7 @@ module npv_gateway_tb;
       tb_error("upstream stopped while the server port stalled (R_RDY behind a stalled frame)");
     if (fabric[0].frames_sent != 1 || fabric[0].sending)
       tb_error("uplink 0 got an R_RDY with the downstream buffer full");
-    srv_out_hold = 0;
+    release_slowly(12000);
     wait_quiet(40000, "stall at link-up");
     check_counters("stall at link-up");
 
@@ -1739,7 +1847,7 @@ module npv_gateway_tb;
     #2000;
     if (fabric[1].active || up1_tx_link_reset !== 1'b1)
       tb_error("uplink 1 came up with the downstream buffer full");
-    srv_out_hold = 0;
+    release_slowly(12000);
     wait_link(1, 20000);
     fabric[1].check_restart = 1;
     send_down(1, 9, 537);
@@ -1762,6 +1870,19 @@ module npv_gateway_tb;
     if (lost_after != lost_before || model.up_lost != up_lost_before || model.down_lost != down_lost_before)
       tb_error("frames lost while the link came up late");
     fabric[0].link_up_delay = 12;
+
+    // A frame over the maximum whose end waits behind a full buffer: its first 536 words leave
+    // with EOFa, and the rest is dropped
+    $display("%0.0f ns: frame over the maximum into a full buffer", $realtime);
+    srv_out_hold = 1;
+    delivered = fabric[0].frames_sent;
+    send_down(0, 2, 537);
+    `WAIT_UNTIL(fabric[0].frames_sent > delivered && !fabric[0].sending, 40000, "frame filling the buffer")
+    send_down(1, 9, 540);
+    fabric[1].send_queue[0].expect_abort = 1;
+    `WAIT_UNTIL(fabric[1].send_queue.size() == 0 && !fabric[1].sending, 40000, "frame over the maximum on uplink 1")
+    release_slowly(12000);
+    wait_quiet(40000, "frame over the maximum");
     check_counters("stalls");
   endtask
 
@@ -1938,6 +2059,17 @@ module npv_gateway_tb;
     cfg_expect(16'h1000 + 4 * 3, model.forward[3]);
     cfg_write(16'h2000 + 4 * 3, 32'hDEADBEEF, 2'b10, 4'b1000);
     cfg_expect(16'h2000 + 4 * 3, model.reverse[3]);
+
+    // R_RDYs beyond the loaded credit: the transmit credit stops at 255
+    $display("%0.0f ns: transmit credit held at 255", $realtime);
+    load_tx_credit(16'hFFFE);
+    fabric[0].rrdy_owed += 3;
+    fabric[1].rrdy_owed += 1;
+    #2000;
+    cfg_read(16'h000C, value);
+    if (value[23:8] !== 16'hFFFF)
+      tb_error($sformatf("STATUS %08h after extra R_RDYs, expected both transmit credits at 255", value));
+    load_tx_credit(16'h0101);
 
     // live configuration
     $display("%0.0f ns: live configuration", $realtime);
