@@ -2,7 +2,7 @@
 SIGNOFF_CONFIG := signoff/npv_gateway.toml
 DOCS := $(filter-out doc/index.rst,$(wildcard doc/*.rst)) model/README.rst $(wildcard runs/*.rst)
 
-.PHONY: ci bench flow-ci early docs model place four-state scan-shift signoff clean
+.PHONY: ci bench flow-ci early docs model place four-state scan-shift idle-power utilization signoff clean
 
 # What CI runs: lock, design rules, bench and mutants; the flow through global
 # placement with its checks; early sign-off on the placed database; documents
@@ -40,9 +40,26 @@ scan-shift: flow-ci
 	scripts/scan_shift.sh
 	scripts/scan_shift.sh --case tests/cases/scan_cut_chain.sed
 
-signoff: four-state scan-shift
+# Idle against full-load standard-cell power on the final database, and the
+# same check seen to fail with the full-load window taken as idle
+idle-power:
+	scripts/idle_power.sh
+	CASE=tests/cases/idle_power_load_as_idle.sh scripts/idle_power.sh | grep -q 'idle_power: FAIL, idle .* 100.0% of full load'
+
+# Outline and utilization at the floorplan and at the end, and the same check
+# seen to fail on a widened die
+utilization:
+	openroad -no_init -exit -threads 1 scripts/utilization.tcl
+	CASE=tests/cases/utilization_wide_die.tcl openroad -no_init -exit -threads 1 scripts/utilization.tcl | grep -q 'FAIL starting_utilization'
+
+# Every check runs even when one before it fails
+signoff:
 	$(MAKE) -C flow all
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full
+	failed=0; \
+	for target in four-state scan-shift idle-power utilization; do $(MAKE) $$target || failed=1; done; \
+	for target in clock-report clock-report-fails reset-report reset-report-fails; do $(MAKE) -C flow $$target || failed=1; done; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full || failed=1; \
+	test $$failed = 0
 
 clean:
 	rm -rf build/flow build/signoff build/docs build/model
