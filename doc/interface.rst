@@ -191,7 +191,7 @@ Downstream path
 
 A frame from uplink u is looked up in the reverse table at index ``{u, D_ID[7:0]}``. If the entry is invalid the frame is discarded and counted in ``DOWN_LOOKUP_ERRORS``. Otherwise its D_ID becomes ``{PREFIX[15:0], login}``, its CRC is regenerated, and it is passed to ``srv_out`` with ``srv_out_port`` set to the entry's server port. The frame is passed cut-through. Its first word can leave before its end has arrived, and the D_ID word leaves ``srv_out`` at most 16 core cycles after the edge of ``clk_upN_rx`` that sampled it, when ``srv_out`` is free and ready.
 
-The received CRC is known to be bad only at the EOF. Such a frame leaves with EOFni (``BC 8A D5 D5``) and with the one's complement of its regenerated CRC, and is counted in ``DOWN_CRC_ERRORS``. A frame that is cut by a loss or clear of its uplink, or is shorter than 9 words, ends with EOFa (``BC 95 F5 F5``) and is counted in ``DOWN_ABORTED``. Words of a frame beyond its 536th are dropped and the frame ends with EOFa.
+The received CRC is known to be bad only at the EOF. Such a frame leaves with EOFni (``BC 8A D5 D5``) and with the one's complement of its regenerated CRC, and is counted in ``DOWN_CRC_ERRORS``. A frame that is cut by a loss or clear of its uplink, or is shorter than 9 words, ends with EOFa (``BC 95 F5 F5``) and is counted in ``DOWN_ABORTED``. Words of a frame beyond its 536th are dropped and the frame ends with EOFa. A frame of one or two words carries no D_ID, so nothing of it reaches ``srv_out``. It is counted in ``DOWN_ABORTED`` and not in ``DOWN_FRAMES``, and its R_RDY is returned. An SOF that arrives inside an open frame breaks the credit rule of the fabric. The open frame then ends with EOFa, and the count and the new frame's outcome are not specified.
 
 Frames of one uplink leave ``srv_out`` in the order in which they arrived. Between the two uplinks, frames leave in the order in which their first words reached the buffer, and a frame that is waiting does not hold the other uplink's frames for longer than one frame.
 
