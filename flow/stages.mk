@@ -35,10 +35,13 @@ $(BUILD)/5_grt.odb: $(call hash,$(BUILD)/4_cts.odb scripts/global_route.tcl $(ST
 	$(MAKE) -s $(addprefix -f ,$(MAKEFILE_LIST)) route-summary
 
 # Detailed routing starts only from a global route without overflow, since
-# an overflowing guide set runs for hours and does not finish clean
+# an overflowing guide set runs for hours and does not finish clean.
+# ALLOW_OVERFLOW=1 routes anyway, for a first pass to the end of the flow.
+ALLOW_OVERFLOW ?= 0
+
 $(BUILD)/5_route.odb: $(call hash,$(BUILD)/5_grt.odb scripts/detail_route.tcl $(HELPERS))
-	! grep 'GRT-0115' $(LOGS)/5_grt.log
-	$(RUN) IN=$(BUILD)/5_grt.odb OUT=$@ $(call timed,5_route) timeout 150m $(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl > $(LOGS)/5_route.log 2>&1
+	test $(ALLOW_OVERFLOW) = 1 || ! grep 'GRT-0115' $(LOGS)/5_grt.log
+	$(RUN) IN=$(BUILD)/5_grt.odb OUT=$@ $(call timed,5_route) timeout 120m $(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl > $(LOGS)/5_route.log 2>&1
 	$(MAKE) -s $(addprefix -f ,$(MAKEFILE_LIST)) route-summary
 
 $(BUILD)/final.odb: $(call hash,$(BUILD)/5_route.odb scripts/finish.tcl $(STAGE_HELPERS) $(SDC_FILES))
@@ -72,8 +75,8 @@ route-summary:
 	  if test -f $(LOGS)/5_route.log; then \
 	    echo; echo "Detailed route violations by iteration:"; echo; echo '```'; \
 	    grep -E 'Number of violations|DRT-0199|DRT-0198' $(LOGS)/5_route.log | tail -20; echo '```'; fi; \
-	  if test -f $(REPORTS)/final_drc.rpt; then \
-	    echo; echo "Final checks: $$(grep -c 'violation type' $(REPORTS)/final_drc.rpt || true) router rule markers, $$(grep -E 'violated|Found' $(LOGS)/final.log | grep -i antenna | tail -1)"; fi; \
+	  if test -f $(REPORTS)/route_drc.rpt; then \
+	    echo; echo "Final checks: $$(grep -c "violation type" $(REPORTS)/route_drc.rpt || true) router rule markers after the last iteration, $$(grep -E 'violated|Found' $(LOGS)/final.log | grep -i antenna | tail -1)"; fi; \
 	  for table in $(REPORTS)/clock_func_*.txt $(REPORTS)/clock_scan_shift_*.txt $(REPORTS)/reset_release_*.txt; do \
 	    test -f $$table || continue; \
 	    echo; echo '```'; cat $$table; echo '```'; \

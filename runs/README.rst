@@ -66,6 +66,66 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - n/a
      - 791,385 um2 with taps
      - 02_placement.rst
+   * - place-5
+     - d3002d1 RTL, flow a9eb83b
+     - placement, channels 250 um, density 0.35
+     - -1.935
+     - -20.8
+     - n/a
+     - 36,754
+     - n/a
+     - n/a
+     - 04_congestion.rst
+   * - place-6
+     - d3002d1 RTL
+     - placement, routability-driven
+     - -3.608 (up_tx)
+     - -194
+     - n/a
+     - 31,686
+     - n/a
+     - n/a
+     - 04_congestion.rst
+   * - place-7
+     - d3002d1 RTL
+     - placement, no logic between the rows
+     - -1.103
+     - -82.4
+     - n/a
+     - 3,449
+     - n/a
+     - n/a
+     - 04_congestion.rst
+   * - place-8
+     - d3002d1 RTL, flow a9eb83b
+     - placement, east column's channels open to logic
+     - -0.978
+     - -21.3
+     - n/a
+     - 2,313
+     - n/a
+     - n/a
+     - 04_congestion.rst
+   * - place-9
+     - reordered remap reduction (not kept)
+     - placement
+     - -3.426
+     - -37.6
+     - n/a
+     - 23,713
+     - n/a
+     - n/a
+     - 04_congestion.rst
+   * - cts-2
+     - d3002d1 RTL (place-8)
+     - clock tree with setup and hold repair at both corners
+     - -0.450
+     - -2.95
+     - +0.040 slow, +0.047 fast
+     - n/a
+     - n/a
+     - 1,066,328 um2, 80,676 cells
+     - 05_first_route.rst
 
    * - cts-1
      - before d3021c6 (place-2)

@@ -40,7 +40,7 @@ foreach mux $muxes {
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 60 \
-    -repair_clock_nets -apply_ndr none
+    -balance_levels -repair_clock_nets -apply_ndr none
 detailed_placement
 check_placement -verbose
 

@@ -1,10 +1,11 @@
 # Detailed route on met1 to met4 along the global route's guides
 source $::env(FLOW_DIR)/platform.tcl
 
+set_thread_count 12
 read_db $::env(IN)
 set reports $::env(REPORT_DIR)
 
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-    -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+    -output_drc $reports/route_drc.rpt -droute_end_iter 12 -verbose 1
 
 write_db $::env(OUT)

@@ -14,9 +14,9 @@ if {$corner eq "slow"} {
     global_connect
     check_placement -verbose
 
-    # Antennas and the router's own rule check on the wires as they stand
+    # Antennas on the wires as they stand; the router's markers are in its
+    # own report from the last iteration
     check_antennas -report_file $reports/final_antennas.rpt
-    drt::check_drc -output_file $reports/final_drc.rpt
 
     # The router's patches are lost in extraction, so the views are written first
     write_db $::env(OUT)

@@ -9,33 +9,61 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Signals on met1 to met4 and the clock on met3 and met4; met4 and met5
 # carry the grid. The lower layers lose most of their tracks to pins and
-# rails, so they are derated more.
+# rails, so they are derated more, as in the placement's estimate.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.05
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
+
+# The vertical channels hold no cells, so met2 there keeps nearly all of
+# its tracks, and the buses between the south channel and the core cross
+# the bottom macro row through them. Everywhere else met2 is derated to
+# 0.35 for pin access, as in the placement's estimate.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set columns {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend columns [list [$box xMin] [$box xMax]]
+    }
+}
+set columns [lsort -integer -index 0 -unique $columns]
+set left [$core xMin]
+set edges {}
+foreach column $columns {
+    lassign $column column_left column_right
+    if {$column_left > $left} {
+        lappend edges [list $left $column_left]
+    }
+    set left [expr {max($left, $column_right)}]
+}
+set channels [lrange $edges 1 end]
+if {[llength $channels] != 2} {
+    error "expected two vertical channels between the macro columns, found [llength $channels]"
+}
+set derated_edges [concat [list [$core xMin]] [join $channels] [list [$core xMax]]]
+foreach {start end} $derated_edges {
+    set region [list [expr {$start / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+        [expr {$end / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+    set_global_routing_region_adjustment $region -layer met2 -adjustment 0.32
+    puts "met2 derated in [format {%.1f %.1f %.1f %.1f} {*}$region]"
+}
 global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $reports/grt_congestion.rpt
 
-estimate_parasitics -global_routing
-report_slack_table $reports/grt_before_repair_$corner.txt "Global route, before repair, global route parasitics"
+# No timing repair here: with incremental routing, repair_design made no
+# progress in ten minutes over the 81,511 nets. Timing is repaired after the
+# tree on placement parasitics and after routing on extracted ones.
 
-# Repair on global route parasitics, routing only what changed
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 8
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
-
-# Antennas, with margin for the SRAM pins whose views carry no antenna data
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-check_placement -verbose
-global_connect
+# No antenna repair here: the first of five rounds found 3,364 violations
+# on the detoured nets, and the rerouting after each round took over ten
+# minutes. The routed database is checked and the diodes go in as an ECO.
 
 estimate_parasitics -global_routing
-report_slack_table $reports/grt_timing_$corner.txt "After global route and repair, global route parasitics, 5% derates (10% on the SRAMs)"
+report_slack_table $reports/grt_timing_$corner.txt "After global route, global route parasitics, 5% derates (10% on the SRAMs)"
 report_area $reports/grt_area.txt
 check_antennas -report_file $reports/grt_antennas.rpt
 
