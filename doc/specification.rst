@@ -195,6 +195,8 @@ Every column is as wide as the 2 KB macro, since the reverse table sits in the e
 
 This gives a core of about 3.04 by 2.03 mm (6.17 mm\ :sup:`2`), which is 3:2. The synthesized count replaced this estimate at the floorplan stage. At commit d3002d1 the 58,751 cells (17,867 flops) give a core of 3,179.5 by 2,121.6 um at 46.9% starting utilization with 47,871 taps. The columns and vertical channels stay as above, the logic strips grow to 465 um, and the extra height goes to the south channel (284 um), with the north channel at 199 um and the two between the rows at 191 and 198 um, because each row's top edge sits on the 6.9 um grid. The nine macros cover 7 x 0.2845 + 2 x 0.1907 = 2.373 mm\ :sup:`2`, 38.5% of it.
 
+The first placements at that size showed that the channels between the rows carry more than their own logic's wiring. They are walled by macros above and below, and every route between the strips and every pin of the adjacent rows shares their horizontal tracks. We therefore widened the two channels between the rows to 250 um and narrowed the north channel to 180 um, so the south channel keeps about 192 um. Logic is kept out of the crossroads of the vertical and horizontal channels and out of the channels between the rows beside the west and middle columns, which then carry only macro pins and traffic between the strips. The global route estimate after placement fell from 53,488 to 2,313 overflow with this (runs place-4 and place-8 in the run records).
+
 The cell count is estimated by part, with the FIFOs at depth 48. Each step of 8 in depth costs about 1,700 cells across the four FIFOs.
 
 .. list-table::

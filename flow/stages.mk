@@ -19,8 +19,12 @@ gds: $(BUILD)/final.gds
 
 # The tree and its repair run in separate sessions, because the constraints
 # are read again once the tree is built, and one corner a session
-$(BUILD)/4_cts.odb: $(call hash,$(BUILD)/3_place.odb scripts/cts.tcl scripts/cts_repair.tcl $(STAGE_HELPERS) $(SDC_FILES))
-	$(RUN) IN=$(BUILD)/3_place.odb OUT=$(BUILD)/4_cts_tree.odb SDC=$(SDC) $(call timed,4_cts_tree) $(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl 2>&1 | tee $(LOGS)/4_cts_tree.log
+# CTS_SCRIPT=cts_trunk.tcl builds the hand-placed trunk with padded roots
+# in place of the stock tree (runs/06_clock_trunk.rst)
+CTS_SCRIPT ?= cts.tcl
+
+$(BUILD)/4_cts.odb: $(call hash,$(BUILD)/3_place.odb scripts/$(CTS_SCRIPT) scripts/cts_repair.tcl $(STAGE_HELPERS) $(SDC_FILES))
+	$(RUN) IN=$(BUILD)/3_place.odb OUT=$(BUILD)/4_cts_tree.odb SDC=$(SDC) $(call timed,4_cts_tree) $(OPENROAD) $(FLOW_DIR)/scripts/$(CTS_SCRIPT) 2>&1 | tee $(LOGS)/4_cts_tree.log
 	$(RUN) IN=$(BUILD)/4_cts_tree.odb OUT=$(BUILD)/4_cts_slow.odb SDC=$(SDC) CORNER=slow $(call timed,4_cts_slow) \
 	    $(OPENROAD) $(FLOW_DIR)/scripts/cts_repair.tcl 2>&1 | tee $(LOGS)/4_cts_slow.log
 	$(RUN) IN=$(BUILD)/4_cts_slow.odb OUT=$@ SDC=$(SDC) CORNER=fast $(call timed,4_cts_fast) \
