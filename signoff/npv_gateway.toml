@@ -66,3 +66,71 @@ reason = "state resets to STATE_HOLD_RX and is only ever loaded with the seven n
 module = "down_buffer"
 text = ["3'd3: owed_words = 12'd807;", "default: owed_words = 12'd1076;"]
 reason = "outstanding_total never exceeds 2. A login (room_for_login) and an R_RDY grant (may_grant) each add one outstanding credit, and both need committed <= LIMIT (269) while committed already holds 269 words for every outstanding credit, so at most one is outstanding when either adds one. The ten phases leave the registered committed time to follow each event before the next."
+
+# Byte address bits of the configuration port
+[[allow]]
+what = "unread_input"
+names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
+reason = "every register and table entry is one 32-bit word and the configuration port ignores address bits [1:0] (Interface of npv_gateway, Configuration port), so axi_lite_slave keeps only bits [15:2] of each address"
+
+# Crossings in func mode. Every clock pair is asynchronous, cfg and core
+# included (Specification of npv_gateway, Timing exceptions).
+
+# Configuration handshake and core status
+[[crossing]]
+scheme = "synchroniser"
+from = ["registers.request_sync.d[0]", "acknowledge", "cfg_side.core_running", "cfg_side.interrupt"]
+reason = "request (cfg to core) and acknowledge, core running and interrupt (core to cfg) are each one register output taken through its own two-flop bit_sync in the receiving domain. Request and acknowledge are four-phase levels that change only after the other side has been seen, and core running and interrupt are status levels (Units and internal interfaces, Configuration interfaces)"
+
+# Uplink FIFO pointers
+[[crossing]]
+scheme = "synchroniser"
+from = ["uplink0.rx_fifo.write_code", "uplink0.rx_fifo.read_code", "uplink0.tx_fifo.write_code", "uplink0.tx_fifo.read_code", "uplink1.rx_fifo.write_code", "uplink1.rx_fifo.read_code", "uplink1.tx_fifo.write_code", "uplink1.tx_fifo.read_code"]
+reason = "Gray pointer codes of the four async_fifo instances. Each code is a register that changes one bit a step, the wrap included, and each bit enters its own two-flop bit_sync on the other side (Specification of npv_gateway, Timing exceptions)"
+
+# R_RDY and frames-sent counts
+[[crossing]]
+scheme = "synchroniser"
+from = ["uplink0.control.rrdy_code", "uplink0.control.owed_code", "uplink0.control.sent_code", "uplink1.control.rrdy_code", "uplink1.control.owed_code", "uplink1.control.sent_code"]
+reason = "the received R_RDY count (upN_rx to core), the owed R_RDY count (core to up_tx) and the frames-sent count (up_tx to core) cross as registered Gray counts, one bit changing a step, each bit through a two-flop bit_sync (Specification of npv_gateway, Downstream credit accounting and Timing exceptions)"
+
+# Uplink status levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["uplink0.control.link_active_sync.d[0]", "uplink0.monitor.toggle_sync.d[0]", "up0_tx_link_reset", "uplink0.control.link_reset_requested", "uplink0.transmitter.soon_sync.d[0]", "uplink1.control.link_active_sync.d[0]", "uplink1.monitor.toggle_sync.d[0]", "up1_tx_link_reset", "uplink1.control.link_reset_requested", "uplink1.transmitter.soon_sync.d[0]"]
+reason = "registered levels, each taken through a two-flop bit_sync: link active and the receive clock toggle (upN_rx to core), the transmitter's link reset output (up_tx to core), and the link reset request, inverted into link_release, and rrdy_soon (core to up_tx). The toggle flips on every receive cycle and the clock monitor only tests it for change, and rrdy_soon only delays the start of an SOF (Specification of npv_gateway, Clocks and resets and Sustained downstream rate)"
+
+# Uplink FIFO halves running
+[[crossing]]
+scheme = "synchroniser"
+from = ["uplink0.rx_reset.sync_n", "uplink0.rx_core_reset.sync_n", "uplink0.tx_reset.sync_n", "uplink0.tx_core_reset.sync_n", "uplink1.rx_reset.sync_n", "uplink1.rx_core_reset.sync_n", "uplink1.tx_reset.sync_n", "uplink1.tx_core_reset.sync_n"]
+reason = "the released reset of each FIFO half is read by the other half as a data level through its own two-flop bit_sync (write_peer_sync, read_peer_sync), so that neither half takes a word until the other runs (Specification of npv_gateway, Clocks and resets)"
+
+# Reset ports
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n", "rst_up0_rx_n", "rst_up1_rx_n", "rst_up_tx_n"]
+reason = "each reset port is asserted asynchronously and released by a two-flop reset_sync in every domain that it clears. rst_core_n, rst_upN_rx_n and rst_up_tx_n also clear both halves of their uplink's crossing groups, each half through its own reset_sync (Specification of npv_gateway, Clocks and resets)"
+
+# Uplink clears from the core
+[[crossing]]
+scheme = "reset"
+from = ["uplink0.control.rx_hold", "uplink0.control.tx_hold", "uplink1.control.rx_hold", "uplink1.control.tx_hold"]
+reason = "rx_hold and tx_hold are core registers that join the reset ports in the clear of an uplink's receive or transmit group. In the uplink domain they reach only the asynchronous clear of that group's reset_sync, which releases it on its own clock (Specification of npv_gateway, Clocks and resets)"
+
+# Configuration command and response
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_side.request_write", "cfg_side.request_address", "cfg_side.request_data", "cfg_side.request_strobe"]
+reason = "cfg_regs loads the command in the cycle that request rises and holds it until acknowledge has been seen to fall, and core_regs loads it only in its idle state once request has passed request_sync (Specification of npv_gateway, Timing exceptions)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_side.response_data", "cfg_side.response_code"]
+reason = "core_regs writes the response no later than the edge that raises acknowledge and holds it while acknowledge is high, and cfg_regs takes it only in its wait state once acknowledge has passed core_sync (Specification of npv_gateway, Timing exceptions)"
+
+# Uplink FIFO storage
+[[crossing]]
+scheme = "qualified"
+from = ["uplink0.rx_fifo.rows[*].word", "uplink0.tx_fifo.rows[*].word", "uplink1.rx_fifo.rows[*].word", "uplink1.tx_fifo.rows[*].word"]
+reason = "FIFO rows are written in the source domain and read through a mux on the read index. A row is used only after the synchronized Gray write pointer shows it written (read_valid), and it is not written again until the synchronized read pointer shows it read (Specification of npv_gateway, Timing exceptions)"
