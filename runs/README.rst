@@ -126,6 +126,46 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - n/a
      - 1,066,328 um2, 80,676 cells
      - 05_first_route.rst
+   * - trunk-1
+     - d3002d1 RTL (place-8)
+     - hand-placed trunk, no repair
+     - -1.705
+     - n/a
+     - -0.709 slow
+     - n/a
+     - n/a
+     - 5,596 cells added
+     - 06_clock_trunk.rst
+   * - grt-2
+     - d3002d1 RTL (place-8), flow 3a3ae01
+     - global route, with congestion
+     - -4.374
+     - -1,510
+     - -1.163 slow
+     - 6,515
+     - n/a
+     - 1,066,328 um2
+     - 05_first_route.rst
+   * - route-1
+     - d3002d1 RTL (place-8), flow 3a3ae01
+     - detailed route, 4 iterations, to GDS
+     - +0.125 (extracted)
+     - 0.000
+     - -0.849 slow, -0.436 fast
+     - n/a
+     - 8,620 router markers
+     - 80,676 cells, 52.0%
+     - 05_first_route.rst
+   * - signoff-1
+     - route-1
+     - whole sign-off run, SIGNOFF FAIL
+     - -7.059
+     - -3,296
+     - -1.909 slow
+     - n/a
+     - m1.2 4,006, m2.2 1,282 and more
+     - 1,066,330 um2
+     - 05_first_route.rst, signoff-1_excerpt.txt
 
    * - cts-1
      - before d3021c6 (place-2)
