@@ -5,7 +5,7 @@ set_thread_count 12
 read_db $::env(IN)
 set reports $::env(REPORT_DIR)
 
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-    -output_drc $reports/route_drc.rpt -droute_end_iter 12 -verbose 1
+set_routing_layers -signal met1-met4
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 3 -verbose 1
 
 write_db $::env(OUT)
