@@ -1,7 +1,7 @@
 First route to GDS
 ==================
 
-The place-8 placement (RTL of d3002d1, flow of 53c88ff) was taken through the clock tree, its repair at both corners, a global route and a detailed route that was allowed to start from an overflowing global route, so that the whole sign-off run could see a routed database and a GDS. It is a first pass and is not clean.
+The place-8 placement (RTL of d3002d1, flow of db5ce15) was taken through the clock tree, its repair at both corners, a global route and a detailed route that was allowed to start from an overflowing global route, so that the whole sign-off run could see a routed database and a GDS. It is a first pass and is not clean.
 
 Clock tree (cts-2)
 ------------------

@@ -137,7 +137,7 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - 5,596 cells added
      - 06_clock_trunk.rst
    * - grt-2
-     - d3002d1 RTL (place-8), flow 3a3ae01
+     - d3002d1 RTL (place-8), flow db5ce15
      - global route, with congestion
      - -4.374
      - -1,510
@@ -147,7 +147,7 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - 1,066,328 um2
      - 05_first_route.rst
    * - route-1
-     - d3002d1 RTL (place-8), flow 3a3ae01
+     - d3002d1 RTL (place-8), flow db5ce15
      - detailed route, 4 iterations, to GDS
      - +0.125 (extracted)
      - 0.000

@@ -8,7 +8,7 @@ The block is hardened flat in sky130hd at 83.33 MHz (12.0 ns) with nine SRAM mac
 
 ## Targets and results
 
-The RTL is that of commit d3002d1 and has not changed since. The flow figures come from the flow of commit 3a3ae01 (placement place-8, clock tree cts-2, global route grt-2, detailed route route-1, sign-off signoff-1) and the bench figures from commit 2bd4c63. Each row names its run, and `runs/` holds the records.
+The RTL is that of commit d3002d1 and has not changed since. The flow figures come from the flow of commit db5ce15 (placement place-8, clock tree cts-2, global route grt-2, detailed route route-1, sign-off signoff-1) and the bench figures from commit 2bd4c63. Each row names its run, and `runs/` holds the records.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
