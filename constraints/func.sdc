@@ -78,7 +78,8 @@ proc connected_pins {pin} {
 
 proc chain_clock {port direction} {
     set pins [connected_pins [sta::get_port_pin $port]]
-    for {set depth 0} {[llength $pins] && $depth < 8} {incr depth} {
+    # Hold repair strings dozens of buffers on a scan input
+    for {set depth 0} {[llength $pins] && $depth < 64} {incr depth} {
         set next {}
         foreach pin $pins {
             if {[get_property $pin direction] ne $direction || [$pin is_top_level_port]} continue
