@@ -105,7 +105,7 @@ lock, size, design, bench, coverage, mutants, equiv, rtl, grid, macros, placemen
      - repair on extracted parasitics after a clean route
    * - constrained
      - ``scan_in[8]`` and ``scan_in[12]`` have no input delay in func
-     - find why the scan port budget misses these two
+     - the SDC traced through at most eight buffers, and hold repair put more on these two; it now traces 64, not yet rerun
    * - clocks
      - core port skew 1.49 ns against 0.5 and scan 4.50 ns against 1.2, clock slew 1.88 ns at the typical corner
      - the tree work of runs/06_clock_trunk.rst
