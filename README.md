@@ -48,7 +48,7 @@ Open:
 - Congestion: the global route after the tree still overflows by 6,515, over the bottom macro row where the buses between the south channel and the core cross it. The detailed route was started from it on purpose, as a first pass, and stopped after four iterations with 8,620 markers. Antennas are not repaired.
 - Timing at global route fails by 4.4 ns on the detoured nets. Repair after routing, on extracted parasitics, is the next step.
 - gatesim, power and IR drop cannot run, because synthesis splits the bus ports and the bench cannot bind to the netlists. The next synthesis must keep them.
-- `scan_in[8]` and `scan_in[12]` have no input delay in func mode.
+- `scan_in[8]` and `scan_in[12]` had no input delay in func mode in signoff-1, because hold repair put more buffers on them than the SDC traced. The SDC now traces 64, and this is not yet rerun.
 - Clock trees: the stock builder misses insertion and skew on every clock but cfg. The hand-placed trunk of the specification (`CTS_SCRIPT=cts_trunk.tcl`) halves the skew but comes to 6.2 to 8.4 ns of insertion, because the RTL gates each enable where the plan assumed regional gates beside about 250 flops (runs/06_clock_trunk.rst).
 - Idle power is 44.2% of full load against 15%, held by the clock tree above the gates.
 - The size is 58,751 cells against the plan's 41,400, mostly the forward table's flop shadow and the per-login remap vectors.
