@@ -48,4 +48,4 @@ The trunk halves the skew of core and scan and cuts the worst hold miss before r
 
 The core path shows where the time goes. The scan input buffer and the mux take 1.1 ns before the tree starts. A ``clkbuf_16`` stage takes 0.3 to 0.7 ns at the slow corner, and 1.3 ns where one trunk node drives six long branches. The gate adds about 0.5 ns, and the trees under the four largest gates (``queues.info_gate`` with 1,521 sinks, ``next_gate`` 922, ``link_gate`` 967, ``remap.vector_gate`` 837) add 1.0 to 1.2 ns. The plan's budget assumed regional gates beside about 250 flops with one buffer level after them, while the RTL has one gate for each enable, some of whose flops spread over 1.3 mm. Reaching 3.0 ns needs a shallower trunk, with fan-out only at its ends, and gates split by region.
 
-Not checked: the trunk's wires are estimated on met3 and not steered into the channels, balancing covers the slow corner in scan mode only, the several hundred CTS-0179 warnings on the listed nets were not examined, and the script does not fail when padding stops short (it writes that into its report). ``-balance_levels`` in ``cts.tcl`` is obsolete in this OpenROAD release and ignored (CTS-0132), so cts-2 ran the plain stock builder.
+Not checked: the trunk's wires are estimated on met3 and not steered into the channels, balancing covers the slow corner in scan mode only, the several hundred CTS-0179 warnings on the listed nets were not examined, and the script does not fail when padding stops short (it writes that into its report). ``-balance_levels``, given to ``cts.tcl`` for cts-2, is obsolete in this OpenROAD release and was ignored (CTS-0132), so cts-2 ran the plain stock builder; the flag is gone since.

@@ -99,3 +99,36 @@ proc report_area {file_name} {
     close $file
     puts [format "cells %d, cell area %.0f um2" $count $area]
 }
+
+# Clock root muxes beside their pins, so that each tree starts at the die
+# edge and not wherever the placer drew the mux toward its loads. The tree
+# builder moves a root driver toward its sinks unless it is fixed.
+proc place_root_muxes {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set row_bottom [[$block getCoreArea] yMin]
+    set muxes {}
+    foreach port {clk_core clk_cfg clk_up0_rx clk_up1_rx clk_up_tx} {
+        set term [$block findBTerm $port]
+        set pin_box [[lindex [$term getBPins] 0] getBBox]
+        set mux {}
+        foreach iterm [[$term getNet] getITerms] {
+            if {[string match *mux2* [[[$iterm getInst] getMaster] getName]]} {
+                set mux [$iterm getInst]
+            }
+        }
+        if {$mux eq ""} {
+            error "no clock mux on $port"
+        }
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$mux getMaster] getWidth] / 2}]
+        $mux setLocation [expr {$x / 460 * 460}] $row_bottom
+        $mux setPlacementStatus PLACED
+        lappend muxes $mux
+        puts [format "%s mux %s at %.2f %.2f" $port [$mux getName] [expr {$x / double($dbu)}] [expr {$row_bottom / double($dbu)}]]
+    }
+    detailed_placement
+    foreach mux $muxes {
+        $mux setPlacementStatus FIRM
+    }
+    return $muxes
+}

@@ -11,32 +11,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_bottom [[$block getCoreArea] yMin]
 
-# Clock root muxes beside their pins, so that each tree starts at the die
-# edge and not wherever the placer drew the mux toward its loads
 set ports {clk_core clk_cfg clk_up0_rx clk_up1_rx clk_up_tx}
-set muxes {}
-foreach port $ports {
-    set term [$block findBTerm $port]
-    set pin_box [[lindex [$term getBPins] 0] getBBox]
-    set mux {}
-    foreach iterm [[$term getNet] getITerms] {
-        if {[string match *mux2* [[[$iterm getInst] getMaster] getName]]} {
-            set mux [$iterm getInst]
-        }
-    }
-    if {$mux eq ""} {
-        error "no clock mux on $port"
-    }
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$mux getMaster] getWidth] / 2}]
-    $mux setLocation [expr {$x / 460 * 460}] $row_bottom
-    $mux setPlacementStatus PLACED
-    lappend muxes $mux
-    puts [format "%s mux %s at %.2f %.2f" $port [$mux getName] [expr {$x / double($dbu)}] [expr {$row_bottom / double($dbu)}]]
-}
-detailed_placement
-foreach mux $muxes {
-    $mux setPlacementStatus FIRM
-}
+set muxes [place_root_muxes]
 
 # Keep-outs: every macro with its halo and the width of a clock buffer, so
 # that no trunk buffer lands over a macro or in its halo
