@@ -111,3 +111,10 @@ top_supply_layer = "met5"
 [[goal]]
 figure = "bench_frame_cycles"
 max = 269
+
+# Outline fixed at RTL freeze: a 3:2 rectangle at 47% starting utilization
+# (synthesized cells, taps and macros), die 3,199.76 by 2,143.36 um
+[[goal]]
+figure = "die_area_um2"
+min = 6850000
+max = 6860000
