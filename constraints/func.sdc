@@ -28,7 +28,7 @@ set_transition_limit
 source /opt/signoff/sdc.tcl
 
 # Server port, adjacent port block
-set server_inputs [must_find ports {srv_in_valid srv_in_data* srv_in_sof srv_in_eof srv_in_half {srv_in_port\[*\]} srv_out_ready}]
+set server_inputs [must_find ports {srv_in_valid srv_in_data* srv_in_sof srv_in_eof srv_in_half srv_in_port srv_out_ready}]
 set server_outputs [must_find ports {srv_in_ready srv_in_port_ready* srv_out_valid srv_out_data* srv_out_sof srv_out_eof srv_out_half srv_out_port*}]
 set outside [at_mean_arrival core]
 set_input_delay {*}$outside -max 4.8 $server_inputs

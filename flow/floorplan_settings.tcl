@@ -1,10 +1,10 @@
 # Floorplan sizes, shared by the floorplan stage and its check
 
-# Core: 3:2 at 47% starting utilization, counting synthesized cells, taps
-# and macros. Taps take one site in 28 um of every row outside the macros.
+# Outline, fixed at RTL freeze: a 3:2 core that gave 47% starting
+# utilization (synthesized cells, taps and macros) at FIFO depth 48
 set target_utilization 47.0
-set aspect 1.5
-set tap_share [expr {0.46 / 28.0}]
+set core_width 3179.52
+set core_height 2121.60
 set core_x0 10.12
 set core_y0 10.88
 set die_margin_x 10.12

@@ -26,6 +26,29 @@ splitnets
 yosys rename -wire t:*DFF*
 stat
 
+# Clock gates for every group of eight or more flops on one load enable,
+# so that idle registers take no clock edge. Flops behind a gate of the
+# RTL keep their enable as a mux, so that no gate is cascaded below another.
+yosys select -set behind_gates t:sky130_fd_sc_hd__sdlclkp_4 %co:+\[GCLK\] %co:+\[C\] {t:$_*DFF*E_*} %i
+dffunmap -ce-only @behind_gates
+clockgate -pos sky130_fd_sc_hd__sdlclkp_4 GATE:CLK:GCLK -tie_lo SCE -min_net_size 8
+
+# The inferred gates open in test mode like the RTL's own
+tee -q -o $::env(OUT).gates select -list t:sky130_fd_sc_hd__sdlclkp_4 n:*gate_cell %d
+set gates [open $::env(OUT).gates]
+set inferred 0
+foreach line [split [read $gates] \n] {
+    if {[regexp {^npv_gateway/(.+)$} $line -> cell]} {
+        connect -port $cell SCE test_mode
+        incr inferred
+    }
+}
+close $gates
+if {$inferred == 0} {
+    error "no clock gate inferred"
+}
+puts "clock gates inferred: $inferred"
+
 # Flops, then logic mapped for delay against the core period
 dfflibmap -liberty $lib
 set dont_use {}
@@ -35,10 +58,9 @@ foreach pattern $::env(DONT_USE) {
 abc -D 12000 -liberty $lib {*}$dont_use
 opt_clean -purge
 
-# Ties and buffered port assignments
+# Ties and buffered port assignments; bus ports stay whole
 setundef -zero
 hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
-splitnets -ports
 insbuf -buf sky130_fd_sc_hd__buf_2 A X
 opt_clean -purge
 check -assert
