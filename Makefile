@@ -57,7 +57,7 @@ signoff:
 	$(MAKE) -C flow all
 	failed=0; \
 	for target in four-state scan-shift idle-power utilization; do $(MAKE) $$target || failed=1; done; \
-	for target in clock-report clock-report-fails reset-report reset-report-fails; do $(MAKE) -C flow $$target || failed=1; done; \
+	for target in clock-report clock-report-fails reset-report reset-report-fails handshake-skew; do $(MAKE) -C flow $$target || failed=1; done; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full || failed=1; \
 	test $$failed = 0
 

@@ -548,6 +548,64 @@ Every crossing and every reset input then has ``set_max_delay -ignore_clock_late
 
 The bound is 12.0 ns because the fastest clock that any crossing reaches is the core, and a pointer bit or a piece of held data must arrive within one period of its fastest clock. A synchronizer's two flops take at least one full destination period, so data bounded to 12.0 ns is settled before the signal that guards it is seen. The hold check is left out because the phase between the clocks is unbounded, so a hold check would be measured against an arbitrary edge. The synchronizers and the Gray and handshake coding are correct whichever edge takes the change.
 
+Handshake skew
+~~~~~~~~~~~~~~
+
+The configuration handshake carries a command from cfg to core and a response back. Each is a set of field registers qualified by one strobe. ``cfg_regs`` loads the command fields (``request_write``, ``request_address``, ``request_data`` and ``request_strobe``, 51 bits) on the cfg edge that raises ``request``. ``core_regs`` writes the response fields (``response_data`` and ``response_code``, 34 bits) no later than the core edge that raises ``acknowledge``. The receiving side takes the fields only once the strobe has passed its two-flop ``bit_sync``, and they then stay unchanged until the handshake has gone round. A field bit that arrives early is therefore harmless, because the receiving side took the previous value long before. Only a bit that arrives late against its strobe can be taken wrong.
+
+The receiving side loads the fields on the third edge of its clock that can see the strobe:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Receiving edge
+     - Command (core)
+     - Response (cfg)
+   * - 1
+     - ``request_sync`` first flop takes ``request``
+     - ``core_sync`` first flop takes ``acknowledge``
+   * - 2
+     - ``request_seen`` rises
+     - ``acknowledge_seen`` rises
+   * - 3
+     - the command registers load, in the idle state
+     - ``access_response_data`` and ``access_response_code`` load, in the wait state
+
+Let s be the earliest arrival of the rising strobe at the D pin of the first synchronizer flop. A change inside that flop's setup and hold window may resolve either way, so edge 1 can come as early as s less the hold time, with the phase between the clocks unknown. Edge 3 follows two receiving periods later, so every field bit must reach its capture flop by s + 2T - u - w - Δ. Here T is the receiving period and u its setup uncertainty (3% of T). w is the setup and hold window of the flops, which we take as 3.0 ns. That covers the widest setup time (2.39 ns) plus the widest hold time (0.38 ns) of the hd scan flops anywhere in the ss table. Δ is the latest clock arrival at the first synchronizer flop less the earliest clock arrival at any capture flop, taken as 0 when it is negative.
+
+The skew bound is the largest allowed spread from the earliest strobe arrival to the latest field bit arrival, B = 2T - u - w - Δ. The same bound is applied to the spread between the earliest and the latest field bit, so that a command or response is always taken as one word. With the clock tree skew limits in place of Δ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Receiving clock
+     - 2T
+     - u
+     - w
+     - Δ (skew limit)
+     - Bound B
+   * - Command, cfg to core
+     - core
+     - 24.0 ns
+     - 0.36 ns
+     - 3.0 ns
+     - 0.6 ns
+     - 20.04 ns
+   * - Response, core to cfg
+     - cfg
+     - 48.0 ns
+     - 0.72 ns
+     - 3.0 ns
+     - 0.5 ns
+     - 43.78 ns
+
+The 12.0 ns ``set_max_delay -ignore_clock_latency`` on the field paths already keeps the spread inside these bounds. It counts from the clock pin of the field register, and the strobe leaves a register of the same domain on the same edge. The spread is therefore at most 12.0 ns plus the source tree's skew between the strobe register and the field registers. With the skew limits that is 12.5 ns for the command and 12.6 ns for the response. No further constraint is needed while the source trees meet their skew limits. Because that condition is not checked on these registers, the handshake skew script measures the spread itself.
+
+The script reads a placed or routed database at one corner (slow, fast or typical) with the functional constraints. Each arrival counts from the rising edge of the source clock at its port, so it includes the source clock latency. Field bits take the late derate and the strobe takes the early derate. The script takes Δ from the measured clock arrivals instead of the limit. The check fails when either spread exceeds B, when the strobe's first flop or any of the 51 command or 34 response field registers is not found, or when a field register reaches no capture flop in the receiving domain.
+
+A ``set_data_check`` from the strobe's synchronizer pin to each capture pin would also express the bound. OpenSTA times it as a same-edge check against the strobe's early arrival. We do not use it. The capture pins also receive the receiving domain's own load enable through the enable multiplexer, and the check would time those paths against the other clock at an arbitrary phase. Removing them needs a false path from the receiving clock to those pins, and that would also remove their own setup check.
+
 Idle power
 ~~~~~~~~~~
 
