@@ -45,6 +45,7 @@ scan-shift: flow-ci
 idle-power:
 	scripts/idle_power.sh
 	CASE=tests/cases/idle_power_load_as_idle.sh scripts/idle_power.sh | grep -q 'idle_power: FAIL, idle .* 100.0% of full load'
+	CASE=tests/cases/idle_power_stale_enables.sh scripts/idle_power.sh | grep -q 'idle_power: FAIL, .*enable flops found in the database'
 
 # Outline and utilization at the floorplan and at the end, and the same check
 # seen to fail on a widened die
