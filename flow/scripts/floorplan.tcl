@@ -7,23 +7,7 @@ read_timing_views
 read_verilog $::env(NETLIST)
 link_design npv_gateway
 
-# Core area from the synthesized cells and macros, snapped to sites and rows
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-set core_area [expr {($cell_area + (1.0 - $tap_share) * $macro_area) / ($target_utilization / 100.0 - $tap_share)}]
-set core_width [expr {ceil(sqrt($core_area * $aspect) / 0.46) * 0.46}]
-set core_height [expr {ceil($core_width / $aspect / 2.72) * 2.72}]
-puts [format "core %.2f x %.2f um for %.0f um2 of cells and %.0f um2 of macros" $core_width $core_height $cell_area $macro_area]
 
 # Outline: logic strips, three macro columns and two channels across,
 # three macro rows and four channels up, the cfg logic in the southern one
@@ -150,6 +134,13 @@ foreach row {0 1} {
     $blockage setSoft
 }
 
+# The south channel, walled by the bottom row and the die edge, keeps no
+# logic: packed with the cfg logic and the buffer write ports' logic it
+# overflowed in global route (runs/08_floorplan.rst)
+set bottom_row_bottom [expr {[lindex $row_top end] - [lindex $row_height end]}]
+create_blockage -region [list [lindex $column_left 0] $core_bottom \
+    [expr {[lindex $column_left end] + [lindex $column_width end]}] [expr {$bottom_row_bottom - $macro_halo}]] -soft
+
 # Pins
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
@@ -198,7 +189,9 @@ set_io_pin_constraint -pin_names [concat [pins scan_in*] [pins scan_out*]] \
 set_io_pin_constraint -pin_names {rst_up0_rx_n rst_up1_rx_n rst_up_tx_n} \
     -region bottom:[expr {$die_width - 200}]-[expr {$die_width - 120}]
 
-place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -corner_avoidance 40
+# Pins 6 um apart, so that a 64-bit bus's wires spread over 400 um of the
+# strip behind it rather than packing 130 um
+place_pins -hor_layers met3 -ver_layers met2 -min_distance 6 -corner_avoidance 40
 
 # Starting utilization: synthesized cells, taps and macros over the core
 set cell_area 0.0
