@@ -2,11 +2,11 @@
 SIGNOFF_CONFIG := signoff/npv_gateway.toml
 DOCS := $(filter-out doc/index.rst,$(wildcard doc/*.rst)) model/README.rst $(wildcard runs/*.rst)
 
-.PHONY: ci bench flow-ci early docs model place four-state scan-shift idle-power utilization signoff clean
+.PHONY: ci bench flow-ci early docs model place four-state restart restart-netlist scan-shift idle-power utilization signoff clean
 
 # What CI runs: lock, design rules, bench and mutants; the flow through global
 # placement with its checks; early sign-off on the placed database; documents
-ci: bench flow-ci early four-state docs
+ci: bench flow-ci early four-state restart docs
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_bench
@@ -35,6 +35,19 @@ four-state:
 	CASE=tests/cases/four_state_unreset_walk.patch scripts/four_state.sh | grep -q 'srv_in_ready unknown'
 	CASE=tests/cases/four_state_unreset_write_address.patch scripts/four_state.sh | grep -q 'cfg_awready unknown'
 
+# Clock restart in four states on the RTL, 20 stop points of each uplink, and
+# the same run seen to fail on an unreset link reset request
+restart:
+	scripts/restart_four_state.sh
+	mkdir -p build/restart_four_state
+	! scripts/restart_four_state.sh --case tests/cases/restart_unreset_link_request.patch > build/restart_four_state/case.log
+	grep -q '^restart_four_state: up0_tx_link_reset unknown' build/restart_four_state/case.log
+
+# The same restart run on the synthesized and the final netlist
+restart-netlist:
+	scripts/restart_four_state.sh --netlist build/flow/1_synth.v
+	scripts/restart_four_state.sh --netlist build/flow/final.v
+
 # Shift through every chain of the placed netlist, and the same run on a cut chain
 scan-shift: flow-ci
 	scripts/scan_shift.sh
@@ -57,7 +70,7 @@ utilization:
 signoff:
 	$(MAKE) -C flow all
 	failed=0; \
-	for target in four-state scan-shift idle-power utilization; do $(MAKE) $$target || failed=1; done; \
+	for target in four-state restart restart-netlist scan-shift idle-power utilization; do $(MAKE) $$target || failed=1; done; \
 	for target in clock-report clock-report-fails reset-report reset-report-fails handshake-skew; do $(MAKE) -C flow $$target || failed=1; done; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full || failed=1; \
 	test $$failed = 0

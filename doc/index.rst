@@ -12,3 +12,4 @@ The N_Port virtualization gateway between 16 server ports and two 2GFC uplinks, 
    upstream_pipeline
    design_review
    integration
+   verification

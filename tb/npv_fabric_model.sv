@@ -24,6 +24,14 @@ module npv_fabric_model #(
   int          down_cycles;
   logic        did_pending;
 
+  // Set by the test program. A stop shorter than the clock monitor's window must not raise
+  // the link reset while the clock is stopped, one longer must. Strict clears write off only
+  // what can be in flight, so that a held frame is never taken as lost.
+  bit          expect_loss_reset = 1;
+  bit          strict_clear = 0;
+  bit          reset_since_loss;
+  realtime     up_sof_time;
+
   // Receive side of the gateway
   logic [31:0] tx_words[$];
   bit          frame_whole;
@@ -45,13 +53,31 @@ module npv_fabric_model #(
     rx_k = K_ORDERED;
   end
 
+  // Only a frame on the wire, or one that the gateway could still take with its credit, and a
+  // downstream frame whose EOF is still in the receive pipeline may be written off
+  function automatic void clear_in_flight();
+    int last;
+    model.clear_events[UPLINK]++;
+    for (int login = 0; login < 256; login++)
+      if (model.forward[login][31] && model.forward[login][30] == 1'(UPLINK)) begin
+        if (model.login_queue[login].size() > 0 && (state.receiving || (state.gateway_credit > 0 && !model.held[login])))
+          model.login_queue[login][0].lossable = 1;
+        model.held[login] = 1;
+      end
+    last = model.down_queue[UPLINK].size() - 1;
+    if (last >= 0 && $realtime - state.sent_eof_time < 4 * UPLINK_PERIOD_NS)
+      model.down_queue[UPLINK][last].lossable = 1;
+  endfunction
+
   // Link goes down: cut what we send and drop owed R_RDYs
   function automatic void go_down();
     if (state.active && state.sending) begin
       model.down_cut(UPLINK, state.current);
       state.sending = 0;
     end
-    if (state.active)
+    if (state.active && strict_clear)
+      clear_in_flight();
+    else if (state.active)
       model.uplink_clear(UPLINK);
     state.active = 0;
     state.rrdy_owed = 0;
@@ -70,6 +96,7 @@ module npv_fabric_model #(
     go_down();
     active_q = 1'b0;
     state.link_reset_during_loss = 0;
+    reset_since_loss = 0;
   end
 
   always @(negedge loss_of_signal) begin
@@ -85,10 +112,11 @@ module npv_fabric_model #(
       state.current.did_sample_time = $realtime;
     did_pending = 0;
 
-    // link reset must fall within 64 cycles of a restart
+    // Link reset must fall within 64 cycles of a restart. After a short stop it is raised only
+    // once the gateway sees link active low, so it must rise and fall again in that time.
     if (state.restart_pending) begin
       state.restart_cycles++;
-      if (!tx_link_reset) begin
+      if (!tx_link_reset && reset_since_loss) begin
         state.restart_pending = 0;
         if (trace_restart)
           $display("%0.1f ns: uplink %0d link reset fell %0d receive cycles after the clock restart", $realtime, UPLINK, state.restart_cycles);
@@ -96,10 +124,12 @@ module npv_fabric_model #(
           state.restart_worst = state.restart_cycles;
         if (state.check_restart && state.restart_cycles > 64)
           tb_error($sformatf("uplink %0d: link reset fell %0d receive cycles after the clock restart", UPLINK, state.restart_cycles));
-        if (!state.link_reset_during_loss)
+        if (expect_loss_reset && !state.link_reset_during_loss)
           tb_error($sformatf("uplink %0d: no link reset request during the clock loss", UPLINK));
+        if (!expect_loss_reset && state.link_reset_during_loss)
+          tb_error($sformatf("uplink %0d: link reset during a stop shorter than the clock monitor's window", UPLINK));
       end else if (state.check_restart && state.restart_cycles == 65) begin
-        tb_error($sformatf("uplink %0d: link reset still high 64 receive cycles after the clock restart", UPLINK));
+        tb_error($sformatf("uplink %0d: link reset not released 64 receive cycles after the clock restart", UPLINK));
       end
     end
 
@@ -205,6 +235,7 @@ module npv_fabric_model #(
       tb_error($sformatf("uplink %0d: %08h on the transmit side during link reset", UPLINK, word));
     if (tx_link_reset) begin
       state.reset_seen_high = 1;
+      reset_since_loss = 1;
       if (loss_of_signal)
         state.link_reset_during_loss = 1;
       reset_since_sof = 1;
@@ -232,6 +263,7 @@ module npv_fabric_model #(
       frame_late = !passing && ($realtime - state.inactive_since > 40 * UPLINK_PERIOD_NS);
       reset_since_sof = tx_link_reset;
       sof_time = $realtime;
+      up_sof_time = $realtime;
       if (passing) begin
         state.gateway_credit--;
         if (state.gateway_credit < 0)

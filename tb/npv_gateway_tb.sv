@@ -1103,21 +1103,116 @@ module npv_gateway_tb;
     end
   endtask
 
-  // Stop a receive clock, and restart it once the other uplink's frames have left the buffer
-  task automatic stop_clock_drained(int uplink, realtime length);
+  // The 20 points of each uplink, in the order of the table in the verification plan. A short
+  // stop is within the clock monitor's window of 8 core cycles, a long one far beyond it.
+  localparam int RESTART_POINTS = 20;
+  localparam realtime SHORT_STOP_NS = 60.0;
+
+  function automatic string point_name(int point);
+    case (point)
+      0:  return "idle";
+      1:  return "idle";
+      2:  return "downstream SOF and header";
+      3:  return "downstream payload";
+      4:  return "downstream CRC";
+      5:  return "downstream payload";
+      6:  return "upstream SOF and header";
+      7:  return "upstream payload";
+      8:  return "upstream CRC";
+      9:  return "upstream payload";
+      10: return "both directions mid-frame";
+      11: return "both directions mid-frame";
+      12: return "transmit credit exhausted";
+      13: return "transmit credit exhausted";
+      14: return "R_RDY owed";
+      15: return "R_RDY owed";
+      16: return "remap hold, drain under way";
+      17: return "remap drained";
+      18: return "remap forward write";
+      default: return "remap release";
+    endcase
+  endfunction
+
+  function automatic bit short_stop(int point);
+    return point == 0 || point == 5 || point == 9 || point == 11 || point == 13 || point == 15 ||
+           point == 17 || point == 19;
+  endfunction
+
+  // Upstream frames taken from their queue at one of these points may be written off
+  function automatic bit upstream_in_flight(int point);
+    return (point >= 6 && point <= 11) || point == 14 || point == 15 || point == 16 || point == 18 || point == 19;
+  endfunction
+
+  task automatic point_check(int uplink, int point, bit condition, string what);
+    if (!condition)
+      tb_error($sformatf("uplink %0d, restart point %0d (%s) not reached: %s", uplink, point, point_name(point), what));
+  endtask
+
+  // Polls sample just after the model's own edge
+  task automatic rx_edge(int uplink);
+    if (uplink == 0)
+      @(posedge clk_up0_rx);
+    else
+      @(posedge clk_up1_rx);
+    #1;
+  endtask
+
+  task automatic wait_send_index(int uplink, int first, int last);
+    realtime start;
+    start = $realtime;
+    rx_edge(uplink);
+    while (!(fabric[uplink].sending && fabric[uplink].send_index >= first && fabric[uplink].send_index <= last) &&
+           $realtime - start < 40000)
+      rx_edge(uplink);
+  endtask
+
+  task automatic wait_received(int uplink, int first, int last);
+    realtime start;
+    start = $realtime;
+    @(posedge clk_up_tx);
+    #1;
+    while (!(fabric[uplink].receiving && fabric[uplink].received_words >= first && fabric[uplink].received_words <= last) &&
+           $realtime - start < 40000) begin
+      @(posedge clk_up_tx);
+      #1;
+    end
+  endtask
+
+  function automatic bit held_bit(logic [31:0] value, int login);
+    return value[login % 32];
+  endfunction
+
+  task automatic wait_drained(int login);
+    logic [31:0] value;
+    realtime start;
+    start = $realtime;
+    value = 0;
+    while (value[login % 32] !== 1'b1 && $realtime - start < 20000)
+      cfg_read(16'h0120, value);
+  endtask
+
+  // Stop, and restart once the other uplink's frames have left the buffer, so the room that the
+  // 64-cycle bound needs is there. A short stop cannot wait for that, so it is drained before.
+  task automatic stop_receive_clock(int uplink, bit short);
     realtime start;
     start = $realtime;
     if (uplink == 0) begin
+      fabric0.expect_loss_reset = !short;
       loss0 = 1'b1;
       rx_run0 = 0;
     end else begin
+      fabric1.expect_loss_reset = !short;
       loss1 = 1'b1;
       rx_run1 = 0;
     end
-    #(length);
-    while (model.down_queue[1 - uplink].size() > 0 && $realtime - start < 50000)
+    if (short) begin
+      #(SHORT_STOP_NS);
+    end else begin
+      #($urandom_range(800, 400));
+      while (model.down_queue[1 - uplink].size() > 0 && $realtime - start < 50000)
+        #100;
       #100;
-    #100;
+    end
     if (uplink == 0) begin
       rx_run0 = 1;
       loss0 = 1'b0;
@@ -1127,61 +1222,225 @@ module npv_gateway_tb;
     end
   endtask
 
+  // Software after a stop in the forward write: the write may have reached the core before the
+  // uplink clear or after it, and only in the first case is the login held again
+  task automatic rewrite_if_held(int uplink, int login);
+    logic [31:0] held;
+    #2000;
+    cfg_read(16'h0100, held);
+    if (held[login % 32] === 1'b1) begin
+      model.held[login] = 1;
+      write_forward(login, forward_entry(login, uplink));
+    end
+  endtask
+
+  // The transmitter waits for the same fill of the transmit FIFO wherever a frame lies in it.
+  // Right after the clear, 40-word frames are timed from their EOF beat on srv_in to their SOF on
+  // the uplink, alternately with the SOF in the last entry before the pointers wrap (entry 95)
+  // and at entry 39, with other frames in between to place them. The scheduler's passes
+  // add up to 6 core cycles at random, so the least latency of each set is compared, with the
+  // other uplink down so that it takes no passes.
+  task automatic transmit_start(int uplink, int login);
+    realtime latency;
+    realtime least[2];
+    int delivered;
+    fabric[1 - uplink].fail_link = 1;
+    `WAIT_UNTIL(!fabric[1 - uplink].active, 20000, "other uplink down")
+    least[0] = 1.0e9;
+    least[1] = 1.0e9;
+    send_up(login, 15);
+    send_up(login, 40);
+    send_up(login, 40);
+    wait_quiet(20000, "transmit start");
+    for (int i = 0; i < 12; i++) begin
+      #($urandom_range(900, 700));
+      delivered = fabric[uplink].frames_delivered;
+      send_up(login, 40);
+      `WAIT_COUNT(fabric[uplink].frames_delivered, delivered + 1, 20000, "frame for the transmit start")
+      latency = ((uplink == 0) ? fabric0.up_sof_time : fabric1.up_sof_time) - in_eof_time;
+      if (latency < least[i % 2])
+        least[i % 2] = latency;
+      if (i % 2 == 1)
+        send_up(login, 16);
+      wait_quiet(20000, "transmit start");
+    end
+    $display("uplink %0d: least latency of a 40-word frame from EOF on srv_in to SOF %0.1f ns with its SOF at the wrap of the transmit FIFO, %0.1f ns elsewhere",
+             uplink, least[0], least[1]);
+    if (least[0] - least[1] > 4 * core_period || least[1] - least[0] > 4 * core_period)
+      tb_error($sformatf("uplink %0d: transmit start %0.1f ns with the SOF at the FIFO wrap against %0.1f ns elsewhere",
+                         uplink, least[0], least[1]));
+    fabric[1 - uplink].fail_link = 0;
+    rewrite_held(2'b01 << (1 - uplink));
+    wait_link(1 - uplink, 20000);
+  endtask
+
+  // Bring uplink u to one point, and check at the stop that it is there
+  task automatic reach_point(int u, int point, int login);
+    logic [31:0] value;
+    logic [31:0] held;
+    int delivered;
+    int sent;
+    case (point)
+      0, 1: begin
+        #200;
+        point_check(u, point, !fabric[u].sending && !fabric[u].receiving && model.pending_up(1) == 0 &&
+                    model.pending_down(1) == 0, "a frame is under way");
+      end
+      2, 3, 4, 5: begin
+        send_down(u, login, 150);
+        if (point == 2)
+          wait_send_index(u, 2, 7);
+        else if (point == 4)
+          wait_send_index(u, 149, 149);
+        else
+          wait_send_index(u, 40, 100);
+        point_check(u, point, fabric[u].sending && fabric[u].send_index >= ((point == 2) ? 2 : (point == 4) ? 149 : 40) &&
+                    fabric[u].send_index <= ((point == 2) ? 7 : (point == 4) ? 149 : 100),
+                    $sformatf("fabric sending %0d, word %0d", fabric[u].sending, fabric[u].send_index));
+      end
+      6, 7, 8, 9: begin
+        send_up(login, 150);
+        if (point == 6)
+          wait_received(u, 2, 7);
+        else if (point == 8)
+          wait_received(u, 148, 149);
+        else
+          wait_received(u, 40, 100);
+        point_check(u, point, fabric[u].receiving && fabric[u].received_words >= ((point == 6) ? 2 : (point == 8) ? 148 : 40) &&
+                    fabric[u].received_words <= ((point == 6) ? 7 : (point == 8) ? 149 : 100),
+                    $sformatf("fabric receiving %0d, word %0d", fabric[u].receiving, fabric[u].received_words));
+      end
+      10, 11: begin
+        send_down(u, login, 300);
+        send_up(login, 300);
+        poll_start = $realtime;
+        rx_edge(u);
+        while (!(fabric[u].sending && fabric[u].receiving && fabric[u].send_index > 40 && fabric[u].received_words > 40 &&
+                 fabric[u].send_index < 250 && fabric[u].received_words < 250) && $realtime - poll_start < 40000)
+          rx_edge(u);
+        point_check(u, point, fabric[u].sending && fabric[u].receiving && fabric[u].send_index > 40 &&
+                    fabric[u].received_words > 40, "frames not on the wire both ways");
+      end
+      12, 13: begin
+        fabric[u].hold_rrdy = 1;
+        delivered = fabric[u].frames_delivered;
+        send_up(login, 20);
+        `WAIT_COUNT(fabric[u].frames_delivered, delivered + 1, 20000, "frame spending the transmit credit")
+        send_up(login, 20);
+        #3000;
+        cfg_read(16'h000C, value);
+        point_check(u, point, value[8 * u + 8 +: 8] == 8'd0 && model.login_queue[login].size() == 1 && !fabric[u].receiving &&
+                    fabric[u].frames_delivered == delivered + 1,
+                    $sformatf("STATUS %08h, %0d frames queued", value, model.login_queue[login].size()));
+      end
+      14, 15: begin
+        send_up(login, 537);
+        wait_received(u, 20, 100);
+        sent = fabric[u].frames_sent;
+        send_down(u, login, 20);
+        `WAIT_UNTIL(fabric[u].frames_sent > sent && model.down_queue[u].size() == 0, 20000, "downstream frame through srv_out")
+        point_check(u, point, fabric[u].receiving && fabric[u].received_words < 500 && fabric[u].fabric_credit == 0 &&
+                    !fabric[u].sending, $sformatf("receiving %0d at word %0d, fabric credit %0d", fabric[u].receiving,
+                    fabric[u].received_words, fabric[u].fabric_credit));
+      end
+      16: begin
+        send_up(login, 537);
+        wait_received(u, 20, 100);
+        remap(login);
+        send_up(login, 30);
+        cfg_read(16'h0100, held);
+        cfg_read(16'h0120, value);
+        point_check(u, point, held_bit(held, login) && !held_bit(value, login) && fabric[u].receiving,
+                    $sformatf("HELD0 %08h, DRAINED0 %08h, receiving %0d", held, value, fabric[u].receiving));
+      end
+      17, 18, 19: begin
+        remap(login);
+        send_up(login, (point == 19) ? 150 : 30);
+        send_up(login, 30);
+        wait_drained(login);
+        `WAIT_UNTIL(queued_in_frames() == 0, 20000, "held frames taken on srv_in")
+        cfg_read(16'h0100, held);
+        cfg_read(16'h0120, value);
+        point_check(u, point, held_bit(held, login) && held_bit(value, login) && model.login_queue[login].size() == 2,
+                    $sformatf("HELD0 %08h, DRAINED0 %08h, %0d frames queued", held, value, model.login_queue[login].size()));
+        if (point == 19) begin
+          write_forward(login, forward_entry(login, u));
+          wait_received(u, 40, 100);
+          cfg_read(16'h0100, held);
+          point_check(u, point, !held_bit(held, login) && fabric[u].receiving && fabric[u].received_words < 140,
+                      $sformatf("HELD0 %08h, receiving %0d at word %0d", held, fabric[u].receiving, fabric[u].received_words));
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
   task automatic run_restart();
     logic [31:0] lost_before;
     logic [31:0] lost_after;
-    int kind;
     int login;
     int delivered;
     configure(2);
     wait_link(0, 20000);
     wait_link(1, 20000);
-    for (int event_index = 0; event_index < 40; event_index++) begin
+    fabric0.strict_clear = 1;
+    fabric1.strict_clear = 1;
+    for (int event_index = 0; event_index < 2 * RESTART_POINTS; event_index++) begin
       int u;
+      int point;
       u = event_index % 2;
+      point = event_index / 2;
       login = (u == 0) ? 0 : 8;
-      kind = (event_index / 2) % 3;
-      if (kind == 2)
-        wait_quiet(40000, "before an idle stop");
-      cfg_read(16'h0070, lost_before);
-      // the 64-cycle bound needs buffer room, so the other uplink's downstream traffic pauses
+
+      // the other uplink's downstream traffic pauses, so the buffer has room at the restart
       fabric[1 - u].pause_send = 1;
-      `WAIT_UNTIL(!fabric[1 - u].sending, 40000, "frame of the other uplink sent")
-      $display("%0.0f ns: restart event %0d, uplink %0d, %s", $realtime, event_index, u,
-               (kind == 0) ? "mid-frame" : (kind == 1) ? "mid-remap" : "idle");
-      if (kind == 0) begin
-        // mid-frame: frames on the wire both ways
-        send_down(u, login, 150);
-        send_up(login, 150);
-        poll_start = $realtime;
-        while (!(fabric[u].sending && fabric[u].receiving) && $realtime - poll_start < 20000)
-          #20;
-        #($urandom_range(1500, 50));
-      end else if (kind == 1) begin
-        // mid-remap: a software hold that is not yet released
-        send_up(login, 60);
-        send_up(login, 60);
-        remap(login);
-        #($urandom_range(800, 100));
+      wait_quiet(40000, "before a restart point");
+      cfg_read(16'h0070, lost_before);
+      if (short_stop(point))
+        $display("%0.0f ns: restart point %0d of uplink %0d, %s, short stop", $realtime, point, u, point_name(point));
+      else
+        $display("%0.0f ns: restart point %0d of uplink %0d, %s, long stop", $realtime, point, u, point_name(point));
+      reach_point(u, point, login);
+
+      // the forward write stop: the write is in flight, address taken and no response yet
+      if (point == 18) begin
+        fork
+          write_forward(login, forward_entry(login, u));
+          begin
+            @(posedge clk_cfg);
+            while (!(cfg_awvalid && cfg_awready) && !cfg_bvalid)
+              @(posedge clk_cfg);
+            #1;
+            point_check(u, point, !cfg_bvalid, "write answered before its address was seen taken");
+            model.held[login] = 0;
+            stop_receive_clock(u, short_stop(point));
+          end
+        join
+      end else begin
+        stop_receive_clock(u, short_stop(point));
       end
-      stop_clock_drained(u, $urandom_range(800, 400));
-      rewrite_held(2'b01 << u);
+
+      if (point == 18)
+        rewrite_if_held(u, login);
+      else
+        rewrite_held(2'b01 << u);
       wait_link(u, 20000);
+      fabric[u].hold_rrdy = 0;
+      if (point == 1)
+        transmit_start(u, login);
       fabric[1 - u].pause_send = 0;
-      if (kind == 2) begin
-        wait_quiet(40000, "after an idle stop");
-        cfg_read(16'h0070, lost_after);
-        if (lost_after != lost_before)
-          tb_error($sformatf("FRAMES_LOST rose from %0d to %0d over an idle clock stop", lost_before, lost_after));
-      end
-      // the uplink passes frames again
+
+      // the uplink passes frames again, and the held frames are all delivered
       delivered = fabric[u].frames_delivered;
       send_up(login, 20);
       send_down(u, login, 20);
-      `WAIT_COUNT(fabric[u].frames_delivered, delivered + 1, 40000, $sformatf("upstream frames on uplink %0d after restart %0d", u, event_index))
+      `WAIT_COUNT(fabric[u].frames_delivered, delivered + 1, 40000, $sformatf("upstream frames on uplink %0d after restart point %0d", u, point))
+      wait_quiet(40000, "after a restart");
       cfg_read(16'h0070, lost_after);
       if (lost_after - lost_before > 1)
         tb_error($sformatf("%0d frames written off at one clock stop, at most one is in flight", lost_after - lost_before));
+      if (!upstream_in_flight(point) && lost_after != lost_before)
+        tb_error($sformatf("FRAMES_LOST rose from %0d to %0d over a stop with no upstream frame taken", lost_before, lost_after));
     end
     wait_quiet(40000, "restart end");
     wait_released(20000);

@@ -1,0 +1,241 @@
+Verification of npv_gateway
+===========================
+
+The gateway is verified at its ports. The self-checking testbench ``npv_gateway_tb`` drives the server stream, two fabric ports with their PCS and the AXI4-Lite master, and compares everything that leaves the gateway with the transaction-level reference model, which was written from *Interface of npv_gateway*. Every frame carries a tag in header word 5, so the model finds it again at the far side and checks its rewritten S_ID or D_ID, its regenerated CRC, its order within its login or uplink, and whether it was allowed to be lost. The sign-off command runs the bench on the RTL and on the netlists, measures coverage and draws mutants. The restart run is repeated in Icarus Verilog, so that unknown values are seen.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - ``frame_cycles``, D_ID latency, sustained downstream rate, mixed frames with stalls, back-to-back upstream frames of many lengths, counters, the idle tail for power
+   * - ``restart``
+     - 20 stops of each receive clock at the points listed below, and the transmit start at the wrap of the transmit FIFO
+   * - ``remap``
+     - software remaps, drains, discards at egress, uplink loss during a remap
+   * - ``resets``
+     - each reset alone in mid-traffic, and an access in the first cycle after each
+   * - ``errors``
+     - CRC, login, port and format errors both ways, refused writes
+   * - ``stalls``
+     - a stalled ``srv_out`` at link-up, a full buffer, late link active, over-long frames
+   * - ``registers``
+     - every register and table entry, requests that meet, every login through holds and moves
+
+Clock restart
+-------------
+
+An uplink must pass frames again within 64 of its own cycles after its receive clock restarts, with no held frame lost or reordered and no unknown output. The gateway's part of that is given in *Interface of npv_gateway*, section "Uplink operation": ``upN_tx_link_reset`` falls within 64 cycles of the restarted clock, provided the downstream buffer has room, and frames flow once the PCS raises link active. The fabric model counts the receive cycles from the first edge after the restart to the fall of the link reset, and fails the run past 64. Before each stop the other uplink's downstream traffic is paused until its frames have left the buffer, because the release waits for room.
+
+The clock monitor declares a clock lost after 8 core cycles (96 ns) without a toggle. A short stop leaves 61 ns between two receive edges and stays inside that window, so the gateway sees nothing until the PCS, which drops link active on loss of signal, shows it link active low after the restart. A long stop lasts 400 to 800 ns and the monitor takes the uplink down while the clock is stopped. The fabric model checks which of the two happened: the link reset must rise during a long stop and must not rise during a short one.
+
+At each stop the model writes off only what can be in flight: the downstream frame being sent, a downstream frame whose EOF was sent less than 4 receive cycles before the stop (it is still in the receive pipeline), and the oldest queued upstream frame of the uplink's login if that frame is on the wire or the gateway still has credit to take it while the login is not held. Every other frame, and every held frame, must arrive in order. With one transmit credit, an uplink never has more than one upstream frame taken and not yet sent.
+
+Stop points
+~~~~~~~~~~~
+
+Each uplink is stopped at the 20 points below, uplink 0 and uplink 1 in turn, with login 0 on uplink 0 and login 8 on uplink 1. Before the stop the bench checks at the ports that the point has been reached, from the fabric model's word counts, ``STATUS``, ``HELD0``, ``DRAINED0`` and the AXI handshake, and fails the run if it has not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 7 42 26
+
+   * - Point
+     - In flight
+     - Stop
+     - Checked at the stop
+     - May be written off
+   * - 0
+     - nothing
+     - short
+     - no frame on either wire, nothing queued
+     - nothing
+   * - 1
+     - nothing
+     - long
+     - as point 0
+     - nothing
+   * - 2
+     - downstream SOF and header
+     - long
+     - the fabric has sent words 2 to 7 of a 150-word frame
+     - that frame, which leaves ``srv_out`` with EOFa
+   * - 3
+     - downstream payload
+     - long
+     - the fabric has sent words 40 to 100
+     - that frame
+   * - 4
+     - downstream CRC
+     - long
+     - the fabric has sent the CRC word and not the EOF
+     - that frame
+   * - 5
+     - downstream payload
+     - short
+     - as point 3
+     - that frame
+   * - 6
+     - upstream SOF and header
+     - long
+     - the fabric has received words 2 to 7 of a 150-word frame
+     - that frame
+   * - 7
+     - upstream payload
+     - long
+     - the fabric has received words 40 to 100
+     - that frame
+   * - 8
+     - upstream CRC
+     - long
+     - the fabric has received 148 or 149 words
+     - that frame, which the PCS drops if its EOF comes after the loss
+   * - 9
+     - upstream payload
+     - short
+     - as point 7
+     - that frame
+   * - 10
+     - both directions
+     - long
+     - 300-word frames on both wires, each between words 40 and 250
+     - both frames
+   * - 11
+     - both directions
+     - short
+     - as point 10
+     - both frames
+   * - 12
+     - transmit credit exhausted
+     - long
+     - one frame delivered with its R_RDY withheld, ``STATUS`` shows a transmit credit of 0, a second frame queued
+     - nothing
+   * - 13
+     - transmit credit exhausted
+     - short
+     - as point 12
+     - nothing
+   * - 14
+     - R_RDY owed
+     - long
+     - a 537-word upstream frame on the wire short of word 500, a 20-word downstream frame through ``srv_out`` whose R_RDY has not come back (fabric credit 0)
+     - the upstream frame; the owed R_RDY is cancelled
+   * - 15
+     - R_RDY owed
+     - short
+     - as point 14
+     - as point 14
+   * - 16
+     - remap hold, drain under way
+     - long
+     - ``REMAP`` written while a 537-word frame of the login is on the wire, ``HELD0`` set and ``DRAINED0`` clear for the login, a 30-word frame queued behind the hold
+     - the frame on the wire
+   * - 17
+     - remap drained
+     - short
+     - ``HELD0`` and ``DRAINED0`` set, two frames queued
+     - nothing
+   * - 18
+     - remap forward write
+     - long
+     - as point 17, and the new forward entry's write has had its address taken and no response
+     - the first queued frame, because the write may release the login before the clear
+   * - 19
+     - remap release
+     - short
+     - entry written and ``HELD0`` clear, the first of two held frames (150 words) on the wire at words 40 to 100
+     - that frame
+
+After every stop the bench writes the login's forward entry once the clear has held it (at point 18 only if the login is still held, since the write may have reached the core before the clear or after it), waits for the link, and sends one frame each way. The run then checks that every frame that may not be lost has arrived in order, that ``FRAMES_LOST`` has risen by at most one, and by none at points 0 to 5, 12, 13 and 17, where no upstream frame was taken.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+The bench and its model use classes and queues that Icarus cannot compile, so ``tb/restart_four_state_tb.v`` repeats the restart run in plain Verilog with a reduced reference. Frames there are numbered by a tag in header word 5 and every word follows from the tag. The bench keeps the order of each uplink's frames both ways, checks the rewritten S_ID, D_ID and CRC of every word, applies the same write-off rule, the same PCS behaviour, the same 64-cycle bound and the same checks at each point. It leaves out the transmit start case and the counter comparison of ``check_counters``, and keeps the ``FRAMES_LOST`` checks. Every output is checked for an unknown or floating bit at each edge of its own clock, from three edges after its domain's reset is released to the end. Data outputs are included whether or not they are valid.
+
+``scripts/restart_four_state.sh`` builds it with the kit's cell models (``-DFUNCTIONAL -DUNIT_DELAY=#1``, so only flops and latches have a delay) and the OpenRAM SRAM models. With ``--netlist`` it runs a gate-level netlist, and wraps one whose bus ports were split into bits so that the bench binds to it. With ``--case`` it applies a patch from ``tests/cases/`` to a copy of the RTL. ``--points`` takes a mask of stop points (bit p for point p). It prints one ``PASS`` or ``FAIL`` line and exits non-zero on failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Stops
+     - Result
+     - Run time
+   * - RTL of commit d3002d1
+     - 40
+     - PASS, 337,845 output samples known, 60 upstream and 54 downstream frames in order, link reset released within 25 receive cycles
+     - 9 s, 17 s with the build
+   * - ``1_synth.v`` of route-1 (flow commit db5ce15), bits wrapped
+     - 40
+     - PASS, 337,773 output samples known, the same frames
+     - 32 s, 35 s with the build
+   * - ``final.v`` of route-1, bits wrapped
+     - 40
+     - FAIL: every frame passes, but ``scan_out`` is unknown in 7,201 samples up to 86.8 us
+     - 65 s, 70 s with the build
+   * - RTL with ``restart_unreset_link_request.patch``, point 0 only
+     - 2
+     - FAIL as it must: ``up0_tx_link_reset`` and ``up1_tx_link_reset`` unknown from 492.4 ns
+     - 9 s with the build
+
+Run times are on the project machine with the flow running beside, one thread. The failure on ``final.v`` is in the design, not the bench. After stitching, each ``scan_out`` bit is the output of its chain's last flop, and 17 of the 24 chains end on flops without a reset, most of them transmit and receive FIFO storage (for example ``uplink0.tx_fifo.rows[12].word[3]`` on chain 2). Those bits stay unknown until the row is written. *Interface of npv_gateway*, section "Resets", promises a known ``scan_out`` after any reset, and the self-checking bench expects it low in functional mode, which no stitched netlist will give. Either the chains end on reset flops or the interface and the bench's check change. The bus-port netlist of the next synthesis has not been run.
+
+Mutants
+-------
+
+The mutants check draws 30 mutants over all modules and 20 in control logic. Three survived the bench of commit 57b952d (28 of 30 and 19 of 20 caught). One is now caught by a directed case, and the other two change no output under the specified clocks, as shown below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Mutant
+     - Effect
+     - Answer
+   * - 10, ``async_fifo`` of ``uplink0.tx_fifo``: bit 4 of ``read_level`` stuck at 1 when the pointers have wrapped
+     - With the pointers wrapped and fewer than 16 words visible, the level reads 16 too high, so the transmitter starts a frame before 9 of its words are in the FIFO
+     - caught by the transmit start case of the restart run
+   * - 21, ``upstream_buffer``: ``read_pair`` without reset
+     - none
+     - equivalent, see below
+   * - 109, ``uplink_tx``: ``~in_frame`` dropped from ``send_rrdy``
+     - an R_RDY instead of IDLE inside a frame whose words have run out
+     - equivalent under the specified clocks, see below
+
+Transmit start at the FIFO wrap. Right after the clear at restart point 1, with the other uplink down so that the scheduler serves one uplink, 40-word frames are placed alternately with their SOF in the last FIFO entry before the pointers wrap (entry 95 of 96) and at entry 39, six of each. Each is timed from its EOF beat on ``srv_in`` to its SOF on the uplink. The scheduler's free-running passes add up to 6 core cycles to that time at random, so the least time of each set is compared, and the run fails if they differ by more than 4 core cycles. On the RTL the least times are 413.4 and 409.3 ns on uplink 0 and 419.1 and 415.0 ns on uplink 1. With mutant 10 uplink 0 gives 321.4 ns at the wrap against 405.6 ns.
+
+Mutant 21 is equivalent. ``read_pair`` only delays ``read_address[9]`` by two cycles to select the pair whose data is returned. ``core_rst_n`` comes from a ``reset_sync`` and is released by its second flop, so every reset holds ``core_rst_n`` low over at least two rising edges of ``clk_core``, and the clock has no gate. Both egresses are held in reset as long, so their ``read_page`` and ``read_word`` are 0 and neither requests a read, and ``read_address`` is 0. The unreset flop therefore holds 0 in both bits at every release, as the reset one does, and the two evolve alike from there. Between the assertion and the second edge they can differ, but ``read_data`` is taken only into the egress read-ahead by ``fifo_push``, which is 0 while the egresses are in reset. In scan mode ``reset_sync`` holds the reset off, and the two flops are the same register.
+
+Mutant 109 is equivalent under the specified clocks. ``send_rrdy`` without ``~in_frame`` differs from the original only when ``in_frame`` and ``release_seen`` are set, the transmit FIFO is empty and an R_RDY is pending. The state register gives ``in_frame`` priority over ``send_rrdy``, so only the output word can change. The FIFO is never empty inside a frame:
+
+1. A frame starts only with at least 9 words visible in the FIFO (``START_LEVEL``).
+2. Once its SOF is written, ``up_egress`` writes the frame's words one per core cycle until the FIFO is full or the uplink goes down. It keeps four bus words (eight words) read ahead, needs one read every two cycles, and gets at least every other grant of the shared read port, so a page-return wait of a cycle or two does not stop it.
+3. A word every 12.0 ns against one every 18.82 ns read, with the same crossing delay for every word, keeps the visible count from falling below its value at the start.
+4. When the uplink goes down, ``up`` falls and ``request`` rises at the same core edge. The last word's write pointer and ``link_release`` therefore cross through two-flop synchronizers of the same depth, and ``release_seen`` falls no later than the transmitter could reach the end of what was written. ``rst_up_tx_n``, the core reset and the transmit hold reset ``uplink_tx`` and clear ``in_frame`` at once.
+
+The mutants check treats the clocks as free inputs, and with ``clk_up_tx`` faster than the core writes the FIFO does run dry, so it cannot prove this. In silicon a synchronizer may resolve one cycle later for the pointer than for ``link_release``, which is what the start level of 9 covers. Neither mutant is removed from the count, so both remain survivors of the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - All modules
+     - Control logic
+   * - Commit 57b952d
+     - 28 of 30
+     - 19 of 20
+   * - With the transmit start case
+     - 29 of 30
+     - 19 of 20
+
+The mutant figures come from ``signoff run --only mutants`` on the RTL of commit d3002d1 with the default draw. With the bench of this page, lock, design, bench and coverage pass, with 99.13% of lines and 98.72% of branches covered.
+
+What was not run
+----------------
+
+The sign-off gate simulation of the self-checking bench has not been run on either netlist, because it needs bus ports. The four-state run has not been made on the bus-port netlist of the next synthesis, nor on a netlist with scan chains other than route-1's.
