@@ -45,7 +45,7 @@ check_log = ! grep -E 'STA-03(49|50|66)|not found' $(1)
 
 .PHONY: all ci macros synth units floorplan pdn scan place congestion summary picture check-floorplan check-floorplan-fails clean
 
-all: place congestion picture gds
+all: place congestion picture gds pictures
 ci: place congestion picture check-floorplan check-floorplan-fails
 
 macros: $(MACRO_DIR)/done

@@ -9,11 +9,13 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 # Wall time and peak memory of a stage, for the run record
 timed = /usr/bin/time -f '$(1) %e s %M kB' -a -o $(REPORTS)/stage_times.txt
 
-.PHONY: cts grt route final gds route-summary clock-report reset-report clock-report-fails reset-report-fails
+.PHONY: cts grt route antenna eco final gds route-summary clock-report reset-report clock-report-fails reset-report-fails handshake-skew
 
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_grt.odb
 route: $(BUILD)/5_route.odb
+antenna: $(BUILD)/5_antenna.odb
+eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -23,14 +25,20 @@ gds: $(BUILD)/final.gds
 # in place of the stock tree (runs/06_clock_trunk.rst)
 CTS_SCRIPT ?= cts.tcl
 
-$(BUILD)/4_cts.odb: $(call hash,$(BUILD)/3_place.odb scripts/$(CTS_SCRIPT) scripts/cts_repair.tcl $(STAGE_HELPERS) $(SDC_FILES))
+$(BUILD)/4_cts.odb: $(call hash,$(BUILD)/3_place.odb scripts/$(CTS_SCRIPT) scripts/split_gates.tcl scripts/cts_repair.tcl $(STAGE_HELPERS) $(SDC_FILES))
 	$(RUN) IN=$(BUILD)/3_place.odb OUT=$(BUILD)/4_cts_tree.odb SDC=$(SDC) $(call timed,4_cts_tree) $(OPENROAD) $(FLOW_DIR)/scripts/$(CTS_SCRIPT) 2>&1 | tee $(LOGS)/4_cts_tree.log
 	$(RUN) IN=$(BUILD)/4_cts_tree.odb OUT=$(BUILD)/4_cts_slow.odb SDC=$(SDC) CORNER=slow $(call timed,4_cts_slow) \
 	    $(OPENROAD) $(FLOW_DIR)/scripts/cts_repair.tcl 2>&1 | tee $(LOGS)/4_cts_slow.log
-	$(RUN) IN=$(BUILD)/4_cts_slow.odb OUT=$@ SDC=$(SDC) CORNER=fast $(call timed,4_cts_fast) \
+	$(RUN) IN=$(BUILD)/4_cts_slow.odb OUT=$(BUILD)/4_cts_fast.odb SDC=$(SDC) CORNER=fast $(call timed,4_cts_fast) \
 	    $(OPENROAD) $(FLOW_DIR)/scripts/cts_repair.tcl 2>&1 | tee $(LOGS)/4_cts_fast.log
+	$(RUN) IN=$(BUILD)/4_cts_fast.odb OUT=$(BUILD)/4_cts_shift_slow.odb SDC=constraints/scan_shift.sdc CORNER=slow $(call timed,4_cts_shift_slow) \
+	    $(OPENROAD) $(FLOW_DIR)/scripts/cts_repair.tcl 2>&1 | tee $(LOGS)/4_cts_shift_slow.log
+	$(RUN) IN=$(BUILD)/4_cts_shift_slow.odb OUT=$@ SDC=constraints/scan_shift.sdc CORNER=fast $(call timed,4_cts_shift_fast) \
+	    $(OPENROAD) $(FLOW_DIR)/scripts/cts_repair.tcl 2>&1 | tee $(LOGS)/4_cts_shift_fast.log
 	$(call check_log,$(LOGS)/4_cts_slow.log)
 	$(call check_log,$(LOGS)/4_cts_fast.log)
+	$(call check_log,$(LOGS)/4_cts_shift_slow.log)
+	$(call check_log,$(LOGS)/4_cts_shift_fast.log)
 	$(MAKE) -s $(addprefix -f ,$(MAKEFILE_LIST)) route-summary
 
 $(BUILD)/5_grt.odb: $(call hash,$(BUILD)/4_cts.odb scripts/global_route.tcl $(STAGE_HELPERS) $(SDC_FILES))
@@ -44,12 +52,25 @@ $(BUILD)/5_grt.odb: $(call hash,$(BUILD)/4_cts.odb scripts/global_route.tcl $(ST
 ALLOW_OVERFLOW ?= 0
 
 $(BUILD)/5_route.odb: $(call hash,$(BUILD)/5_grt.odb scripts/detail_route.tcl $(HELPERS))
-	test $(ALLOW_OVERFLOW) = 1 || ! grep 'GRT-0115' $(LOGS)/5_grt.log
-	$(RUN) IN=$(BUILD)/5_grt.odb OUT=$@ $(call timed,5_route) timeout 120m $(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl > $(LOGS)/5_route.log 2>&1
+	test $(ALLOW_OVERFLOW) = 1 || ! grep -E 'GRT-011[45]' $(LOGS)/5_grt.log
+	$(RUN) IN=$(BUILD)/5_grt.odb OUT=$@ $(call timed,5_route) timeout 150m $(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl > $(LOGS)/5_route.log 2>&1
 	$(MAKE) -s $(addprefix -f ,$(MAKEFILE_LIST)) route-summary
 
-$(BUILD)/final.odb: $(call hash,$(BUILD)/5_route.odb scripts/finish.tcl $(STAGE_HELPERS) $(SDC_FILES))
-	$(RUN) IN=$(BUILD)/5_route.odb OUT=$@ SDC=$(SDC) CORNER=slow $(call timed,final) \
+# Diodes on the routed design, then an incremental route, in rounds
+$(BUILD)/5_antenna.odb: $(call hash,$(BUILD)/5_route.odb scripts/antenna.tcl $(HELPERS))
+	$(RUN) IN=$(BUILD)/5_route.odb OUT=$@ $(call timed,5_antenna) timeout 90m $(OPENROAD) $(FLOW_DIR)/scripts/antenna.tcl > $(LOGS)/5_antenna.log 2>&1
+
+# Timing ECO on extracted parasitics, slow corner then fast
+$(BUILD)/5_eco.odb: $(call hash,$(BUILD)/5_antenna.odb scripts/eco.tcl $(STAGE_HELPERS) $(SDC_FILES))
+	$(RUN) IN=$(BUILD)/5_antenna.odb OUT=$(BUILD)/5_eco_slow.odb SDC=$(SDC) CORNER=slow $(call timed,5_eco_slow) \
+	    timeout 90m $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl > $(LOGS)/5_eco_slow.log 2>&1
+	$(RUN) IN=$(BUILD)/5_eco_slow.odb OUT=$@ SDC=$(SDC) CORNER=fast $(call timed,5_eco_fast) \
+	    timeout 90m $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl > $(LOGS)/5_eco_fast.log 2>&1
+	$(call check_log,$(LOGS)/5_eco_slow.log)
+	$(call check_log,$(LOGS)/5_eco_fast.log)
+
+$(BUILD)/final.odb: $(call hash,$(BUILD)/5_eco.odb scripts/finish.tcl $(STAGE_HELPERS) $(SDC_FILES))
+	$(RUN) IN=$(BUILD)/5_eco.odb OUT=$@ SDC=$(SDC) CORNER=slow $(call timed,final) \
 	    $(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl 2>&1 | tee $(LOGS)/final.log
 	$(RUN) IN=$@ OUT=$@ SDC=$(SDC) CORNER=fast $(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl 2>&1 | tee $(LOGS)/final_fast.log
 	$(call check_log,$(LOGS)/final.log)
@@ -100,7 +121,7 @@ clock-report: $(REPORT_ODB)
 	done; test -z "$$failed"
 
 reset-report: $(REPORT_ODB)
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	    $(RUN) ODB=$(REPORT_ODB) CORNER=$$corner REPORT=$(REPORTS)/reset_release_$$corner.txt \
 	        $(OPENROAD) $(ROOT)/scripts/reset_report.tcl > $(LOGS)/reset_release_$$corner.log 2>&1 || failed=1; \
 	    cat $(REPORTS)/reset_release_$$corner.txt; \
@@ -115,4 +136,45 @@ clock-report-fails: $(REPORT_ODB)
 reset-report-fails: $(REPORT_ODB)
 	! ($(RUN) ODB=$(REPORT_ODB) REPORT=$(REPORTS)/reset_case.txt CASE=$(ROOT)/tests/cases/reset_loaded_release.tcl \
 	    $(OPENROAD) $(ROOT)/scripts/reset_report.tcl) > $(LOGS)/reset_case.log 2>&1
-	grep -E '^core_reset_sync .* FAIL$$' $(REPORTS)/reset_case.txt
+	awk '$$1 == "core_reset_sync" && $$7 > $$8 && $$9 < 0 && $$NF == "FAIL" {found = 1} END {exit !found}' $(REPORTS)/reset_case.txt
+	! ($(RUN) ODB=$(REPORT_ODB) REPORT=$(REPORTS)/reset_case_unplaced.txt CASE=$(ROOT)/tests/cases/reset_unplaced_flop.tcl \
+	    $(OPENROAD) $(ROOT)/scripts/reset_report.tcl) > $(LOGS)/reset_case_unplaced.log 2>&1
+	grep -E '^ungrouped +2 +FAIL$$' $(REPORTS)/reset_case_unplaced.txt
+
+# Skew of the cfg and core handshake fields against their strobe at every
+# corner, and the same check on a late field bit and on a cut one
+handshake-skew: $(REPORT_ODB)
+	for corner in slow fast typical; do \
+	    $(RUN) ODB=$(REPORT_ODB) CORNER=$$corner REPORT=$(REPORTS)/handshake_skew_$$corner.txt \
+	        $(OPENROAD) $(ROOT)/scripts/handshake_skew.tcl > $(LOGS)/handshake_skew_$$corner.log 2>&1 || failed=1; \
+	    cat $(REPORTS)/handshake_skew_$$corner.txt; \
+	done; test -z "$$failed"
+	! ($(RUN) ODB=$(REPORT_ODB) REPORT=$(REPORTS)/handshake_skew_late_bit.txt CASE=$(ROOT)/tests/cases/handshake_skew_late_bit.tcl \
+	    $(OPENROAD) $(ROOT)/scripts/handshake_skew.tcl) > $(LOGS)/handshake_skew_late_bit.log 2>&1
+	grep -E '^request .* FAIL$$' $(REPORTS)/handshake_skew_late_bit.txt
+	! ($(RUN) ODB=$(REPORT_ODB) REPORT=$(REPORTS)/handshake_skew_cut_bit.txt CASE=$(ROOT)/tests/cases/handshake_skew_cut_bit.tcl \
+	    $(OPENROAD) $(ROOT)/scripts/handshake_skew.tcl) > $(LOGS)/handshake_skew_cut_bit.log 2>&1
+	grep -F 'Error: request: cfg_side.request_data[5] reaches no register on core' $(REPORTS)/handshake_skew_cut_bit.txt
+
+# Pictures of the routed design for the run records
+PICTURE_CAPTION = flow commit $$(git -C $(ROOT) rev-parse --short HEAD)
+
+.PHONY: pictures
+
+pictures: $(REPORTS)/route_layout.png $(REPORTS)/clock_trees.png $(REPORTS)/grt_congestion.png $(REPORTS)/route_units.png
+
+$(REPORTS)/route_layout.png: $(call hash,$(BUILD)/final.gds $(BUILD)/final.odb scripts/picture_layout.py scripts/picture_canvas.py)
+	$(RUN) IN=$(BUILD)/final.odb GDS=$(BUILD)/final.gds OUT=$@ CAPTION="final.gds, $(PICTURE_CAPTION)" \
+	    $(OPENROAD) -python -threads 1 $(FLOW_DIR)/scripts/picture_layout.py
+
+$(REPORTS)/clock_trees.png: $(call hash,$(BUILD)/final.odb scripts/picture_clocks.py scripts/picture_canvas.py)
+	$(RUN) IN=$(BUILD)/final.odb OUT=$@ CAPTION="final.odb, $(PICTURE_CAPTION)" \
+	    $(OPENROAD) -python -threads 1 $(FLOW_DIR)/scripts/picture_clocks.py
+
+$(REPORTS)/grt_congestion.png: $(call hash,$(BUILD)/5_grt.odb scripts/picture_congestion.py scripts/picture_canvas.py)
+	$(RUN) IN=$(BUILD)/5_grt.odb OUT=$@ CAPTION="5_grt.odb, $(PICTURE_CAPTION)" \
+	    $(OPENROAD) -python -threads 1 $(FLOW_DIR)/scripts/picture_congestion.py
+
+$(REPORTS)/route_units.png: $(call hash,$(BUILD)/final.odb scripts/picture_units.py scripts/picture_canvas.py)
+	$(RUN) IN=$(BUILD)/final.odb OUT=$@ CAPTION="final.odb, $(PICTURE_CAPTION)" \
+	    $(OPENROAD) -python -threads 1 $(FLOW_DIR)/scripts/picture_units.py

@@ -15,7 +15,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_routed
 } else {
     estimate_parasitics -placement
 }

@@ -132,3 +132,16 @@ proc place_root_muxes {} {
     }
     return $muxes
 }
+
+# Routed parasitics with the PDK's rules for the session's corner. The
+# timer sees none of what extract_parasitics finds until it is read back
+# as SPEF, so the SPEF goes through a file beside the reports.
+proc extract_routed {} {
+    global corner
+    set rules [dict get {slow max fast min} $corner]
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+    set spef $::env(REPORT_DIR)/extracted_[pid].spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+}

@@ -8,10 +8,13 @@ set reports $::env(REPORT_DIR)
 set_flow_dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-estimate_parasitics -placement
-report_slack_table $reports/cts_before_repair_$corner.txt "Clock tree built, before repair, placement parasitics"
+# Scan shift is repaired for hold alone: its setup has the 40 ns period
+set shift [string match *scan_shift* $::env(SDC)]
 
-if {$corner eq "slow"} {
+estimate_parasitics -placement
+report_slack_table $reports/cts_before_repair_[expr {$shift ? "scan_shift_" : ""}]$corner.txt "Clock tree built, before repair, placement parasitics"
+
+if {$corner eq "slow" && !$shift} {
     repair_design
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 8
 }
@@ -21,7 +24,7 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
-report_slack_table $reports/cts_timing_$corner.txt "After the clock tree and repair, placement parasitics, 5% derates (10% on the SRAMs)"
+report_slack_table $reports/cts_timing_[expr {$shift ? "scan_shift_" : ""}]$corner.txt "After the clock tree and repair, placement parasitics, 5% derates (10% on the SRAMs)"
 report_area $reports/cts_area.txt
 
 write_db $::env(OUT)

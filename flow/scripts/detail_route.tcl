@@ -6,6 +6,6 @@ read_db $::env(IN)
 set reports $::env(REPORT_DIR)
 
 set_routing_layers -signal met1-met4
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 3 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
 write_db $::env(OUT)

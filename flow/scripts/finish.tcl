@@ -25,5 +25,5 @@ if {$corner eq "slow"} {
     report_area $reports/final_area.txt
 }
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed
 report_slack_table $reports/final_timing_$corner.txt "Routed, extracted parasitics, 5% derates (10% on the SRAMs)"

@@ -1,0 +1,77 @@
+# Timing ECO on the routed design with extracted parasitics, one corner a
+# session: the slow corner repairs slew, capacitance, setup and hold, the
+# fast corner hold. New and resized cells are legalized with every other
+# cell locked, their nets lose their wires, and the router reroutes them.
+source $::env(FLOW_DIR)/scripts/corners.tcl
+
+set ::clock_tree_built 1
+load_corner $::env(IN)
+set reports $::env(REPORT_DIR)
+set_thread_count 12
+set_flow_dont_use
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+extract_routed
+report_slack_table $reports/eco_before_$corner.txt "Routed, before the ECO, extracted parasitics"
+
+# Cells as they stand, to find what the repair adds or resizes
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+if {$corner eq "slow"} {
+    repair_design
+    repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 8
+}
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+
+# The nets of every new or resized cell are routed again
+set nets {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets rerouted"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion_$corner.rpt
+detailed_route -output_drc $reports/eco_drc_$corner.rpt -verbose 1
+
+extract_routed
+report_slack_table $reports/eco_after_$corner.txt "Routed, after the ECO, extracted parasitics"
+set file [open $reports/eco_cells_$corner.txt w]
+puts $file "[llength $changed] new or resized cells, [dict size $nets] nets rerouted"
+close $file
+
+write_db $::env(OUT)

@@ -1,0 +1,41 @@
+Clock trees on the gated netlist
+================================
+
+Synthesis now puts a gate in front of every group of eight or more load-enable flops (commit 0f0eade), so 1,227 sinks hang on the five root muxes instead of 3,502. The tree stage (``flow/scripts/cts.tcl``) gained three steps around the stock builder: an entry buffer (``clkbuf_16``) beside each root mux, so that the mux drives no wire, optional splitting of gates by placement region (``flow/scripts/split_gates.tcl``), and delay cells on the scan clock's branch into each mux, so that the five trees' mid arrivals meet in shift mode without touching the functional insertion. Three tree variants were built on place-10's database and measured with ``scripts/clock_report.tcl`` (slow corner, placement parasitics, func mode).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Core (ns)
+     - up0_rx (ns)
+     - cfg (ns)
+     - Delay buffers added by the builder
+   * - cts-3
+     - stock builder, gates split by region (groups of 64 sinks within 500 um)
+     - 4.57 to 10.22, skew 5.65
+     - 2.79 to 7.21
+     - 1.95 to 3.12
+     - 414 (core 380)
+   * - cts-4
+     - as cts-3, but the nets below the entry buffers and every gate named with ``-clk_nets``
+     - 0.83 to 9.98, skew 9.15
+     - 1.78 to 4.37
+     - 0.95 to 2.34
+     - none
+   * - cts-5
+     - stock builder, no splitting (the flow's default), on place-12
+     - see the routed figures in the README
+     - 
+     - 
+     - 339 (core 307)
+
+The builder balances every gated branch against the slowest one by chains of ``clkbuf_16`` used as delay buffers (CTS-0033, CTS-0036). The slowest branches are gates whose flops lie far apart: its log lists gated nets with an average sink wire length of 2.1 to 2.8 mm, such as the capture flops of the upstream buffer's read data (``upstream_pages.macro_pair[1].low_half.capture_clk1``, 32 sinks, 2,541 um) and inferred gates with 53 to 95 sinks. One flop in cts-3 sat behind 35 delay buffers. Splitting the gates by region (cts-3) did not help, because the builder still found slow branches to balance against, and naming the nets (cts-4) removed the balancing but left 9 ns between the nearest and the furthest flop.
+
+In cts-5 the scan entry needed 4 to 8 delay cells on the branches into the cfg and uplink muxes, because the core tree's mid arrival was 10.1 ns against 3.4 to 7.2 ns for the others (``build/flow/reports/scan_entry.txt``).
+
+What this leaves
+----------------
+
+None of the three attempts meets 3.5 ns and 0.6 ns on core. Together with the hand-placed trunk of runs/06_clock_trunk.rst (6.2 to 8.4 ns) they show the cause. The gated groups that the RTL and synthesis form spread over up to 2.8 mm, so some branch is always slow, and any tree that balances against it is late everywhere. The fix lies in placement rather than in the builder: each gate's flops must be kept in one region (region constraints on the capture flops beside their macro and on each inferred group), after which the split gates of cts-3 have branches of equal depth to balance. That has not been run.
