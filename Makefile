@@ -1,5 +1,6 @@
 # npv_gateway: top-level targets
 SIGNOFF_CONFIG := signoff/npv_gateway.toml
+.DELETE_ON_ERROR:
 DOCS := $(filter-out doc/index.rst,$(wildcard doc/*.rst)) model/README.rst $(wildcard runs/*.rst)
 
 .PHONY: ci bench flow-ci early docs model place four-state restart restart-netlist scan-shift idle-power utilization signoff clean
@@ -66,14 +67,60 @@ utilization:
 	openroad -no_init -exit -threads 1 scripts/utilization.tcl
 	CASE=tests/cases/utilization_wide_die.tcl openroad -no_init -exit -threads 1 scripts/utilization.tcl | grep -q 'FAIL starting_utilization'
 
+# Hand-off views of the final database, and their check, seen to fail on a
+# swapped pin pair, a renamed pin and a shifted timing arc
+FINAL ?= build/flow
+HANDOFF ?= build/handoff
+HANDOFF_CHECKS ?= build/handoff_check
+CONSTRAINTS ?= constraints
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_ENV = FLOW_DIR=$(CURDIR)/flow MACRO_DIR=$(abspath $(FINAL)/macros)
+handoff_view = env $(HANDOFF_ENV) ODB=$(FINAL)/final.odb OUT=$(HANDOFF) $(1) \
+    openroad -no_init -exit flow/scripts/handoff.tcl > $(HANDOFF)/logs/$(2).log 2>&1
+HANDOFF_CHECK = env $(HANDOFF_ENV) $(PYTHON_EXE) scripts/handoff_check.py $(HANDOFF)
+
+.PHONY: handoff handoff-views
+
+handoff-views: $(addprefix $(HANDOFF)/npv_gateway,.gds .lef .v _pwr.v _func.sdc _scan_shift.sdc) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/npv_gateway_$(corner).spef $(HANDOFF)/npv_gateway_$(corner).lib)
+
+handoff: handoff-views
+	mkdir -p $(HANDOFF_CHECKS)
+	$(HANDOFF_CHECK) --work $(HANDOFF_CHECKS)/views
+	! $(HANDOFF_CHECK) --work $(HANDOFF_CHECKS)/swapped --case tests/cases/handoff_swapped_pins.sed npv_gateway.lef > $(HANDOFF_CHECKS)/swapped.log
+	grep -q 'GDS label srv_in_valid .* is on no LEF pin' $(HANDOFF_CHECKS)/swapped.log
+	! $(HANDOFF_CHECK) --work $(HANDOFF_CHECKS)/renamed --case tests/cases/handoff_renamed_pin.sed npv_gateway.lef > $(HANDOFF_CHECKS)/renamed.log
+	grep -q 'port srv_out_ready has no LEF pin' $(HANDOFF_CHECKS)/renamed.log
+	! $(HANDOFF_CHECK) --work $(HANDOFF_CHECKS)/shifted --case tests/cases/handoff_shifted_arc.sed npv_gateway_ss_100C_1v60.lib > $(HANDOFF_CHECKS)/shifted.log
+	grep -q 'setup srv_in_valid to core rise edge, rise: model 7\.' $(HANDOFF_CHECKS)/shifted.log
+
+$(HANDOFF)/npv_gateway.gds: $(FINAL)/final.gds
+	mkdir -p $(HANDOFF)/logs
+	cp $< $@
+
+$(HANDOFF)/npv_gateway.lef $(HANDOFF)/npv_gateway.v $(HANDOFF)/npv_gateway_pwr.v &: $(FINAL)/final.odb flow/scripts/handoff.tcl
+	mkdir -p $(HANDOFF)/logs
+	$(call handoff_view,VIEW=abstract,abstract)
+
+# One session a corner for parasitics and models, one a mode for constraints
+$(HANDOFF)/npv_gateway_%.spef: $(FINAL)/final.odb flow/scripts/handoff.tcl
+	mkdir -p $(HANDOFF)/logs
+	$(call handoff_view,VIEW=parasitics CORNER=$*,parasitics_$*)
+
+$(HANDOFF)/npv_gateway_%.sdc: $(CONSTRAINTS)/%.sdc $(CONSTRAINTS)/common.sdc $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/npv_gateway_$(corner).spef)
+	$(call handoff_view,VIEW=constraints SDC=$(CONSTRAINTS)/$*.sdc,constraints_$*)
+
+$(HANDOFF)/npv_gateway_%.lib: $(HANDOFF)/npv_gateway_%.spef $(HANDOFF)/npv_gateway_func.sdc
+	$(call handoff_view,VIEW=model CORNER=$*,model_$*)
+
 # Every check runs even when one before it fails
 signoff:
 	$(MAKE) -C flow all
 	failed=0; \
-	for target in four-state restart restart-netlist scan-shift idle-power utilization; do $(MAKE) $$target || failed=1; done; \
+	for target in four-state restart restart-netlist scan-shift idle-power utilization handoff; do $(MAKE) $$target || failed=1; done; \
 	for target in clock-report clock-report-fails reset-report reset-report-fails handshake-skew; do $(MAKE) -C flow $$target || failed=1; done; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full || failed=1; \
 	test $$failed = 0
 
 clean:
-	rm -rf build/flow build/signoff build/docs build/model
+	rm -rf build/flow build/signoff build/docs build/model build/handoff build/handoff_check

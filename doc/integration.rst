@@ -103,22 +103,42 @@ Test
 Hand-off views
 --------------
 
+``make handoff`` writes the views into ``build/handoff`` from the final database, one OpenROAD session per kind of view, and then checks them against each other and against flat timing of the same database.
+
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - the routed block, SRAMs included
-   * - LEF
-     - abstract with pins, met1 to met4 obstructions and met5 supply pins
-   * - Liberty
-     - timing model at the slow (ss, 1.60 V, 100 C), typical and fast corners, each written alone
-   * - Netlist
-     - Verilog of the routed block with scan stitched
-   * - SPEF
-     - parasitics for the max, nominal and min RC corners
-   * - SDC
-     - ``func`` and ``scan_shift``, with the clocks, port delays and crossing bounds
+     - Made by
+   * - ``npv_gateway.gds``
+     - the routed block with the kit's cell and SRAM layouts merged in
+     - a copy of the flow's final GDS
+   * - ``npv_gateway.lef``
+     - abstract: outline, signal pins on met2 (south) and met3 (west and east), ``VDD`` and ``VSS`` on the met5 straps, obstructions over li1 to met5
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``npv_gateway.v``
+     - netlist without supplies, fill or taps
+     - ``write_verilog``
+   * - ``npv_gateway_pwr.v``
+     - netlist with ``VDD``, ``VSS`` and every physical cell
+     - ``write_verilog -include_pwr_gnd``
+   * - ``npv_gateway_func.sdc``, ``npv_gateway_scan_shift.sdc``
+     - each mode's constraints with every query and procedure expanded
+     - ``write_sdc``, after the committed SDC is read with all three corners and their parasitics
+   * - ``npv_gateway_CORNER.spef``
+     - parasitics of the final routing at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - ``extract_parasitics`` with the PDK's max, nominal and min OpenRCX rules
+   * - ``npv_gateway_CORNER.lib``
+     - timing model of the functional mode at each corner
+     - ``write_timing_model``, one corner a session
 
-The SRAMs have a typical view only, so every timing arc of the Liberty model that passes through an SRAM is an estimate, derated by 10% in the block's sign-off. The views are written by the flow's last stages from the routed database. Those stages do not yet complete, because the block is not yet routed, so no view has been delivered so far (see the README for what is open).
+The SDC files read in plain OpenSTA with no helper and no path of the build machine. Each port budget counts from one register clock pin inside the block (``-reference_pin``), the register nearest the mean clock arrival at all three corners.
+
+The timing model gives, for each input, its setup and hold to the clock port of the registers it reaches, and for each output its clock to output from the clock port. Both include the block's own clock insertion from the port. The model is written from the SPEF of its corner and the functional SDC without its driving cells, so no driver delay is counted at the clock ports. A pin's capacitance in the model is that of the port's net inside the block, and a timer adds the outside load to it.
+
+The model carries no on-chip variation derate, because ``write_timing_model`` sets derates aside, so the chip must apply its own. The SRAM views are typical only, so any arc that ends or starts at an SRAM would be an estimate. The model holds only the latest clock to output, so a hold check at the neighbour that reads the model uses the late arrival and is optimistic. The earliest arrival must come from flat timing of the block.
+
+The hand-off check holds the model to flat timing of the hand-off netlist and SPEF at the same corner. Setup and hold must agree within 10 ps, because both sides come from the same netlist, parasitics and corner and differ by rounding alone. Clock to output must agree within 60 ps at the 10 fF boundary load, because the model drives the outside load through the output driver's table and leaves out the resistance of the wire from the driver to the pin. No port wire is longer than the block's half perimeter (5.3 mm), which is 5.3 kOhm in minimum-width met2 at the max RC corner, or 53 ps at 10 fF. The check also holds the LEF's pins to the GDS labels and to both netlists' ports, and the LEF's outline to the GDS. It was seen to fail on a swapped pin pair, a renamed pin and a shifted setup arc.
+
+The views and the check have been run only on route-1, the first routed database, with the constraints of that time: every part of the check passed, with differences of 0.0 ps for setup and hold and up to 37.7 ps for clock to output (model early) at ss_100C_1v60. No view of a signed-off database has been delivered (see the README for what is open).
