@@ -111,3 +111,8 @@ lock, size, design, bench, coverage, mutants, equiv, rtl, grid, macros, placemen
      - the tree work of runs/06_clock_trunk.rst
 
 The run wrote its figures to ``runs/signoff.csv``; the record check compares against that file from the next run on. Measured beside it with the project's own scripts on route-1: idle power 31.7 mW against 71.8 mW at full load (44.2%, limit 15%, typical corner, extracted parasitics), utilization 46.92% at the floorplan and 52.02% at the end, both outlines 3:2 within 0.5%.
+
+Correction
+----------
+
+The "extracted" figures of this record from the flow's finish stage, the clock report and the reset report (core setup +0.125 ns, the clock insertions of 2.30 to 5.40 ns, the removal miss of 0.066 ns) were taken with ``extract_parasitics`` alone, and the timer does not see what that command finds until it is written out and read back as SPEF. Read back, the core reset misses removal by 0.738 ns at ss_100C_1v60, which agrees with the sign-off run's -0.722 ns. The scripts now read the SPEF back. The sign-off run's own figures (signoff-1) were never affected.

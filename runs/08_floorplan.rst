@@ -50,10 +50,14 @@ Runs
      - 11d in the flow (commit of this record), run again
      - 1,533
      - -0.522
+   * - place-13
+     - as place-12, with the west 500 um of the south channel open to logic
+     - 1,091
+     - -0.898
 
 Moving the AXI4-Lite pins to the south-east drew the registers and the cfg logic into the corner beside the reverse table and the queue table, which overflowed by 26,839. Closing the south channel to logic moved the overflow to the west strip at the height of the channel between rows 1 and 2 (x 0 to 600 um, y 800 to 1,000 um), where the server output pins met. At 2 um apart the 90 ``srv_out`` pins took 180 um of edge. At 6 um they take 540 um and their wires spread over the strip, and the overflow fell to 1,533 with the worst path back within 5% of the period (``downstream.writing[1]`` into ``downstream.reserved_end[8]``, -0.522 ns, 25 cells). place-12 repeated it exactly in the flow.
 
 What remains
 ------------
 
-The 1,533 left are nearly all vertical, on met2 (1,121) and met4 (335), in the west strip at x 0 to 400 um and y 800 to 1,200 um, with the per-login vectors (``nonempty``, ``held``) and ``srv_out_data`` among the nets. A global route without overflow has not been reached on this floorplan. The south channel now holds only the pins, the clock root muxes and their entry buffers, so the cfg logic sits in the west strip and the bottom row's write ports are reached from the strips. The change has not had a design review before the run that followed it (see the design review).
+The 1,533 left are nearly all vertical, on met2 (1,121) and met4 (335), in the west strip at x 0 to 400 um and y 800 to 1,200 um, with the per-login vectors (``nonempty``, ``held``) and ``srv_out_data`` among the nets. place-13, which lets the cfg logic sit in the west end of the south channel beside its pins, lowered the estimate to 1,091, with the worst path at -0.898 ns. It came too late to be taken through the tree. A global route without overflow has not been reached on this floorplan. The south channel now holds only the pins, the clock root muxes and their entry buffers, so the cfg logic sits in the west strip and the bottom row's write ports are reached from the strips. The change has not had a design review before the run that followed it (see the design review).

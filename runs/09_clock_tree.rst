@@ -39,3 +39,26 @@ What this leaves
 ----------------
 
 None of the three attempts meets 3.5 ns and 0.6 ns on core. Together with the hand-placed trunk of runs/06_clock_trunk.rst (6.2 to 8.4 ns) they show the cause. The gated groups that the RTL and synthesis form spread over up to 2.8 mm, so some branch is always slow, and any tree that balances against it is late everywhere. The fix lies in placement rather than in the builder: each gate's flops must be kept in one region (region constraints on the capture flops beside their macro and on each inferred group), after which the split gates of cts-3 have branches of equal depth to balance. That has not been run.
+
+Repair and global route of cts-5 (grt-3)
+----------------------------------------
+
+The repair after cts-5 ran at the slow and fast corners in ``func`` and then for hold alone in ``scan_shift``. It inserted 5,146, 4,204, 1,217 and 2,210 hold buffers in the four sessions (12,777 in all) and left core setup at -4.542 ns on 351 endpoints, hold at -0.309 ns slow and +0.009 ns fast, and ``scan_shift`` hold at -2.041 ns slow and +0.049 ns fast, all on placement parasitics. The block grew to 86,850 cells (1,077,117 um\ :sup:`2`).
+
+The global route of that database (grt-3, 30 rip-up rounds, no region derates) ended with 3,280 overflow and GRT-0115, and with no GRT-0114:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Overflow
+   * - met1
+     - 577
+   * - met2
+     - 1,631
+   * - met3
+     - 667
+   * - met4
+     - 405
+
+The overflow moved from the west strip of place-12's estimate to the east column, beside the queue table and the reverse table and across the bottom row there (``runs/grt-3_congestion.png``). The cfg and register nets and the clock's delay nets are among the nets on its tiles. With global-route parasitics core setup is -10.863 ns on 2,322 endpoints, recovery -2.498 ns and hold -2.762 ns at the slow corner, which follow from the 10 ns tree. Detailed routing was not started, since the route overflows and the timing is far from met.

@@ -188,4 +188,85 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - 1,019,916 um2
      - 03_clock_tree.rst
 
+   * - place-10
+     - d3002d1 RTL, synthesis 0f0eade
+     - placement, floorplan of place-8
+     - -1.448
+     - -112.7
+     - n/a
+     - 6,183
+     - n/a
+     - n/a
+     - 08_floorplan.rst
+   * - place-11a to 11f
+     - d3002d1 RTL, synthesis 0f0eade
+     - placement, six floorplan variants
+     - -3.006 to -0.522
+     - n/a
+     - n/a
+     - 26,839 to 1,533
+     - n/a
+     - n/a
+     - 08_floorplan.rst
+   * - place-12
+     - d3002d1 RTL, flow ce84374
+     - placement, no logic in the south channel, pins 6 um apart
+     - -0.522
+     - n/a
+     - n/a
+     - 1,533
+     - n/a
+     - n/a
+     - 08_floorplan.rst
+   * - place-13
+     - d3002d1 RTL, flow ce84374 with the west 500 um of the south channel open
+     - placement
+     - -0.898
+     - n/a
+     - n/a
+     - 1,091
+     - n/a
+     - n/a
+     - 08_floorplan.rst
+   * - cts-3
+     - place-10, flow of 0ff67fb with CTS_SPLIT_GATES
+     - clock tree, gates split by region, no repair
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 09_clock_tree.rst
+   * - cts-4
+     - place-10, flow of 0ff67fb with CTS_SPLIT_GATES and CTS_NAMED_NETS
+     - clock tree, named nets, no repair
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 09_clock_tree.rst
+   * - cts-5
+     - place-12, flow 0ff67fb
+     - clock tree, repair at both corners in both modes
+     - -4.542
+     - -234.4
+     - -0.309 slow, +0.009 fast
+     - n/a
+     - n/a
+     - 1,077,117 um2, 86,850 cells
+     - 09_clock_tree.rst
+   * - grt-3
+     - cts-5, flow 0ff67fb
+     - global route, 30 rip-up rounds
+     - -10.863
+     - -3,595
+     - -2.762 slow
+     - 3,280
+     - n/a
+     - 1,077,117 um2, 86,850 cells
+     - 09_clock_tree.rst
+
 n/a means the stage did not produce the figure. Hold needs the clock tree, and DRC needs detailed routing.

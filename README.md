@@ -4,56 +4,56 @@
 
 The block is hardened flat in sky130hd at 83.33 MHz (12.0 ns) with nine SRAM macros.
 
-![placed layout](runs/layout_place.png)
+![placement by unit](runs/place-12_units.png)
 
 ## Targets and results
 
-The RTL is that of commit d3002d1 and has not changed since. The flow figures come from the flow of commit db5ce15 (placement place-8, clock tree cts-2, global route grt-2, detailed route route-1, sign-off signoff-1) and the bench figures from commit 2bd4c63. Each row names its run, and `runs/` holds the records.
+The RTL is that of commit d3002d1 and has not changed since. Synthesis changed at commit 0f0eade (bus ports kept whole, clock gates inferred for load-enable flops) and the floorplan at ce84374 (no logic in the south channel, pins 6 um apart). The newest flow figures come from place-12, cts-5 and grt-3 (flow of commit 0ff67fb); no detailed route has been made on them yet, so the routed and sign-off figures still come from route-1 and signoff-1 (flow of db5ce15, old synthesis). Each row names its run, and `runs/` holds the records and the run table.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 12.0 ns at ss_100C_1v60 | setup WNS -0.978 ns after placement; -0.450 ns after the clock tree and repair (placement parasitics); -4.374 ns with global-route parasitics; -7.059 ns in sign-off on the first route, whose shorts and detours make it meaningless | place-8, cts-2, grt-2, signoff-1 |
-| Other clocks | 24.0 ns cfg, 18.82 ns uplinks | positive slack after the clock tree and at global route | cts-2, grt-2 |
-| Hold | 50 ps uncertainty, slow and fast corners | +0.040 ns slow, +0.047 ns fast after the clock tree (placement parasitics); -1.163 ns with global-route parasitics | cts-2, grt-2 |
+| Core clock | 12.0 ns at ss_100C_1v60 | setup WNS -0.522 ns after placement; -4.542 ns after the tree and repair (placement parasitics); -10.863 with global-route parasitics. On route-1: -7.059 ns in sign-off | place-12, cts-5, grt-3, signoff-1 |
+| Other clocks | 24.0 ns cfg, 18.82 ns uplinks | positive slack after the tree | cts-5 |
+| Hold | 50 ps uncertainty, slow and fast corners | -0.309 ns slow, +0.009 ns fast after the tree, with 12,777 hold buffers over four repair sessions; scan_shift -2.041 ns slow, +0.049 ns fast | cts-5 |
 | `frame_cycles` | at most 269 | 269 | bench workload |
 | D_ID latency | at most 16 core cycles | 14 | bench workload |
 | Sustained downstream | 195 MB/s each, 390 MB/s both (derived) | 206 and 206, 411 MB/s | bench workload |
 | Upstream rate | 212.5 MB/s line rate | 207 and 207 MB/s | bench workload |
-| Clock restart | pass frames within 64 rx cycles of restart, 20 stops each | 40 stops pass; link reset falls within 16 rx cycles | bench restart |
+| Clock restart | pass frames within 64 rx cycles of restart, 20 stops each, no unknown output | 40 stops at 20 named points per uplink pass; link reset released within 25 rx cycles; the four-state run passes on the RTL and on place-12's synthesized netlist, and fails on route-1's final netlist (`scan_out` unknown until 86.8 us) | bench restart, `make restart` |
 | Coverage | 90% of lines and branches | 99.13% of lines, 98.72% of branches | coverage check |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | mutants check |
-| Size | about 38,000 placed cells planned (41,400 at FIFO depth 48) | 58,751 cells, 17,867 flops synthesized; 80,676 cells after the tree and repair | synth, cts-2 |
-| Starting utilization, outline | 47%, 3:2 | 46.92%, core 3,179.52 by 2,121.60 um, die 3,199.76 by 2,143.36 um | place-8, utilization script |
-| Scan | chains of at most 1,200 flops, one domain each | 24 chains, longest 860 flops; all shift a 1,024-bit pattern intact on the placed netlist | place-8, scan shift |
-| Skew and insertion | core 0.6 ns and 3.5 ns, others 0.5 ns and 3.0 ns, scan 3.0 ns and 0.5 ns | not met on core (2.30 to 5.40 ns, skew 3.10 ns at the slow corner) and scan (1.14 to 5.75 ns, 4.62 ns); cfg, up0_rx, up1_rx and up_tx met | clock report on route-1 |
-| Reset release | recovery and removal at both corners, release within one period | every release within one period (core: 7,710 pins in 3.74 ns at the slow corner); removal misses by up to 0.066 ns on the uplink receive-side core resets | reset report on route-1 |
-| Idle power | within 15% of full load | not met: 44.2% (31.7 against 71.8 mW, typical corner, extracted parasitics) | idle power script on route-1 |
-| Routing | met1 to met4, no violation | 6,515 overflow at global route; 8,620 router markers after 4 iterations; 2,062 nets with antenna violations | grt-2, route-1 |
-| Static IR drop | 3% per rail | not measured: the power check cannot run the workload on a netlist with split bus ports | signoff-1 |
-| Sign-off | SIGNOFF PASS at both corners | SIGNOFF FAIL: 16 checks pass; gatesim, structure, crossings, antenna, power, ir, drc, lvs, slack, electrical and constrained fail; routing and clocks open | signoff-1 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | mutants check |
+| Equivalence, gate-level bench | RTL against netlists | equiv passes on place-12's synthesized netlist with its inferred gates; the bench passes on it (gatesim 7 of 8, the eighth is route-1's final netlist) | `signoff run --only equiv,gatesim` |
+| Size | about 38,000 placed cells planned (41,400 at FIFO depth 48) | 58,168 cells synthesized; 86,850 after the tree and repair | synth, cts-5 |
+| Starting utilization, outline | 47%, 3:2, die area 6.85 to 6.86 mm2 | 46.69%, core 3,179.52 by 2,121.60 um, die 3,199.76 by 2,143.36 um (6.858 mm2) | place-12 floorplan report |
+| Scan | chains of at most 1,200 flops, one domain each | 24 chains, longest 860 flops (place-8's scan shift run); 17 of 24 chains end on unreset flops | place-8, four-state restart |
+| Skew and insertion | core 0.6 ns and 3.5 ns, others 0.5 ns and 3.0 ns, scan 3.0 ns and 0.5 ns | not met: core mid arrival 10.1 ns on the gated netlist; three tree variants and the hand-placed trunk all miss (runs/09_clock_tree.rst, runs/06_clock_trunk.rst) | cts-3, cts-4, cts-5, trunk-1 |
+| Handshake skew | fields within 20.04 ns (command) and 43.78 ns (response) of their strobe | 1.89 and 1.69 ns at ss_100C_1v60, pass at all three corners | handshake skew script on route-1 |
+| Reset release | recovery and removal at both corners, release within one period | every release within one period (core 9.08 of 12.0 ns); removal fails on core_reset_sync's flops by 0.738 ns slow, 0.185 ns fast | reset report on route-1 |
+| Idle power | within 15% of full load | not met: 44.2% on route-1 (before the script read wires back as SPEF); 87% of idle is the ungated core clock; the inferred gates are estimated to bring it to 30% | idle power script on route-1 |
+| Routing | met1 to met4, no violation | 3,280 overflow at global route on place-12 (1,533 in the estimate after placement); on route-1 8,620 router markers and 2,062 antenna nets | grt-3, route-1 |
+| Static IR drop | 3% per rail | not measured: needs a routed database of the new synthesis | signoff-1 |
+| Sign-off | SIGNOFF PASS at both corners | SIGNOFF FAIL on route-1: 16 checks pass | signoff-1 |
 
 ## What is closed and what is open
 
-The design is **not signed off**. A whole `signoff run` on the first routed database and GDS (signoff-1) ended in SIGNOFF FAIL. lock, size, design, bench, coverage, mutants, equiv, rtl, grid, macros, placement, parasitics, corners, sdc, exceptions and goals pass. The failures and their causes are in runs/05_first_route.rst, and every one stands in signoff/pending with its figure. The structure and crossings entries were added after that run and pass in a run of those two checks on the same netlist.
+The design is **not signed off**. The last whole `signoff run` (signoff-1, on route-1) ended in SIGNOFF FAIL, and every miss stands in `signoff/pending` with its figure and what limits it.
 
-The RTL is frozen at the content of commit d3002d1. From here on an RTL change needs a reason from a report, a review or a failing test.
-
-Closed:
-- The specification, interface, units, upstream pipeline, review table and integration notes (`doc/`), with the lossless FIFO depth (48), the credit accounting, the sustained downstream rate, the page shares, the D_ID latency, the clock insertion budget and the outline derived.
-- The Murphi models of the remap protocol and the dequeue pipeline (`make model`), both passing, each with four seeded faults found.
-- The full RTL at FIFO depth 48 and the testbench with its seven runs, all passing on the RTL, with coverage and mutants in CI.
-- The flow from synthesis to GDS, one script a stage, with the floorplan and scan checks in CI. The project's own scripts (four-state reset simulation, scan shift, clock and reset reports, idle power, utilization) each fail on their committed bad input.
+Closed since then:
+- Synthesis keeps bus ports whole, so the bench binds to the netlists, and equivalence holds with the inferred clock gates.
+- The south channel's congestion: the global route estimate after placement fell from 6,183 to 1,533 (runs/08_floorplan.rst).
+- The cause of route-1's LVS shorts and macro-edge faults: the global route's met2 region derates left tiles over the bottom-row macros with tens of thousands of tracks, so it sent wires across them; the derates are gone and the route gate stops on that warning.
+- The restart run at 20 named points per uplink, in four states on the RTL and a netlist, with a failing case in CI; mutant 10 caught.
+- The reset report over every asynchronously reset pin at three corners, the handshake skew check, and the idle power breakdown, each with failing cases.
 
 Open:
-- Congestion: the global route after the tree still overflows by 6,515, over the bottom macro row where the buses between the south channel and the core cross it. The detailed route was started from it on purpose, as a first pass, and stopped after four iterations with 8,620 markers. Antennas are not repaired.
-- Timing at global route fails by 4.4 ns on the detoured nets. Repair after routing, on extracted parasitics, is the next step.
-- gatesim, power and IR drop cannot run, because synthesis splits the bus ports and the bench cannot bind to the netlists. The next synthesis must keep them.
-- `scan_in[8]` and `scan_in[12]` had no input delay in func mode in signoff-1, because hold repair put more buffers on them than the SDC traced. The SDC now traces 64, and this is not yet rerun.
-- Clock trees: the stock builder misses insertion and skew on every clock but cfg. The hand-placed trunk of the specification (`CTS_SCRIPT=cts_trunk.tcl`) halves the skew but comes to 6.2 to 8.4 ns of insertion, because the RTL gates each enable where the plan assumed regional gates beside about 250 flops (runs/06_clock_trunk.rst).
-- Idle power is 44.2% of full load against 15%, held by the clock tree above the gates.
-- The size is 58,751 cells against the plan's 41,400, mostly the forward table's flop shadow and the per-login remap vectors.
-- Three mutants survive (transmit FIFO start level, an unreset read-pair select, an R_RDY guard reached only by an empty FIFO inside a frame); none changes what the ports show in the bench's runs.
-- The widened channels and logic-free areas of the floorplan change the plan, and have not been through a design review.
+- Global route on place-12 still overflows (3,280 at grt-3, picture runs/grt-3_congestion.png), now mostly beside the east column (queue table and reverse table) and across the bottom row there, with cfg and register nets and the clock's delay nets among them; with global-route parasitics core setup is -10.863 ns and removal -0.851 ns, from the 10 ns clock tree; a variant with the west 500 um of the south channel open to logic gave 1,091 in the estimate (place-13), not taken further. No detailed route has been started on a route with overflow, so antennas (now a stage of its own) and the timing ECO stage have not run.
+- Clock trees miss insertion and skew on every gated netlist tried. The stock builder balances each gated branch against the slowest one, gates whose flops lie up to 2.8 mm apart, so the core's mid arrival is 10.1 ns and the repair needs 12,777 hold buffers. Keeping each gate's flops in one region by placement constraints is the next step (runs/09_clock_tree.rst).
+- Core setup -4.542 ns after the tree, from that tree.
+- Idle power 44.2%, estimated 30% with the inferred gates, against 15%.
+- Removal on the core reset misses by 0.738 ns at the slow corner, behind the late gated branches.
+- 17 of 24 scan chains end on unreset flops, so `scan_out` is unknown after reset on a stitched netlist.
+- Two mutants survive (21 and 109), argued equivalent in the verification document (109 only under the specified clocks).
+- The floorplan change (south channel closed, pin spacing) ran before its design review; the review's findings are in the design review.
 
 ## Layout of the repository
 
@@ -82,9 +82,11 @@ The project needs the machine's `signoff` command (the sign-off: only `SIGNOFF P
 | `make model` | both Murphi models and their seeded faults (outside CI, about 7 minutes) |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make four-state` | Icarus four-state simulation: no control output unknown after any reset |
+| `make restart` | four-state restart run on the RTL, 20 stop points per uplink, with its failing case (`make restart-netlist` on the synthesized and final netlists) |
 | `make scan-shift` | shift simulation of every scan chain on the placed netlist (about 7 minutes) |
 | `make idle-power` | idle against full-load standard-cell power on the final database, with its failing case |
 | `make utilization` | outline and utilization at the floorplan and at the end, with its failing case |
-| `make signoff` | the whole flow to GDS, every script above, the clock and reset reports, and the full sign-off run |
+| `make -C flow handshake-skew` | skew of the cfg and core handshake fields at three corners, with two failing cases |
+| `make signoff` | the whole flow to GDS, every script above, the clock, reset and handshake reports, and the full sign-off run |
 
 `build/` holds every result. It is not committed and can be a link to a cache folder.
