@@ -197,6 +197,34 @@ This gives a core of about 3.04 by 2.03 mm (6.17 mm\ :sup:`2`), which is 3:2. Th
 
 The first placements at that size showed that the channels between the rows carry more than their own logic's wiring. They are walled by macros above and below, and every route between the strips and every pin of the adjacent rows shares their horizontal tracks. We therefore widened the two channels between the rows to 250 um and narrowed the north channel to 180 um, so the south channel keeps about 192 um. Logic is kept out of the crossroads of the vertical and horizontal channels and out of the channels between the rows beside the west and middle columns, which then carry only macro pins and traffic between the strips. The global route estimate after placement fell from 53,488 to 2,313 overflow with this (runs place-4 and place-8 in the run records).
 
+The outline is fixed since RTL freeze at a core of 3,179.52 by 2,121.60 um (die 3,199.76 by 2,143.36 um), and congestion is solved inside it. Once synthesis inferred its clock gates (commit 0f0eade), the south channel filled with logic and overflowed (29,000 cells a mm\ :sup:`2` in a channel 188 um high, walled by the bottom row and the die edge). The south channel therefore keeps no logic either, only the south pins, the clock root muxes and their entry buffers, and the pins are placed 6 um apart so that a 64-bit bus spreads over about 400 um of the strip behind it (run records place-10 to place-12).
+
+Units are placed as the data flow draws them, and the placer keeps to this without region constraints so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Units
+     - Reason
+   * - West strip, north half
+     - ``ingress``, ``scheduler``
+     - beside ``srv_in`` and the write ports of the upstream buffer rows
+   * - West strip, south half
+     - ``remap``, ``downstream`` read side, ``registers`` and the cfg logic
+     - beside ``srv_out``, the AXI4-Lite pins at the south-west and the read ports of the downstream buffer
+   * - North channel
+     - ``queues``, ``registers`` forward-table logic, ``egress``
+     - along the read ports of the top row
+   * - East strip and the channels between the rows over the east column
+     - ``uplink0`` (north), ``uplink1`` (south), ``queues``, ``egress0``, ``egress1``
+     - beside the uplink pins, the queue table and the forward table
+   * - Vertical channels, crossroads, channels between the rows over the west and middle columns, south channel
+     - none
+     - routing between the strips and the macros' pins only
+
+The picture ``runs/place-12_units.png`` shows this placement coloured by unit. The track budget of each passage is taken from the global route of the same run and kept in the run records, since it moves with every netlist.
+
 The cell count is estimated by part, with the FIFOs at depth 48. Each step of 8 in depth costs about 1,700 cells across the four FIFOs.
 
 .. list-table::
@@ -227,7 +255,7 @@ The 47% is an estimate, and the synthesized cell area will replace it in the flo
 
 The upstream buffer macros stay R0, so that their write ports (bottom and left edges) face the ingress and their read ports (top and right edges) face the egress. The downstream buffer is mirrored (MY), so that its write side faces east, towards the uplinks, and its read side faces west, towards ``srv_out``.
 
-Pins are placed by the data flow. The server ports are on the west edge and the uplinks on the east, uplink 0 north of uplink 1. AXI4-Lite, clocks, resets and test pins are on the south edge, with ``clk_core`` and ``clk_scan`` side by side at its centre and the uplink clocks at its east end. Signals route on met1 to met4. The grid has met4 straps between the macros and met5 straps over everything, tied to each SRAM's met4 supply pins, and the supply pins of the block are the met5 strap ends on the west and east edges.
+Pins are placed by the data flow. The server ports are on the west edge and the uplinks on the east, uplink 0 north of uplink 1. AXI4-Lite, clocks, resets and test pins are on the south edge, with AXI4-Lite at its west end, ``clk_core`` and ``clk_scan`` side by side at its centre and the uplink clocks at its east end. Every pin is at least 6 um from the next. Signals route on met1 to met4. The grid has met4 straps between the macros and met5 straps over everything, tied to each SRAM's met4 supply pins, and the supply pins of the block are the met5 strap ends on the west and east edges.
 
 Derivations
 -----------
