@@ -124,3 +124,45 @@ The two Murphi models found two more faults before the remap and dequeue RTL was
      - serious
      - The egress holds the discard's credit return until that frame is the only one outstanding on its uplink.
      - dequeue model (seeded fault), remap run
+
+The floorplan change that closed the south channel to logic and spread the pins (place-12) was reviewed by a fresh reader after it had been taken through the tree and a global route, not before as the team's rule asks. The reader reran the flow to placement on the same netlist and reproduced place-12 exactly. None of the fixes below is in the flow yet, so each row is open and stands in the README's open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - FR-1
+     - The rule that every SRAM read bus is captured in a flop beside the macro, with nothing in between, holds for the queue table alone. With the south channel closed, the capture flops of the reverse table's port 0 moved from the south channel into the east strip, 531 um away on average and up to 791 um, behind 6 buffers. Upstream pair B low half reads its data 1,679 um away on average (up to 2,355 um) through up to 17 buffers, with +0.408 ns of slack on a path whose SRAM delay comes from a typical-only view. Pair A reads through up to 15 buffers, even though its pins face the open north channel.
+     - high
+     - The floorplan or placement script finds each macro's capture flops by query (the flops on the dout nets) and places them in a row just outside the pin edge, where they are held. The soft blockages leave room for that row. In a trial on the closed database, 264 of the 329 capture flops were moved this way right after global placement. They came to 20 to 26 um from their pins with no buffer, the read slack rose to +4.75 ns, core WNS stayed at -0.522 ns and overflow rose from 1,533 to 1,723.
+     - check in the CI floorplan script (capture flop within 50 um of its pin, no cell between), with a failing case; SRAM paths in timing sign-off
+   * - FR-2
+     - The high half of the server output register is far from its pins. In 29 of the 32 ``srv_out_data[63:32]`` bits, the register sits at x 2,122 to 2,412 um and y 647 to 724 um, in the channel between the lower rows over the east column. The pins are at x 0, y 628 to 1,069 um, so each output goes through 3 buffers and the port buffer (4.03 ns against 6.84 ns). The port budget's rule of a flop at every port with at most one buffer is broken. The two halves of the port group cannot share one leaf group, so port skew depends on the trunk (route-1 measured 1.49 ns against 0.5 ns). place-8 was the same (x up to 1,786 um).
+     - medium
+     - Place the port registers of each server, uplink and AXI4-Lite group by query (flops reached from a port through at most one buffer) in a band behind their pins before global placement, and hold them there.
+     - check in the CI floorplan script (port register within 100 um of its pin, at most one buffer), with a failing case; port skew in sign-off
+   * - FR-3
+     - Of the 1,533 overflow, 1,193 lies in one tile of the west strip, x 0 to 400 um and y 800 to 1,200 um, all vertical. The nets there are the per-login vectors ``nonempty`` (611 gcell entries) and ``held`` (458), ``ingress.login_uplink`` (133), ``ingress.login_valid`` (51) and ``srv_out_data`` (104). The 256 ``nonempty`` flops sit at y 851 to 1,069 um (p10 to p90), against 359 to 1,006 um in place-8, because the cfg logic, ``core_regs`` and the downstream buffer control now fill the south end of the strip. Cell area in the two 200 um bands is 29.7% and 30.9%, against 29.7% and 28.6% in place-8, so the overflow comes from the wiring of 256-way selects and reductions. A strip sized by cell area cannot see it. The strip has about 1,080 vertical tracks, and two 256-bit vectors take about half of them.
+     - high
+     - Add a track budget of each strip band to the floorplan derivation. Spread the per-login state and its 256-way logic, found by query, with placement padding or a partial-density screen over that band. An RTL change would also work: ``core_regs`` registers the ingress's login lookup beside the login shadow, so only the selected entry crosses the strip. Detailed routing cannot start while any overflow is left.
+     - congestion stage, zero overflow before detailed route
+   * - FR-4
+     - The clock insertion derivation still uses the earlier outline and pin positions. 3,478 of the 13,940 core flops lie more than 3.0 mm from ``clk_core`` at (1,597.7, 0), and the farthest is 3.69 mm away (2,926 flops and 3.66 mm in place-8). At the plan's 0.34 to 0.46 ns/mm this gives 2.82 to 3.29 ns, against the 3.0 ns scan target. The scan feed to the cfg mux is now 1.51 mm, because ``clk_cfg`` moved from x 960 to x 40. The feeds to the three uplink muxes are 1.51 to 1.53 mm. The plan assumes about 1.2 mm. At the slow end the feed takes 0.70 ns, and a tree built to the plan's 2.45 ns then reaches 3.15 ns.
+     - medium
+     - Derive the budget again from the fixed outline and the placed pins. The core trunk must run at no more than 0.38 ns/mm ((3.0 - 0.49 - 0.65 - 0.45) / 3.69), or the far groups drop the buffer level after their gate. The cfg, up0_rx, up1_rx and up_tx trees must be built to at most 2.29 ns from their muxes.
+     - clock report in scan_shift at the slow corner on the next tree
+   * - FR-5
+     - The specification places the core reset synchronizer in the vertical channel nearest the die centre, but those channels are closed to logic. It was placed at (436, 615) in the west strip (place-8: (2,221, 716), in the channel over the east column). Its release reaches the farthest core flop, at (2,750, 520) in the east strip, at 7.56 ns. Recovery slack is +4.14 ns, against +4.74 ns in place-8. The one-period rule still holds, but neither the stated place nor the reason for it matches what is built.
+     - low
+     - The soft blockage only stops the placer, so the floorplan script can place the two ``core_reset_sync`` flops where the specification puts them and keep them fixed. For example, (1,991, 1,076) in the vertical channel beside the middle row is 3.0 mm from the farthest corner, against 4.3 mm now. Otherwise the specification should name the west strip.
+     - reset report at all three corners
+   * - FR-6
+     - The specification still contradicts the change in several places. It puts the cfg logic in the south channel (Floorplan, first paragraph, and Clock insertion), gives that channel "about 192 um" where 187.5 um is built, and states that every pin is at least 6 um from the next. In the closed database, ``rst_core_n`` is 2.8 um from ``clk_scan`` and the two clock pins are 4.6 um apart, because ``place_pins`` keeps its distance only between the pins it places itself. The run record of the change counts 90 ``srv_out`` pins taking 540 um at 6 um. There are 73, and they span 441 um (y 628 to 1,069 um). The design review has no row for the change. The CI floorplan check holds the south channel only to 0.9 x 195 um, so a placement that put logic back under the blockage would pass. In the closed database, 111 cells sit there, all buffers.
+     - low
+     - Correct those sentences and figures, and add these rows to the design review. Place the fixed clock pins 6 um apart, or state the exception. Add a keep-out item to the CI floorplan check: no cell other than a buffer inside a soft blockage, with a failing case.
+     - CI floorplan check and its failing case

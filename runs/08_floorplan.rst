@@ -55,7 +55,7 @@ Runs
      - 1,091
      - -0.898
 
-Moving the AXI4-Lite pins to the south-east drew the registers and the cfg logic into the corner beside the reverse table and the queue table, which overflowed by 26,839. Closing the south channel to logic moved the overflow to the west strip at the height of the channel between rows 1 and 2 (x 0 to 600 um, y 800 to 1,000 um), where the server output pins met. At 2 um apart the 90 ``srv_out`` pins took 180 um of edge. At 6 um they take 540 um and their wires spread over the strip, and the overflow fell to 1,533 with the worst path back within 5% of the period (``downstream.writing[1]`` into ``downstream.reserved_end[8]``, -0.522 ns, 25 cells). place-12 repeated it exactly in the flow.
+Moving the AXI4-Lite pins to the south-east drew the registers and the cfg logic into the corner beside the reverse table and the queue table, which overflowed by 26,839. Closing the south channel to logic moved the overflow to the west strip at the height of the channel between rows 1 and 2 (x 0 to 600 um, y 800 to 1,000 um), where the server output pins met. At 6 um apart the 73 ``srv_out`` pins span 441 um of edge (y 628 to 1,069 um) instead of about 150 um, and their wires spread over the strip, and the overflow fell to 1,533 with the worst path back within 5% of the period (``downstream.writing[1]`` into ``downstream.reserved_end[8]``, -0.522 ns, 25 cells). place-12 repeated it exactly in the flow.
 
 What remains
 ------------
