@@ -54,10 +54,14 @@ Runs
      - as place-12, with the west 500 um of the south channel open to logic
      - 1,091
      - -0.898
+   * - place-14
+     - as place-13, with every flop on an SRAM's read data moved beside its pin after global placement (239 flops)
+     - 1,345
+     - -0.898
 
 Moving the AXI4-Lite pins to the south-east drew the registers and the cfg logic into the corner beside the reverse table and the queue table, which overflowed by 26,839. Closing the south channel to logic moved the overflow to the west strip at the height of the channel between rows 1 and 2 (x 0 to 600 um, y 800 to 1,000 um), where the server output pins met. At 6 um apart the 73 ``srv_out`` pins span 441 um of edge (y 628 to 1,069 um) instead of about 150 um, and their wires spread over the strip, and the overflow fell to 1,533 with the worst path back within 5% of the period (``downstream.writing[1]`` into ``downstream.reserved_end[8]``, -0.522 ns, 25 cells). place-12 repeated it exactly in the flow.
 
 What remains
 ------------
 
-The 1,533 left are nearly all vertical, on met2 (1,121) and met4 (335), in the west strip at x 0 to 400 um and y 800 to 1,200 um, with the per-login vectors (``nonempty``, ``held``) and ``srv_out_data`` among the nets. place-13, which lets the cfg logic sit in the west end of the south channel beside its pins, lowered the estimate to 1,091, with the worst path at -0.898 ns. It came too late to be taken through the tree. A global route without overflow has not been reached on this floorplan. The south channel now holds only the pins, the clock root muxes and their entry buffers, so the cfg logic sits in the west strip and the bottom row's write ports are reached from the strips. The change has not had a design review before the run that followed it (see the design review).
+The 1,533 left are nearly all vertical, on met2 (1,121) and met4 (335), in the west strip at x 0 to 400 um and y 800 to 1,200 um, with the per-login vectors (``nonempty``, ``held``) and ``srv_out_data`` among the nets. place-13, which lets the cfg logic sit in the west end of the south channel beside its pins, lowered the estimate to 1,091, with the worst path at -0.898 ns. place-14 adds the move of the read-data capture flops beside their SRAM pins, which the design review asked for (FR-1). It moved 239 flops and left 1,345 overflow, again in the west strip between y 600 and 1,000 um. A global route without overflow has not been reached on this floorplan. The south channel now holds only the pins, the clock root muxes and their entry buffers, so the cfg logic sits in the west strip and the bottom row's write ports are reached from the strips. The change has not had a design review before the run that followed it (see the design review).

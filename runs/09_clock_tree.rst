@@ -24,6 +24,12 @@ Synthesis now puts a gate in front of every group of eight or more load-enable f
      - 1.78 to 4.37
      - 0.95 to 2.34
      - none
+   * - trunk-2
+     - the hand-placed trunk of ``cts_trunk.tcl``, taps of 60 sinks, every tap and gate padded to the latest arrival from ``clk_scan``, on place-12
+     - 5.88 to 7.21, skew 1.33
+     - 6.90 to 8.03
+     - 7.30 to 8.33
+     - none (the script pads 156 to 435 nodes a pass)
    * - cts-5
      - stock builder, no splitting (the flow's default), on place-12
      - see the routed figures in the README
@@ -38,7 +44,7 @@ In cts-5 the scan entry needed 4 to 8 delay cells on the branches into the cfg a
 What this leaves
 ----------------
 
-None of the three attempts meets 3.5 ns and 0.6 ns on core. Together with the hand-placed trunk of runs/06_clock_trunk.rst (6.2 to 8.4 ns) they show the cause. The gated groups that the RTL and synthesis form spread over up to 2.8 mm, so some branch is always slow, and any tree that balances against it is late everywhere. The fix lies in placement rather than in the builder: each gate's flops must be kept in one region (region constraints on the capture flops beside their macro and on each inferred group), after which the split gates of cts-3 have branches of equal depth to balance. That has not been run.
+None of the attempts meets 3.5 ns and 0.6 ns on core. The hand-placed trunk on the gated netlist (trunk-2) gives the smallest skew, 1.33 ns on core and 1.87 ns over the five trees in shift mode (7.65 to 9.52 ns), at the price of 6 to 8 ns of insertion on every clock, because its padding brings every tree to the latest arrival. Together with the hand-placed trunk of runs/06_clock_trunk.rst (6.2 to 8.4 ns) they show the cause. The gated groups that the RTL and synthesis form spread over up to 2.8 mm, so some branch is always slow, and any tree that balances against it is late everywhere. The fix lies in placement rather than in the builder: each gate's flops must be kept in one region (region constraints on the capture flops beside their macro and on each inferred group), after which the split gates of cts-3 have branches of equal depth to balance. That has not been run.
 
 Repair and global route of cts-5 (grt-3)
 ----------------------------------------
