@@ -197,7 +197,7 @@ This gives a core of about 3.04 by 2.03 mm (6.17 mm\ :sup:`2`), which is 3:2. Th
 
 The first placements at that size showed that the channels between the rows carry more than their own logic's wiring. They are walled by macros above and below, and every route between the strips and every pin of the adjacent rows shares their horizontal tracks. We therefore widened the two channels between the rows to 250 um and narrowed the north channel to 180 um, so the south channel keeps 187.5 um. Logic is kept out of the crossroads of the vertical and horizontal channels and out of the channels between the rows beside the west and middle columns, which then carry only macro pins and traffic between the strips. The global route estimate after placement fell from 53,488 to 2,313 overflow with this (runs place-4 and place-8 in the run records).
 
-The outline is fixed since RTL freeze at a core of 3,179.52 by 2,121.60 um (die 3,199.76 by 2,143.36 um), and congestion is solved inside it. Once synthesis inferred its clock gates (commit 0f0eade), the south channel filled with logic and overflowed (29,000 cells a mm\ :sup:`2` in a channel 188 um high, walled by the bottom row and the die edge). The south channel therefore keeps no logic either, only the south pins, the clock root muxes and their entry buffers, and the pins are placed 6 um apart so that a 64-bit bus spreads over about 400 um of the strip behind it (run records place-10 to place-12).
+The outline is fixed since RTL freeze at a core of 3,179.52 by 2,121.60 um (die 3,199.76 by 2,143.36 um), and congestion is solved inside it. Once synthesis inferred its clock gates (commit 0f0eade), the south channel filled with logic and overflowed (29,000 cells a mm\ :sup:`2` in a channel 188 um high, walled by the bottom row and the die edge). The south channel therefore keeps no logic except at its west end, under the first 500 um of the bottom row, where the cfg logic sits beside its pins. The rest holds only the south pins and the clock root muxes. Every flop on an SRAM's read data is moved beside its pin after global placement, so each read bus is captured at the macro as the plan states. The pins are placed 6 um apart so that a 64-bit bus spreads over about 400 um of the strip behind it (run records place-10 to place-14).
 
 Units are placed as the data flow draws them, and the placer keeps to this without region constraints so far:
 
@@ -211,7 +211,7 @@ Units are placed as the data flow draws them, and the placer keeps to this witho
      - ``ingress``, ``scheduler``
      - beside ``srv_in`` and the write ports of the upstream buffer rows
    * - West strip, south half
-     - ``remap``, ``downstream`` read side, ``registers`` and the cfg logic
+     - ``remap``, ``downstream`` read side, ``registers``, and the cfg logic at the west end of the south channel
      - beside ``srv_out``, the AXI4-Lite pins at the south-west and the read ports of the downstream buffer
    * - North channel
      - ``queues``, ``registers`` forward-table logic, ``egress``
@@ -219,7 +219,7 @@ Units are placed as the data flow draws them, and the placer keeps to this witho
    * - East strip and the channels between the rows over the east column
      - ``uplink0`` (north), ``uplink1`` (south), ``queues``, ``egress0``, ``egress1``
      - beside the uplink pins, the queue table and the forward table
-   * - Vertical channels, crossroads, channels between the rows over the west and middle columns, south channel
+   * - Vertical channels, crossroads, channels between the rows over the west and middle columns, south channel east of its first 500 um
      - none
      - routing between the strips and the macros' pins only
 

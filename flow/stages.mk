@@ -21,9 +21,11 @@ gds: $(BUILD)/final.gds
 
 # The tree and its repair run in separate sessions, because the constraints
 # are read again once the tree is built, and one corner a session
-# CTS_SCRIPT=cts_trunk.tcl builds the hand-placed trunk with padded roots
-# in place of the stock tree (runs/06_clock_trunk.rst)
-CTS_SCRIPT ?= cts.tcl
+# The hand-placed trunk with padded roots (cts_trunk.tcl) is the flow's
+# tree: on the gated netlist it left 1,194 hold buffers and -1.283 ns where
+# the stock builder (CTS_SCRIPT=cts.tcl) left 12,777 and -4.542 ns
+# (runs/09_clock_tree.rst)
+CTS_SCRIPT ?= cts_trunk.tcl
 
 $(BUILD)/4_cts.odb: $(call hash,$(BUILD)/3_place.odb scripts/$(CTS_SCRIPT) scripts/split_gates.tcl scripts/cts_repair.tcl $(STAGE_HELPERS) $(SDC_FILES))
 	$(RUN) IN=$(BUILD)/3_place.odb OUT=$(BUILD)/4_cts_tree.odb SDC=$(SDC) $(call timed,4_cts_tree) $(OPENROAD) $(FLOW_DIR)/scripts/$(CTS_SCRIPT) 2>&1 | tee $(LOGS)/4_cts_tree.log

@@ -68,3 +68,35 @@ The global route of that database (grt-3, 30 rip-up rounds, no region derates) e
      - 405
 
 The overflow moved from the west strip of place-12's estimate to the east column, beside the queue table and the reverse table and across the bottom row there (``runs/grt-3_congestion.png``). The cfg and register nets and the clock's delay nets are among the nets on its tiles. With global-route parasitics core setup is -10.863 ns on 2,322 endpoints, recovery -2.498 ns and hold -2.762 ns at the slow corner, which follow from the 10 ns tree. Detailed routing was not started, since the route overflows and the timing is far from met.
+
+The trunk on place-14 (cts-6, grt-4)
+------------------------------------
+
+trunk-2's small skew made the hand-placed trunk the better start for closure, so place-14 (place-13's floorplan with the read-data capture flops beside their SRAM pins) was taken through ``cts_trunk.tcl`` and the same four repair sessions and global route as cts-5. The repair needed 136, 871, 124 and 63 hold buffers (1,194 in all, against 12,777 after the stock tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, ss_100C_1v60 unless named
+     - cts-5, stock tree on place-12
+     - cts-6, trunk on place-14
+   * - Core setup after repair (placement parasitics)
+     - -4.542 ns, 351 endpoints
+     - -1.283 ns, 1 endpoint
+   * - Core hold after repair, slow and fast
+     - -0.309 and +0.009 ns
+     - +0.055 and +0.050 ns
+   * - scan_shift hold after repair, slow and fast
+     - -2.041 and +0.049 ns
+     - +0.039 and +0.007 ns
+   * - Cells after repair
+     - 86,850
+     - 76,048
+   * - Global route overflow
+     - 3,280 (grt-3)
+     - 1,318 (grt-4): met1 122, met2 403, met3 409, met4 384
+   * - Core setup, recovery and hold with global-route parasitics
+     - -10.863, -2.498 and -2.762 ns
+     - -11.824 ns on 425 endpoints, -0.346 and -0.953 ns
+
+grt-4's overflow sits in the west strip between y 400 and 800 um and in the south channel's open west end, with ``held``, ``drained``, ``srv_out_data``, the downstream read logic and one core trunk net among its nets (``runs/grt-4_congestion.png``; the trees are drawn in ``runs/cts-6_clocks.png``). The setup figure at global route rests on 425 endpoints, against 2,322 at grt-3, and its worst paths have not been read yet. The flow now builds this tree by default. Detailed routing was not started, since the route still overflows.

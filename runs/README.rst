@@ -269,4 +269,45 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - 1,077,117 um2, 86,850 cells
      - 09_clock_tree.rst
 
+   * - place-14
+     - d3002d1 RTL, flow of this commit
+     - placement, south channel open at its west end, capture flops beside their SRAM pins
+     - -0.898
+     - n/a
+     - n/a
+     - 1,345
+     - n/a
+     - n/a
+     - 08_floorplan.rst
+   * - trunk-2
+     - place-12, cts_trunk.tcl
+     - hand-placed trunk, no repair
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 09_clock_tree.rst
+   * - cts-6
+     - place-14, cts_trunk.tcl
+     - trunk, repair at both corners in both modes
+     - -1.283
+     - -1.3
+     - +0.055 slow, +0.050 fast
+     - n/a
+     - n/a
+     - 1,035,497 um2, 76,048 cells
+     - 09_clock_tree.rst
+   * - grt-4
+     - cts-6
+     - global route, 30 rip-up rounds
+     - -11.824
+     - -366.1
+     - -0.953 slow
+     - 1,318
+     - n/a
+     - 1,035,497 um2
+     - 09_clock_tree.rst
+
 n/a means the stage did not produce the figure. Hold needs the clock tree, and DRC needs detailed routing.

@@ -135,10 +135,12 @@ foreach row {0 1} {
 }
 
 # The south channel, walled by the bottom row and the die edge, keeps no
-# logic: packed with the cfg logic and the buffer write ports' logic it
-# overflowed in global route (runs/08_floorplan.rst)
+# logic but at its west end, under the first 500 um of the bottom row,
+# where the cfg logic sits beside its pins: packed with the cfg logic and
+# the buffer write ports' logic it overflowed in global route
+# (runs/08_floorplan.rst)
 set bottom_row_bottom [expr {[lindex $row_top end] - [lindex $row_height end]}]
-create_blockage -region [list [lindex $column_left 0] $core_bottom \
+create_blockage -region [list [expr {[lindex $column_left 0] + 500.0}] $core_bottom \
     [expr {[lindex $column_left end] + [lindex $column_width end]}] [expr {$bottom_row_bottom - $macro_halo}]] -soft
 
 # Pins

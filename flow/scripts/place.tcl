@@ -38,6 +38,31 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # core, so the target is 0.35.
 global_placement -timing_driven -density 0.35 -pad_left 1 -pad_right 1
 
+# SRAM read data is captured in a flop beside the macro's pins: each flop
+# on a dout net moves to the pin's x, in the channel just outside the
+# macro's edge, before repair buffers the net
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        if {![string match dout* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lassign [$iterm getAvgXY] found x y
+        foreach load [$net getITerms] {
+            set flop [$load getInst]
+            if {$flop eq $macro || ![string match *df* [[$flop getMaster] getName]]} continue
+            set edge [expr {$y >= [$box yMax] - 2 * $dbu ? [$box yMax] + 12 * $dbu : [$box yMin] - 16 * $dbu}]
+            $flop setLocation [expr {round($x)}] [expr {round($edge)}]
+            incr moved
+        }
+    }
+}
+puts "capture flops moved beside their SRAM pins: $moved"
+
 # Slew, capacitance and fanout on placement parasitics
 estimate_parasitics -placement
 repair_design

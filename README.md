@@ -8,13 +8,13 @@ The block is hardened flat in sky130hd at 83.33 MHz (12.0 ns) with nine SRAM mac
 
 ## Targets and results
 
-The RTL is that of commit d3002d1 and has not changed since. Synthesis changed at commit 0f0eade (bus ports kept whole, clock gates inferred for load-enable flops) and the floorplan at ce84374 (no logic in the south channel, pins 6 um apart). The newest flow figures come from place-12, cts-5 and grt-3 (flow of commit 0ff67fb); no detailed route has been made on them yet, so the routed and sign-off figures still come from route-1 and signoff-1 (flow of db5ce15, old synthesis). Each row names its run, and `runs/` holds the records and the run table.
+The RTL is that of commit d3002d1 and has not changed since. Synthesis changed at commit 0f0eade (bus ports kept whole, clock gates inferred for load-enable flops) and the floorplan at ce84374 (no logic in the south channel, pins 6 um apart). The newest flow figures come from place-14, cts-6 and grt-4 (the flow as committed with this README, which builds the hand-placed trunk by default); no detailed route has been made on them yet, so the routed and sign-off figures still come from route-1 and signoff-1 (flow of db5ce15, old synthesis). Each row names its run, and `runs/` holds the records and the run table.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 12.0 ns at ss_100C_1v60 | setup WNS -0.522 ns after placement; -4.542 ns after the tree and repair (placement parasitics); -10.863 with global-route parasitics. On route-1: -7.059 ns in sign-off | place-12, cts-5, grt-3, signoff-1 |
-| Other clocks | 24.0 ns cfg, 18.82 ns uplinks | positive slack after the tree | cts-5 |
-| Hold | 50 ps uncertainty, slow and fast corners | -0.309 ns slow, +0.009 ns fast after the tree, with 12,777 hold buffers over four repair sessions; scan_shift -2.041 ns slow, +0.049 ns fast | cts-5 |
+| Core clock | 12.0 ns at ss_100C_1v60 | setup WNS -0.898 ns after placement; -1.283 ns on one endpoint after the trunk and repair (placement parasitics); -11.824 ns on 425 endpoints with global-route parasitics. On route-1: -7.059 ns in sign-off | place-14, cts-6, grt-4, signoff-1 |
+| Other clocks | 24.0 ns cfg, 18.82 ns uplinks | positive slack after the tree and at global route | cts-6, grt-4 |
+| Hold | 50 ps uncertainty, slow and fast corners | +0.055 ns slow, +0.050 ns fast after the trunk and repair, with 1,194 hold buffers (12,777 after the stock tree, cts-5); scan_shift +0.039 and +0.007 ns; -0.953 ns slow with global-route parasitics | cts-6, grt-4 |
 | `frame_cycles` | at most 269 | 269 | bench workload |
 | D_ID latency | at most 16 core cycles | 14 | bench workload |
 | Sustained downstream | 195 MB/s each, 390 MB/s both (derived) | 206 and 206, 411 MB/s | bench workload |
@@ -23,14 +23,14 @@ The RTL is that of commit d3002d1 and has not changed since. Synthesis changed a
 | Coverage | 90% of lines and branches | 99.13% of lines, 98.72% of branches | coverage check |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | mutants check |
 | Equivalence, gate-level bench | RTL against netlists | equiv passes on place-12's synthesized netlist with its inferred gates; the bench passes on it (gatesim 7 of 8, the eighth is route-1's final netlist) | `signoff run --only equiv,gatesim` |
-| Size | about 38,000 placed cells planned (41,400 at FIFO depth 48) | 58,168 cells synthesized; 86,850 after the tree and repair | synth, cts-5 |
+| Size | about 38,000 placed cells planned (41,400 at FIFO depth 48) | 58,168 cells synthesized; 76,048 after the trunk and repair | synth, cts-6 |
 | Starting utilization, outline | 47%, 3:2, die area 6.85 to 6.86 mm2 | 46.69%, core 3,179.52 by 2,121.60 um, die 3,199.76 by 2,143.36 um (6.858 mm2) | place-12 floorplan report |
 | Scan | chains of at most 1,200 flops, one domain each | 24 chains, longest 860 flops (place-8's scan shift run); 17 of 24 chains end on unreset flops | place-8, four-state restart |
-| Skew and insertion | core 0.6 ns and 3.5 ns, others 0.5 ns and 3.0 ns, scan 3.0 ns and 0.5 ns | not met: core mid arrival 10.1 ns on the gated netlist; three tree variants and the hand-placed trunk all miss (runs/09_clock_tree.rst, runs/06_clock_trunk.rst) | cts-3, cts-4, cts-5, trunk-1 |
+| Skew and insertion | core 0.6 ns and 3.5 ns, others 0.5 ns and 3.0 ns, scan 3.0 ns and 0.5 ns | not met: the trunk gives core 5.88 to 7.21 ns (skew 1.33 ns), the other clocks 6.8 to 8.3 ns, scan 7.65 to 9.52 ns (placement parasitics); the stock tree's core mid arrival is 10.1 ns (runs/09_clock_tree.rst) | trunk-2, cts-3 to cts-5 |
 | Handshake skew | fields within 20.04 ns (command) and 43.78 ns (response) of their strobe | 1.89 and 1.69 ns at ss_100C_1v60, pass at all three corners | handshake skew script on route-1 |
 | Reset release | recovery and removal at both corners, release within one period | every release within one period (core 9.08 of 12.0 ns); removal fails on core_reset_sync's flops by 0.738 ns slow, 0.185 ns fast | reset report on route-1 |
 | Idle power | within 15% of full load | not met: 44.2% on route-1 (before the script read wires back as SPEF); 87% of idle is the ungated core clock; the inferred gates are estimated to bring it to 30% | idle power script on route-1 |
-| Routing | met1 to met4, no violation | 3,280 overflow at global route on place-12 (1,533 in the estimate after placement); on route-1 8,620 router markers and 2,062 antenna nets | grt-3, route-1 |
+| Routing | met1 to met4, no violation | 1,318 overflow at global route (grt-4; 3,280 at grt-3); on route-1 8,620 router markers and 2,062 antenna nets | grt-4, route-1 |
 | Static IR drop | 3% per rail | not measured: needs a routed database of the new synthesis | signoff-1 |
 | Sign-off | SIGNOFF PASS at both corners | SIGNOFF FAIL on route-1: 16 checks pass | signoff-1 |
 
@@ -46,14 +46,15 @@ Closed since then:
 - The reset report over every asynchronously reset pin at three corners, the handshake skew check, and the idle power breakdown, each with failing cases.
 
 Open:
-- Global route on place-12 still overflows (3,280 at grt-3, picture runs/grt-3_congestion.png), now mostly beside the east column (queue table and reverse table) and across the bottom row there, with cfg and register nets and the clock's delay nets among them; with global-route parasitics core setup is -10.863 ns and removal -0.851 ns, from the 10 ns clock tree; a variant with the west 500 um of the south channel open to logic gave 1,091 in the estimate (place-13), not taken further. No detailed route has been started on a route with overflow, so antennas (now a stage of its own) and the timing ECO stage have not run.
-- Clock trees miss insertion and skew on every gated netlist tried. The stock builder balances each gated branch against the slowest one, gates whose flops lie up to 2.8 mm apart, so the core's mid arrival is 10.1 ns and the repair needs 12,777 hold buffers. Keeping each gate's flops in one region by placement constraints is the next step (runs/09_clock_tree.rst).
-- Core setup -4.542 ns after the tree, from that tree.
-- Idle power 44.2%, estimated 30% with the inferred gates, against 15%.
-- Removal on the core reset misses by 0.738 ns at the slow corner, behind the late gated branches.
+- Global route still overflows: 1,318 at grt-4, in the west strip between y 400 and 800 um and in the south channel's open west end (runs/grt-4_congestion.png). The design review's FR-3 (per-login vectors crossing the west strip) is the lead. No detailed route has been started on a route with overflow, so the antenna stage and the timing ECO stage have not run.
+- Core setup with global-route parasitics is -11.824 ns on 425 endpoints (grt-4); its worst paths have not been read yet.
+- Clock trees miss insertion and skew on every variant tried: the hand-placed trunk (now the flow's tree) has core skew 1.33 ns at 5.9 to 7.2 ns, and the stock builder balances every gate against the slowest, spread one (core mid arrival 10.1 ns). Keeping each gate's flops in one region is the next step (runs/09_clock_tree.rst).
+- Idle power 44.2% on route-1, estimated 30% with the inferred gates, against 15%.
+- Removal on the core reset missed by 0.738 ns at the slow corner on route-1; on cts-6 it passes after repair (+0.050 ns) and misses by 0.059 ns with global-route parasitics.
 - 17 of 24 scan chains end on unreset flops, so `scan_out` is unknown after reset on a stitched netlist.
 - Two mutants survive (21 and 109), argued equivalent in the verification document (109 only under the specified clocks).
-- The floorplan change (south channel closed, pin spacing) ran before its design review; the review's findings are in the design review.
+- The design review of the floorplan change (FR-1 to FR-6) ran after the change; FR-1 (capture flops beside the SRAMs) is in the flow since place-14, the others are open.
+- No whole sign-off run since signoff-1, and so no hand-off views, reset or restart figures on a final database, and no release.
 
 ## Layout of the repository
 
