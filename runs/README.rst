@@ -310,4 +310,15 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - 1,035,497 um2
      - 09_clock_tree.rst
 
+   * - grt-4r
+     - grt-4, on a copy
+     - repair_design and setup repair under incremental global routing
+     - -3.493
+     - -8.9
+     - -0.953 slow
+     - not printed
+     - n/a
+     - n/a
+     - 09_clock_tree.rst
+
 n/a means the stage did not produce the figure. Hold needs the clock tree, and DRC needs detailed routing.

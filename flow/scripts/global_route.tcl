@@ -22,13 +22,19 @@ set_global_routing_layer_adjustment met4 0.1
 global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $reports/grt_congestion.rpt
 
-# No timing repair here: with incremental routing, repair_design made no
-# progress in ten minutes over the 81,511 nets. Timing is repaired after the
-# tree on placement parasitics and after routing on extracted ones.
+# Slew, capacitance and setup repair on global-route parasitics, which see
+# the detours round the macros that placement's estimate misses (a nor2b_4
+# drove 0.98 pF here on grt-4). Hold waits for the ECO stage.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 4
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_incremental_congestion.rpt
 
 # No antenna repair here: the first of five rounds found 3,364 violations
 # on the detoured nets, and the rerouting after each round took over ten
-# minutes. The routed database is checked and the diodes go in as an ECO.
+# minutes. The diodes go in at the antenna stage after detailed routing.
 
 estimate_parasitics -global_routing
 report_slack_table $reports/grt_timing_$corner.txt "After global route, global route parasitics, 5% derates (10% on the SRAMs)"

@@ -12,7 +12,7 @@ The RTL is that of commit d3002d1 and has not changed since. Synthesis changed a
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 12.0 ns at ss_100C_1v60 | setup WNS -0.898 ns after placement; -1.283 ns on one endpoint after the trunk and repair (placement parasitics); -11.824 ns on 425 endpoints with global-route parasitics. On route-1: -7.059 ns in sign-off | place-14, cts-6, grt-4, signoff-1 |
+| Core clock | 12.0 ns at ss_100C_1v60 | setup WNS -0.898 ns after placement; -1.283 ns on one endpoint after the trunk and repair (placement parasitics); -11.824 ns on 425 endpoints with global-route parasitics, -3.493 ns on 6 once repaired there (grt-4r). On route-1: -7.059 ns in sign-off | place-14, cts-6, grt-4, signoff-1 |
 | Other clocks | 24.0 ns cfg, 18.82 ns uplinks | positive slack after the tree and at global route | cts-6, grt-4 |
 | Hold | 50 ps uncertainty, slow and fast corners | +0.055 ns slow, +0.050 ns fast after the trunk and repair, with 1,194 hold buffers (12,777 after the stock tree, cts-5); scan_shift +0.039 and +0.007 ns; -0.953 ns slow with global-route parasitics | cts-6, grt-4 |
 | `frame_cycles` | at most 269 | 269 | bench workload |
@@ -47,7 +47,7 @@ Closed since then:
 
 Open:
 - Global route still overflows: 1,318 at grt-4, in the west strip between y 400 and 800 um and in the south channel's open west end (runs/grt-4_congestion.png). The design review's FR-3 (per-login vectors crossing the west strip) is the lead. No detailed route has been started on a route with overflow, so the antenna stage and the timing ECO stage have not run.
-- Core setup with global-route parasitics is -11.824 ns on 425 endpoints (grt-4); its worst paths have not been read yet.
+- Core setup with global-route parasitics is -11.824 ns on 425 endpoints (grt-4), from drivers on nets that detour round the macros; a repair at global route on a copy brought it to -3.493 ns on 6 endpoints (grt-4r), and the global route stage now runs it. Hold at global route is -0.953 ns and waits for the ECO stage.
 - Clock trees miss insertion and skew on every variant tried: the hand-placed trunk (now the flow's tree) has core skew 1.33 ns at 5.9 to 7.2 ns, and the stock builder balances every gate against the slowest, spread one (core mid arrival 10.1 ns). Keeping each gate's flops in one region is the next step (runs/09_clock_tree.rst).
 - Idle power 44.2% on route-1, estimated 30% with the inferred gates, against 15%.
 - Removal on the core reset missed by 0.738 ns at the slow corner on route-1; on cts-6 it passes after repair (+0.050 ns) and misses by 0.059 ns with global-route parasitics.
