@@ -247,3 +247,5 @@ The run used the route-1 database and its SRAM views, at two jobs, in a clean ch
    CASE=tests/cases/idle_power_load_as_idle.sh ODB=<route-1>/final.odb MACRO_DIR=<route-1>/macros JOBS=2 scripts/idle_power.sh
 
 The first run took 7 min 34 s with the build of the traced bench, and 1 min 24 s once the activity was cached. The second failed as it must (100.0% of full load). The report is ``breakdown.txt`` in the script's output folder.
+
+These figures were taken with ``extract_parasitics`` alone, before the script read the extracted parasitics back as SPEF, and the timer then sees no wire capacitance. Every figure above therefore leaves out the wires' share, which falls mostly on the clock tree in both windows. The breakdown has not been repeated since.
