@@ -12,7 +12,7 @@ timed = /usr/bin/time -f '$(1) %e s %M kB' -a -o $(REPORTS)/stage_times.txt
 .PHONY: cts grt route antenna eco final gds route-summary clock-report reset-report clock-report-fails reset-report-fails handshake-skew
 
 cts: $(BUILD)/4_cts.odb
-grt: $(BUILD)/5_grt.odb
+grt: $(BUILD)/5_grt_repair.odb
 route: $(BUILD)/5_route.odb
 antenna: $(BUILD)/5_antenna.odb
 eco: $(BUILD)/5_eco.odb
@@ -53,9 +53,14 @@ $(BUILD)/5_grt.odb: $(call hash,$(BUILD)/4_cts.odb scripts/global_route.tcl $(ST
 # ALLOW_OVERFLOW=1 routes anyway, for a first pass to the end of the flow.
 ALLOW_OVERFLOW ?= 0
 
-$(BUILD)/5_route.odb: $(call hash,$(BUILD)/5_grt.odb scripts/detail_route.tcl $(HELPERS))
-	test $(ALLOW_OVERFLOW) = 1 || ! grep -E 'GRT-011[45]' $(LOGS)/5_grt.log
-	$(RUN) IN=$(BUILD)/5_grt.odb OUT=$@ $(call timed,5_route) timeout 150m $(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl > $(LOGS)/5_route.log 2>&1
+# Repair on global-route parasitics, in a session of its own
+$(BUILD)/5_grt_repair.odb: $(call hash,$(BUILD)/5_grt.odb scripts/grt_repair.tcl $(STAGE_HELPERS) $(SDC_FILES))
+	$(RUN) IN=$(BUILD)/5_grt.odb OUT=$@ SDC=$(SDC) $(call timed,5_grt_repair) $(OPENROAD) $(FLOW_DIR)/scripts/grt_repair.tcl 2>&1 | tee $(LOGS)/5_grt_repair.log
+	$(call check_log,$(LOGS)/5_grt_repair.log)
+
+$(BUILD)/5_route.odb: $(call hash,$(BUILD)/5_grt_repair.odb scripts/detail_route.tcl $(HELPERS))
+	test $(ALLOW_OVERFLOW) = 1 || ! grep -E 'GRT-011[45]' $(LOGS)/5_grt.log $(LOGS)/5_grt_repair.log
+	$(RUN) IN=$(BUILD)/5_grt_repair.odb OUT=$@ $(call timed,5_route) timeout 150m $(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl > $(LOGS)/5_route.log 2>&1
 	$(MAKE) -s $(addprefix -f ,$(MAKEFILE_LIST)) route-summary
 
 # Diodes on the routed design, then an incremental route, in rounds

@@ -99,4 +99,4 @@ trunk-2's small skew made the hand-placed trunk the better start for closure, so
      - -10.863, -2.498 and -2.762 ns
      - -11.824 ns on 425 endpoints, -0.346 and -0.953 ns
 
-grt-4's overflow sits in the west strip between y 400 and 800 um and in the south channel's open west end, with ``held``, ``drained``, ``srv_out_data``, the downstream read logic and one core trunk net among its nets (``runs/grt-4_congestion.png``; the trees are drawn in ``runs/cts-6_clocks.png``). The setup figure at global route rests on 425 endpoints, against 2,322 at grt-3. Its worst path, ``registers.remap_login[1]`` into ``remap.drain_pending``, loses 9.8 ns in two drivers: a ``nor2b_4`` on 0.98 pF (9.4 ns slew) and a ``buf_2`` on 0.69 pF, nets that detour round the macros where placement's estimate drew them straight. A repair at global route on a copy of grt-4 (grt-4r: ``repair_design`` and setup repair under incremental global routing, 485 buffers and 429 resized cells in about two minutes) brought core setup to -3.493 ns on 6 endpoints, with recovery at +1.175 ns and removal at -0.059 ns. Hold stayed at -0.953 ns on 164 endpoints, since hold was not repaired there, and the incremental route printed no overflow figure. The global route stage now runs that repair. The flow now builds this tree by default. Detailed routing was not started, since the route still overflows.
+grt-4's overflow sits in the west strip between y 400 and 800 um and in the south channel's open west end, with ``held``, ``drained``, ``srv_out_data``, the downstream read logic and one core trunk net among its nets (``runs/grt-4_congestion.png``; the trees are drawn in ``runs/cts-6_clocks.png``). The setup figure at global route rests on 425 endpoints, against 2,322 at grt-3. Its worst path, ``registers.remap_login[1]`` into ``remap.drain_pending``, loses 9.8 ns in two drivers: a ``nor2b_4`` on 0.98 pF (9.4 ns slew) and a ``buf_2`` on 0.69 pF, nets that detour round the macros where placement's estimate drew them straight. A repair at global route on a copy of grt-4 (grt-4r: ``repair_design`` and setup repair under incremental global routing, 485 buffers and 429 resized cells in about two minutes) brought core setup to -3.493 ns on 6 endpoints, with recovery at +1.175 ns and removal at -0.059 ns. Hold stayed at -0.953 ns on 164 endpoints, since hold was not repaired there, and the incremental route printed no overflow figure. A stage of its own, ``flow/scripts/grt_repair.tcl``, now runs that repair on the global route's database. Run inside the global route's own session after the route, the same ``repair_design`` had made no progress after ten minutes, so that session was stopped. In the flow (grt-5 and its repair, from the committed scripts) the route and the repair gave exactly grt-4's and grt-4r's figures: 1,318 overflow, then -3.493 ns on 6 endpoints with 76,530 cells. The incremental route after the repair writes no congestion report, so the overflow after it is not known. The flow now builds this tree by default. Detailed routing was not started, since the route still overflows.

@@ -22,15 +22,9 @@ set_global_routing_layer_adjustment met4 0.1
 global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $reports/grt_congestion.rpt
 
-# Slew, capacitance and setup repair on global-route parasitics, which see
-# the detours round the macros that placement's estimate misses (a nor2b_4
-# drove 0.98 pF here on grt-4). Hold waits for the ECO stage.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 4
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_incremental_congestion.rpt
+# Repair on these parasitics follows in a session of its own
+# (grt_repair.tcl): in this session, after the route, repair_design made
+# no progress in ten minutes
 
 # No antenna repair here: the first of five rounds found 3,364 violations
 # on the detoured nets, and the rerouting after each round took over ten

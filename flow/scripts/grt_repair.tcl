@@ -1,0 +1,30 @@
+# Slew, capacitance and setup repair on global-route parasitics, which see
+# the detours round the macros that placement's estimate misses (a nor2b_4
+# drove 0.98 pF on grt-4), under incremental global routing. Hold waits for
+# the ECO stage.
+source $::env(FLOW_DIR)/scripts/corners.tcl
+
+set ::clock_tree_built 1
+load_corner $::env(IN)
+set reports $::env(REPORT_DIR)
+set_flow_dont_use
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 4
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_repair_congestion.rpt
+
+estimate_parasitics -global_routing
+report_slack_table $reports/grt_repair_timing_$corner.txt "After repair at global route, global route parasitics, 5% derates (10% on the SRAMs)"
+report_area $reports/grt_repair_area.txt
+
+write_db $::env(OUT)

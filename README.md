@@ -47,7 +47,7 @@ Closed since then:
 
 Open:
 - Global route still overflows: 1,318 at grt-4, in the west strip between y 400 and 800 um and in the south channel's open west end (runs/grt-4_congestion.png). The design review's FR-3 (per-login vectors crossing the west strip) is the lead. No detailed route has been started on a route with overflow, so the antenna stage and the timing ECO stage have not run.
-- Core setup with global-route parasitics is -11.824 ns on 425 endpoints (grt-4), from drivers on nets that detour round the macros; a repair at global route on a copy brought it to -3.493 ns on 6 endpoints (grt-4r), and the global route stage now runs it. Hold at global route is -0.953 ns and waits for the ECO stage.
+- Core setup with global-route parasitics is -11.824 ns on 425 endpoints (grt-4), from drivers on nets that detour round the macros; a repair at global route on a copy brought it to -3.493 ns on 6 endpoints (grt-4r), and a stage of its own now runs it after the global route. Hold at global route is -0.953 ns and waits for the ECO stage.
 - Clock trees miss insertion and skew on every variant tried: the hand-placed trunk (now the flow's tree) has core skew 1.33 ns at 5.9 to 7.2 ns, and the stock builder balances every gate against the slowest, spread one (core mid arrival 10.1 ns). Keeping each gate's flops in one region is the next step (runs/09_clock_tree.rst).
 - Idle power 44.2% on route-1, estimated 30% with the inferred gates, against 15%.
 - Removal on the core reset missed by 0.738 ns at the slow corner on route-1; on cts-6 it passes after repair (+0.050 ns) and misses by 0.059 ns with global-route parasitics.
