@@ -82,10 +82,10 @@ $(BUILD)/2_floorplan.odb: $(call hash,$(BUILD)/1_synth.v scripts/floorplan.tcl $
 $(BUILD)/2_pdn.odb: $(call hash,$(BUILD)/2_floorplan.odb scripts/pdn.tcl $(HELPERS))
 	$(RUN) IN=$(BUILD)/2_floorplan.odb OUT=$@ $(OPENROAD) $(FLOW_DIR)/scripts/pdn.tcl 2>&1 | tee $(LOGS)/2_pdn.log
 
-$(BUILD)/2_scan.odb: $(call hash,$(BUILD)/2_pdn.odb scripts/scan.tcl $(HELPERS))
+$(BUILD)/2_scan.odb: $(call hash,$(BUILD)/2_pdn.odb scripts/scan.tcl scripts/scan_nets.tcl $(HELPERS))
 	$(RUN) IN=$(BUILD)/2_pdn.odb OUT=$@ $(OPENROAD) $(FLOW_DIR)/scripts/scan.tcl 2>&1 | tee $(LOGS)/2_scan.log
 
-$(BUILD)/3_place.odb: $(call hash,$(BUILD)/2_scan.odb scripts/place.tcl $(HELPERS) $(SDC_FILES))
+$(BUILD)/3_place.odb: $(call hash,$(BUILD)/2_scan.odb scripts/place.tcl scripts/scan_nets.tcl $(HELPERS) $(SDC_FILES))
 	$(RUN) IN=$(BUILD)/2_scan.odb OUT=$@ SDC=$(SDC) $(OPENROAD) $(FLOW_DIR)/scripts/place.tcl 2>&1 | tee $(LOGS)/3_place.log
 	$(call check_log,$(LOGS)/3_place.log)
 

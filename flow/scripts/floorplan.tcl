@@ -60,12 +60,16 @@ foreach width $column_width {
 }
 
 # Row top edges, north to south, below the north channel; macros hang
-# from them. A top edge 0.8 um above a multiple of 6.9 um leaves the
-# macro's pins on the routing grid.
+# from them. The SRAMs' top-edge pins are 1.06 um tall. With a top edge
+# 1.3 um above a multiple of 6.9 um, the global route's tile, each pin
+# lies wholly in the tile above the edge, which has tracks; at 0.8 um
+# the placed edges came out 0.89 to 1.15 um above, and the pins of the
+# two upper rows reached into the blocked tile below and overflowed
+# there (runs/10_scan_nets.rst).
 set row_top {}
 set y [expr {$core_top - $channel_north}]
 foreach height $row_height {
-    lappend row_top [expr {floor(($y - 0.8) / 6.9) * 6.9 + 0.8}]
+    lappend row_top [expr {floor(($y - 1.3) / 6.9) * 6.9 + 1.3}]
     set y [expr {$y - $height - $channel_between}]
 }
 

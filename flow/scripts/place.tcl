@@ -1,6 +1,7 @@
 # Global placement at the slow corner, then repair and legalization
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/scripts/scan_nets.tcl
 
 load_checkpoint $::env(IN)
 set reports $::env(REPORT_DIR)
@@ -20,11 +21,25 @@ foreach port {scan_en test_mode} {
 }
 buffer_ports -inputs -outputs
 
-# Scan enable, test mode and the resets reach thousands of flops. Their
-# buffer trees are built by fanout before placement, because repairing a
-# net of that size on placement parasitics rebuilds its Steiner tree after
-# every buffer and stalls for many minutes. The case analysis on scan_en
-# and test_mode would leave their nets out, so it is lifted for this step.
+# Test mode, the resets and other large nets get buffer trees by fanout
+# before placement, because repairing a net of that size on placement
+# parasitics rebuilds its Steiner tree after every buffer and stalls for
+# many minutes. Scan enable is held out of it: a tree built before
+# placement groups its 17,867 pins blind to location, and its 636 leaf
+# nets, each spread over hundreds of microns, took a large share of the
+# wiring of the west strip (runs/10_scan_nets.rst). Its pins stay off the
+# net through global placement, where it would stall the timing-driven
+# repair in the same way, and its tree is built from the placed loads
+# below. The case analysis on scan_en and test_mode would leave their
+# nets out, so it is lifted for this step.
+set scan_enable [buffered_port_net scan_en]
+set scan_enable_pins {}
+foreach iterm [$scan_enable getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend scan_enable_pins $iterm
+        $iterm disconnect
+    }
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -pre_placement -buffer_gain 4.0
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -62,6 +77,18 @@ foreach macro [$block getInsts] {
     }
 }
 puts "capture flops moved beside their SRAM pins: $moved"
+
+# Scan chains again from the placed flops, each chain keeping its ports
+# and domain (scan_nets.tcl)
+restitch_chains
+
+# Scan enable: leaf buffers over at most 24 pins each, at the centre of
+# their pins, and branches over at most 8 buffers
+foreach iterm $scan_enable_pins {
+    $iterm connect $scan_enable
+}
+set added [build_static_tree $scan_enable scan_en_fanout 24 8 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8]
+puts "scan_en: [llength $scan_enable_pins] pins, $added buffers placed by location"
 
 # Slew, capacitance and fanout on placement parasitics
 estimate_parasitics -placement

@@ -2,6 +2,7 @@
 # one clock domain to a chain and at most 1,200 flops each
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/floorplan_settings.tcl
+source $::env(FLOW_DIR)/scripts/scan_nets.tcl
 
 read_timing_views
 read_db $::env(IN)
@@ -10,19 +11,6 @@ set db [ord::get_db]
 
 set chain_count $scan_chain_count
 set chain_limit $scan_chain_limit
-
-proc plain {name} {
-    return [string map {\\ {}} $name]
-}
-
-# Bus bits are stored with escaped brackets
-proc find_port {name} {
-    set term [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $name]]
-    if {$term eq "NULL"} {
-        set term [[ord::get_db_block] findBTerm $name]
-    }
-    return $term
-}
 
 proc port_net {name} {
     set term [find_port $name]
@@ -35,32 +23,6 @@ proc port_net {name} {
         $term connect $net
     }
     return $net
-}
-
-# The clock root mux that a register's clock comes from, through gates
-# and buffers
-proc clock_domain {inst} {
-    set iterm [$inst findITerm CLK]
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            error "[$inst getName] has an unconnected clock"
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return [$net getName]
-        }
-        set source [$driver getInst]
-        set cell [[$source getMaster] getName]
-        if {[string match *mux2* $cell]} {
-            return [plain [$source getName]]
-        }
-        set iterm [$source findITerm [expr {[string match *lclkp* $cell] ? "CLK" : "A"}]]
-        if {$iterm eq "NULL"} {
-            error "clock of [$inst getName] comes from [$source getName]"
-        }
-    }
-    error "clock of [$inst getName] is too deep"
 }
 
 # Scan twins: the same flop with SCD and SCE, prefix s. The twin has more
@@ -131,42 +93,10 @@ while {$used < $chain_count} {
     incr used
 }
 
-# Chains by location: each domain in vertical slices, each slice walked
-# in a serpentine of 40 um rows
-proc first_stage {inst} {
-    return [regexp {\.meta(_n)?(\[[0-9]+\])?\$} [plain [$inst getName]]]
-}
-
+# Chains by location (order_chains)
 set chains {}
 dict for {domain members} $domains {
-    set count [dict get $allocation $domain]
-    set placed {}
-    foreach inst $members {
-        lassign [$inst getLocation] x y
-        lappend placed [list $inst $x $y]
-    }
-    set placed [lsort -integer -index 1 $placed]
-    set size [expr {([llength $placed] + $count - 1) / $count}]
-    for {set slice 0} {$slice < $count} {incr slice} {
-        set members [lrange $placed [expr {$slice * $size}] [expr {($slice + 1) * $size - 1}]]
-        set ordered [lsort -command {apply {{a b} {
-            set band_a [expr {[lindex $a 2] / 40000}]
-            set band_b [expr {[lindex $b 2] / 40000}]
-            if {$band_a != $band_b} { return [expr {$band_a - $band_b}] }
-            set direction [expr {$band_a % 2 ? -1 : 1}]
-            return [expr {$direction * ([lindex $a 1] - [lindex $b 1])}]
-        }}} $members]
-        set chain [lmap entry $ordered {lindex $entry 0}]
-
-        # A chain never ends on a synchronizer's first stage
-        set last [expr {[llength $chain] - 1}]
-        for {set i $last} {$i >= 0 && [first_stage [lindex $chain $last]]} {incr i -1} {
-            if {![first_stage [lindex $chain $i]]} {
-                set swap [lindex $chain $i]
-                lset chain $i [lindex $chain $last]
-                lset chain $last $swap
-            }
-        }
+    foreach chain [order_chains $members [dict get $allocation $domain]] {
         lappend chains [list $domain $chain]
     }
 }
