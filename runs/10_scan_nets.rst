@@ -60,6 +60,13 @@ Macro edges and the route's tiles
 
 The macros' top-edge pins are 1.06 um tall. The floorplan put each row's top edge 0.8 um above a multiple of the global route's tile (6.9 um), and the placed edges came out 0.89, 0.97 and 1.15 um above it, so that on the two upper rows each pin reached 0.1 to 0.2 um into the tile below the edge, which lies over the macro and has no capacity. place-16 moves the edges to 1.3 um above a multiple (placed at 1.57 um), which puts every top-edge pin wholly in the tile above; its estimate overflowed by 80 against place-15's 161 (wirelength 10,012,631 um).
 
+Clock layers and the grid
+-------------------------
+
+Two global routes of cts-7's database differed from grt-6 only in the layers open to clock nets (four threads each, 30 rip-up rounds): met2 to met4 overflowed by 879 and met1 to met4 by 597 (met1 110, met2 235, met3 141, met4 111), against 1,139 with met3 and met4. The flow now routes clocks on met1 to met4.
+
+In that route the west strip's overflow lies in a band from y = 600 to 750 um across the strip's whole width, nearly all vertical, by one or two tracks a tile. The tiles there that hold a met4 strap had a capacity of 11 where the others had 15 or 16: the straps and the via stacks from the met1 rails up to them take three to five vertical tracks. The grid's met4 straps are now one pair every 54.28 um instead of 27.14 um. The rails carry about 16 nA a micron (72 mW at 1.8 V over 780 rows of 3.18 mm), so the longer stretch of rail between straps adds microvolts; the drop is set by the met5 straps (see the specification's power section) and is measured at sign-off.
+
 What remains
 ------------
 

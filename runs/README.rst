@@ -321,4 +321,81 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - n/a
      - 09_clock_tree.rst
 
+   * - place-15
+     - 5460efa (synthesis of 0f0eade)
+     - placement, scan enable tree and chains from the placed flops
+     - -1.804
+     - -80.6
+     - n/a
+     - 161
+     - n/a
+     - n/a
+     - 10_scan_nets.rst
+
+   * - cts-7
+     - place-15, cts_trunk.tcl
+     - trunk, repair at both corners in both modes
+     - -0.773
+     - -2.3
+     - +0.055 slow
+     - n/a
+     - n/a
+     - 1,037,102 um2, 76,684 cells
+     - 10_scan_nets.rst
+
+   * - grt-6
+     - cts-7
+     - global route, 30 rip-up rounds, clocks on met3 and met4
+     - -4.013
+     - -217.1
+     - -0.399 slow
+     - 1,139
+     - n/a
+     - n/a
+     - 10_scan_nets.rst
+
+   * - grt-6r
+     - grt-6
+     - repair at global route (grt_repair.tcl)
+     - -1.589
+     - -8.5
+     - -0.399 slow
+     - not printed
+     - n/a
+     - n/a
+     - 10_scan_nets.rst
+
+   * - grt-6a
+     - cts-7, on a copy
+     - global route, clocks on met2 to met4
+     - n/a
+     - n/a
+     - n/a
+     - 879
+     - n/a
+     - n/a
+     - 10_scan_nets.rst
+
+   * - grt-6b
+     - cts-7, on a copy
+     - global route, clocks on met1 to met4
+     - n/a
+     - n/a
+     - n/a
+     - 597
+     - n/a
+     - n/a
+     - 10_scan_nets.rst
+
+   * - place-16
+     - place-15 with row top edges 1.3 um above a route tile, in a copy
+     - placement
+     - -2.348
+     - -37.9
+     - n/a
+     - 80
+     - n/a
+     - n/a
+     - 10_scan_nets.rst
+
 n/a means the stage did not produce the figure. Hold needs the clock tree, and DRC needs detailed routing.

@@ -7,10 +7,13 @@ set reports $::env(REPORT_DIR)
 set_flow_dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Signals on met1 to met4 and the clock on met3 and met4; met4 and met5
-# carry the grid. The lower layers lose most of their tracks to pins and
+# Signals and clocks on met1 to met4; met4 and met5 carry the grid. With
+# the clocks held to met3 and met4, their leaf nets climbed from every
+# flop's pin to met3 in the densest logic: on cts-7's database the route
+# overflowed by 1,139 with met3 and met4 for clocks, 879 with met2 to
+# met4 and 597 with met1 to met4 (runs/10_scan_nets.rst). The lower layers lose most of their tracks to pins and
 # rails, so they are derated more, as in the placement's estimate.
-set_routing_layers -signal met1-met4 -clock met3-met4
+set_routing_layers -signal met1-met4 -clock met1-met4
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1

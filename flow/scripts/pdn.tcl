@@ -16,7 +16,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # straps run to the west and east edges, where they become the block's pins.
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+# The met4 straps, and the via stacks from met1 that stand under them,
+# block vertical tracks: in grt-6 the tiles with a strap had 11 tracks
+# where others had 15 or 16, and the west strip overflowed vertically by a
+# few tracks a tile. One strap pair every 54.28 um serves the rails, which
+# carry some 16 nA/um, with microvolts of drop between straps.
+add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 54.28 -offset 13.57
 add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
