@@ -58,23 +58,32 @@ else
     cp "$OUT/npv_gateway.v" "$RUN/npv_gateway.v"
 fi
 
-# Port connections: scan pins to the bench, resets asserted, every other input low
+# Port connections: scan pins to the bench, resets asserted, every other
+# input low. Ports are whole buses or split bits, as the netlist has them.
 awk '{ sub(/ *;$/, "") }
-     /^ *input / {
-        name = $2
-        sub(/^\\/, "", name)
-        if (name ~ /^scan_in\[/ || name ~ /^(clk_scan|test_mode|scan_en)$/) signal = name
-        else if (name ~ /^rst_.*_n$/) signal = "reset_n"
-        else signal = "1'\''b0"
-        printf "        .%s (%s),\n", $2, signal
+     /^ *(input|output) / {
+        name = ($2 ~ /^\[/) ? $3 : $2
+        plain = name
+        sub(/^\\/, "", plain)
      }
-     /^ *output / && $2 ~ /^\\scan_out\[/ {
-        name = $2
-        sub(/^\\/, "", name)
-        printf "        .%s (%s),\n", $2, name
+     /^ *input / {
+        if (plain ~ /^scan_in(\[|$)/ || plain ~ /^(clk_scan|test_mode|scan_en)$/) signal = plain
+        else if (plain ~ /^rst_.*_n$/) signal = "reset_n"
+        else signal = "'\''0"
+        printf "        .%s (%s),\n", name, signal
+     }
+     /^ *output / && plain ~ /^scan_out(\[|$)/ {
+        printf "        .%s (%s),\n", name, plain
      }
      /^ *wire / { exit }' "$RUN/npv_gateway.v" | sed '$ s/,$//' > "$RUN/ports.vh"
-if [ "$(grep -c 'scan_in\[' "$RUN/ports.vh")" != 24 ] || [ "$(grep -c 'scan_out\[' "$RUN/ports.vh")" != 24 ]; then
+bits() {
+    if grep -q "^ *\.$1 ($1)," "$RUN/ports.vh" || grep -q "^ *\.$1 ($1)$" "$RUN/ports.vh"; then
+        sed -n "s/^ *$2 *\[\([0-9]*\):0\] *$1;.*/\1/p" "$RUN/npv_gateway.v" | awk '{ print $1 + 1 }'
+    else
+        grep -c "$1\[" "$RUN/ports.vh"
+    fi
+}
+if [ "$(bits scan_in input)" != 24 ] || [ "$(bits scan_out output)" != 24 ]; then
     echo "FAIL scan_shift: 24 scan_in and scan_out ports not found in the netlist"
     exit 1
 fi
