@@ -67,7 +67,9 @@ Two global routes of cts-7's database differed from grt-6 only in the layers ope
 
 In that route the west strip's overflow lies in a band from y = 600 to 750 um across the strip's whole width, nearly all vertical, by one or two tracks a tile. The tiles there that hold a met4 strap had a capacity of 11 where the others had 15 or 16: the straps and the via stacks from the met1 rails up to them take three to five vertical tracks. The grid's met4 straps are now one pair every 54.28 um instead of 27.14 um. The rails carry about 16 nA a micron (72 mW at 1.8 V over 780 rows of 3.18 mm), so the longer stretch of rail between straps adds microvolts; the drop is set by the met5 straps (see the specification's power section) and is measured at sign-off.
 
-What remains
-------------
+With both changes (place-17, the row edges of place-16 and the halved met4 straps; cts-8; grt-7) the global route overflowed by 2 (met2), from 1,139 in grt-6, with 10,642,187 um of wire. The grid's change gave met2 6% and met3 3% more tracks after derating (780,035 and 812,604 against 735,245 and 785,990). The two were wires into pins of ``upstream_pages.macro_pair[0].high_half`` at the north row's top edge (``macro_dout1[0]`` and ``[10]``); a route of the same database with up to 60 rip-up rounds ended with none after 33 (grt-7c), and the flow now allows 60. After the repair at global route core setup is -0.867 ns on 19 endpoints and hold +0.027 ns (grt-7r).
+
+What remained after place-15
+----------------------------
 
 The estimate's 161 lie in two places. About 80 are at the north-west corner of ``downstream.buffer_low`` (x 460 to 540 um, y 550 to 620 um), on nets that reach its pins on the west and top edges (``csb1``, the read-data capture flops ``downstream.arriving``), several routed through tiles over the macro. About 60 lie along the top edge of the north row, where tiles of zero capacity carry one wire each to a pin on the macro's top edge.

@@ -398,4 +398,59 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - n/a
      - 10_scan_nets.rst
 
+   * - place-17
+     - fc45d5c
+     - placement, met4 straps every 54.28 um, row edges of place-16
+     - -2.348
+     - -38.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10_scan_nets.rst
+
+   * - cts-8
+     - place-17, cts_trunk.tcl
+     - trunk, repair at both corners in both modes (2,653 hold buffers)
+     - -0.849
+     - -2.9
+     - +0.051 slow, +0.050 fast
+     - n/a
+     - n/a
+     - 1,045,051 um2, 78,801 cells
+     - 10_scan_nets.rst
+
+   * - grt-7
+     - cts-8
+     - global route, 30 rip-up rounds, clocks on met1 to met4
+     - -2.676
+     - -62.9
+     - +0.037 slow
+     - 2
+     - n/a
+     - n/a
+     - 10_scan_nets.rst
+
+   * - grt-7r
+     - grt-7
+     - repair at global route
+     - -0.867
+     - -7.5
+     - +0.027 slow
+     - n/a
+     - n/a
+     - 1,054,008 um2, 79,182 cells
+     - 10_scan_nets.rst
+
+   * - grt-7c
+     - cts-8, on a copy
+     - global route, up to 60 rip-up rounds (stopped at 33)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 10_scan_nets.rst
+
 n/a means the stage did not produce the figure. Hold needs the clock tree, and DRC needs detailed routing.

@@ -22,7 +22,9 @@ set_global_routing_layer_adjustment met4 0.1
 # No region adjustments: a region border off the routing grid left tiles
 # over the macros with tens of thousands of tracks (GRT-0114), which hid
 # their overflow, and the router then sent wires across the bottom row
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+# Up to 60 rip-up rounds: on cts-8's database 30 left two wires to pins
+# at the north row's top edge; the rounds stop once nothing overflows
+global_route -congestion_iterations 60 -allow_congestion -verbose \
     -congestion_report_file $reports/grt_congestion.rpt
 
 # Repair on these parasitics follows in a session of its own
