@@ -103,10 +103,10 @@ route-summary:
 	  if test -f $(LOGS)/5_grt.log; then \
 	    echo; echo "Global route overflow:"; echo; echo '```'; \
 	    grep -A10 'Final congestion report' $(LOGS)/5_grt.log | tail -11; \
-	    grep 'GRT-0115' $(LOGS)/5_grt.log | tail -1; echo '```'; fi; \
+	    grep 'GRT-0115' $(LOGS)/5_grt.log | tail -1 || echo 'no overflow (no GRT-0115)'; echo '```'; fi; \
 	  if test -f $(LOGS)/5_route.log; then \
 	    echo; echo "Detailed route violations by iteration:"; echo; echo '```'; \
-	    grep -E 'Number of violations|DRT-0199|DRT-0198' $(LOGS)/5_route.log | tail -20; echo '```'; fi; \
+	    grep -E 'Number of violations|DRT-0199|DRT-0198' $(LOGS)/5_route.log | tail -20 || echo 'no iteration lines'; echo '```'; fi; \
 	  if test -f $(REPORTS)/route_drc.rpt; then \
 	    echo; echo "Final checks: $$(grep -c "violation type" $(REPORTS)/route_drc.rpt || true) router rule markers after the last iteration, $$(grep -E 'violated|Found' $(LOGS)/final.log | grep -i antenna | tail -1)"; fi; \
 	  for table in $(REPORTS)/clock_func_*.txt $(REPORTS)/clock_scan_shift_*.txt $(REPORTS)/reset_release_*.txt; do \
