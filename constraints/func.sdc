@@ -91,7 +91,7 @@ proc chain_clock {port direction} {
             # Through buffers that placement added or resized
             if {[regexp {__(clk)?buf_[0-9]+$} [get_property $cell ref_name]]} {
                 set other [expr {$direction eq "input" ? "X" : "A"}]
-                set next [connected_pins [get_pins -of_objects $cell -filter "lib_pin_name == $other"]]
+                lappend next {*}[connected_pins [get_pins -of_objects $cell -filter "lib_pin_name == $other"]]
             }
         }
         set pins $next

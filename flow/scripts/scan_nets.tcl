@@ -168,6 +168,28 @@ proc trace_chains {} {
     return $chains
 }
 
+# The net that a scan input feeds the chain by: behind the port's input
+# buffer where it has one, so that the port keeps its buffer
+proc scan_input_net {port} {
+    set net [$port getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+        set buffer [[lindex $loads 0] getInst]
+        set out [[$buffer findITerm X] getNet]
+        if {$out eq "NULL"} {
+            set out [odb::dbNet_create [ord::get_db_block] "[plain [$buffer getName]]_out"]
+            [$buffer findITerm X] connect $out
+        }
+        return $out
+    }
+    return $net
+}
+
 # Restitches every chain from the flops' present locations. Each chain
 # keeps its ports and its clock domain; a domain's chains share its flops
 # out again in slices and serpentines. The last flop's Q drives the scan
@@ -201,8 +223,7 @@ proc restitch_chains {} {
             set out [find_port "scan_out\[$index\]"]
             set out_net [$out getNet]
             set out_driver [$out_net getFirstOutput]
-            set input [find_port "scan_in\[$index\]"]
-            set previous [$input getNet]
+            set previous [scan_input_net [find_port "scan_in\[$index\]"]]
             foreach flop $chain {
                 set scd [$flop findITerm SCD]
                 $scd disconnect
