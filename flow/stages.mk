@@ -67,14 +67,18 @@ $(BUILD)/5_route.odb: $(call hash,$(BUILD)/5_grt_repair.odb scripts/detail_route
 $(BUILD)/5_antenna.odb: $(call hash,$(BUILD)/5_route.odb scripts/antenna.tcl $(HELPERS))
 	$(RUN) IN=$(BUILD)/5_route.odb OUT=$@ $(call timed,5_antenna) timeout 90m $(OPENROAD) $(FLOW_DIR)/scripts/antenna.tcl > $(LOGS)/5_antenna.log 2>&1
 
-# Timing ECO on extracted parasitics, slow corner then fast
+# Timing ECO on extracted parasitics: slow corner, fast corner, then hold
+# in scan shift at the fast corner
 $(BUILD)/5_eco.odb: $(call hash,$(BUILD)/5_antenna.odb scripts/eco.tcl $(STAGE_HELPERS) $(SDC_FILES))
 	$(RUN) IN=$(BUILD)/5_antenna.odb OUT=$(BUILD)/5_eco_slow.odb SDC=$(SDC) CORNER=slow $(call timed,5_eco_slow) \
 	    timeout 90m $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl > $(LOGS)/5_eco_slow.log 2>&1
-	$(RUN) IN=$(BUILD)/5_eco_slow.odb OUT=$@ SDC=$(SDC) CORNER=fast $(call timed,5_eco_fast) \
+	$(RUN) IN=$(BUILD)/5_eco_slow.odb OUT=$(BUILD)/5_eco_fast.odb SDC=$(SDC) CORNER=fast $(call timed,5_eco_fast) \
 	    timeout 90m $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl > $(LOGS)/5_eco_fast.log 2>&1
+	$(RUN) IN=$(BUILD)/5_eco_fast.odb OUT=$@ SDC=constraints/scan_shift.sdc CORNER=fast $(call timed,5_eco_shift_fast) \
+	    timeout 90m $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl > $(LOGS)/5_eco_shift_fast.log 2>&1
 	$(call check_log,$(LOGS)/5_eco_slow.log)
 	$(call check_log,$(LOGS)/5_eco_fast.log)
+	$(call check_log,$(LOGS)/5_eco_shift_fast.log)
 
 $(BUILD)/final.odb: $(call hash,$(BUILD)/5_eco.odb scripts/finish.tcl $(STAGE_HELPERS) $(SDC_FILES))
 	$(RUN) IN=$(BUILD)/5_eco.odb OUT=$@ SDC=$(SDC) CORNER=slow $(call timed,final) \

@@ -22,6 +22,7 @@ Change
 
 - ``scan_en``'s pins are taken off its net through global placement (where a net of 17,867 pins also stalls the timing-driven repair, seen in a first attempt with the net held by ``set_dont_touch``), and its tree is then built from the placed pins: leaf buffers (``buf_4``) at the centre of groups of at most 24 pins cut by median bisection of the longer side, and levels of ``buf_8`` over at most 8 buffers. Test mode (389 pins) keeps the tree by fanout.
 - After global placement the chains are stitched again from the placed flops. Each chain keeps its ports and clock domain; a domain's chains share its flops out again in vertical slices walked in 40 um serpentines, as in the scan stage. The trace that reads the chains fails unless it reaches every flop with a scan data pin; it failed on the database of the first attempt, whose trace stopped at buffer chains deeper than four and left 1,814 flops on broken fragments (``scan chain 3 forks``).
+- The restitched chain starts behind the scan input's port buffer. The first version tied the first flop to the port net itself, which left the port buffer without a load and the port with two loads, and early sign-off on that placement failed ``constrained``: the SDC's trace from ``scan_in[1]`` and ``scan_in[3]`` kept only the last buffer's fan-out on a net and found no clock. Both are fixed (the trace now follows every buffer on a net).
 - Each chain now ends on a flop with an asynchronous reset that is not a synchronizer's first stage, so that ``scan_out`` is known once the reset is applied (17 of 24 chains ended on unreset flops before, and the four-state restart run saw ``scan_out`` unknown on route-1's netlist).
 
 Runs

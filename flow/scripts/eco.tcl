@@ -1,19 +1,22 @@
 # Timing ECO on the routed design with extracted parasitics, one corner a
 # session: the slow corner repairs slew, capacitance, setup and hold, the
-# fast corner hold. New and resized cells are legalized with every other
-# cell locked, their nets lose their wires, and the router reroutes them.
+# fast corner hold, in functional mode and then in scan shift. New and
+# resized cells are legalized with every other cell locked, their nets
+# lose their wires, and the router reroutes them.
 source $::env(FLOW_DIR)/scripts/corners.tcl
 
 set ::clock_tree_built 1
 load_corner $::env(IN)
 set reports $::env(REPORT_DIR)
+# Reports carry the mode and corner: func or scan_shift, from the SDC read
+set mode [file rootname [file tail $::env(SDC)]]
 set_thread_count 12
 set_flow_dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_routing_layers -signal met1-met4 -clock met1-met4
 
 extract_routed
-report_slack_table $reports/eco_before_$corner.txt "Routed, before the ECO, extracted parasitics"
+report_slack_table $reports/eco_before_${mode}_$corner.txt "Routed, before the ECO, extracted parasitics"
 
 # Cells as they stand, to find what the repair adds or resizes
 set block [ord::get_db_block]
@@ -23,7 +26,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq "func"} {
     repair_design
     repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 8
 }
@@ -65,12 +68,12 @@ dict for {name net} $nets {
     }
 }
 puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion_$corner.rpt
-detailed_route -output_drc $reports/eco_drc_$corner.rpt -verbose 1
+global_route -end_incremental -congestion_report_file $reports/eco_congestion_${mode}_$corner.rpt
+detailed_route -output_drc $reports/eco_drc_${mode}_$corner.rpt -verbose 1
 
 extract_routed
-report_slack_table $reports/eco_after_$corner.txt "Routed, after the ECO, extracted parasitics"
-set file [open $reports/eco_cells_$corner.txt w]
+report_slack_table $reports/eco_after_${mode}_$corner.txt "Routed, after the ECO, extracted parasitics"
+set file [open $reports/eco_cells_${mode}_$corner.txt w]
 puts $file "[llength $changed] new or resized cells, [dict size $nets] nets rerouted"
 close $file
 
