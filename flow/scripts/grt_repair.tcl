@@ -1,4 +1,4 @@
-# Slew, capacitance and setup repair on global-route parasitics, which see
+# Slew and capacitance repair on global-route parasitics, which see
 # the detours round the macros that placement's estimate misses (a nor2b_4
 # drove 0.98 pF on grt-4), under incremental global routing. Hold waits for
 # the ECO stage.
@@ -19,7 +19,10 @@ set_global_routing_layer_adjustment met4 0.1
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 4
+# Setup is left to the ECO stage on extracted parasitics: on cts-9's
+# database repair_timing stopped at its first move with GRT-0228 (an edge
+# usage of 65535, an underflow in the incremental router), where grt-4r
+# and grt-7r had run through
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_repair_congestion.rpt
 
