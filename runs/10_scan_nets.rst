@@ -70,6 +70,8 @@ In that route the west strip's overflow lies in a band from y = 600 to 750 um ac
 
 With both changes (place-17, the row edges of place-16 and the halved met4 straps; cts-8; grt-7) the global route overflowed by 2 (met2), from 1,139 in grt-6, with 10,642,187 um of wire. The grid's change gave met2 6% and met3 3% more tracks after derating (780,035 and 812,604 against 735,245 and 785,990). The two were wires into pins of ``upstream_pages.macro_pair[0].high_half`` at the north row's top edge (``macro_dout1[0]`` and ``[10]``); a route of the same database with up to 60 rip-up rounds ended with none after 33 (grt-7c), and the flow now allows 60. After the repair at global route core setup is -0.867 ns on 19 endpoints and hold +0.027 ns (grt-7r).
 
+The fix of the scan inputs' port buffers took the flow through placement again (place-18, the same placement figures as place-17), the trunk (cts-9: core setup -0.849 ns on 7 endpoints, hold +0.051 ns slow and +0.050 ns fast, 78,760 cells) and the global route (grt-9): no overflow after 27 rip-up rounds, 10,567,632 um of wire, core setup -2.157 ns on 168 endpoints and hold -0.061 ns on one with global-route parasitics. The congestion map is ``grt-9_congestion.png``. The repair at global route then stopped in ``repair_timing`` with GRT-0228 (an edge usage of 65,535, an underflow in the incremental router) at its first move; it now repairs slew and capacitance only, and setup goes to the ECO stage on extracted parasitics.
+
 What remained after place-15
 ----------------------------
 

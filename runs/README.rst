@@ -453,4 +453,37 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - n/a
      - 10_scan_nets.rst
 
+   * - place-18
+     - d2d4c33
+     - placement, chains restitched behind the scan inputs' port buffers
+     - -2.348
+     - -38.0
+     - n/a
+     - n/a (estimate not rerun)
+     - n/a
+     - n/a
+     - 10_scan_nets.rst
+
+   * - cts-9
+     - place-18, cts_trunk.tcl
+     - trunk, repair at both corners in both modes
+     - -0.849
+     - -2.9
+     - +0.051 slow, +0.050 fast
+     - n/a
+     - n/a
+     - 1,044,146 um2, 78,760 cells
+     - 10_scan_nets.rst
+
+   * - grt-9
+     - cts-9
+     - global route, stopped after 27 rip-up rounds with none left
+     - -2.157
+     - -52.2
+     - -0.061 slow
+     - 0
+     - n/a
+     - n/a
+     - 10_scan_nets.rst
+
 n/a means the stage did not produce the figure. Hold needs the clock tree, and DRC needs detailed routing.
