@@ -69,7 +69,7 @@ $(BUILD)/5_antenna.odb: $(call hash,$(BUILD)/5_route.odb scripts/antenna.tcl $(H
 
 # Timing ECO on extracted parasitics: slow corner, fast corner, then hold
 # in scan shift at the fast corner
-$(BUILD)/5_eco.odb: $(call hash,$(BUILD)/5_antenna.odb scripts/eco.tcl scripts/clock_sinks.tcl $(STAGE_HELPERS) $(SDC_FILES))
+$(BUILD)/5_eco.odb: $(call hash,$(BUILD)/5_antenna.odb scripts/eco.tcl $(STAGE_HELPERS) $(SDC_FILES))
 	$(RUN) IN=$(BUILD)/5_antenna.odb OUT=$(BUILD)/5_eco_slow.odb SDC=$(SDC) CORNER=slow $(call timed,5_eco_slow) \
 	    timeout 90m $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl > $(LOGS)/5_eco_slow.log 2>&1
 	$(RUN) IN=$(BUILD)/5_eco_slow.odb OUT=$(BUILD)/5_eco_fast.odb SDC=$(SDC) CORNER=fast $(call timed,5_eco_fast) \

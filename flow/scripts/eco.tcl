@@ -4,7 +4,6 @@
 # resized cells are legalized with every other cell locked, their nets
 # lose their wires, and the router reroutes them.
 source $::env(FLOW_DIR)/scripts/corners.tcl
-source $::env(FLOW_DIR)/scripts/clock_sinks.tcl
 
 set ::clock_tree_built 1
 load_corner $::env(IN)
@@ -28,11 +27,6 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 if {$corner eq "slow" && $mode eq "func"} {
-    # Registers on long clock nets get local clock buffers (clock_sinks.tcl):
-    # sign-off holds register clock pins to 150 ps at tt_025C_1v80, which
-    # read up to 1.5 times slower at this corner, so the limit here is
-    # 0.20 ns
-    split_clock_sinks 0.20 200 sky130_fd_sc_hd__clkbuf_8
     repair_design
     repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 8
 }
