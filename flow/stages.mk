@@ -63,9 +63,11 @@ $(BUILD)/5_route.odb: $(call hash,$(BUILD)/5_grt_repair.odb scripts/detail_route
 	$(RUN) IN=$(BUILD)/5_grt_repair.odb OUT=$@ $(call timed,5_route) timeout 150m $(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl > $(LOGS)/5_route.log 2>&1
 	$(MAKE) -s $(addprefix -f ,$(MAKEFILE_LIST)) route-summary
 
-# Diodes on the routed design, then an incremental route, in rounds
+# Diodes on the routed design, then an incremental route, in rounds (at
+# most ANTENNA_ROUNDS; 0 checks only)
+ANTENNA_ROUNDS ?= 5
 $(BUILD)/5_antenna.odb: $(call hash,$(BUILD)/5_route.odb scripts/antenna.tcl $(HELPERS))
-	$(RUN) IN=$(BUILD)/5_route.odb OUT=$@ $(call timed,5_antenna) timeout 90m $(OPENROAD) $(FLOW_DIR)/scripts/antenna.tcl > $(LOGS)/5_antenna.log 2>&1
+	$(RUN) IN=$(BUILD)/5_route.odb OUT=$@ ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) $(call timed,5_antenna) timeout 90m $(OPENROAD) $(FLOW_DIR)/scripts/antenna.tcl > $(LOGS)/5_antenna.log 2>&1
 
 # Timing ECO on extracted parasitics: slow corner, fast corner, then hold
 # in scan shift at the fast corner
