@@ -82,8 +82,12 @@ $(BUILD)/5_eco.odb: $(call hash,$(BUILD)/5_antenna.odb scripts/eco.tcl $(STAGE_H
 	$(call check_log,$(LOGS)/5_eco_fast.log)
 	$(call check_log,$(LOGS)/5_eco_shift_fast.log)
 
-$(BUILD)/final.odb: $(call hash,$(BUILD)/5_eco.odb scripts/finish.tcl $(STAGE_HELPERS) $(SDC_FILES))
-	$(RUN) IN=$(BUILD)/5_eco.odb OUT=$@ SDC=$(SDC) CORNER=slow $(call timed,final) \
+# ECO=0 finishes from the antenna stage without the timing ECO
+ECO ?= 1
+FINISH_IN := $(if $(filter 1,$(ECO)),$(BUILD)/5_eco.odb,$(BUILD)/5_antenna.odb)
+
+$(BUILD)/final.odb: $(call hash,$(FINISH_IN) scripts/finish.tcl $(STAGE_HELPERS) $(SDC_FILES))
+	$(RUN) IN=$(FINISH_IN) OUT=$@ SDC=$(SDC) CORNER=slow $(call timed,final) \
 	    $(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl 2>&1 | tee $(LOGS)/final.log
 	$(RUN) IN=$@ OUT=$@ SDC=$(SDC) CORNER=fast $(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl 2>&1 | tee $(LOGS)/final_fast.log
 	$(call check_log,$(LOGS)/final.log)
