@@ -8,6 +8,13 @@ grt-9 (no overflow) went through the repair at global route (slew and capacitanc
 
 The antenna stage then found 1,670 nets over their ratio (2,263 pins). Its repair placed 11,272 diodes, and the detailed placement that made room for them moved cells under finished wiring; the router's pass after it stopped with DRT-1231 (pins of ``downstream.slot_finished[3][0]`` and ``access_address[9]`` without an access point) with 22,529 markers open. A repair after detailed routing is the wrong place for that many nets: the diodes go in at global route now, before any wire is drawn (``grt_repair.tcl``, five rounds at a ratio margin of 30%), and the stage after detailed routing checks what is left.
 
+route-10: diodes at global route, no timing ECO
+-----------------------------------------------
+
+The repair at global route now also repairs antennas on the global route (grt-10r): 1,821 nets over their ratio before it, 16,211 diodes in five rounds, 25 nets left by the global route's estimate, 95,234 cells (1,092,306 um2), core setup -1.313 ns on 179 endpoints and hold +0.018 ns with global-route parasitics. The detailed route converged again, more slowly with the diodes: 87,953, 44,518, 40,286, 7,436, 1,703, 536, 338, 222, 133, 115, 7, 6, 6 and 0 markers, 2,526 s at twelve threads (6.9 GB).
+
+On the routed wires 269 nets still break an antenna rule (355 pins). With the time this pass had, the antenna stage ran as a check only (``ANTENNA_ROUNDS=0``) and the database was finished without the timing ECO (``ECO=0``), by ``make -C flow ECO=0 ANTENNA_ROUNDS=0 gds``, so that a whole sign-off run could be made on it. The flow's own timing of the finished database, on its SPEF read back (slow corner, func mode): core setup -3.261 ns on 163 endpoints, hold -0.457 ns on 168; every other clock, recovery and removal pass. At the fast corner core hold is -0.249 ns on 419 endpoints, up0_rx -0.030 ns and up1_rx -0.010 ns. The read-back leaves nodes of the trunk's nets unmatched (STA-1652, over 1,000 warnings): the trunk names each net like the buffer that drives it, and the SPEF's net nodes then read as that instance's pins, so these figures lack some clock wiring; sign-off extracts its own parasitics. The ECO stage (slow, fast, then scan shift hold) is written and has not run.
+
 Clock slew at global route
 --------------------------
 

@@ -486,4 +486,26 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - n/a
      - 10_scan_nets.rst
 
+   * - route-9
+     - grt-9r (repair at global route without setup)
+     - detailed route, 13 iterations; antenna repair after it stopped with DRT-1231
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 router markers
+     - n/a
+     - 11_route.rst
+
+   * - route-10
+     - grt-10r: 16,211 diodes at global route
+     - detailed route (14 iterations), antenna check, finish without the ECO
+     - -3.261 (extracted)
+     - -69.1
+     - -0.457 slow, -0.249 fast
+     - 0
+     - 0 router markers; 269 antenna nets
+     - 1,092,306 um2, 95,234 cells
+     - 11_route.rst
+
 n/a means the stage did not produce the figure. Hold needs the clock tree, and DRC needs detailed routing.
