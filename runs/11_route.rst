@@ -13,7 +13,7 @@ route-10: diodes at global route, no timing ECO
 
 The repair at global route now also repairs antennas on the global route (grt-10r): 1,821 nets over their ratio before it, 16,211 diodes in five rounds, 25 nets left by the global route's estimate, 95,234 cells (1,092,306 um2), core setup -1.313 ns on 179 endpoints and hold +0.018 ns with global-route parasitics. The detailed route converged again, more slowly with the diodes: 87,953, 44,518, 40,286, 7,436, 1,703, 536, 338, 222, 133, 115, 7, 6, 6 and 0 markers, 2,526 s at twelve threads (6.9 GB).
 
-On the routed wires 269 nets still break an antenna rule (355 pins). With the time this pass had, the antenna stage ran as a check only (``ANTENNA_ROUNDS=0``) and the database was finished without the timing ECO (``ECO=0``), by ``make -C flow ECO=0 ANTENNA_ROUNDS=0 gds``, so that a whole sign-off run could be made on it. The flow's own timing of the finished database, on its SPEF read back (slow corner, func mode): core setup -3.261 ns on 163 endpoints, hold -0.457 ns on 168; every other clock, recovery and removal pass. At the fast corner core hold is -0.249 ns on 419 endpoints, up0_rx -0.030 ns and up1_rx -0.010 ns. The read-back leaves nodes of the trunk's nets unmatched (STA-1652, over 1,000 warnings): the trunk names each net like the buffer that drives it, and the SPEF's net nodes then read as that instance's pins, so these figures lack some clock wiring; sign-off extracts its own parasitics. The ECO stage (slow, fast, then scan shift hold) is written and has not run.
+On the routed wires 269 nets still break an antenna rule (355 pins). With the time this pass had, the antenna stage ran as a check only (``ANTENNA_ROUNDS=0``) and the database was finished without the timing ECO (``ECO=0``), by ``make -C flow ECO=0 ANTENNA_ROUNDS=0 gds``, so that a whole sign-off run could be made on it. The flow's own timing of the first finished database, on its SPEF read back (slow corner, func mode), was core setup -3.261 ns on 163 endpoints and hold -0.457 ns on 168, and at the fast corner core hold -0.249 ns on 419 endpoints. The read-back left nodes of the trunk's nets unmatched (STA-1652, over 1,000 warnings): the trunk names each net like the buffer that drives it, and the SPEF's net nodes then read as that instance's pins, so these figures lack some clock wiring. The same names stopped the first sign-off run on route-10 at once: Yosys would not read ``final.v`` (``Cannot add cell \clock_pad_1 because a signal with the same name was already created``), so ``rtl``, ``structure``, ``crossings`` and ``equiv`` could not run. The finish stage now gives each of the 2,465 such nets the suffix ``_net`` before it writes any view, and the database was finished again; its read-back leaves no node unmatched. With the trunk's wiring now counted, the flow's timing of route-10 is: core setup -2.683 ns on 326 endpoints (total -205.0 ns), hold -1.188 ns on 68 at the slow corner, and hold -0.493 ns on 265 at the fast corner; every other clock's setup and hold, and every recovery and removal check, pass at the slow corner (cfg, up0_rx and up1_rx hold +0.042, +0.013 ns and above at the fast corner). The ECO stage (slow, fast, then scan shift hold) is written and has not run.
 
 Clock slew at global route
 --------------------------

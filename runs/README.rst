@@ -500,9 +500,9 @@ Each row is one run of the flow that decided something. Timing is setup at the s
    * - route-10
      - grt-10r: 16,211 diodes at global route
      - detailed route (14 iterations), antenna check, finish without the ECO
-     - -3.261 (extracted)
-     - -69.1
-     - -0.457 slow, -0.249 fast
+     - -2.683 (extracted)
+     - -205.0
+     - -1.188 slow, -0.493 fast
      - 0
      - 0 router markers; 269 antenna nets
      - 1,092,306 um2, 95,234 cells

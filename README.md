@@ -12,9 +12,9 @@ The RTL is that of commit d3002d1 and has not changed since. Synthesis changed a
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 12.0 ns at ss_100C_1v60 | setup -3.261 ns on 163 endpoints on the routed database (flow's extraction); -1.313 ns on 179 with global-route parasitics after the diodes; -0.849 ns on 7 after the trunk and repair | route-10, grt-10r, cts-9 |
+| Core clock | 12.0 ns at ss_100C_1v60 | setup -2.683 ns on 326 endpoints on the routed database (flow's extraction); -1.313 ns on 179 with global-route parasitics after the diodes; -0.849 ns on 7 after the trunk and repair | route-10, grt-10r, cts-9 |
 | Other clocks | 24.0 ns cfg, 18.82 ns uplinks | positive setup slack on the routed database (up_tx crossing +0.114 ns the least) | route-10 |
-| Hold | 50 ps uncertainty, slow and fast corners | -0.457 ns slow (168 endpoints) and -0.249 ns fast (419) on the routed database, left to the ECO stage, which has not run; +0.051 and +0.050 ns after the trunk and repair with 2,653 hold buffers | route-10, cts-9 |
+| Hold | 50 ps uncertainty, slow and fast corners | -1.188 ns slow (68 endpoints) and -0.493 ns fast (265) on the routed database, left to the ECO stage, which has not run; +0.051 and +0.050 ns after the trunk and repair with 2,653 hold buffers | route-10, cts-9 |
 | `frame_cycles` | at most 269 | 269 | bench workload |
 | D_ID latency | at most 16 core cycles | 14 | bench workload |
 | Sustained downstream | 195 MB/s each, 390 MB/s both (derived) | 206 and 206, 411 MB/s | bench workload |
@@ -41,12 +41,14 @@ Closed in this pass:
 - Global route overflow: the scan enable tree and the scan chains are built from the placed flops (runs/10_scan_nets.rst; estimate 1,345 to 161), clocks route on met1 to met4 (1,139 to 597), the met4 straps are halved and the macro rows' top edges sit 1.3 um above a route tile (to 2), and 60 rip-up rounds end with none (grt-9, runs/grt-9_congestion.png).
 - Detailed routing converges to zero markers (route-9 in 13 iterations, route-10 in 14), against 8,620 on route-1.
 - Every scan chain ends on a flop with an asynchronous reset, and the chains shift on the placed netlist; the shift run reads whole bus ports again.
+- Trunk nets that shared their buffers' names, which stopped Yosys on the final netlist and the SPEF read-back, are renamed at finish.
 
 Open:
-- Timing: core setup -3.261 ns and hold -0.457 ns slow, -0.249 ns fast on route-10; the ECO stage (slow setup and hold, fast hold, scan-shift hold) has not run. Repair of setup at global route stopped with GRT-0228 and is left out.
+- Timing: core setup -2.683 ns and hold -1.188 ns slow, -0.493 ns fast on route-10 (flow's extraction); the ECO stage (slow setup and hold, fast hold, scan-shift hold) has not run. Repair of setup at global route stopped with GRT-0228 and is left out.
 - Antennas: 269 nets on route-10 after 16,211 diodes at global route; a repair after routing ended in DRT-1231 on route-9.
 - Clock slew over 150 ps on long nets below the trunk, and the insertion and skew targets of the specification (the trunk pads to about 10 ns).
-- The flow's SPEF read-back leaves trunk nodes unmatched (STA-1652), because trunk nets share their buffers' names.
+- The bench fails on route-10's final netlist at its first check, "scan_out not low in functional mode": stitched chains drive `scan_out` from their last flops, and the bench holds the RTL's tied-low ports. That stops gatesim, power and IR drop in sign-off. `scan_out` is to be gated with `scan_en` when the chains are stitched, so that it is low in functional mode on every netlist.
+- Electrical: 3,290 pins over their slew limit at the slow corner (worst 13.98 ns at the forward table's `wmask0`) and 153 over capacitance, with no timing ECO run.
 - Idle power, static IR drop, the reset report, the restart run on the final netlist, the hand-off views and release 1.0 have not been run on route-10.
 - The design review's FR-2 to FR-6 remain open; two mutants (21 and 109) survive, argued equivalent.
 
