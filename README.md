@@ -30,7 +30,8 @@ The RTL is that of commit d3002d1 and has not changed since. Synthesis changed a
 | Handshake skew | fields within 20.04 ns (command) and 43.78 ns (response) of their strobe | 1.89 and 1.69 ns at ss_100C_1v60 on route-1; not rerun on route-10 | handshake skew script |
 | Reset release | recovery and removal at both corners, release within one period | recovery and removal pass at both corners on route-10 (flow's timing, func); the reset report has not been run on it | route-10 |
 | Idle power | within 15% of full load | not met on route-1 (44.2%); not measured on route-10 | idle power script |
-| Routing | met1 to met4, no violation | global route without overflow (grt-9, from 1,318 at grt-4); detailed route clean, 0 router markers (route-9, route-10); 269 nets over the antenna rule on route-10 | grt-9, route-10 |
+| Routing | met1 to met4, no violation | global route without overflow (grt-9, from 1,318 at grt-4); detailed route clean, 0 router markers (route-9, route-10); sign-off's routing and LVS checks pass on route-10; 269 nets over the antenna rule | grt-9, route-10, signoff-2 |
+| Clock port skew | port registers within 0.5 ns of the mean (core, with macros) | 0.553 ns at ss_100C_1v60, 148 of 273 core port registers over | signoff-2 |
 | Sign-off | SIGNOFF PASS at both corners | signoff-2 on route-10 was started with this commit; the last finished run is signoff-1 on route-1 (SIGNOFF FAIL, 16 checks pass) | signoff-1 |
 
 ## What is closed and what is open
@@ -39,7 +40,7 @@ The design is **not signed off**. Every miss stands in `signoff/pending` with it
 
 Closed in this pass:
 - Global route overflow: the scan enable tree and the scan chains are built from the placed flops (runs/10_scan_nets.rst; estimate 1,345 to 161), clocks route on met1 to met4 (1,139 to 597), the met4 straps are halved and the macro rows' top edges sit 1.3 um above a route tile (to 2), and 60 rip-up rounds end with none (grt-9, runs/grt-9_congestion.png).
-- Detailed routing converges to zero markers (route-9 in 13 iterations, route-10 in 14), against 8,620 on route-1.
+- Detailed routing converges to zero markers (route-9 in 13 iterations, route-10 in 14), against 8,620 on route-1; on route-10 sign-off's routing, LVS, parasitics, corners, SDC, constrained, exceptions, crossings, equivalence, RTL, structure and placement checks pass.
 - Every scan chain ends on a flop with an asynchronous reset, and the chains shift on the placed netlist; the shift run reads whole bus ports again.
 - Trunk nets that shared their buffers' names, which stopped Yosys on the final netlist and the SPEF read-back, are renamed at finish.
 
