@@ -508,4 +508,15 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - 1,092,306 um2, 95,234 cells
      - 11_route.rst
 
+   * - signoff-2
+     - route-10
+     - whole sign-off run; drc had not finished when this table was written
+     - -2.685 (sign-off)
+     - -205.7
+     - -1.193 slow, -0.495 fast
+     - n/a
+     - routing and LVS pass; 269 antenna nets
+     - n/a
+     - signoff-2_excerpt.txt
+
 n/a means the stage did not produce the figure. Hold needs the clock tree, and DRC needs detailed routing.
