@@ -32,7 +32,7 @@ The RTL is that of commit d3002d1 and has not changed since. Synthesis changed a
 | Idle power | within 15% of full load | not met on route-1 (44.2%); not measured on route-10 | idle power script |
 | Routing | met1 to met4, no violation | global route without overflow (grt-9, from 1,318 at grt-4); detailed route clean, 0 router markers (route-9, route-10); sign-off's routing and LVS checks pass on route-10; 269 nets over the antenna rule | grt-9, route-10, signoff-2 |
 | Clock port skew | port registers within 0.5 ns of the mean (core, with macros) | 0.553 ns at ss_100C_1v60, 148 of 273 core port registers over | signoff-2 |
-| Sign-off | SIGNOFF PASS at both corners | not signed off. signoff-2 on route-10: 19 checks pass (lock, design, size, structure, bench, equiv, coverage, grid, placement, crossings, mutants, macros, parasitics, corners, rtl, exceptions, sdc, and routing, LVS and constrained once their stale pending rows are removed); gatesim, power, ir, antenna, electrical, slack and clocks open; the drc check had not finished when this pass landed, so the run gave no verdict line (runs/signoff-2_excerpt.txt) | signoff-2 |
+| Sign-off | SIGNOFF PASS at both corners | not signed off. signoff-2 on route-10: 17 checks pass (lock, design, size, structure, bench, equiv, coverage, grid, placement, crossings, mutants, macros, parasitics, corners, rtl, exceptions, sdc), and routing, LVS and constrained failed only on their stale pending rows, now removed; gatesim, power, ir, antenna, electrical, slack and clocks open; the drc check had not finished when this pass landed, so the run gave no verdict line (runs/signoff-2_excerpt.txt) | signoff-2 |
 
 ## What is closed and what is open
 
