@@ -57,23 +57,30 @@ $(BUILD)/5_grt.odb: $(call hash,$(BUILD)/4_cts.odb scripts/global_route.tcl $(ST
 ALLOW_OVERFLOW ?= 0
 MAX_OVERFLOW ?= 200
 
-# Repair on global-route parasitics, in a session of its own
+# Repair on global-route parasitics: the slow corner alone in functional
+# mode; then every corner at once, in scan shift (hold, then antennas) and
+# in functional mode (slew and capacitance with the diodes in place,
+# setup, hold), so that no repair at one corner breaks another. The
+# antennas follow a hold repair in a session of their own: in the slow
+# session, right after its repair, the antenna repair's reroute stopped
+# on a clock net with GRT-0183 (heap underflow in the maze router).
+GRT_CORNERS := slow typical fast
 $(BUILD)/5_grt_repair.odb: $(call hash,$(BUILD)/5_grt.odb scripts/grt_repair.tcl $(STAGE_HELPERS) $(SDC_FILES))
 	$(RUN) IN=$(BUILD)/5_grt.odb OUT=$(BUILD)/5_grt_repair_slow.odb SDC=$(SDC) CORNER=slow $(call timed,5_grt_repair_slow) \
 	    $(OPENROAD) $(FLOW_DIR)/scripts/grt_repair.tcl 2>&1 | tee $(LOGS)/5_grt_repair.log
-	$(RUN) IN=$(BUILD)/5_grt_repair_slow.odb OUT=$(BUILD)/5_grt_repair_fast.odb SDC=$(SDC) CORNER=fast $(call timed,5_grt_repair_fast) \
-	    $(OPENROAD) $(FLOW_DIR)/scripts/grt_repair.tcl 2>&1 | tee $(LOGS)/5_grt_repair_fast.log
-	$(RUN) IN=$(BUILD)/5_grt_repair_fast.odb OUT=$@ SDC=constraints/scan_shift.sdc CORNER=fast ANTENNAS=1 $(call timed,5_grt_repair_shift_fast) \
-	    $(OPENROAD) $(FLOW_DIR)/scripts/grt_repair.tcl 2>&1 | tee $(LOGS)/5_grt_repair_shift_fast.log
+	$(RUN) IN=$(BUILD)/5_grt_repair_slow.odb OUT=$(BUILD)/5_grt_repair_shift_all.odb SDC=constraints/scan_shift.sdc CORNERS="$(GRT_CORNERS)" ANTENNAS=1 \
+	    $(call timed,5_grt_repair_shift_all) $(OPENROAD) $(FLOW_DIR)/scripts/grt_repair.tcl 2>&1 | tee $(LOGS)/5_grt_repair_shift_all.log
+	$(RUN) IN=$(BUILD)/5_grt_repair_shift_all.odb OUT=$@ SDC=$(SDC) CORNERS="$(GRT_CORNERS)" $(call timed,5_grt_repair_all) \
+	    $(OPENROAD) $(FLOW_DIR)/scripts/grt_repair.tcl 2>&1 | tee $(LOGS)/5_grt_repair_all.log
 	$(call check_log,$(LOGS)/5_grt_repair.log)
-	$(call check_log,$(LOGS)/5_grt_repair_fast.log)
-	$(call check_log,$(LOGS)/5_grt_repair_shift_fast.log)
+	$(call check_log,$(LOGS)/5_grt_repair_shift_all.log)
+	$(call check_log,$(LOGS)/5_grt_repair_all.log)
 
 $(BUILD)/5_route.odb: $(call hash,$(BUILD)/5_grt_repair.odb scripts/detail_route.tcl $(HELPERS))
-	test $(ALLOW_OVERFLOW) = 1 || ! grep -aE 'GRT-011[45]' $(LOGS)/5_grt_repair.log $(LOGS)/5_grt_repair_fast.log $(LOGS)/5_grt_repair_shift_fast.log
+	test $(ALLOW_OVERFLOW) = 1 || ! grep -aE 'GRT-011[45]' $(LOGS)/5_grt_repair.log $(LOGS)/5_grt_repair_all.log $(LOGS)/5_grt_repair_shift_all.log
 	test $(ALLOW_OVERFLOW) = 1 || awk -v limit=$(MAX_OVERFLOW) '/^Total / {total = $$NF; found = 1} \
 	    END {if (!found) {print "no congestion total in 5_grt.log"; exit 1} print "global route overflow " total ", at most " limit; exit !(total <= limit)}' $(LOGS)/5_grt.log
-	$(RUN) IN=$(BUILD)/5_grt_repair.odb OUT=$@ $(call timed,5_route) timeout 150m $(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl > $(LOGS)/5_route.log 2>&1
+	$(RUN) IN=$(BUILD)/5_grt_repair.odb OUT=$@ $(call timed,5_route) timeout 240m $(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl > $(LOGS)/5_route.log 2>&1
 	$(MAKE) -s $(addprefix -f ,$(MAKEFILE_LIST)) route-summary
 
 # Diodes on the routed design, then an incremental route, in rounds (at
@@ -82,7 +89,8 @@ $(BUILD)/5_route.odb: $(call hash,$(BUILD)/5_grt_repair.odb scripts/detail_route
 # its own wires with DRT-1010 or, with those unrouted, lays the whole
 # design over its old wiring (1.31 million markers at its first pass on
 # route-10; runs/12_closure.rst). Antennas are therefore repaired at global
-# route, and this stage checks.
+# route and in the routing session itself (detail_route.tcl), and this
+# stage checks.
 ANTENNA_ROUNDS ?= 0
 $(BUILD)/5_antenna.odb: $(call hash,$(BUILD)/5_route.odb scripts/antenna.tcl $(STAGE_HELPERS))
 	$(RUN) IN=$(BUILD)/5_route.odb OUT=$@ ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) $(call timed,5_antenna) timeout 90m $(OPENROAD) $(FLOW_DIR)/scripts/antenna.tcl > $(LOGS)/5_antenna.log 2>&1

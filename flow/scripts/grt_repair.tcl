@@ -1,13 +1,45 @@
 # Repair on global-route parasitics, which see the detours round the
 # macros that placement's estimate misses (a nor2b_4 drove 0.98 pF on
-# grt-4), under incremental global routing, one corner and mode a session
-# as sign-off reads them: slew, capacitance, setup and hold at the slow
-# corner in functional mode, then hold at the fast corner in functional
-# mode and in scan shift. The last session (ANTENNAS=1) repairs antennas.
+# grt-4), under incremental global routing. The first session loads the
+# slow corner alone, as sign-off reads it, and repairs slew, capacitance,
+# setup and hold in functional mode. The later sessions load every corner
+# at once (CORNERS): scan shift's hold, then antennas (ANTENNAS=1), then
+# functional mode's slew, capacitance, setup and hold with the diodes in
+# place. So a hold buffer is judged against setup at the slow corner and a
+# diode's load against the slew limit: on route-11, where each session
+# loaded one corner, a buf_1 hold buffer placed at the fast corner drove
+# 0.21 pF and took 3.04 ns at the slow corner on the worst setup path
+# (egress0.last_word[1] into an SRAM address, -1.669 ns), 184 hold buffers
+# broke their capacitance limit and 4,096 diode pins their slew limit,
+# none of which a one-corner session at the fast corner sees. The design
+# has no generated clock, so loading the corners together mixes no
+# latencies.
 source $::env(FLOW_DIR)/scripts/corners.tcl
 
+proc load_corners {odb names} {
+    global cell_lib_dir macro_libs corner_name
+    define_corners {*}$names
+    foreach name $names {
+        set lib [dict get {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95} $name]
+        read_liberty -corner $name $cell_lib_dir/sky130_fd_sc_hd__$lib.lib
+        foreach macro_lib $macro_libs {
+            read_liberty -corner $name $macro_lib
+        }
+    }
+    read_db $odb
+    read_sdc $::env(SDC)
+    set_wire_models
+    set corner_name "corners [join $names {, }]"
+}
+
 set ::clock_tree_built 1
-load_corner $::env(IN)
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {}}]
+if {[llength $corners]} {
+    load_corners $::env(IN) $corners
+    set corner [join $corners _]
+} else {
+    load_corner $::env(IN)
+}
 set reports $::env(REPORT_DIR)
 set_flow_dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -25,14 +57,32 @@ set mode [file rootname [file tail $::env(SDC)]]
 set session ${mode}_$corner
 estimate_parasitics -global_routing
 report_slack_table $reports/grt_before_repair_$session.txt "Global route, before repair, global route parasitics"
+# Repeaters on every net longer than MAX_WIRE_LENGTH microns at the first
+# session (0, the default, leaves wire length to the slew and capacitance
+# limits). route-11's antenna repair put up to 155 diodes on one net
+# (net4914, a buf_16 over 4.9 mm), whose load then broke the slew limit at
+# 4,096 diode pins (signoff-3). At 800 um on grt-10's route the repair
+# found 1,773 long wires and added 2,770 buffers, setup after repair was
+# -2.229 ns on 97 endpoints against -1.959 ns on 54 without, and the
+# incremental route then ended congested (GRT-0116), so the diodes' load
+# is repaired in the all-corner session below instead.
+set max_wire_length [expr {[info exists ::env(MAX_WIRE_LENGTH)] ? $::env(MAX_WIRE_LENGTH) : 0}]
+set wire_limit [expr {$max_wire_length > 0 ? [list -max_wire_length $max_wire_length] : {}}]
 global_route -start_incremental
 if {$corner eq "slow" && $mode eq "func"} {
-    repair_design
+    repair_design {*}$wire_limit
     # Buffer removal is left out: on cts-9's database it stopped the repair
     # at its first move with GRT-0228 (an edge usage of 65535, an underflow
     # in the incremental router); without it the same database repaired
     # from -1.313 to -0.604 ns
     repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 8 -skip_buffer_removal
+} elseif {[llength $corners] && $mode eq "func"} {
+    # Slew and capacitance at every corner with the diodes and hold
+    # buffers in place, with a margin for the step to extracted parasitics,
+    # then setup with a larger margin than the first session's: route-11
+    # lost up to 0.8 ns from global-route to extracted parasitics
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 8 -skip_buffer_removal
 }
 # Hold with a margin for the step from global-route to extracted
 # parasitics, which cost route-10 up to 1.2 ns on scan data pins
