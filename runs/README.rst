@@ -585,4 +585,37 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - n/a
      - 12_closure.rst
 
+   * - grt-11
+     - 947c412: repair at global route with every corner loaded, on grt-10's route
+     - repair at global route (global-route parasitics)
+     - -3.395 before repair, -0.938 after
+     - -165.3 before, -13.7 after
+     - -0.036 (all corners), scan shift -0.492
+     - 122 (grt-10)
+     - n/a
+     - 1,208,936 um2, 118,849 cells
+     - 13_all_corner_repair.rst
+
+   * - route-12
+     - 947c412 (antenna rounds off)
+     - detailed route of grt-11 (clean, 77 min), antenna round stopped, finish without the ECO
+     - -2.141 (extracted)
+     - -154.4
+     - -0.160 slow, -0.116 fast
+     - 122 (grt-10)
+     - 0 router markers; 320 antenna nets
+     - 1,208,936 um2
+     - 13_all_corner_repair.rst
+
+   * - signoff-4
+     - route-12
+     - whole sign-off run: SIGNOFF OPEN, 25 passed; open antenna, slack, clocks, electrical
+     - -2.143 (sign-off)
+     - -154.2
+     - -0.198 typical, -0.115 fast, -0.159 slow
+     - n/a
+     - routing and LVS pass; 320 antenna nets
+     - n/a
+     - signoff-4_excerpt.txt
+
 n/a means the stage did not produce the figure. Hold needs the clock tree, and DRC needs detailed routing.
