@@ -3,11 +3,11 @@ SIGNOFF_CONFIG := signoff/npv_gateway.toml
 .DELETE_ON_ERROR:
 DOCS := $(filter-out doc/index.rst,$(wildcard doc/*.rst)) model/README.rst $(wildcard runs/*.rst)
 
-.PHONY: ci bench flow-ci early docs model place four-state restart restart-netlist scan-shift idle-power utilization signoff clean
+.PHONY: ci bench flow-ci early docs model place four-state restart restart-netlist scan-shift idle-power utilization mutant-proofs signoff clean
 
 # What CI runs: lock, design rules, bench and mutants; the flow through global
 # placement with its checks; early sign-off on the placed database; documents
-ci: bench flow-ci early four-state restart docs
+ci: bench flow-ci early four-state restart mutant-proofs docs
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_bench
@@ -48,6 +48,17 @@ restart:
 restart-netlist:
 	scripts/restart_four_state.sh --netlist build/flow/1_synth.v
 	scripts/restart_four_state.sh --netlist build/flow/final.v
+
+# Surviving mutant 21 proved equivalent by induction, and the same proof seen
+# to fail on a wrong reset value and on a reset released after one edge
+MUTANT_PROOF_WORK ?= build/mutant_proof
+
+mutant-proofs:
+	scripts/mutant_proof.sh --work $(MUTANT_PROOF_WORK) tests/mutants/mutant_21_read_pair_unreset.patch
+	! scripts/mutant_proof.sh --work $(MUTANT_PROOF_WORK) tests/cases/mutant_21_reset_to_pair1.patch > $(MUTANT_PROOF_WORK)/reset_to_pair1.log
+	grep -q '^mutant_proof: FAIL, mutant_21_reset_to_pair1 differs from the original' $(MUTANT_PROOF_WORK)/reset_to_pair1.log
+	! scripts/mutant_proof.sh --work $(MUTANT_PROOF_WORK) tests/cases/mutant_21_one_flop_release.patch > $(MUTANT_PROOF_WORK)/one_flop_release.log
+	grep -q '^mutant_proof: FAIL, mutant_21_one_flop_release differs from the original' $(MUTANT_PROOF_WORK)/one_flop_release.log
 
 # Shift through every chain of the placed netlist, and the same run on a cut chain
 scan-shift: flow-ci
@@ -118,7 +129,7 @@ signoff:
 	$(MAKE) -C flow all
 	failed=0; \
 	for target in four-state restart restart-netlist scan-shift idle-power utilization handoff; do $(MAKE) $$target || failed=1; done; \
-	for target in clock-report clock-report-fails reset-report reset-report-fails handshake-skew; do $(MAKE) -C flow $$target || failed=1; done; \
+	for target in check-keepout clock-report clock-report-fails reset-report reset-report-fails handshake-skew; do $(MAKE) -C flow $$target || failed=1; done; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full || failed=1; \
 	test $$failed = 0
 

@@ -192,7 +192,7 @@ Run times are on the project machine with the flow running beside, one thread. T
 Mutants
 -------
 
-The mutants check draws 30 mutants over all modules and 20 in control logic. Three survived the bench of commit 57b952d (28 of 30 and 19 of 20 caught). One is now caught by a directed case, and the other two change no output under the specified clocks, as shown below.
+The mutants check draws 30 mutants over all modules and 20 in control logic. Three survived the bench of commit 57b952d (28 of 30 and 19 of 20 caught). One is now caught by a directed case, one is proved equivalent to the design under the reset that ``reset_sync`` gives, and one changes no output under the specified clocks by the argument below, which no test or proof confirms yet.
 
 .. list-table::
    :header-rows: 1
@@ -204,16 +204,39 @@ The mutants check draws 30 mutants over all modules and 20 in control logic. Thr
    * - 10, ``async_fifo`` of ``uplink0.tx_fifo``: bit 4 of ``read_level`` stuck at 1 when the pointers have wrapped
      - With the pointers wrapped and fewer than 16 words visible, the level reads 16 too high, so the transmitter starts a frame before 9 of its words are in the FIFO
      - caught by the transmit start case of the restart run
-   * - 21, ``upstream_buffer``: ``read_pair`` without reset
+   * - 21, ``upstream_buffer`` (line 44): ``read_pair`` without reset
      - none
-     - equivalent, see below
-   * - 109, ``uplink_tx``: ``~in_frame`` dropped from ``send_rrdy``
+     - proved equivalent (``make mutant-proofs``), see below
+   * - 109, ``uplink_tx`` (line 108) of ``uplink0``: ``~in_frame`` dropped from ``send_rrdy``
      - an R_RDY instead of IDLE inside a frame whose words have run out
-     - equivalent under the specified clocks, see below
+     - equivalent under the specified clocks by argument, still a survivor, see below
 
 Transmit start at the FIFO wrap. Right after the clear at restart point 1, with the other uplink down so that the scheduler serves one uplink, 40-word frames are placed alternately with their SOF in the last FIFO entry before the pointers wrap (entry 95 of 96) and at entry 39, six of each. Each is timed from its EOF beat on ``srv_in`` to its SOF on the uplink. The scheduler's free-running passes add up to 6 core cycles to that time at random, so the least time of each set is compared, and the run fails if they differ by more than 4 core cycles. On the RTL the least times are 413.4 and 409.3 ns on uplink 0 and 419.1 and 415.0 ns on uplink 1. With mutant 10 uplink 0 gives 321.4 ns at the wrap against 405.6 ns.
 
-Mutant 21 is equivalent. ``read_pair`` only delays ``read_address[9]`` by two cycles to select the pair whose data is returned. ``core_rst_n`` comes from a ``reset_sync`` and is released by its second flop, so every reset holds ``core_rst_n`` low over at least two rising edges of ``clk_core``, and the clock has no gate. Both egresses are held in reset as long, so their ``read_page`` and ``read_word`` are 0 and neither requests a read, and ``read_address`` is 0. The unreset flop therefore holds 0 in both bits at every release, as the reset one does, and the two evolve alike from there. Between the assertion and the second edge they can differ, but ``read_data`` is taken only into the egress read-ahead by ``fifo_push``, which is 0 while the egresses are in reset. In scan mode ``reset_sync`` holds the reset off, and the two flops are the same register.
+Mutant 21 is equivalent. ``read_pair`` only delays ``read_address[9]`` by two cycles to select the pair whose data is returned. ``core_rst_n`` comes from a ``reset_sync`` and is released by its second flop, so every reset holds ``core_rst_n`` low over at least two rising edges of ``clk_core``, and the clock has no gate. Both egresses are held in reset as long, so their ``read_page`` and ``read_word`` are 0 and neither requests a read, and ``read_address`` is 0. The unreset flop therefore holds 0 in both bits at every release, as the reset one does, and the two evolve alike from there. Between the assertion and the second edge they can differ, but ``read_data`` is taken only into the egress read-ahead by ``fifo_push``, which is 0 while the egresses are in reset.
+
+We prove this in Yosys. ``scripts/mutant_proof.sh`` copies the RTL, applies the mutant as a patch (``tests/mutants/mutant_21_read_pair_unreset.patch``) and reads the original and the mutated ``upstream_buffer`` into the miter ``scripts/mutant_proof_buffer.v``. The four SRAM wrappers are cut out, so both copies read the same free pair data, and the macro address and selects are compared instead. ``clk2fflogic`` turns the clock and the asynchronous resets into steps of the solver, with the core clock toggling every step, so a reset can be asserted and released between any two edges. ``sat -tempinduct`` then proves that the miter's ``mismatch`` output stays low in every reachable state, from any starting state of the registers. The proof rests on these assumptions, each written into the miter:
+
+- Functional mode, ``test_mode`` low. In scan mode ``reset_sync`` holds the reset off, and the two flops are the same register.
+- The core reset reaches ``upstream_buffer`` through the design's own ``reset_sync``, so each assertion of ``rst_core_n`` holds ``core_rst_n`` low over at least two rising edges of ``clk_core``. ``rst_core_n`` is asserted in the first step (power-on reset).
+- While ``core_rst_n`` is low, both egresses request nothing and present address 0, because their ``state``, ``read_page`` and ``read_word`` are reset by the same signal.
+- ``read_data`` is compared only while ``core_rst_n`` is high, because the egress read-ahead registers are held in reset otherwise. The grants, ``last_grant``, the macro read address and the read and write selects are compared in every step.
+
+The same script is seen to fail on two bad inputs in ``tests/cases/``. One resets ``read_pair`` to 3, which is not equivalent. The other releases the core reset from the first flop of ``reset_sync``, which removes the two-edge assumption, and the solver finds a reset pulse between two rising edges after which ``read_pair[1]`` still holds a bit from before the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - ``tests/mutants/mutant_21_read_pair_unreset.patch``
+     - PASS, induction closes at length 6
+   * - ``tests/cases/mutant_21_reset_to_pair1.patch``
+     - FAIL as it must, counterexample of 5 steps from power-on
+   * - ``tests/cases/mutant_21_one_flop_release.patch``
+     - FAIL as it must, counterexample of 3 steps
+
+Each proof takes under a second. ``make mutant-proofs`` runs all three and checks that the two bad inputs fail with a counterexample.
 
 Mutant 109 is equivalent under the specified clocks. ``send_rrdy`` without ``~in_frame`` differs from the original only when ``in_frame`` and ``release_seen`` are set, the transmit FIFO is empty and an R_RDY is pending. The state register gives ``in_frame`` priority over ``send_rrdy``, so only the output word can change. The FIFO is never empty inside a frame:
 
@@ -222,7 +245,11 @@ Mutant 109 is equivalent under the specified clocks. ``send_rrdy`` without ``~in
 3. A word every 12.0 ns against one every 18.82 ns read, with the same crossing delay for every word, keeps the visible count from falling below its value at the start.
 4. When the uplink goes down, ``up`` falls and ``request`` rises at the same core edge. The last word's write pointer and ``link_release`` therefore cross through two-flop synchronizers of the same depth, and ``release_seen`` falls no later than the transmitter could reach the end of what was written. ``rst_up_tx_n``, the core reset and the transmit hold reset ``uplink_tx`` and clear ``in_frame`` at once.
 
-The mutants check treats the clocks as free inputs, and with ``clk_up_tx`` faster than the core writes the FIFO does run dry, so it cannot prove this. In silicon a synchronizer may resolve one cycle later for the pointer than for ``link_release``, which is what the start level of 9 covers. Neither mutant is removed from the count, so both remain survivors of the check.
+The mutants check treats the clocks as free inputs, and with ``clk_up_tx`` faster than the core writes the FIFO does run dry, so it cannot prove this. In silicon a synchronizer may resolve one cycle later for the pointer than for ``link_release``, which is what the start level of 9 covers.
+
+No bench case can show mutant 109 at the specified clocks, because by the argument above the FIFO never runs dry inside a frame there, a case with ``clk_up_tx`` faster than specified would test outside the specification, and the bench does not reach inside the gateway. RTL assertions are not added for this, since the RTL stays as it is. We also tried a proof under explicit clock and rate assumptions. A miter held the original and the mutated ``uplink_tx`` behind one transmit ``async_fifo`` of 48 words, with a ``reset_sync`` on each side for the transmit group. It assumed a power-on reset, a rising edge of ``clk_core`` between any two rising edges of ``clk_up_tx``, a writer that inside a frame falls no more than four words behind one word a ``clk_up_tx`` cycle, and a ``link_release`` that rises only after a clear of the transmit group. SymbiYosys ran it with ABC's PDR engine until its limit of 50 minutes, with one of the five compared outputs proved and the other four open, so it is undecided and the model is not kept. PDR has to find by itself the invariant that ties the two Gray pointers, their synchronizers and the words of the frame in the FIFO together, and we did not write that invariant out for it.
+
+The check itself does not read the project's proof, so it still lists both 21 and 109 as survivors.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +264,7 @@ The mutants check treats the clocks as free inputs, and with ``clk_up_tx`` faste
      - 29 of 30
      - 19 of 20
 
-The mutant figures come from ``signoff run --only mutants`` on the RTL of commit d3002d1 with the default draw. With the bench of this page, lock, design, bench and coverage pass, with 99.13% of lines and 98.72% of branches covered.
+The mutant figures come from ``signoff run --only mutants`` on the RTL of commit d3002d1 with the default draw. A run of the same check on commit 2e36ee2, whose RTL is unchanged, gives the same result (29 of 30 and 19 of 20 caught, survivors 21 and 109) in 699 s with three cores. With the bench of this page, lock, design, bench and coverage pass, with 99.13% of lines and 98.72% of branches covered.
 
 What was not run
 ----------------
