@@ -159,10 +159,10 @@ The floorplan change that closed the south channel to logic and spread the pins 
    * - FR-5
      - The specification places the core reset synchronizer in the vertical channel nearest the die centre, but those channels are closed to logic. It was placed at (436, 615) in the west strip (place-8: (2,221, 716), in the channel over the east column). Its release reaches the farthest core flop, at (2,750, 520) in the east strip, at 7.56 ns. Recovery slack is +4.14 ns, against +4.74 ns in place-8. The one-period rule still holds, but neither the stated place nor the reason for it matches what is built.
      - low
-     - The soft blockage only stops the placer, so the floorplan script can place the two ``core_reset_sync`` flops where the specification puts them and keep them fixed. For example, (1,991, 1,076) in the vertical channel beside the middle row is 3.0 mm from the farthest corner, against 4.3 mm now. Otherwise the specification should name the west strip.
+     - The specification now names the place that is built. Its Clocks and resets section says that the placer puts the two ``core_reset_sync`` flops in the west strip beside the low half of the downstream buffer, because the vertical channels are soft blockages that keep logic out, and it keeps the one-period release rule. In place-21 the flops are at (342, 503) and (340, 506). The flow still leaves them to the placer. Fixing them in a vertical channel, at (1,991, 1,076) for example, is not done, and the floorplan check's blockage item would then need to allow them.
      - reset report at all three corners
    * - FR-6
      - The specification still contradicts the change in several places. It puts the cfg logic in the south channel (Floorplan, first paragraph, and Clock insertion), gives that channel "about 192 um" where 187.5 um is built, and states that every pin is at least 6 um from the next. In the closed database, ``rst_core_n`` is 2.8 um from ``clk_scan`` and the two clock pins are 4.6 um apart, because ``place_pins`` keeps its distance only between the pins it places itself. The run record of the change counts 90 ``srv_out`` pins taking 540 um at 6 um. There are 73, and they span 441 um (y 628 to 1,069 um). The design review has no row for the change. The CI floorplan check holds the south channel only to 0.9 x 195 um, so a placement that put logic back under the blockage would pass. In the closed database, 111 cells sit there, all buffers.
      - low
-     - Correct those sentences and figures, and add these rows to the design review. Place the fixed clock pins 6 um apart, or state the exception. Add a keep-out item to the CI floorplan check: no cell other than a buffer inside a soft blockage, with a failing case.
+     - The specification is corrected from the floorplan of commit 2e36ee2, which is unchanged since, and from place-21. It gives the south channel as closed to logic except under the first 500 um of the bottom row, where the cfg logic sits with the south end of the west strip (Floorplan, placement table, Clock insertion). It gives the channels as built, 185.1 um north, 245.8 and 252.6 um between the rows and 188.5 um south. The 187.5 um above was place-12's, before the row edges moved to 1.3 um above the route tile. It gives the 73 ``srv_out`` pins over 441 um and states the pin exception. The clock pins are not moved, ``test_mode`` lies between them (0.9 and 3.7 um) and ``rst_core_n`` is 2.8 um from ``clk_scan``. A keep-out check now runs on the placed design, with a failing case that moves the cfg interrupt register into a blockage. It counts every cell whose centre lies inside a soft blockage, except taps, buffers, tie cells that hold only SRAM pins and flops fed by an SRAM read pin, which the flow places there by rule. On place-21 it fails with 59 cells in six blockages, 41 of them in the south channel, most of which drive SRAM write inputs. It therefore runs beside the CI floorplan check rather than inside it (``check-keepout``, listed in ``signoff/pending``), and CI runs its failing case. The placement fix is open. These six rows are the review rows of the change.
      - CI floorplan check and its failing case

@@ -77,7 +77,7 @@ Clocks and resets
 
 Hold uncertainty is 0.05 ns for every clock. The uncertainties are 3% of each period. All clocks are asynchronous to one another for sign-off, each pair in one clock group, the cfg and core pair included (see Timing exceptions).
 
-Each domain has its own reset port, asserted asynchronously and released by a two-flop ``reset_sync`` in that domain. The core reset synchronizer sits in the vertical channel nearest the die centre, and its output is buffered as a tree so that the release reaches every core flop within one 12.0 ns period. The uplink domains take their resets inside ``uplink_port``, where a clear from the core reset, ``rst_upN_rx_n``, ``rst_up_tx_n``, a stopped receive clock or a fall of ``upN_rx_link_active`` reaches both halves of every crossing of that uplink. Each half leaves the clear through its own synchronizer and takes no word until a synchronized status shows that the other half runs too. What each reset alone does at the ports is given in the Resets section of *Interface of npv_gateway*.
+Each domain has its own reset port, asserted asynchronously and released by a two-flop ``reset_sync`` in that domain. The core reset synchronizer is placed by the placer like the rest of the logic. It was first planned for the vertical channel nearest the die centre, but the vertical channels are soft blockages that keep logic out (see Floorplan). The placer puts its two flops in the west strip beside the low half of the downstream buffer, about 500 um above the south edge in place-21, and place-12 put them in the west strip too. Its output is buffered as a tree so that the release reaches every core flop within one 12.0 ns period. The reset report checks this rule at each corner (9.93 ns at the slow corner on route-11). The uplink domains take their resets inside ``uplink_port``, where a clear from the core reset, ``rst_upN_rx_n``, ``rst_up_tx_n``, a stopped receive clock or a fall of ``upN_rx_link_active`` reaches both halves of every crossing of that uplink. Each half leaves the clear through its own synchronizer and takes no word until a synchronized status shows that the other half runs too. What each reset alone does at the ports is given in the Resets section of *Interface of npv_gateway*.
 
 The core watches each receive clock with a toggle monitor, whose toggle flop is reset only by ``rst_upN_rx_n``. After 8 core cycles without a toggle the core holds that receive domain in reset and takes the uplink down. The order in which an uplink clear is handled follows from two rules:
 
@@ -178,7 +178,7 @@ The macro sizes are taken from the kit's LEF views: 683.1 by 416.54 um for ``sky
      - downstream buffer, high half
      - reverse table
 
-Every column is as wide as the 2 KB macro, since the reverse table sits in the east column. Across the block we have a logic strip on each edge for the server logic (west) and the uplink logic (east), three columns of 683.1 um and two vertical channels of 100 um. Each macro has its read port's data pins on its top edge and its write port's data pins on its bottom edge (32 ``dout1`` pins on top, 32 ``din0`` and 32 ``dout0`` pins on the bottom, in the LEF), so every row needs a channel above and below it. Up the block we therefore have three rows of 416.54 um and four horizontal channels. The southern one first held the cfg logic and is now kept free of logic (see below).
+Every column is as wide as the 2 KB macro, since the reverse table sits in the east column. Across the block we have a logic strip on each edge for the server logic (west) and the uplink logic (east), three columns of 683.1 um and two vertical channels of 100 um. Each macro has its read port's data pins on its top edge and its write port's data pins on its bottom edge (32 ``dout1`` pins on top, 32 ``din0`` and 32 ``dout0`` pins on the bottom, in the LEF), so every row needs a channel above and below it. Up the block we therefore have three rows of 416.54 um and four horizontal channels. The southern one first held all of the cfg logic. It is now closed to logic except at its west end, where the cfg logic sits beside its pins (see below).
 
 .. list-table::
    :header-rows: 1
@@ -195,9 +195,11 @@ Every column is as wide as the 2 KB macro, since the reverse table sits in the e
 
 This gives a core of about 3.04 by 2.03 mm (6.17 mm\ :sup:`2`), which is 3:2. The synthesized count replaced this estimate at the floorplan stage. At commit d3002d1 the 58,751 cells (17,867 flops) give a core of 3,179.5 by 2,121.6 um at 46.9% starting utilization with 47,871 taps. The columns and vertical channels stay as above, the logic strips grow to 465 um, and the extra height goes to the south channel (284 um), with the north channel at 199 um and the two between the rows at 191 and 198 um, because each row's top edge sits on the 6.9 um grid. The nine macros cover 7 x 0.2845 + 2 x 0.1907 = 2.373 mm\ :sup:`2`, 38.5% of it.
 
-The first placements at that size showed that the channels between the rows carry more than their own logic's wiring. They are walled by macros above and below, and every route between the strips and every pin of the adjacent rows shares their horizontal tracks. We therefore widened the two channels between the rows to 250 um and narrowed the north channel to 180 um, so the south channel keeps 187.5 um. Logic is kept out of the crossroads of the vertical and horizontal channels and out of the channels between the rows beside the west and middle columns, which then carry only macro pins and traffic between the strips. The global route estimate after placement fell from 53,488 to 2,313 overflow with this (runs place-4 and place-8 in the run records).
+The first placements at that size showed that the channels between the rows carry more than their own logic's wiring. They are walled by macros above and below, and every route between the strips and every pin of the adjacent rows shares their horizontal tracks. We therefore widened the two channels between the rows to 250 um and narrowed the north channel to 180 um. Each row's top edge is then set on the global route's 6.9 um tile just below the channel above it, so the floorplan of commit 2e36ee2 has a north channel of 185.1 um, channels of 245.8 and 252.6 um between the rows, and a south channel of 188.5 um below the bottom row. Logic is kept out of the crossroads of the vertical and horizontal channels and out of the channels between the rows beside the west and middle columns, which then carry only macro pins and traffic between the strips. The global route estimate after placement fell from 53,488 to 2,313 overflow with this (runs place-4 and place-8 in the run records).
 
-The outline is fixed since RTL freeze at a core of 3,179.52 by 2,121.60 um (die 3,199.76 by 2,143.36 um), and congestion is solved inside it. Once synthesis inferred its clock gates (commit 0f0eade), the south channel filled with logic and overflowed (29,000 cells a mm\ :sup:`2` in a channel 188 um high, walled by the bottom row and the die edge). The south channel therefore keeps no logic except at its west end, under the first 500 um of the bottom row, where the cfg logic sits beside its pins. The rest holds only the south pins and the clock root muxes. Every flop on an SRAM's read data is moved beside its pin after global placement, so each read bus is captured at the macro as the plan states. The pins are placed 6 um apart so that a 64-bit bus spreads over about 400 um of the strip behind it (run records place-10 to place-14).
+The outline is fixed since RTL freeze at a core of 3,179.52 by 2,121.60 um (die 3,199.76 by 2,143.36 um), and congestion is solved inside it. Once synthesis inferred its clock gates (commit 0f0eade), the south channel filled with logic and overflowed (29,000 cells a mm\ :sup:`2` in a channel 188 um high, walled by the bottom row and the die edge). The south channel therefore keeps no logic except at its west end, under the first 500 um of the bottom row. The cfg logic sits there and at the south end of the west strip, beside its pins. Every flop on an SRAM's read data is moved beside its pin after global placement, so each read bus is captured at the macro as the plan states. The pins are placed 6 um apart so that a 64-bit bus spreads over about 400 um of the strip behind it (run records place-10 to place-14). In the floorplan of commit 2e36ee2, the 73 ``srv_out`` pins span 441 um of the west edge, from y 628 to 1,069 um.
+
+The rest of the south channel is a soft blockage, like the vertical channels, the crossroads and the channels between the rows over the west and middle columns. A soft blockage is meant to keep the placer's logic out, but not the cells that the flow puts there by rule: taps, repair buffers, a tie cell beside each SRAM pin that it holds and the capture flops beside the SRAM read pins. The clock tree stage later adds the clock root muxes beside their pins. The floorplan check runs on the placed design and fails on any other cell whose centre lies inside a soft blockage. In place-21 the placer still left 59 such cells in six of the 17 blockages, 41 of them in the south channel. Most of them drive SRAM write data, address or write enable inputs (37 directly, among them 28 write-data muxes of ``downstream.buffer_high``), and the placer drew them toward those pins (design review FR-6).
 
 Units are placed as the data flow draws them, and the placer keeps to this without region constraints so far:
 
@@ -211,7 +213,7 @@ Units are placed as the data flow draws them, and the placer keeps to this witho
      - ``ingress``, ``scheduler``
      - beside ``srv_in`` and the write ports of the upstream buffer rows
    * - West strip, south half
-     - ``remap``, ``downstream`` read side, ``registers``, and the cfg logic at the west end of the south channel
+     - ``remap``, ``downstream`` read side, ``registers``, and the cfg logic at the strip's south end and in the open west end of the south channel
      - beside ``srv_out``, the AXI4-Lite pins at the south-west and the read ports of the downstream buffer
    * - North channel
      - ``queues``, ``registers`` forward-table logic, ``egress``
@@ -255,7 +257,7 @@ The 47% is an estimate, and the synthesized cell area will replace it in the flo
 
 The upstream buffer macros stay R0, so that their write ports (bottom and left edges) face the ingress and their read ports (top and right edges) face the egress. The downstream buffer is mirrored (MY), so that its write side faces east, towards the uplinks, and its read side faces west, towards ``srv_out``.
 
-Pins are placed by the data flow. The server ports are on the west edge and the uplinks on the east, uplink 0 north of uplink 1. AXI4-Lite, clocks, resets and test pins are on the south edge, with AXI4-Lite at its west end, ``clk_core`` and ``clk_scan`` side by side at its centre and the uplink clocks at its east end. Every pin that the pin placer places is at least 6 um from the next. The fixed clock pins are not, ``clk_core`` and ``clk_scan`` being 4.6 um apart. Signals route on met1 to met4. The grid has met4 straps between the macros and met5 straps over everything, tied to each SRAM's met4 supply pins, and the supply pins of the block are the met5 strap ends on the west and east edges.
+Pins are placed by the data flow. The server ports are on the west edge and the uplinks on the east, uplink 0 north of uplink 1. AXI4-Lite, clocks, resets and test pins are on the south edge, with AXI4-Lite at its west end, ``clk_core`` and ``clk_scan`` side by side at its centre and the uplink clocks at its east end. The five clock pins are fixed before the pin placer runs, and the pin placer keeps its 6 um only between the pins that it places itself. The pins that it puts beside ``clk_core`` and ``clk_scan`` are therefore closer. In the floorplan of commit 2e36ee2, ``clk_core`` and ``clk_scan`` are 4.6 um apart, ``test_mode`` lies between them (0.9 um from ``clk_core`` and 3.7 um from ``clk_scan``), and ``rst_core_n`` is 2.8 um from ``clk_scan``. Every other pair of signal pins is at least 6 um apart. The clock pins keep their fixed places for now, so these four pins are the exception to the 6 um spacing. Signals route on met1 to met4. The grid has met4 straps between the macros and met5 straps over everything, tied to each SRAM's met4 supply pins, and the supply pins of the block are the met5 strap ends on the west and east edges.
 
 Derivations
 -----------
@@ -493,7 +495,7 @@ The farthest core groups are at the north ends of the logic strips. From the clo
 
 The core meets 3.5 ns with 0.5 ns to spare, but the scan clock's 3.0 ns bar falls exactly at the slow end of the trunk's range. The gate of each corner group is therefore placed at the side of its group nearest the trunk, which keeps the trunk under 3.0 mm and leaves the last buffer level to cover the group. Nearer groups are padded at their gates' inputs, so that every core flop sees 2.5 to 3.0 ns, which also keeps the core skew within 0.6 ns.
 
-The other trees are shorter. The cfg logic sits at the south end of the west strip, near its pins, and the uplink logic in the east strip with its clock pins at the south edge's east end. Their muxes sit at their pins, so the scan clock reaches them through a feed of about 1.2 mm from the centre, 0.41 to 0.55 ns. Each of these trees is therefore built to 2.0 to 2.45 ns from its mux, which keeps the scan path through it within 2.5 to 3.0 ns and its functional insertion under 3.0 ns. For up0_rx, whose pins are furthest north, this means keeping its receive logic in the middle of the east strip, within about 1.8 mm of trunk from its clock pin.
+The other trees are shorter. The cfg logic sits in the south-west corner, at the south end of the west strip and in the open west end of the south channel, near its pins, and the uplink logic in the east strip with its clock pins at the south edge's east end. Their muxes sit at their pins, so the scan clock reaches them through a feed of about 1.2 mm from the centre, 0.41 to 0.55 ns. Each of these trees is therefore built to 2.0 to 2.45 ns from its mux, which keeps the scan path through it within 2.5 to 3.0 ns and its functional insertion under 3.0 ns. For up0_rx, whose pins are furthest north, this means keeping its receive logic in the middle of the east strip, within about 1.8 mm of trunk from its clock pin.
 
 These are estimates. The clock tree stage and the project's insertion and skew script measure each clock at each corner (DR-9).
 

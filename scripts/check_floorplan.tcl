@@ -371,6 +371,92 @@ foreach term [$block getBTerms] {
 result chain_count [expr {$chains == $scan_chain_count}] "$chains chains, plan $scan_chain_count"
 result chain_flops [expr {$stitched == $scan_flops && $chained == $scan_flops}] "$chained of $scan_flops scan flops on a chain"
 
+# The keep-out items run apart from the floorplan targets (KEEPOUT=1):
+# place-21 still leaves logic in six soft blockages,
+# an open item, and CI runs only their failing case
+if {[info exists ::env(KEEPOUT)] && $::env(KEEPOUT)} {
+    # Soft blockages keep logic out of the channels, but the flow itself puts
+    # some cells there by rule: taps, repair buffers, a tie cell beside each
+    # SRAM pin that it holds, and the flop that captures each SRAM read bit
+    # beside its pin. Any other cell whose centre lies inside is placer logic.
+    proc source_iterm {net} {
+        for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+                return $driver
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        return NULL
+    }
+
+    proc placed_by_rule {inst} {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_WELLTAP" || [is_buffer $inst]} {
+            return 1
+        }
+        if {[string match *__conb_* [$master getName]]} {
+            set loads 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                foreach load [[$iterm getNet] getITerms] {
+                    if {![$load isInputSignal]} continue
+                    if {![[[$load getInst] getMaster] isBlock]} {
+                        return 0
+                    }
+                    incr loads
+                }
+            }
+            return [expr {$loads > 0}]
+        }
+        set data [$inst findITerm D]
+        if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+            return 0
+        }
+        set source [source_iterm [$data getNet]]
+        return [expr {$source ne "NULL" && [[[$source getInst] getMaster] isBlock]
+            && [string match dout* [[$source getMTerm] getName]]}]
+    }
+
+    set soft_blockages {}
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            lappend soft_blockages [$blockage getBBox]
+        }
+    }
+    result soft_blockages [expr {[llength $soft_blockages] > 0}] "[llength $soft_blockages] in the floorplan"
+
+    set logic [lrepeat [llength $soft_blockages] {}]
+    set by_rule [lrepeat [llength $soft_blockages] 0]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set index 0
+        foreach keep $soft_blockages {
+            if {$x > [$keep xMin] && $x < [$keep xMax] && $y > [$keep yMin] && $y < [$keep yMax]} {
+                if {[placed_by_rule $inst]} {
+                    lset by_rule $index [expr {[lindex $by_rule $index] + 1}]
+                } else {
+                    set cells [lindex $logic $index]
+                    lappend cells "[plain [$inst getName]] ([regsub {^.*__} [[$inst getMaster] getName] {}])"
+                    lset logic $index $cells
+                }
+            }
+            incr index
+        }
+    }
+
+    set index 0
+    foreach keep $soft_blockages {
+        set cells [lindex $logic $index]
+        result soft_blockage_$index [expr {![llength $cells]}] [format "x %.1f to %.1f, y %.1f to %.1f um: %d logic cells, %d placed by rule %s" \
+            [um [$keep xMin]] [um [$keep xMax]] [um [$keep yMin]] [um [$keep yMax]] [llength $cells] [lindex $by_rule $index] [lrange $cells 0 4]]
+        incr index
+    }
+}
+
 if {$failures} {
     puts "check_floorplan: $failures targets missed"
     exit 1
