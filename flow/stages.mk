@@ -96,8 +96,8 @@ $(BUILD)/5_antenna.odb: $(call hash,$(BUILD)/5_route.odb scripts/antenna.tcl $(S
 	$(RUN) IN=$(BUILD)/5_route.odb OUT=$@ ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) $(call timed,5_antenna) timeout 90m $(OPENROAD) $(FLOW_DIR)/scripts/antenna.tcl > $(LOGS)/5_antenna.log 2>&1
 
 # Timing ECO on extracted parasitics: slow corner, fast corner, then hold
-# in scan shift at the fast corner, then a detailed route of the whole
-# design from its guides
+# in scan shift at the fast corner, then diodes and a detailed route of the
+# nets that changed
 $(BUILD)/5_eco.odb: $(call hash,$(BUILD)/5_antenna.odb scripts/eco.tcl scripts/eco_route.tcl scripts/reroute.tcl $(STAGE_HELPERS) $(SDC_FILES))
 	$(RUN) IN=$(BUILD)/5_antenna.odb OUT=$(BUILD)/5_eco_slow.odb SDC=$(SDC) CORNER=slow $(call timed,5_eco_slow) \
 	    timeout 90m $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl > $(LOGS)/5_eco_slow.log 2>&1
@@ -111,9 +111,8 @@ $(BUILD)/5_eco.odb: $(call hash,$(BUILD)/5_antenna.odb scripts/eco.tcl scripts/e
 	$(call check_log,$(LOGS)/5_eco_fast.log)
 	$(call check_log,$(LOGS)/5_eco_shift_fast.log)
 
-# ECO=0 finishes from the antenna stage without the timing ECO. The ECO's
-# reroute meets the same limit of the router as the antenna rounds above,
-# so the flow finishes without it unless ECO=1 is given
+# ECO=0 finishes from the antenna stage without the timing ECO, ECO=1
+# from the ECO
 ECO ?= 0
 FINISH_IN := $(if $(filter 1,$(ECO)),$(BUILD)/5_eco.odb,$(BUILD)/5_antenna.odb)
 

@@ -5,9 +5,7 @@
 # lose their wires and get guides from an incremental global route. The
 # wiring of every other net stays for the next session's extraction; the
 # nets that an earlier session changed have no wire and are read without
-# parasitics. eco_route.tcl then routes the whole design again from its
-# guides, since this machine's router cannot reroute part of a routed
-# database that it has read back (runs/12_closure.rst).
+# parasitics. eco_route.tcl then adds diodes and routes the changed nets.
 source $::env(FLOW_DIR)/scripts/corners.tcl
 source $::env(FLOW_DIR)/scripts/reroute.tcl
 

@@ -1,10 +1,15 @@
-# Detailed route of the whole design from its guides, after the timing ECO.
-# Every signal wire goes first: this machine's router, given a routed
-# database that a new session has read back, misreads wires with an
-# extended point (DRT-1010) and lays the design again over the old wiring
-# (1,314,686 markers at its first pass on route-10's ECO trial,
-# runs/12_closure.rst). The guides of the unchanged nets are the global
-# route's, those of the changed nets the ECO's incremental global route.
+# Diodes and the detailed route after the timing ECO. Only the nets that
+# the ECO sessions or the diodes touched are routed again; every other
+# wire stays as the first route left it.
+#
+# route-10's ECO trial stopped here on DRT-1010, and once every wire with
+# an extended point had been removed, the router laid the whole design
+# again over the old wiring (runs/12_closure.rst). The router misreads two
+# forms of its own wire: an extended point after a turn (DRT-1010) and a
+# non-zero extension, whose segment it drops without a warning. Both are
+# rewritten with the same geometry (mend_extended_wires), and each net
+# keeps the guides of the global route, without which a net near a marker
+# is never repaired.
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/scripts/reroute.tcl
 
@@ -17,26 +22,42 @@ set_routing_layers -signal met1-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 1
 
-# Diodes for the nets that break an antenna rule on the routed wires,
-# placed before the wires go. Diodes placed at global route with a margin
-# of 50% left 305 nets over the rule on route-11's wiring, mostly long met3
-# runs on nets without a diode, and a new session's router cannot add the
-# diodes' wires to a routed database; the route below draws them with the
-# rest. Nets that the new route breaks are left to the finish stage's check.
-set violations [check_antennas -report_file $reports/eco_route_antennas_before.rpt]
-if {$violations > 0} {
-    repair_antennas -iterations 1 -ratio_margin 10
-}
-puts "eco route: $violations nets over an antenna rule on the wiring read"
-
-set nets {}
-foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial]} {
-        dict set nets [$net getName] $net
+# Diodes for the nets over the antenna rule on the wiring read, with every
+# other cell held in place
+set places [net_pin_places]
+global_route -start_incremental
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
     }
 }
-puts "eco route: [destroy_wires $nets] signal wires removed"
+set violations [check_antennas -report_file $reports/eco_route_antennas_before.rpt]
+if {$violations > 0} {
+    repair_antennas -iterations 1 -ratio_margin 20
+    detailed_placement
+}
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+set touched [touched_nets $places]
+set unrouted [destroy_wires $touched]
+global_route -end_incremental -congestion_report_file $reports/eco_route_congestion.rpt
+
+lassign [mend_extended_wires] rewritten dropped
+set unguided [unguided_nets]
+set file [open $reports/eco_route_summary.txt w]
+puts $file "$violations nets over an antenna rule on the wiring read"
+puts $file "[dict size $touched] nets touched by diodes, $unrouted of them routed before"
+puts $file "$rewritten wires with extended points rewritten, $dropped unrouted"
+puts $file "$unguided unrouted nets without a guide"
+close $file
+if {$unguided} {
+    error "$unguided unrouted nets have no guide and would stay open"
+}
 
 detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+check_antennas -report_file $reports/eco_route_antennas_after.rpt
 
 write_db $::env(OUT)

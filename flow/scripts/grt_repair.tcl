@@ -81,12 +81,78 @@ if {$corner eq "slow" && $mode eq "func"} {
     # buffers in place, with a margin for the step to extracted parasitics,
     # then setup with a larger margin than the first session's: route-11
     # lost up to 0.8 ns from global-route to extracted parasitics
-    repair_design -slew_margin 10 -cap_margin 10
+    # The case analysis on scan_en and test_mode is lifted for this step:
+    # the timer computes no slew on a net that it holds constant, so the
+    # repair skipped the scan enable and clock gate test enable nets, and
+    # signoff-4 found the latter at 10.59 ns of slew with its diodes. The
+    # margins were 10%: three SRAM outputs ended 10% over their capacitance
+    # limit (tt_025C_1v80) once extracted.
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin 20 -cap_margin 20
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 8 -skip_buffer_removal
 }
 # Hold with a margin for the step from global-route to extracted
 # parasitics, which cost route-10 up to 1.2 ns on scan data pins
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
+
+# Long scan hops get a larger hold margin in scan shift. A chain hop has
+# no logic between its flops, and where they lie far apart their clock
+# paths part early in the tree, whose leaves move by up to 1.1 ns from
+# global-route to extracted parasitics. On route-12 the only hold misses
+# (-0.198 ns) were on scan data pins, after this repair had left them
+# 0.1 ns clear. Padding every hop is no answer: on cts-11, 16,041 of the
+# 17,867 scan data pins were under 0.35 ns at the fast corner, but only
+# 286 of the 407 hops of 50 um or more. A buffer goes in front of each
+# such pin under the margin, three rounds at most.
+proc scan_hop_source {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![string match *buf_* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+
+if {[llength $corners] && $mode eq "scan_shift"} {
+    set scan_hold_margin [expr {[info exists ::env(SCAN_HOLD_MARGIN)] ? $::env(SCAN_HOLD_MARGIN) : 0.35}]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set long_hops {}
+    foreach pin [get_pins -hierarchical */SCD] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set source [scan_hop_source [$iterm getNet]]
+        if {$source eq "NULL"} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lassign [$source getLocation] source_x source_y
+        if {abs($x - $source_x) + abs($y - $source_y) >= 50 * $dbu} {
+            lappend long_hops $pin
+        }
+    }
+    set padded 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set short {}
+        foreach pin $long_hops {
+            set slack [get_property $pin slack_min]
+            if {$slack ne "INF" && $slack < $scan_hold_margin} {
+                lappend short $pin
+            }
+        }
+        puts "scan hold round $round: [llength $short] of [llength $long_hops] long scan hops under $scan_hold_margin ns"
+        foreach pin $short {
+            incr padded
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd1_1 -load_pins $pin \
+                -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+                -buffer_name scan_hold_$padded -net_name scan_hold_net_$padded
+        }
+        if {![llength $short]} break
+    }
+    puts "scan hold: $padded buffers"
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_repair_congestion_$session.rpt
 

@@ -53,6 +53,29 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # core, so the target is 0.35.
 global_placement -timing_driven -density 0.35 -pad_left 1 -pad_right 1
 
+# buffer_ports also passes over outputs that case analysis holds constant,
+# so the scan outputs (an AND with scan_en) get theirs by name; on
+# route-12 four were still driven by their gate alone (signoff-4). They go
+# in after global placement, which a change this small can move far
+set block [ord::get_db_block]
+foreach port [get_ports scan_out*] {
+    set port_name [get_name $port]
+    set buffered 0
+    foreach iterm [[[$block findBTerm $port_name] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match *__buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 1
+        }
+    }
+    if {!$buffered} {
+        regexp {\[([0-9]+)\]} $port_name -> index
+        set pin_box [[$block findBTerm $port_name] getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $port_name -location [list $x $y] \
+            -buffer_name scan_out_buffer_$index -net_name scan_out_gated_$index
+    }
+}
+
 # A tie cell beside each load: synthesis leaves one constant-1 and one
 # constant-0 net for the whole block, and on route-10 the one tie cell of
 # each spanned 4.6 and 3.4 mm over 36 SRAM mask pins, 13 flop pins and
