@@ -85,7 +85,8 @@ proc write_wire_paths {wire paths} {
 }
 
 # Kinds of extended point in a wire: turn (an extended point after a turn
-# on one layer) and odd (a non-zero extension)
+# on one layer) and odd (a non-zero extension). A pin or rule entry in
+# the wire does not end the path: the router reads through it.
 proc extended_kinds {wire} {
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
@@ -108,7 +109,8 @@ proc extended_kinds {wire} {
             lappend points [list $x $y]
         } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
             set points [lrange $points end end]
-        } else {
+        } elseif {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+                  || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
             set points {}
         }
     }
