@@ -34,7 +34,7 @@ Clocks
      - 25 MHz
      - scan shift only
 
-The specification's targets are 3.5 ns of insertion on core and 3.0 ns on the others at the slow corner, to match the neighbours. The trees built so far miss them (on route-11 the core's registers arrive from 6.277 to 9.985 ns at ss_100C_1v60 and from 2.202 to 3.537 ns at ff_n40C_1v95, the other clocks from 6.6 to 8.7 ns at the slow corner), so the figures that a neighbour balances against must come from the signed-off database's clock report, which does not exist yet. All five functional clocks are asynchronous for sign-off, the cfg and core pair included, because the chip gives no bound on their phase. The chip therefore needs no balancing between them. Every crossing inside the block is synchronized, and none crosses the block's edge.
+The specification's targets are 3.5 ns of insertion on core and 3.0 ns on the others at the slow corner, to match the neighbours. The trees built so far miss them (on route-13 the core's registers arrive from 6.328 to 9.594 ns at ss_100C_1v60 and from 2.208 to 3.343 ns at ff_n40C_1v95, the other clocks from 6.6 to 8.7 ns at the slow corner), so the figures that a neighbour balances against must come from the signed-off database's clock report, which does not exist yet. All five functional clocks are asynchronous for sign-off, the cfg and core pair included, because the chip gives no bound on their phase. The chip therefore needs no balancing between them. Every crossing inside the block is synchronized, and none crosses the block's edge.
 
 The server ports are timed on ``clk_core`` with 4.8 ns in and out, the uplink ports on their own clocks with 7.5 ns, and the AXI4-Lite ports on ``clk_cfg`` with 12 ns. These delays are the neighbours' logic and wire, counted from the mean clock arrival at the block's port registers, so the neighbour must meet them from its own registers with a matching insertion.
 

@@ -618,4 +618,92 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - n/a
      - signoff-4_excerpt.txt
 
+   * - place-20
+     - the flow of 226aa23 with the scan output port buffers put in before global placement (set aside)
+     - placement, clock tree (cts-11) and global route (grt-12); first repair session stopped
+     - -2.989 placement, -11.020 global route, -4.730 after the first repair session
+     - -85.7 placement, -2,902.5 global route
+     - -3.372 global route
+     - 1,085 (grt-12)
+     - n/a
+     - n/a
+     - 14_scan_hops.rst
+
+   * - place-21
+     - 226aa23: scan output port buffers after global placement
+     - placement
+     - -1.620
+     - -87.4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14_scan_hops.rst
+
+   * - cts-12
+     - 226aa23
+     - clock tree and repair
+     - -2.076
+     - -5.5
+     - +0.050 slow, +0.048 fast
+     - n/a
+     - n/a
+     - 81,768 cells
+     - 14_scan_hops.rst
+
+   * - grt-13
+     - 226aa23
+     - global route (global-route parasitics)
+     - -3.361
+     - -166.3
+     - -0.159 slow
+     - 135 (60 rounds)
+     - n/a
+     - n/a
+     - 14_scan_hops.rst
+
+   * - grt-14
+     - 226aa23: scan hops padded, case analysis lifted for the slew repair, 20% margins
+     - repair at global route (global-route parasitics)
+     - -1.013 (all corners)
+     - -32.0
+     - -0.093 (all corners), scan shift -0.592
+     - 135 (grt-13)
+     - n/a
+     - 1,201,386 um2, 116,594 cells
+     - 14_scan_hops.rst
+
+   * - route-13
+     - 226aa23
+     - detailed route of grt-14 (clean, 30 iterations, 69 min), finish without the ECO
+     - -1.731 (extracted)
+     - -136.4
+     - -0.243 slow, -0.188 fast
+     - 135 (grt-13)
+     - 0 router markers; 314 antenna nets
+     - 1,201,386 um2
+     - 14_scan_hops.rst
+
+   * - route-13e
+     - 226aa23 with ECO=1 (a trial)
+     - timing ECO on route-13 (774 new or resized cells), then its reroute: stopped with DRT-1231 and 413,605 markers at 30% of the first iteration
+     - -1.377 (the ECO's own estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14_scan_hops.rst
+
+   * - signoff-5
+     - route-13
+     - whole sign-off run: SIGNOFF OPEN, 24 passed (lock not applicable in the copy it ran from; passes in the checkout); open antenna, slack, clocks, electrical
+     - -1.733 (sign-off)
+     - -138.9
+     - -0.332 typical, -0.244 slow, -0.189 fast
+     - n/a
+     - drc, routing and LVS pass; 314 antenna nets
+     - n/a
+     - signoff-5_excerpt.txt
+
 n/a means the stage did not produce the figure. Hold needs the clock tree, and DRC needs detailed routing.
