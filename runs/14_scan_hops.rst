@@ -111,7 +111,7 @@ signoff-5
      - 320
      - 314
 
-The project's own scripts on route-13's final database: the clock report gives core 6.328 to 9.594 ns at ss_100C_1v60 (skew 3.266 ns; route-12: 6.206 to 8.924 ns, 2.717 ns) and 2.208 to 3.343 ns at ff_n40C_1v95, other clocks 6.589 to 8.749 ns with 1.24 to 1.48 ns of skew, scan 8.791 to 12.316 ns. The reset report accounts for all 8,550 asynchronously reset flops in 24 groups with none left out and passes at all three corners (core release 9.477 ns against 12.0 at ss_100C_1v60, recovery +1.597 ns, removal +1.178 ns). The utilization check passes (46.69% at the floorplan, 54.02% at the end).
+The project's own scripts on route-13's final database: the clock report gives core 6.328 to 9.594 ns at ss_100C_1v60 (skew 3.266 ns; route-12: 6.206 to 8.924 ns, 2.717 ns) and 2.208 to 3.343 ns at ff_n40C_1v95, other clocks 6.589 to 8.749 ns with 1.24 to 1.48 ns of skew, scan 8.791 to 12.316 ns. The reset report accounts for all 8,550 asynchronously reset flops in 24 groups with none left out and passes at all three corners (core release 9.477 ns against 12.0 at ss_100C_1v60, recovery +1.597 ns, removal +1.178 ns). The utilization check passes (46.69% at the floorplan, 54.02% at the end). The handshake skew check passes at all three corners (data spread 1.489 ns on the command and 2.026 ns on the response at ss_100C_1v60, against bounds of 20.325 and 43.374 ns) and fails on its two bad cases. The four-state restart run passes 40 stops on ``1_synth.v`` and on route-13's ``final.v`` (337,773 output samples known). ``make handoff`` writes every view, its check passes (timing model within 0.0 ps for setup and hold and 15.6 ps for clock to output) and fails on its three bad views.
 
 The idle power script reads 24.3% of full load on route-13 (23.796 against 97.980 mW at the typical corner; route-11: 24.4%), against 15%.
 

@@ -8,7 +8,7 @@ The block is hardened flat in sky130hd at 83.33 MHz (12.0 ns) with nine SRAM mac
 
 ## Targets and results
 
-The RTL is that of commit d3002d1 and has not changed since. Synthesis changed at commit 0f0eade (bus ports kept whole, clock gates inferred for load-enable flops). The newest figures come from the flow of commit 226aa23, built from an empty build folder: place-21 (the scan outputs' port buffers added after global placement), cts-12, grt-13, the repair at global route grt-14 (long scan hops padded, the case analysis lifted for the slew repair), its detailed route route-13 (clean, without the timing ECO) and the sign-off run signoff-5 on it. Rows that still cite route-11 or route-12 were not measured again. Each row names its run; `runs/` holds the records (`runs/14_scan_hops.rst` for this pass, `runs/13_all_corner_repair.rst` for the one before) and the run table.
+The RTL is that of commit d3002d1 and has not changed since. Synthesis changed at commit 0f0eade (bus ports kept whole, clock gates inferred for load-enable flops). The newest figures come from the flow of commit 226aa23, built from an empty build folder: place-21 (the scan outputs' port buffers added after global placement), cts-12, grt-13, the repair at global route grt-14 (long scan hops padded, the case analysis lifted for the slew repair), its detailed route route-13 (clean, without the timing ECO) and the sign-off run signoff-5 on it. Every row that cites a run before route-13 was not measured again. Each row names its run; `runs/` holds the records (`runs/14_scan_hops.rst` for this pass, `runs/13_all_corner_repair.rst` for the one before) and the run table.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -19,7 +19,7 @@ The RTL is that of commit d3002d1 and has not changed since. Synthesis changed a
 | D_ID latency | at most 16 core cycles | 14 | bench workload |
 | Sustained downstream | 195 MB/s each, 390 MB/s both (derived) | 206 and 206, 411 MB/s | bench workload |
 | Upstream rate | 212.5 MB/s line rate | 207 and 207 MB/s | bench workload |
-| Clock restart | pass frames within 64 rx cycles of restart, 20 stops each, no unknown output | 40 stops at 20 named points per uplink pass in four states on the RTL, on `1_synth.v` and on route-11's `final.v` (337,773 output samples known) | `make restart`, `make restart-netlist`, route-11 |
+| Clock restart | pass frames within 64 rx cycles of restart, 20 stops each, no unknown output | 40 stops at 20 named points per uplink pass in four states on the RTL, on `1_synth.v` and on route-13's `final.v` (337,773 output samples known) | `make restart`, `make restart-netlist`, route-13 |
 | Coverage | 90% of lines and branches | 99.13% of lines, 98.72% of branches | coverage check |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; of the two survivors, 21 is proved equivalent by induction (`make mutant-proofs`) and 109 is not (its proof was undecided after 50 minutes) | mutants check, `make mutant-proofs` |
 | Size | about 38,000 placed cells planned (41,400 at FIFO depth 48) | 58,168 cells synthesized; 81,768 after the tree and repair; 116,594 with 28,315 antenna diodes | synth, cts-12, grt-14 |
@@ -28,12 +28,12 @@ The RTL is that of commit d3002d1 and has not changed since. Synthesis changed a
 | Skew and insertion | core 0.6 ns and 3.5 ns, others 0.5 ns and 3.0 ns, scan 3.0 ns and 0.5 ns | not met: core 6.328 to 9.594 ns at ss_100C_1v60 (3.266 ns of skew; route-12: 2.717), other clocks 6.6 to 8.7 ns, scan 8.791 to 12.316 ns (`scripts/clock_report.tcl`) | route-13 |
 | Clock slew | 150 ps at registers' clock pins, tt_025C_1v80 | not met: 156.6 ps worst on 16 of 17,867 pins (route-12: 156.3 ps on 16), after 1,989 local clock buffers | signoff-5 |
 | Clock port skew | port registers within 0.5 ns of the mean (core, with macros) | not met: 0.769 ns at ss_100C_1v60, 6 of 256 core port registers outside (route-12: 0.592 ns, 2) | signoff-5 |
-| Handshake skew | fields within the bound derived from the synchronizer's latency (20.3 to 20.5 ns command, 43.4 to 43.9 ns response, by corner) | 1.457 and 1.860 ns of data spread at ss_100C_1v60; pass at all three corners (not run again on route-12) | route-11 |
+| Handshake skew | fields within the bound derived from the synchronizer's latency (20.3 to 20.5 ns command, 43.4 to 43.9 ns response, by corner) | 1.489 and 2.026 ns of data spread at ss_100C_1v60; pass at all three corners, and the check fails on its two bad cases | route-13 |
 | Reset release | recovery and removal at every corner, release within one period | pass at all three corners: all 8,550 asynchronously reset flops in 24 groups, none left out; core release 9.477 ns against 12.0 at ss_100C_1v60, recovery +1.597 ns, removal +1.178 ns | route-13 |
 | Idle power | within 15% of full load | not met: 24.3% (23.796 against 97.980 mW, typical corner) | route-13 |
 | Static IR drop, power | 3% a rail; the workload's power | pass; 142.91 mW | signoff-5 |
 | Routing | met1 to met4, no violation | global route overflow 135 (grt-13); detailed route clean, 0 router markers; sign-off's drc, routing and LVS checks pass; 314 nets over the antenna rule; 1,532 slew and 9 capacitance pins over their limits at ss_100C_1v60 (route-12: 1,910 and 29) | grt-13, route-13, signoff-5 |
-| Hand-off views | GDS, LEF, netlists, SDC, Liberty and SPEF at three corners, with their check | `make handoff` writes every view, its check passes and fails on its three bad views (not run again on route-12) | route-11 |
+| Hand-off views | GDS, LEF, netlists, SDC, Liberty and SPEF at three corners, with their check | `make handoff` writes every view, its check passes (timing model within 0.0 ps for setup and hold and 15.6 ps for clock to output) and fails on its three bad views | route-13 |
 | Sign-off | SIGNOFF PASS at every corner | not signed off: `SIGNOFF OPEN npv_gateway (not signed off): 24 passed; open: antenna, slack, clocks, electrical` (lock not applicable in the copy that the run was made from; it passes in the checkout; every miss on the pending list) | signoff-5 |
 
 ## What is closed and what is open
@@ -47,9 +47,9 @@ Closed in this pass (route-13, signoff-5):
 - Setup improved to -1.733 ns on 248 endpoints (route-12: -2.143 ns on 292).
 - Mutant 21 is proved equivalent by induction (`make mutant-proofs`, in CI, with two failing cases).
 - The specification matches the built floorplan (design review FR-5 and FR-6), and a keep-out check of the soft blockages exists, with its failing case in CI.
-- Reset report and utilization pass on route-13.
+- Reset report, utilization, handshake skew, the restart run on `final.v` and `make handoff` pass on route-13.
 
-Closed in earlier passes: scan outputs low in functional mode, npc.2 padding and one tie cell a load, local clock buffers (register clock slew from 1,048 pins over 150 ps to 16), setup repair at global route without buffer removal and every corner loaded, and the restart run on the final netlist and the hand-off views (route-11).
+Closed in earlier passes: scan outputs low in functional mode, npc.2 padding and one tie cell a load, local clock buffers (register clock slew from 1,048 pins over 150 ps to 16), setup repair at global route without buffer removal and every corner loaded.
 
 Open:
 - Setup -1.733 ns on 248 endpoints, on long data wires into the remap controller; the clock tree's leaves move by about a nanosecond from global-route to extracted parasitics, which the repair at global route cannot see.
