@@ -122,12 +122,14 @@ A new session's reroute of a routed database was tried again, on a smaller test 
 
 On route-13 the three ECO sessions (``ECO=1``) ran: at the slow corner 362 new or resized cells (setup from -1.709 to -1.377 ns on 214 endpoints by the session's own estimate, 9 hold buffers), at the fast corner 303 hold buffers (hold -0.274 ns on 124 endpoints, with the changed nets of the first session read without parasitics), in scan shift 109 cells. The route session found 297 nets over the antenna rule on the wiring read and placed diodes on 523 nets.
 
-Its first run stopped in the first iteration with DRT-1010 on ``net29287``, a turn followed by an extended point after a pin entry in the wire, which the detection had read as the start of a path. With that fixed, 826 wires of the two forms were found, none of which could be rewritten (each holds junctions or pin entries, which the rewrite leaves alone), so they were unrouted. The router then stopped with DRT-1231 (``place30985/A`` has no access point), and had read 413,605 markers at 30% of its first iteration, against 120,598 at the end of the first iteration of route-13 itself: it was laying the whole design again, as on route-10's trial. Why the block behaves differently from the small test is not known. The ECO stays off by default (``ECO ?= 0``), and route-13e was not finished or signed off.
+Its first run stopped in the first iteration with DRT-1010 on ``net29287``, a turn followed by an extended point after a pin entry in the wire, which the detection had read as the start of a path. With that fixed, 826 wires of the two forms were found, none of which could be rewritten (each holds junctions or pin entries, which the rewrite leaves alone), so they were unrouted. The router then stopped with DRT-1231 (``place30985/A`` has no access point), and had read 413,605 markers at 30% of its first iteration, against 120,598 at the end of the first iteration of route-13 itself: it was laying the whole design again, as on route-10's trial. The ECO stays off by default (``ECO ?= 0``), and route-13e was not finished or signed off.
+
+The cause was traced afterwards on copies of the databases, with ``drt::check_drc`` on the wiring as read and one-iteration routes. The router does route incrementally here: with any net routed it rips up only what it must. The markers come from the old wiring as it reads back. Each ECO session extracts parasitics, and the extraction first orders every wire of the block into one long path with junctions and shorts, dropping the router's patches. The router's reader changes layer only at a path or junction statement, so after a via that goes down the next segment lands on the wrong layer. On route-13's wiring as read, the check finds 220 markers; on the ECO sessions' output it finds more than 30,000 (shorts, spacing and minimum area each at the report's cap of 10,000), and 2,769 once each path is rewritten as one segment or via. A copy of each wire taken before extraction and put back afterwards left all 87,669 nets identical to the route. The DRT-1231 stop is a second fault: a wire end on a worker edge of the first iteration attaches its pin to the worker on the other side, and it stopped even a reroute of the untouched route-13 at about 20% of its first iteration. Joining straight runs that are split where no via stands removed it. With both rewrites, the ECO database routed one iteration without an error, from 18,739 markers at the end of the first iteration to 7,462 after the second, against 120,598 after the first iteration of route-13. The diodes, iterations past the second and convergence were not tried.
 
 What the next pass takes up
 ---------------------------
 
 - Hold on long scan hops needs the extracted clock arrivals. A padding at global route sized from the arrival shift of each leaf pair, or a working ECO, would close it.
-- The ECO's reroute on this block: find what makes the router lay the whole design again (the 826 unrouted wires and their guides are the first suspects), on a copy of route-13e's input.
+- The ECO's reroute: keep each routed wire aside before the sessions' extraction and put it back before the database is written, rewrite wires as one segment or via a path with straight runs joined before the route, and run the ECO stage with its diodes to convergence.
 - Antennas (314 nets) and the diode slew misses (1,532 pins at the slow corner, worst 3.821 ns) both wait for a reroute that works.
 - Setup (-1.733 ns) on the remap controller's paths, and the core port skew (0.769 ns), which grew with the tree's skew (3.266 ns).

@@ -54,7 +54,7 @@ Closed in earlier passes: scan outputs low in functional mode, npc.2 padding and
 Open:
 - Setup -1.733 ns on 248 endpoints, on long data wires into the remap controller; the clock tree's leaves move by about a nanosecond from global-route to extracted parasitics, which the repair at global route cannot see.
 - Hold on scan data pins of long chain hops (-0.332 ns worst, typical corner). Hops of 50 um or more are padded to 0.35 ns at global route, but the worst ones lose more than that to the same leaf movement.
-- The timing ECO on the routed database (`ECO=1`), which would close both on extracted parasitics: its reroute now keeps unchanged wiring and rewrites the wires the router misreads, and does so on a 7,000-cell test, but on this block the router laid the whole design again (413,605 markers at 30% of its first iteration, DRT-1231) and the trial was stopped. It stays off by default.
+- The timing ECO on the routed database (`ECO=1`), which would close both on extracted parasitics: its reroute now keeps unchanged wiring and rewrites the wires the router misreads, and does so on a 7,000-cell test, but on this block the router read 413,605 markers at 30% of its first iteration and stopped on DRT-1231. The cause has been traced (the sessions' extraction reorders every wire into a form the router misreads, and wire ends on a worker edge detach their pins), and with both rewritten the ECO database routed one iteration to 7,462 markers without an error; the fix is not yet in the flow, which keeps the ECO off by default.
 - Antennas (314 nets) and the slew of the diodes on them (1,532 pins at the slow corner), which wait for a working reroute.
 - Insertion and skew targets (core 6.328 to 9.594 ns at the slow corner against 3.5 and 0.6 ns), core port skew 0.769 ns (6 registers), clock slew 156.6 ps on 16 pins, and idle power (24.3% against 15%).
 - Logic in six soft blockages (59 cells, `check-keepout`), and the design review's FR-2 to FR-4. Mutant 109 survives (argued equivalent under the specified clocks, its proof undecided). Release 1.0 is not cut.
