@@ -50,8 +50,10 @@ restart-netlist:
 	scripts/restart_four_state.sh --netlist build/flow/final.v
 
 # Surviving mutant 21 proved equivalent by induction, and the same proof seen
-# to fail on a wrong reset value and on a reset released after one edge
+# to fail on a wrong reset value and on a reset released after one edge.
+# Surviving mutant 109 caught by the uplink_tx unit bench, which passes on the RTL
 MUTANT_PROOF_WORK ?= build/mutant_proof
+MUTANT_UNIT_WORK ?= build/mutant_unit
 
 mutant-proofs:
 	scripts/mutant_proof.sh --work $(MUTANT_PROOF_WORK) tests/mutants/mutant_21_read_pair_unreset.patch
@@ -59,6 +61,9 @@ mutant-proofs:
 	grep -q '^mutant_proof: FAIL, mutant_21_reset_to_pair1 differs from the original' $(MUTANT_PROOF_WORK)/reset_to_pair1.log
 	! scripts/mutant_proof.sh --work $(MUTANT_PROOF_WORK) tests/cases/mutant_21_one_flop_release.patch > $(MUTANT_PROOF_WORK)/one_flop_release.log
 	grep -q '^mutant_proof: FAIL, mutant_21_one_flop_release differs from the original' $(MUTANT_PROOF_WORK)/one_flop_release.log
+	scripts/mutant_unit_test.sh --work $(MUTANT_UNIT_WORK)
+	! scripts/mutant_unit_test.sh --work $(MUTANT_UNIT_WORK) tests/mutants/mutant_109_rrdy_in_frame.patch > $(MUTANT_UNIT_WORK)/rrdy_in_frame.log
+	grep -q '^mutant_unit_test: FAIL, mutant_109_rrdy_in_frame fails the bench, .*first R_RDY inside frame' $(MUTANT_UNIT_WORK)/rrdy_in_frame.log
 
 # Shift through every chain of the placed netlist, and the same run on a cut chain
 scan-shift: flow-ci

@@ -1,7 +1,7 @@
 Verification of npv_gateway
 ===========================
 
-The gateway is verified at its ports. The self-checking testbench ``npv_gateway_tb`` drives the server stream, two fabric ports with their PCS and the AXI4-Lite master, and compares everything that leaves the gateway with the transaction-level reference model, which was written from *Interface of npv_gateway*. Every frame carries a tag in header word 5, so the model finds it again at the far side and checks its rewritten S_ID or D_ID, its regenerated CRC, its order within its login or uplink, and whether it was allowed to be lost. The sign-off command runs the bench on the RTL and on the netlists, measures coverage and draws mutants. The restart run is repeated in Icarus Verilog, so that unknown values are seen.
+The gateway is verified at its ports. The self-checking testbench ``npv_gateway_tb`` drives the server stream, two fabric ports with their PCS and the AXI4-Lite master, and compares everything that leaves the gateway with the transaction-level reference model, which was written from *Interface of npv_gateway*. Every frame carries a tag in header word 5, so the model finds it again at the far side and checks its rewritten S_ID or D_ID, its regenerated CRC, its order within its login or uplink, and whether it was allowed to be lost. The sign-off command runs the bench on the RTL and on the netlists, measures coverage and draws mutants. The restart run is repeated in Icarus Verilog, so that unknown values are seen. One unit bench, of ``uplink_tx``, covers a condition that the ports cannot reach (see Mutants).
 
 Runs
 ----
@@ -192,7 +192,7 @@ Run times are on the project machine with the flow running beside, one thread. T
 Mutants
 -------
 
-The mutants check draws 30 mutants over all modules and 20 in control logic. Three survived the bench of commit 57b952d (28 of 30 and 19 of 20 caught). One is now caught by a directed case, one is proved equivalent to the design under the reset that ``reset_sync`` gives, and one changes no output under the specified clocks by the argument below, which no test or proof confirms yet.
+The mutants check draws 30 mutants over all modules and 20 in control logic. Three survived the bench of commit 57b952d (28 of 30 and 19 of 20 caught). One is now caught by a directed case, one is proved equivalent to the design under the reset that ``reset_sync`` gives, and one changes no output of the gateway under the specified clocks by the argument below, which no proof confirms yet. Its effect is shown by the unit bench of ``uplink_tx``, which starves the transmitter inside a frame.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +209,7 @@ The mutants check draws 30 mutants over all modules and 20 in control logic. Thr
      - proved equivalent (``make mutant-proofs``), see below
    * - 109, ``uplink_tx`` (line 108) of ``uplink0``: ``~in_frame`` dropped from ``send_rrdy``
      - an R_RDY instead of IDLE inside a frame whose words have run out
-     - equivalent under the specified clocks by argument, still a survivor, see below
+     - equivalent at the gateway's ports under the specified clocks by argument, caught by the unit bench of ``uplink_tx`` (``make mutant-proofs``), see below
 
 Transmit start at the FIFO wrap. Right after the clear at restart point 1, with the other uplink down so that the scheduler serves one uplink, 40-word frames are placed alternately with their SOF in the last FIFO entry before the pointers wrap (entry 95 of 96) and at entry 39, six of each. Each is timed from its EOF beat on ``srv_in`` to its SOF on the uplink. The scheduler's free-running passes add up to 6 core cycles to that time at random, so the least time of each set is compared, and the run fails if they differ by more than 4 core cycles. On the RTL the least times are 413.4 and 409.3 ns on uplink 0 and 419.1 and 415.0 ns on uplink 1. With mutant 10 uplink 0 gives 321.4 ns at the wrap against 405.6 ns.
 
@@ -247,9 +247,40 @@ Mutant 109 is equivalent under the specified clocks. ``send_rrdy`` without ``~in
 
 The mutants check treats the clocks as free inputs, and with ``clk_up_tx`` faster than the core writes the FIFO does run dry, so it cannot prove this. In silicon a synchronizer may resolve one cycle later for the pointer than for ``link_release``, which is what the start level of 9 covers.
 
-No bench case can show mutant 109 at the specified clocks, because by the argument above the FIFO never runs dry inside a frame there, a case with ``clk_up_tx`` faster than specified would test outside the specification, and the bench does not reach inside the gateway. RTL assertions are not added for this, since the RTL stays as it is. We also tried a proof under explicit clock and rate assumptions. A miter held the original and the mutated ``uplink_tx`` behind one transmit ``async_fifo`` of 48 words, with a ``reset_sync`` on each side for the transmit group. It assumed a power-on reset, a rising edge of ``clk_core`` between any two rising edges of ``clk_up_tx``, a writer that inside a frame falls no more than four words behind one word a ``clk_up_tx`` cycle, and a ``link_release`` that rises only after a clear of the transmit group. SymbiYosys ran it with ABC's PDR engine until its limit of 50 minutes, with one of the five compared outputs proved and the other four open, so it is undecided and the model is not kept. PDR has to find by itself the invariant that ties the two Gray pointers, their synchronizers and the words of the frame in the FIFO together, and we did not write that invariant out for it.
+No case of the gateway bench can show mutant 109 at the specified clocks, because by the argument above the FIFO never runs dry inside a frame there, a case with ``clk_up_tx`` faster than specified would test outside the specification, and the bench does not reach inside the gateway. RTL assertions are not added for this, since the RTL stays as it is. We also tried a proof under explicit clock and rate assumptions. A miter held the original and the mutated ``uplink_tx`` behind one transmit ``async_fifo`` of 48 words, with a ``reset_sync`` on each side for the transmit group. It assumed a power-on reset, a rising edge of ``clk_core`` between any two rising edges of ``clk_up_tx``, a writer that inside a frame falls no more than four words behind one word a ``clk_up_tx`` cycle, and a ``link_release`` that rises only after a clear of the transmit group. SymbiYosys ran it with ABC's PDR engine until its limit of 50 minutes, with one of the five compared outputs proved and the other four open, so it is undecided and the model is not kept. PDR has to find by itself the invariant that ties the two Gray pointers, their synchronizers and the words of the frame in the FIFO together, and we did not write that invariant out for it.
 
-The check itself does not read the project's proof, so it still lists both 21 and 109 as survivors.
+The mutant's effect is shown instead at the unit, where the transmit FIFO is a model that can be starved on purpose. The unit bench ``tb/uplink_tx_tb.v`` drives one ``uplink_tx`` on a 53.125 MHz clock. A queue of 36-bit words stands for the FIFO, with ``fifo_valid``, ``fifo_level`` and one word taken on each ``fifo_take``. ``link_release`` rises after reset, and the owed R_RDYs are given as a 6-bit Gray count on ``owed_code``. The bench sends 14 frames built as in *Interface of npv_gateway*, section "Frame format" (SOFi3 or SOFn3, six header words, payload, CRC word, EOFt or EOFn), with R_RDYs owed in the gaps and while frames are on the line. Header words 4 and 5 carry the values of IDLE and R_RDY as data without K flags, so an ordered set is only recognized by its K flag.
+
+Frame 5 is the directed underrun. Its first 9 words (``START_LEVEL``) are written, the transmitter starts it, an R_RDY becomes owed, and the FIFO then stays empty for 8 cycles before the rest of the frame arrives. It runs empty again for 6 cycles before its EOF, with a second R_RDY owed. Frames 7 to 12 reach the start level with an R_RDY owed from three cycles before to two cycles after, so that one of them meets the R_RDY in the cycle where it would start. Frames 13 and 14 are held by ``rrdy_soon``, the first until its R_RDY is owed and the second with none owed.
+
+The bench checks every word on ``tx_data`` and ``tx_k`` in the cycle it is sent:
+
+- No R_RDY is sent between a SOF and its EOF, and never more R_RDYs than are owed.
+- Frame words leave in the order written and unchanged. Inside a frame only IDLE may come between them, and it is counted as underrun fill.
+- Frames are at least six words apart, the last two IDLE, and no SOF leaves once an R_RDY has been owed for 4 cycles (two edges through ``owed_sync``, one to choose the word and one to sample it) without being sent.
+- A frame starts only with 9 words in the FIFO, and ``rrdy_soon`` holds a SOF for at most 64 words after it reaches the head of the FIFO.
+- No word is unknown, and the line carries IDLE while ``tx_link_reset`` is high.
+
+At the end of the run, 100 cycles after the last R_RDY becomes owed, the R_RDYs sent must equal those owed, every written word must have left, and ``sent_code`` must be 14 in Gray code. The FIFO must also have been empty inside a frame with an R_RDY owed for at least 8 cycles, so that a bench that no longer reaches the underrun fails. The bench prints one PASS or FAIL line, the latter with the first error, and exits non-zero on failure.
+
+On the RTL the starved cycles are filled with IDLE, and both owed R_RDYs leave after the EOF. IDLE inside a frame is not a valid frame on a real link either, and it is the argument above that keeps the gateway from ever needing it. The mutant sends an R_RDY in every starved cycle without counting it in ``rrdy_sent``, and then the owed ones once more after the EOF. The fabric would therefore see R_RDYs inside a frame and 15 credits that were never granted, which the accounting of *Specification of npv_gateway*, section "Downstream credit accounting", does not count.
+
+``scripts/mutant_unit_test.sh`` builds the bench with Icarus Verilog (``iverilog -g2012``, version 13.0 in the runs below) on a fresh copy of the RTL under ``build/mutant_unit/`` and runs it. Given a patch, it also applies the patch to a second copy and runs the bench there, and it reports FAIL when the bench fails on the patched copy. A missing tool, patch or result line, or a failure on the unpatched RTL, is a FAIL too. ``make mutant-proofs`` runs it on the RTL and with ``tests/mutants/mutant_109_rrdy_in_frame.patch``, which must fail with an R_RDY inside a frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Result
+     - Run time
+   * - RTL of commit 6ebf20e
+     - PASS, 14 frames of 214 words in order, 14 R_RDYs sent of 14 owed, 14 cycles of underrun with an R_RDY owed, 15 IDLEs inside frames, SOF held 64 words by ``rrdy_soon``
+     - 0.10 s with the build
+   * - RTL with ``mutant_109_rrdy_in_frame.patch``
+     - FAIL as it must, 40 errors, the first an R_RDY inside frame 5 after 9 of its words, and 29 R_RDYs sent against 14 owed at the end
+     - 0.18 s, both runs with their builds
+
+The check itself does not read the project's proof or the unit bench, so it still lists both 21 and 109 as survivors.
 
 .. list-table::
    :header-rows: 1
@@ -269,4 +300,4 @@ The mutant figures come from ``signoff run --only mutants`` on the RTL of commit
 What was not run
 ----------------
 
-The sign-off gate simulation of the self-checking bench has not been run on either netlist, because it needs bus ports. The four-state run has not been made on the bus-port netlist of the next synthesis, nor on a netlist with scan chains other than route-1's.
+The sign-off gate simulation of the self-checking bench has not been run on either netlist, because it needs bus ports. The four-state run has not been made on the bus-port netlist of the next synthesis, nor on a netlist with scan chains other than route-1's. The unit bench of ``uplink_tx`` does not drop ``link_release`` or reset the transmitter in mid-frame, and its owed count stays below the 64 at which the Gray count wraps.
