@@ -300,4 +300,4 @@ The mutant figures come from ``signoff run --only mutants`` on the RTL of commit
 What was not run
 ----------------
 
-The sign-off gate simulation of the self-checking bench has not been run on either netlist, because it needs bus ports. The four-state run has not been made on the bus-port netlist of the next synthesis, nor on a netlist with scan chains other than route-1's. The unit bench of ``uplink_tx`` does not drop ``link_release`` or reset the transmitter in mid-frame, and its owed count stays below the 64 at which the Gray count wraps.
+The sign-off gate simulation of the self-checking bench now runs on the synthesized and final netlists, which keep their bus ports, and it passed in signoff-5 on route-13. The four-state restart run has been made on the RTL, on ``1_synth.v`` and on route-13's ``final.v``, not yet on a netlist after the timing ECO. The unit bench of ``uplink_tx`` does not drop ``link_release`` or reset the transmitter in mid-frame, and its owed count stays below the 64 at which the Gray count wraps.

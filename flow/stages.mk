@@ -95,26 +95,29 @@ ANTENNA_ROUNDS ?= 0
 $(BUILD)/5_antenna.odb: $(call hash,$(BUILD)/5_route.odb scripts/antenna.tcl $(STAGE_HELPERS))
 	$(RUN) IN=$(BUILD)/5_route.odb OUT=$@ ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) $(call timed,5_antenna) timeout 90m $(OPENROAD) $(FLOW_DIR)/scripts/antenna.tcl > $(LOGS)/5_antenna.log 2>&1
 
-# Timing ECO on extracted parasitics: slow corner, fast corner, then hold
-# in scan shift at the fast corner, then diodes and a detailed route of the
-# nets that changed
-$(BUILD)/5_eco.odb: $(call hash,$(BUILD)/5_antenna.odb scripts/eco.tcl scripts/eco_route.tcl scripts/reroute.tcl $(STAGE_HELPERS) $(SDC_FILES))
-	$(RUN) IN=$(BUILD)/5_antenna.odb OUT=$(BUILD)/5_eco_slow.odb SDC=$(SDC) CORNER=slow $(call timed,5_eco_slow) \
-	    timeout 90m $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl > $(LOGS)/5_eco_slow.log 2>&1
-	$(RUN) IN=$(BUILD)/5_eco_slow.odb OUT=$(BUILD)/5_eco_fast.odb SDC=$(SDC) CORNER=fast $(call timed,5_eco_fast) \
-	    timeout 90m $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl > $(LOGS)/5_eco_fast.log 2>&1
-	$(RUN) IN=$(BUILD)/5_eco_fast.odb OUT=$(BUILD)/5_eco_shift_fast.odb SDC=constraints/scan_shift.sdc CORNER=fast $(call timed,5_eco_shift_fast) \
-	    timeout 90m $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl > $(LOGS)/5_eco_shift_fast.log 2>&1
-	$(RUN) IN=$(BUILD)/5_eco_shift_fast.odb OUT=$@ $(call timed,5_eco_route) \
-	    timeout 150m $(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl > $(LOGS)/5_eco_route.log 2>&1
-	$(call check_log,$(LOGS)/5_eco_slow.log)
-	$(call check_log,$(LOGS)/5_eco_fast.log)
-	$(call check_log,$(LOGS)/5_eco_shift_fast.log)
+# Timing ECO on extracted parasitics, one corner a session: in functional
+# mode the slow corner (slew, capacitance, setup, hold), the typical corner
+# (clock pin slew, hold) and the fast corner (hold); in scan shift hold at
+# the fast, typical and slow corners; then a detailed route of the whole
+# design again (eco_route.tcl). Each session reads the one before it.
+eco_session = $(RUN) IN=$(BUILD)/$(1).odb OUT=$(BUILD)/$(2).odb SDC=constraints/$(3).sdc CORNER=$(4) $(call timed,$(2)) \
+    timeout 90m $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl > $(LOGS)/$(2).log 2>&1 && $(call check_log,$(LOGS)/$(2).log)
 
-# ECO=0 finishes from the antenna stage without the timing ECO, ECO=1
-# from the ECO
-ECO ?= 0
+$(BUILD)/5_eco.odb: $(call hash,$(BUILD)/5_antenna.odb scripts/eco.tcl scripts/eco_route.tcl scripts/reroute.tcl $(STAGE_HELPERS) $(SDC_FILES))
+	$(call eco_session,5_antenna,5_eco_slow,func,slow)
+	$(call eco_session,5_eco_slow,5_eco_typical,func,typical)
+	$(call eco_session,5_eco_typical,5_eco_fast,func,fast)
+	$(call eco_session,5_eco_fast,5_eco_shift_fast,scan_shift,fast)
+	$(call eco_session,5_eco_shift_fast,5_eco_shift_typical,scan_shift,typical)
+	$(call eco_session,5_eco_shift_typical,5_eco_shift_slow,scan_shift,slow)
+	$(RUN) IN=$(BUILD)/5_eco_shift_slow.odb OUT=$@ $(call timed,5_eco_route) \
+	    timeout 180m $(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl > $(LOGS)/5_eco_route.log 2>&1
+
+# The final database comes from the timing ECO; ECO=0 finishes from the
+# antenna stage without it
+ECO ?= 1
 FINISH_IN := $(if $(filter 1,$(ECO)),$(BUILD)/5_eco.odb,$(BUILD)/5_antenna.odb)
+ROUTE_DRC := $(REPORTS)/$(if $(filter 1,$(ECO)),eco_route_drc.rpt,route_drc.rpt)
 
 $(BUILD)/final.odb: $(call hash,$(FINISH_IN) scripts/finish.tcl $(STAGE_HELPERS) $(SDC_FILES))
 	$(RUN) IN=$(FINISH_IN) OUT=$@ SDC=$(SDC) CORNER=slow $(call timed,final) \
@@ -152,8 +155,11 @@ route-summary:
 	  if test -f $(LOGS)/5_route.log; then \
 	    echo; echo "Detailed route violations by iteration:"; echo; echo '```'; \
 	    grep -E 'Number of violations|DRT-0199|DRT-0198' $(LOGS)/5_route.log | tail -20 || echo 'no iteration lines'; echo '```'; fi; \
-	  if test -f $(REPORTS)/route_drc.rpt; then \
-	    echo; echo "Final checks: $$(grep -c "violation type" $(REPORTS)/route_drc.rpt || true) router rule markers after the last iteration, $$(grep -E 'violated|Found' $(LOGS)/final.log | grep -i antenna | tail -1)"; fi; \
+	  if test "$(ECO)" = 1 && test -f $(LOGS)/5_eco_route.log; then \
+	    echo; echo "Reroute after the timing ECO, violations by iteration:"; echo; echo '```'; \
+	    grep -E 'Number of violations|DRT-0199|DRT-0198' $(LOGS)/5_eco_route.log | tail -20 || echo 'no iteration lines'; echo '```'; fi; \
+	  if test -f $(ROUTE_DRC); then \
+	    echo; echo "Final checks: $$(grep -c "violation type" $(ROUTE_DRC) || true) router rule markers after the last iteration, $$(grep -E 'violated|Found' $(LOGS)/final.log | grep -i antenna | tail -1)"; fi; \
 	  for table in $(REPORTS)/clock_func_*.txt $(REPORTS)/clock_scan_shift_*.txt $(REPORTS)/reset_release_*.txt; do \
 	    test -f $$table || continue; \
 	    echo; echo '```'; cat $$table; echo '```'; \

@@ -12,6 +12,17 @@ proc add_instance_nets {nets_name inst} {
     }
 }
 
+# Nets without a wire, by name
+proc unrouted_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+            dict set nets [$net getName] $net
+        }
+    }
+    return $nets
+}
+
 # Destroys the wires of a dict of nets, which the router then lays again
 # from their guides; returns how many had one
 proc destroy_wires {nets} {
@@ -224,3 +235,153 @@ proc unguided_nets {} {
     }
     return $count
 }
+
+# extract_parasitics orders every wire of the block into long paths with
+# their vias inline (odb::orderWires) and drops the router's patches. The
+# router reads such a path's vias against the path's first layer and lays
+# the segments after a via going down on the wrong layer, which shows as
+# shorts all over the design. Each routed net's wire is therefore copied
+# before the extraction and put back before the database is written.
+proc keep_wires {} {
+    set block [ord::get_db_block]
+    set kept {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set copy [odb::dbWire_create $block]
+        $copy append $wire
+        dict set kept [$net getName] $copy
+    }
+    return $kept
+}
+
+# Puts back the copies on the nets that still have a wire; returns how many.
+# Nets are found again by name, as the repair may have removed some.
+proc restore_wires {kept} {
+    set block [ord::get_db_block]
+    set restored 0
+    dict for {name copy} $kept {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            odb::dbWire_destroy $copy
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        $copy attach $net
+        incr restored
+    }
+    return $restored
+}
+
+# Rewrites a wire in the form the router itself writes: one path per
+# segment and one per via, so that every via's layer is the path's layer.
+# extract_parasitics orders wires into long paths whose vias the router
+# reads against the path's first layer.
+proc wire_pieces {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set pieces {}
+    set layer {}
+    set type {}
+    set last {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+            || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+            set layer [$decoder getLayer]
+            set type [$decoder getWireType]
+            set last {}
+        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            if {$op == $odb::dbWireDecoder_POINT} {
+                set point [list {*}[$decoder getPoint] -1]
+            } else {
+                set point [$decoder getPoint_ext]
+            }
+            if {$last ne {} && [lrange $last 0 1] ne [lrange $point 0 1]} {
+                # A straight run split where no via stands is laid as one
+                # segment: the router's split points sit on its worker
+                # edges, and a cut end over a pin there asks that worker
+                # for an access point it does not hold (DRT-1231).
+                set previous [lindex $pieces end]
+                if {[lindex $previous 0] eq "S" && [lindex $previous 1] eq $layer
+                    && [lrange [lindex $previous 4] 0 1] eq [lrange $last 0 1]
+                    && [straight [lindex $previous 3] $last $point]} {
+                    lset pieces end 4 $point
+                } else {
+                    lappend pieces [list S $layer $type $last $point]
+                }
+            }
+            set last $point
+        } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+            set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            lappend pieces [list [expr {$op == $odb::dbWireDecoder_VIA ? "V" : "T"}] $layer $type $last $via]
+            set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+            set last [list {*}[lrange $last 0 1] -1]
+        } elseif {$op == $odb::dbWireDecoder_RECT} {
+            # The router's patches are left out: their offsets cannot be
+            # read from Tcl, and the router lays them again where a
+            # minimum-area rule calls for one
+            incr ::patches_dropped
+        } elseif {$op == $odb::dbWireDecoder_RULE} {
+            $decoder -delete
+            return {}
+        }
+    }
+    $decoder -delete
+    return $pieces
+}
+
+proc straight {a b c} {
+    lassign $a x0 y0
+    lassign $b x1 y1
+    lassign $c x2 y2
+    if {$x0 == $x1 && $x1 == $x2} {
+        return [expr {($y1 - $y0) * ($y2 - $y1) > 0}]
+    }
+    if {$y0 == $y1 && $y1 == $y2} {
+        return [expr {($x1 - $x0) * ($x2 - $x1) > 0}]
+    }
+    return 0
+}
+
+proc add_point {encoder point} {
+    lassign $point x y ext
+    if {$ext < 0} {
+        $encoder addPoint $x $y
+    } else {
+        $encoder addPoint $x $y $ext
+    }
+}
+
+proc normalize_wires {} {
+    set ::patches_dropped 0
+    set rewritten 0
+    set skipped 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set pieces [wire_pieces $wire]
+        if {$pieces eq {}} {
+            incr skipped
+            continue
+        }
+        set encoder [odb::dbWireEncoder]
+        $encoder begin $wire
+        foreach piece $pieces {
+            lassign $piece kind layer type point item
+            $encoder newPath $layer $type
+            add_point $encoder $point
+            switch $kind {
+                S { add_point $encoder $item }
+                V { $encoder addVia $item }
+                T { $encoder addTechVia $item }
+            }
+        }
+        $encoder end
+        $encoder -delete
+        incr rewritten
+    }
+    return [list $rewritten $skipped $::patches_dropped]
+}
+
