@@ -113,13 +113,21 @@ $(BUILD)/5_eco.odb: $(call hash,$(BUILD)/5_antenna.odb scripts/eco.tcl scripts/e
 	$(RUN) IN=$(BUILD)/5_eco_shift_slow.odb OUT=$@ $(call timed,5_eco_route) \
 	    timeout 180m $(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl > $(LOGS)/5_eco_route.log 2>&1
 
-# The final database comes from the timing ECO; ECO=0 finishes from the
-# antenna stage without it
-ECO ?= 1
+# ECO=0 finishes from the antenna stage, ECO=1 from the timing ECO. On
+# route-14 the ECO met hold at every corner, but its repair buffers, placed
+# on long wires and then legalized far from their loads, left setup at
+# -5.707 ns against -1.731 without it (runs/15_eco_reroute.rst)
+ECO ?= 0
 FINISH_IN := $(if $(filter 1,$(ECO)),$(BUILD)/5_eco.odb,$(BUILD)/5_antenna.odb)
 ROUTE_DRC := $(REPORTS)/$(if $(filter 1,$(ECO)),eco_route_drc.rpt,route_drc.rpt)
 
-$(BUILD)/final.odb: $(call hash,$(FINISH_IN) scripts/finish.tcl $(STAGE_HELPERS) $(SDC_FILES))
+# The stage runs again when ECO switches its input, whose content stamp
+# alone would not change
+$(HASH)/finish_input: FORCE
+	@mkdir -p $(dir $@)
+	@echo $(FINISH_IN) | cmp -s - $@ 2>/dev/null || echo $(FINISH_IN) > $@
+
+$(BUILD)/final.odb: $(HASH)/finish_input $(call hash,$(FINISH_IN) scripts/finish.tcl $(STAGE_HELPERS) $(SDC_FILES))
 	$(RUN) IN=$(FINISH_IN) OUT=$@ SDC=$(SDC) CORNER=slow $(call timed,final) \
 	    $(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl 2>&1 | tee $(LOGS)/final.log
 	$(RUN) IN=$@ OUT=$@ SDC=$(SDC) CORNER=fast $(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl 2>&1 | tee $(LOGS)/final_fast.log

@@ -706,4 +706,25 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - n/a
      - signoff-5_excerpt.txt
 
+   * - route-14
+     - 05261ca with ECO=1 (set aside)
+     - timing ECO on route-13 in six one-corner sessions (958 new and 297 resized cells), then the whole design routed again: no marker after 20 iterations; 318 antenna nets
+     - -5.707
+     - -280.4
+     - +0.246 slow, +0.009 fast
+     - n/a
+     - 0 router markers; 318 antenna nets
+     - 1,207,108 um2
+     - 15_eco_reroute.rst, route-14_excerpt.txt
+   * - signoff-6
+     - route-14
+     - whole sign-off run: SIGNOFF FAIL, 25 passed; failed record (setup beyond the recorded figure); open antenna, slack, clocks, electrical
+     - -6.420 (sign-off)
+     - -305.1
+     - -0.029 typical (2 endpoints), slow and fast pass
+     - n/a
+     - drc, routing and LVS pass; 318 antenna nets
+     - n/a
+     - 15_eco_reroute.rst
+
 n/a means the stage did not produce the figure. Hold needs the clock tree, and DRC needs detailed routing.

@@ -8,20 +8,20 @@ The block is hardened flat in sky130hd at 83.33 MHz (12.0 ns) with nine SRAM mac
 
 ## Targets and results
 
-The RTL is that of commit d3002d1 and has not changed since. Synthesis changed at commit 0f0eade (bus ports kept whole, clock gates inferred for load-enable flops). The newest figures come from the flow of commit 226aa23, built from an empty build folder: place-21 (the scan outputs' port buffers added after global placement), cts-12, grt-13, the repair at global route grt-14 (long scan hops padded, the case analysis lifted for the slew repair), its detailed route route-13 (clean, without the timing ECO) and the sign-off run signoff-5 on it. Every row that cites a run before route-13 was not measured again. Each row names its run; `runs/` holds the records (`runs/14_scan_hops.rst` for this pass, `runs/13_all_corner_repair.rst` for the one before) and the run table.
+The RTL is that of commit d3002d1 and has not changed since. Synthesis changed at commit 0f0eade (bus ports kept whole, clock gates inferred for load-enable flops). The design's figures come from the flow of commit 226aa23, built from an empty build folder: place-21 (the scan outputs' port buffers added after global placement), cts-12, grt-13, the repair at global route grt-14 (long scan hops padded, the case analysis lifted for the slew repair), its detailed route route-13 (clean, without the timing ECO) and the sign-off run signoff-5 on it. The flow of commit 05261ca adds a timing ECO stage after the route; its run route-14 and sign-off run signoff-6 came within 29 ps of hold at every corner but lost setup, so they are set aside and the flow finishes without the ECO by default (`ECO ?= 0`), which rebuilds route-13. Every row that cites a run before route-13 was not measured again. Each row names its run; `runs/` holds the records (`runs/15_eco_reroute.rst` for the ECO, `runs/14_scan_hops.rst` for route-13) and the run table.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Core clock | 12.0 ns at ss_100C_1v60 | not met: setup -1.733 ns on 248 endpoints (TNS -138.9 ns; route-12: -2.143 ns on 292, TNS -154.2 ns); -1.013 ns on 62 with global-route parasitics after the repair there; the worst paths run from `registers.remap_login` into `remap.drain_pending` over long data wires | signoff-5, grt-14 |
 | Other clocks | 24.0 ns cfg, 18.82 ns uplinks | met: no cfg, uplink or up_tx path and no bounded crossing among sign-off's misses | signoff-5 |
-| Hold | 50 ps uncertainty, every corner | not met: -0.332 ns at tt_025C_1v80, -0.244 ns at ss_100C_1v60 and -0.189 ns at ff_n40C_1v95, on 4 to 26 endpoints, all scan data pins of long chain hops (worst `forward_write_login[3]` into `uplink1.ingress.did_rewritten[1]` SCD); route-12: -0.198 ns | signoff-5 |
+| Hold | 50 ps uncertainty, every corner | not met: -0.332 ns at tt_025C_1v80, -0.244 ns at ss_100C_1v60 and -0.189 ns at ff_n40C_1v95, on 4 to 26 endpoints, all scan data pins of long chain hops (worst `forward_write_login[3]` into `uplink1.ingress.did_rewritten[1]` SCD); route-12: -0.198 ns; with the timing ECO (route-14, set aside for setup) -0.029 ns on 2 endpoints at tt_025C_1v80 only | signoff-5, signoff-6 |
 | `frame_cycles` | at most 269 | 269 | bench workload |
 | D_ID latency | at most 16 core cycles | 14 | bench workload |
 | Sustained downstream | 195 MB/s each, 390 MB/s both (derived) | 206 and 206, 411 MB/s | bench workload |
 | Upstream rate | 212.5 MB/s line rate | 207 and 207 MB/s | bench workload |
 | Clock restart | pass frames within 64 rx cycles of restart, 20 stops each, no unknown output | 40 stops at 20 named points per uplink pass in four states on the RTL, on `1_synth.v` and on route-13's `final.v` (337,773 output samples known) | `make restart`, `make restart-netlist`, route-13 |
 | Coverage | 90% of lines and branches | 99.13% of lines, 98.72% of branches | coverage check |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; of the two survivors, 21 is proved equivalent by induction (`make mutant-proofs`) and 109 is not (its proof was undecided after 50 minutes) | mutants check, `make mutant-proofs` |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 by the sign-off's check; of its two survivors, 21 is proved equivalent by induction and 109 is caught by a unit bench of `uplink_tx` that starves the transmit FIFO inside a frame (`make mutant-proofs`) | mutants check, `make mutant-proofs` |
 | Size | about 38,000 placed cells planned (41,400 at FIFO depth 48) | 58,168 cells synthesized; 81,768 after the tree and repair; 116,594 with 28,315 antenna diodes | synth, cts-12, grt-14 |
 | Starting utilization, outline | 47%, 3:2, die area 6.85 to 6.86 mm2 | 46.69%, core 3,179.52 by 2,121.60 um, die 3,199.76 by 2,143.36 um (6.858 mm2); 54.02% at the end | floorplan report, `make utilization` on route-13 |
 | Scan | chains of at most 1,200 flops, one domain each | 24 chains, longest 860 flops, each ending on a reset flop and reaching `scan_out` through an AND with `scan_en`; all 24 shift on place-19 (`scripts/scan_shift.sh`) | place-19 |
@@ -40,24 +40,19 @@ The RTL is that of commit d3002d1 and has not changed since. Synthesis changed a
 
 The design is **not signed off**. Every miss stands in `signoff/pending` with its figure and what limits it.
 
-Closed in this pass (route-13, signoff-5):
-- Every check that fails is on the pending list (`SIGNOFF OPEN`); drc, routing, LVS, gatesim, crossings, power and IR drop pass on route-13.
-- The scan outputs have port buffers (sign-off's `port_buffers` passes), put in after global placement: put in before it, the same 24 buffers moved the placement so far that the global route overflowed by 1,085 (place-20, set aside).
-- The repair at global route sees the scan enable and clock-gate test enable nets (case analysis lifted for the slew repair) and keeps 20% margins: the worst slew fell from 10.59 to 3.821 ns and the slew pins from 1,910 to 1,532, capacitance pins from 29 to 9, and the SRAM outputs are within their capacitance limit.
-- Setup improved to -1.733 ns on 248 endpoints (route-12: -2.143 ns on 292).
-- Mutant 21 is proved equivalent by induction (`make mutant-proofs`, in CI, with two failing cases).
-- The specification matches the built floorplan (design review FR-5 and FR-6), and a keep-out check of the soft blockages exists, with its failing case in CI.
-- Reset report, utilization, handshake skew, the restart run on `final.v` and `make handoff` pass on route-13.
+Closed in this pass:
+- Mutant 109 is caught by a unit bench of `uplink_tx` that starves the transmit FIFO inside a frame with an R_RDY owed; it passes on the RTL and fails on the mutant (`make mutant-proofs`, in CI). The gateway bench cannot reach that state at the specified clocks, so the sign-off's mutants check still lists 109 and 21 as survivors.
+- The timing ECO stage runs to the end: six one-corner sessions on extracted parasitics (the typical corner added for hold and the registers' clock slew, scan shift at all three corners), the routed wires kept through each session's extraction, and a reroute of the whole design that converged to no marker in 20 iterations (route-14). On signoff-6 hold missed only at the typical corner, by 29 ps on two endpoints (signoff-5: -0.332 ns, misses at every corner), and the register clock slew passed; setup, slew and capacitance got worse, so route-14 is set aside (see Open).
 
-Closed in earlier passes: scan outputs low in functional mode, npc.2 padding and one tie cell a load, local clock buffers (register clock slew from 1,048 pins over 150 ps to 16), setup repair at global route without buffer removal and every corner loaded.
+Closed in earlier passes (route-13, signoff-5): every failing check on the pending list (`SIGNOFF OPEN`), with drc, routing, LVS, gatesim, crossings, power and IR drop passing; port buffers on the scan outputs; slew repair at global route with the case analysis lifted and 20% margins; setup to -1.733 ns; mutant 21 proved equivalent; the specification matched to the built floorplan, with a keep-out check; reset report, utilization, handshake skew, the restart run on `final.v` and `make handoff` passing on route-13. Before that: scan outputs low in functional mode, npc.2 padding and one tie cell a load, local clock buffers, setup repair at global route without buffer removal and every corner loaded.
 
 Open:
-- Setup -1.733 ns on 248 endpoints, on long data wires into the remap controller; the clock tree's leaves move by about a nanosecond from global-route to extracted parasitics, which the repair at global route cannot see.
-- Hold on scan data pins of long chain hops (-0.332 ns worst, typical corner). Hops of 50 um or more are padded to 0.35 ns at global route, but the worst ones lose more than that to the same leaf movement.
-- The timing ECO on the routed database (`ECO=1`), which would close both on extracted parasitics: its reroute now keeps unchanged wiring and rewrites the wires the router misreads, and does so on a 7,000-cell test, but on this block the router read 413,605 markers at 30% of its first iteration and stopped on DRT-1231. The cause has been traced (the sessions' extraction reorders every wire into a form the router misreads, and wire ends on a worker edge detach their pins), and with both rewritten the ECO database routed one iteration to 7,462 markers without an error; the fix is not yet in the flow, which keeps the ECO off by default.
-- Antennas (314 nets) and the slew of the diodes on them (1,532 pins at the slow corner), which wait for a working reroute.
+- Setup -1.733 ns on 248 endpoints (route-13). Most are in the receive FIFO read path of each uplink, where one `read_index` selects among 48 rows through four buffer levels into `down_data0`, `down_data1` and the clock gates that load them, and in `remap_login` into `drain_pending`. Paths out of those registers have about 9.8 ns to spare (signoff-5), which a later clock at them could use; otherwise this is RTL and placement work.
+- Hold on scan data pins of long chain hops (-0.332 ns worst, typical corner, route-13). The timing ECO nearly closes it (signoff-6: -0.029 ns on two endpoints), but on route-14 the slow session's long-wire buffers left setup at -5.707 ns: the session times the nets that it creates with wire-load models (EST-0027), so a `clkbuf_1` was chosen to drive what became 0.453 pF. Placement estimates ahead of the extraction stopped the repair with GRT-0703. Until the new nets are timed, the ECO stays off by default.
+- The reroute that keeps unchanged wires stops on DRT-1231 wherever an old wire enters a pin at a point that is no longer one of its freshly computed access points and the new ones lie across a worker's edge, even on pins that the ECO did not touch. The ECO therefore reroutes the whole design.
+- Antennas (314 nets on route-13, 318 on route-14) and the slew of the diodes on them (1,532 pins at the slow corner on route-13), since diodes after the route need a reroute that keeps wires.
 - Insertion and skew targets (core 6.328 to 9.594 ns at the slow corner against 3.5 and 0.6 ns), core port skew 0.769 ns (6 registers), clock slew 156.6 ps on 16 pins, and idle power (24.3% against 15%).
-- Logic in six soft blockages (59 cells, `check-keepout`), and the design review's FR-2 to FR-4. Mutant 109 survives (argued equivalent under the specified clocks, its proof undecided). Release 1.0 is not cut.
+- Logic in six soft blockages (59 cells, `check-keepout`), and the design review's FR-2 to FR-4. Release 1.0 is not cut.
 
 ## Layout of the repository
 
@@ -82,7 +77,7 @@ The project needs the machine's `signoff` command (the sign-off: only `SIGNOFF P
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: lock, design rules, bench, coverage and mutants through `signoff`, the flow through global placement with the floorplan check and its failing cases, the keep-out check's failing case, `signoff run --early` on the placed database, the four-state reset simulation with its failing cases, the proof of mutant 21 with its two failing cases, and a render of every document |
+| `make ci` | the test command that CI runs: lock, design rules, bench, coverage and mutants through `signoff`, the flow through global placement with the floorplan check and its failing cases, the keep-out check's failing case, `signoff run --early` on the placed database, the four-state reset simulation with its failing cases, the proof of mutant 21 with its two failing cases, the unit bench of `uplink_tx` on the RTL and on mutant 109, and a render of every document |
 | `make model` | both Murphi models and their seeded faults (outside CI, about 7 minutes) |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make four-state` | Icarus four-state simulation: no control output unknown after any reset |
@@ -90,7 +85,7 @@ The project needs the machine's `signoff` command (the sign-off: only `SIGNOFF P
 | `make scan-shift` | shift simulation of every scan chain on the placed netlist (about 7 minutes) |
 | `make idle-power` | idle against full-load standard-cell power on the final database, with its failing case |
 | `make utilization` | outline and utilization at the floorplan and at the end, with its failing case |
-| `make mutant-proofs` | induction proof that mutant 21 is equivalent to the design, and the same proof failing on two bad inputs (about a second) |
+| `make mutant-proofs` | induction proof that mutant 21 is equivalent to the design, and the same proof failing on two bad inputs; the unit bench of `uplink_tx`, passing on the RTL and failing on mutant 109 (about two seconds) |
 | `make -C flow check-keepout` | logic cells inside the soft blockages of the placed design (open: fails on place-21); CI runs its failing case |
 | `make -C flow handshake-skew` | skew of the cfg and core handshake fields at three corners, with two failing cases |
 | `make signoff` | the whole flow to GDS, every script above, the clock, reset and handshake reports, and the full sign-off run |
