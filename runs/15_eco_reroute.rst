@@ -137,6 +137,6 @@ The ECO needs timing for its new nets before it can be the default. One try was 
 - With ``estimate_parasitics -global_routing`` in place of the placement estimate, the repair stopped at once with RSZ-0074: the global route's guides no longer reach every pin (595 EST-0026 warnings, such as the diodes added after the global route).
 - With the placement estimate and no incremental global route open in the session, the session ran through. ``repair_design`` fixed the same 241 slew and 6 capacitance misses with 104 buffers, and ``repair_timing`` brought setup from -1.731 ns (extracted) to -0.922 ns on 64 endpoints by the session's own estimate (route-14's session: -1.319 ns on 90), with 66 buffers removed, 218 cells resized, 67 buffers added and 2 clones. Timed once more after legalization with placement estimates on every net, setup read -0.810 ns on 15 endpoints and hold -0.096 ns on 3 (these estimates run shorter than extraction, so the two figures are not comparable with the extracted ones).
 
-Since the reroute lays every net again anyway, the sessions do not need the incremental global route for guides: a full global route at the start of the reroute can give every net its guides. That is the next form of the ECO to run to sign-off; it needs about three hours from the antenna stage to a sign-off verdict. With hold buffers in one-corner sessions, setup at the slow corner is also not checked when the fast and typical corners add delay; an all-corner session on SPEF from three one-corner extractions would see both.
+Since the reroute lays every net again anyway, the sessions do not need the incremental global route for guides: a full global route at the start of the reroute can give every net its guides. That is the next form of the ECO to run to sign-off; it needs about three hours from the antenna stage to a sign-off verdict. A run of its six sessions, again outside the flow, got through the slow one (405 new or resized cells, 8 hold buffers) and stopped in the typical one: after ``replace_cell`` had sized up the clock driver, ``repair_timing -hold`` stopped with EST-0104 (inconsistent parasitics state). With placement estimates in force, the clock driver has to be resized in a way that updates them, or the estimates made again afterwards, before that form can run. With hold buffers in one-corner sessions, setup at the slow corner is also not checked when the fast and typical corners add delay; an all-corner session on SPEF from three one-corner extractions would see both.
 
 The kept-wire reroute remains blocked by DRT-1231. Antennas (318 nets on route-14) need either a reroute that keeps wires or diodes that the repair at global route places with a larger margin. Setup on route-13 (-1.733 ns at sign-off) is in the receive FIFO read path of each uplink (``read_index`` into ``down_data0``, ``down_data1`` and the clock gates that load them, 48 rows selected by one index through four buffer levels) and in ``remap_login`` into ``drain_pending``. Those are RTL and placement work.
