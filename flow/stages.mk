@@ -95,28 +95,40 @@ ANTENNA_ROUNDS ?= 0
 $(BUILD)/5_antenna.odb: $(call hash,$(BUILD)/5_route.odb scripts/antenna.tcl $(STAGE_HELPERS))
 	$(RUN) IN=$(BUILD)/5_route.odb OUT=$@ ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) $(call timed,5_antenna) timeout 90m $(OPENROAD) $(FLOW_DIR)/scripts/antenna.tcl > $(LOGS)/5_antenna.log 2>&1
 
-# Timing ECO on extracted parasitics, one corner a session: in functional
-# mode the slow corner (slew, capacitance, setup, hold), the typical corner
-# (clock pin slew, hold) and the fast corner (hold); in scan shift hold at
-# the fast, typical and slow corners; then a detailed route of the whole
-# design again (eco_route.tcl). Each session reads the one before it.
-eco_session = $(RUN) IN=$(BUILD)/$(1).odb OUT=$(BUILD)/$(2).odb SDC=constraints/$(3).sdc CORNER=$(4) $(call timed,$(2)) \
-    timeout 90m $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl > $(LOGS)/$(2).log 2>&1 && $(call check_log,$(LOGS)/$(2).log)
+# Timing ECO on the routed design. The parasitics are extracted first, one
+# corner a session, in sessions whose databases are not kept
+# (eco_extract.tcl); three ECO sessions then read them (eco.tcl): clock
+# pin slew at the typical corner, then functional mode and scan shift with
+# every corner loaded; and the whole design is routed again
+# (eco_route.tcl). Each session reads the one before it.
+ECO_CORNERS := slow typical fast
 
-$(BUILD)/5_eco.odb: $(call hash,$(BUILD)/5_antenna.odb scripts/eco.tcl scripts/eco_route.tcl scripts/reroute.tcl $(STAGE_HELPERS) $(SDC_FILES))
-	$(call eco_session,5_antenna,5_eco_slow,func,slow)
-	$(call eco_session,5_eco_slow,5_eco_typical,func,typical)
-	$(call eco_session,5_eco_typical,5_eco_fast,func,fast)
-	$(call eco_session,5_eco_fast,5_eco_shift_fast,scan_shift,fast)
-	$(call eco_session,5_eco_shift_fast,5_eco_shift_typical,scan_shift,typical)
-	$(call eco_session,5_eco_shift_typical,5_eco_shift_slow,scan_shift,slow)
-	$(RUN) IN=$(BUILD)/5_eco_shift_slow.odb OUT=$@ $(call timed,5_eco_route) \
+$(BUILD)/eco_spef.md5: $(call hash,$(BUILD)/5_antenna.odb scripts/eco_extract.tcl $(STAGE_HELPERS))
+	pids=; for corner in $(ECO_CORNERS); do \
+	    $(RUN) IN=$(BUILD)/5_antenna.odb OUT=$(BUILD)/eco_$$corner.spef ECO_CORNER=$$corner \
+	        $(OPENROAD) $(FLOW_DIR)/scripts/eco_extract.tcl > $(LOGS)/5_eco_extract_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid; done
+	md5sum $(addprefix $(BUILD)/eco_,$(addsuffix .spef,$(ECO_CORNERS))) > $@
+
+eco_session = $(RUN) IN=$(BUILD)/$(1).odb OUT=$(BUILD)/$(2).odb SDC=constraints/$(3).sdc ECO_STEP=$(4) \
+    NETS_IN=$(if $(5),$(BUILD)/$(5).nets) NETS_OUT=$(BUILD)/$(2).nets SPEF_DIR=$(BUILD) $(call timed,$(2)) \
+    timeout 120m $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl > $(LOGS)/$(2).log 2>&1 && $(call check_log,$(LOGS)/$(2).log)
+
+$(BUILD)/5_eco_shift.odb: $(call hash,$(BUILD)/eco_spef.md5 $(BUILD)/5_antenna.odb scripts/eco.tcl scripts/reroute.tcl scripts/spef_drop_nets.py $(STAGE_HELPERS) $(SDC_FILES))
+	$(call eco_session,5_antenna,5_eco_clock,func,clock,)
+	$(call eco_session,5_eco_clock,5_eco_func,func,func,5_eco_clock)
+	$(call eco_session,5_eco_func,5_eco_shift,scan_shift,shift,5_eco_func)
+
+$(BUILD)/5_eco.odb: $(call hash,$(BUILD)/5_eco_shift.odb scripts/eco_route.tcl scripts/reroute.tcl $(HELPERS))
+	$(RUN) IN=$(BUILD)/5_eco_shift.odb NETS=$(BUILD)/5_eco_shift.nets OUT=$@ $(call timed,5_eco_route) \
 	    timeout 180m $(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl > $(LOGS)/5_eco_route.log 2>&1
 
 # ECO=0 finishes from the antenna stage, ECO=1 from the timing ECO. On
-# route-14 the ECO met hold at every corner, but its repair buffers, placed
-# on long wires and then legalized far from their loads, left setup at
-# -5.707 ns against -1.731 without it (runs/15_eco_reroute.rst)
+# route-14 the ECO met hold at every corner, but its repair buffers, timed
+# with wire-load models, left setup at -5.707 ns against -1.731 without it
+# (runs/15_eco_reroute.rst). route-15, with SPEF and placement estimates
+# in the sessions and the global route's guides kept, routed clean with 56
+# antenna nets, but has no sign-off run yet (runs/16_eco_spef.rst)
 ECO ?= 0
 FINISH_IN := $(if $(filter 1,$(ECO)),$(BUILD)/5_eco.odb,$(BUILD)/5_antenna.odb)
 ROUTE_DRC := $(REPORTS)/$(if $(filter 1,$(ECO)),eco_route_drc.rpt,route_drc.rpt)

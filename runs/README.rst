@@ -726,5 +726,15 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - drc, routing and LVS pass; 318 antenna nets
      - n/a
      - 15_eco_reroute.rst
+   * - route-15
+     - this record's commit, with ECO=1 (no sign-off run yet)
+     - timing ECO on route-13 in three sessions on extracted SPEF with placement estimates on rebuilt nets (clock at typical; func and scan shift at all corners; 454 new or resized cells), then the whole design routed again on the global route stage's guides (rebuilt nets given new guides), no marker; one antenna round
+     - -1.076 (ECO session's estimate)
+     - -36.1 (estimate)
+     - +0.030 every corner (estimate)
+     - n/a
+     - 0 router markers; 56 antenna nets (323 before the round)
+     - n/a
+     - 16_eco_spef.rst
 
 n/a means the stage did not produce the figure. Hold needs the clock tree, and DRC needs detailed routing.

@@ -1,37 +1,32 @@
-# Timing ECO on the routed design with extracted parasitics, one corner a
-# session: the slow corner repairs slew, capacitance, setup and hold, the
-# typical corner the registers' clock pin slew and hold, the fast corner
-# hold, in functional mode; then hold at the fast, typical and slow
-# corners in scan shift, whose long chain hops missed hold at every corner
-# on route-13 (signoff-5: -0.332 ns at tt_025C_1v80). New and
-# resized cells are legalized with every other cell locked, and their nets
-# lose their wires and get guides from an incremental global route. The
-# wiring of every other net stays for the next session's extraction; the
-# nets that an earlier session changed have no wire and are read without
-# parasitics. eco_route.tcl then adds diodes and routes the changed nets.
+# Timing ECO on the routed design with extracted parasitics. Each session
+# reads the SPEF that eco_extract.tcl wrote of the routed design, one file
+# a corner, into a database whose wires stay as the router wrote them
+# (extraction in the session reorders them into a form the router
+# misreads, runs/15_eco_reroute.rst). Before the SPEF, the session
+# estimates every net from placement, so that a net that the repair
+# builds or changes is timed by its Steiner estimate rather than by a
+# wire-load model: on route-14, whose sessions had no estimate, the slow
+# session's buffers on long wires were timed with no wire (EST-0027) and
+# setup fell to -6.420 ns.
 #
-# corners.tcl knows the slow and fast corners; CORNER=typical is set up
-# here on top of its fast corner: the typical library and the nominal
-# extraction rules.
-set typical [expr {[info exists ::env(CORNER)] && $::env(CORNER) eq "typical"}]
-if {$typical} {
-    set ::env(CORNER) fast
-}
+# ECO_STEP names the session:
+#   clock  the typical corner alone: drivers of register clock pins over
+#          140 ps of slew sized up one step, for the sign-off's 150 ps
+#   func   every corner at once in functional mode: slew and capacitance
+#          with the case analysis lifted, setup, hold
+#   shift  every corner at once in scan shift: hold
+# With the corners loaded together, a hold buffer is judged against setup
+# at the slow corner, as at global route (grt_repair.tcl); the design has
+# no generated clock, so no latencies mix.
+#
+# New and resized cells are legalized with every other cell locked. The
+# nets of those cells and every net whose pins changed lose their wires;
+# they are listed in NETS_OUT, with those of earlier sessions (NETS_IN),
+# and a later session drops their sections from the SPEF
+# (spef_drop_nets.py), so that the estimate stands on them. eco_route.tcl
+# then routes the design again.
 source $::env(FLOW_DIR)/scripts/corners.tcl
 source $::env(FLOW_DIR)/scripts/reroute.tcl
-if {$typical} {
-    set corner typical
-    set corner_name tt_025C_1v80
-    # load_corner reads fast_lib at every corner but the slow one
-    set fast_lib $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
-    proc extract_routed {} {
-        extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
-        set spef $::env(REPORT_DIR)/extracted_[pid].spef
-        write_spef $spef
-        read_spef $spef
-        file delete $spef
-    }
-}
 
 # The sign-off holds every register clock pin to 150 ps of slew at the
 # typical corner. signoff-5 found 16 pins at up to 156.6 ps, all on one
@@ -76,11 +71,24 @@ proc resize_clock_drivers {limit} {
     return $resized
 }
 
+set step $::env(ECO_STEP)
+set corners [dict get {clock {typical} func {slow typical fast} shift {slow typical fast}} $step]
+set libs {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
 set ::clock_tree_built 1
-load_corner $::env(IN)
+define_corners {*}$corners
+foreach name $corners {
+    read_liberty -corner $name $cell_lib_dir/sky130_fd_sc_hd__[dict get $libs $name].lib
+    foreach macro_lib $macro_libs {
+        read_liberty -corner $name $macro_lib
+    }
+}
+read_db $::env(IN)
+read_sdc $::env(SDC)
+set_wire_models
+set corner_name "corners [join $corners {, }]"
 set reports $::env(REPORT_DIR)
-# Reports carry the mode and corner: func or scan_shift, from the SDC read
 set mode [file rootname [file tail $::env(SDC)]]
+set session eco_$step
 # Twelve threads unless a trial sets THREADS; results repeat at a fixed count
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 12}]
 set_flow_dont_use
@@ -88,10 +96,35 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 1
 set_routing_layers -signal met1-met4 -clock met1-met4
 
-separate_net_names
-set kept [keep_wires]
-extract_routed
-report_slack_table $reports/eco_before_${mode}_$corner.txt "Routed, before the ECO, extracted parasitics"
+if {[separate_net_names]} {
+    error "nets renamed apart from instances: the SPEF names them otherwise"
+}
+# Nets that earlier sessions unrouted
+set dropped {}
+if {[info exists ::env(NETS_IN)] && $::env(NETS_IN) ne ""} {
+    set file [open $::env(NETS_IN)]
+    set dropped [split [string trim [read $file]] \n]
+    close $file
+}
+if {$step ne "clock"} {
+    estimate_parasitics -placement
+}
+foreach name $corners {
+    set spef $::env(SPEF_DIR)/eco_$name.spef
+    if {[llength $dropped]} {
+        set list $reports/${session}_dropped_[pid].txt
+        set file [open $list w]
+        puts $file [join $dropped \n]
+        close $file
+        set filtered $reports/${session}_${name}_[pid].spef
+        puts [exec python3 $::env(FLOW_DIR)/scripts/spef_drop_nets.py $spef $list $filtered]
+        read_spef -corner $name $filtered
+        file delete $filtered $list
+    } else {
+        read_spef -corner $name $spef
+    }
+}
+report_slack_table $reports/${session}_before.txt "Routed, before the ECO session $step ($mode), extracted parasitics"
 
 # Cells as they stand, to find what the repair adds or resizes
 set block [ord::get_db_block]
@@ -111,19 +144,25 @@ foreach net [$block getNets] {
     }
 }
 
-global_route -start_incremental
-if {$corner eq "slow" && $mode eq "func"} {
-    # With the case analysis on scan_en and test_mode lifted, as at global
-    # route: the timer computes no slew on a net it holds constant
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_design -slew_margin 10 -cap_margin 10
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-    repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 8
+switch $step {
+    clock {
+        resize_clock_drivers 0.140
+    }
+    func {
+        # With the case analysis on scan_en and test_mode lifted, as at
+        # global route: the timer computes no slew on a net it holds
+        # constant
+        unset_case_analysis [get_ports {scan_en test_mode}]
+        repair_design -slew_margin 10 -cap_margin 10
+        set_case_analysis 0 [get_ports {scan_en test_mode}]
+        repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 8
+        repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+    }
+    shift {
+        repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+    }
 }
-if {$corner eq "typical" && $mode eq "func"} {
-    resize_clock_drivers 0.140
-}
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+report_slack_table $reports/${session}_repaired.txt "After the ECO session $step ($mode), before legalization; new nets estimated from placement"
 
 set changed {}
 set locked {}
@@ -157,12 +196,24 @@ foreach net [$block getNets] {
         dict set nets $name $net
     }
 }
-destroy_wires $nets
-puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion_${mode}_$corner.rpt
-set file [open $reports/eco_cells_${mode}_$corner.txt w]
-puts $file "[llength $changed] new or resized cells, [dict size $nets] nets unrouted"
+set unrouted [destroy_wires $nets]
+# and the nets that the repair removed, whose sections the SPEF still has
+set removed {}
+foreach name [dict keys $pins_before] {
+    if {[$block findNet $name] eq "NULL"} {
+        lappend removed $name
+    }
+}
+set all [lsort -unique [concat $dropped [dict keys $nets] $removed]]
+set file [open $::env(NETS_OUT).tmp w]
+puts $file [join $all \n]
 close $file
-
-puts "eco: [restore_wires $kept] routed wires put back as the router wrote them"
+file rename -force $::env(NETS_OUT).tmp $::env(NETS_OUT)
+set file [open $reports/${session}_cells.txt w]
+puts $file "[llength $changed] new or resized cells; [dict size $nets] nets rebuilt, $unrouted of them routed before; [llength $removed] nets removed; [llength $all] nets unrouted or removed in all sessions so far"
+close $file
+puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets rebuilt, [llength $all] unrouted so far"
+if {[catch {report_slack_table $reports/${session}_legalized.txt "After the ECO session $step ($mode), legalized; rebuilt nets estimated from placement"} message]} {
+    puts "eco: no slack table after legalization: $message"
+}
 write_db $::env(OUT)
