@@ -56,9 +56,41 @@ The stage therefore keeps the guides of the global route stage. A new session's 
 
 route-15's detailed route converged to no marker after about 95 minutes at twelve threads, from 128,233 markers at the first iteration (route-13: 120,598). The antenna round found 323 nets over the rule (route-13: 314, route-14: 318). With ``-allow_congestion``, it placed diodes and rerouted to no marker again, which left 56 nets over the rule. The whole stage took 8,084 s.
 
+Timing of route-15, outside the flow
+------------------------------------
+
+The finish stage was not run on route-15. One scratch session a corner read ``5_eco.odb`` with the flow's extraction (``extract_routed``, as the finish stage times), ``func`` mode only. These are not sign-off figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - route-13 (finish stage)
+     - route-15 (scratch session)
+   * - core setup, ss_100C_1v60
+     - -1.731 ns, 247 endpoints, TNS -136.4 ns
+     - -1.912 ns, 248 endpoints, TNS -144.9 ns; worst ``_78923_/GATE``, then ``remap.drain_pending`` (-1.62 ns) and ``down_data0`` (-1.52 ns)
+   * - core hold
+     - -0.243 ns slow, -0.188 ns fast
+     - +0.182 ns slow, -0.010 ns fast on 1 endpoint
+   * - removal
+     - met
+     - +0.552 ns slow, +0.190 ns fast
+   * - crossing bounds
+     - one at -0.223 ns
+     - met (+0.08 ns worst)
+   * - slew, ss_100C_1v60
+     - 1,532 pins at sign-off
+     - 1,092 pins, worst on antenna diodes (``ANTENNA_16925/DIODE``, 2.32 ns against 1.50)
+   * - capacitance, ss_100C_1v60
+     - 9 pins at sign-off
+     - none
+
+Hold nearly closed in ``func``. Setup came out 0.84 ns worse than the session's own estimate and 0.18 ns worse than route-13. Two causes are likely, and neither was measured. First, the placement estimate is shorter than the routed wire on the nets that the session rebuilt. Second, the antenna round's diodes, placed after the ``func`` session, load the nets on the worst paths and were never repaired. The slew misses at the diodes point the same way. So route-15 does not replace route-13.
+
 What was not done
 -----------------
 
 - No finish stage, GDS or sign-off run was made on route-15 in this pass, so none of its figures is a sign-off figure. Until one is, the flow's default stays ``ECO=0``.
 - The diodes of the antenna round came after the ``func`` session, so their load was never repaired for slew.
-- Setup is not closed even by the session's estimate (-1.076 ns). The remaining paths are the receive FIFO read into ``down_data0``, ``down_data1`` and their clock gates, and the remap controller's long wires into ``drain_pending``, ``snapshot`` and ``dequeue_commit``.
+- Setup is not closed even by the session's estimate (-1.076 ns), and routed it is worse than route-13. The remaining paths are the receive FIFO read into ``down_data0``, ``down_data1`` and their clock gates, and the remap controller's long wires into ``drain_pending``, ``snapshot`` and ``dequeue_commit``.

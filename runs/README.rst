@@ -729,9 +729,9 @@ Each row is one run of the flow that decided something. Timing is setup at the s
    * - route-15
      - this record's commit, with ECO=1 (no sign-off run yet)
      - timing ECO on route-13 in three sessions on extracted SPEF with placement estimates on rebuilt nets (clock at typical; func and scan shift at all corners; 454 new or resized cells), then the whole design routed again on the global route stage's guides (rebuilt nets given new guides), no marker; one antenna round
-     - -1.076 (ECO session's estimate)
-     - -36.1 (estimate)
-     - +0.030 every corner (estimate)
+     - -1.912 (scratch session, flow's extraction; the ECO session's estimate was -1.076)
+     - -144.9
+     - +0.182 slow, -0.010 fast (scratch session)
      - n/a
      - 0 router markers; 56 antenna nets (323 before the round)
      - n/a

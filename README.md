@@ -49,7 +49,7 @@ Closed in earlier passes (route-13, signoff-5): every failing check on the pendi
 Open:
 - Setup -1.733 ns on 248 endpoints (route-13). Most are in the receive FIFO read path of each uplink, where one `read_index` selects among 48 rows through four buffer levels into `down_data0`, `down_data1` and the clock gates that load them, and in `remap_login` into `drain_pending`. Paths out of those registers have about 9.8 ns to spare (signoff-5), which a later clock at them could use; otherwise this is RTL and placement work.
 - Hold on scan data pins of long chain hops (-0.332 ns worst, typical corner, route-13). The timing ECO nearly closes it (signoff-6: -0.029 ns on two endpoints), but on route-14 the slow session's long-wire buffers left setup at -5.707 ns: the session times the nets that it creates with wire-load models (EST-0027), so a `clkbuf_1` was chosen to drive what became 0.453 pF. Placement estimates ahead of the extraction stopped the repair with GRT-0703 while an incremental global route was open; without it, a trial of the slow session ran through with setup at -0.922 ns by its own estimate (route-14's session: -1.319 ns). Until the new nets are timed in the flow, the ECO stays off by default.
-- A new form of the timing ECO (route-15, `runs/16_eco_spef.rst`) reads SPEF extracted once a corner into sessions that estimate the nets they build from placement, repairs functional mode and scan shift with every corner loaded, and routes again on the global route stage's guides. The `func` session's own estimate puts setup at -1.076 ns on 80 endpoints and hold at +0.030 ns at every corner. The route converged clean, and one antenna round left 56 nets over the rule (route-13: 314). No finish stage or sign-off run was made on route-15 in this pass, so `ECO ?= 0` stays the default and the figures above are route-13's.
+- A new form of the timing ECO (route-15, `runs/16_eco_spef.rst`) reads SPEF extracted once a corner into sessions that estimate the nets they build from placement, repairs functional mode and scan shift with every corner loaded, and routes again on the global route stage's guides. The `func` session's own estimate puts setup at -1.076 ns on 80 endpoints and hold at +0.030 ns at every corner. The route converged clean, and one antenna round left 56 nets over the rule (route-13: 314). Timed outside the flow with the flow's extraction, route-15 has hold at +0.182 ns (slow) and -0.010 ns on one endpoint (fast), but setup at -1.912 ns (route-13: -1.731) and 1,092 slew pins, the worst on antenna diodes. No finish stage or sign-off run was made on route-15 in this pass, so `ECO ?= 0` stays the default and the figures above are route-13's.
 - The reroute that keeps unchanged wires stops on DRT-1231 wherever an old wire enters a pin at a point that is no longer one of its freshly computed access points and the new ones lie across a worker's edge, even on pins that the ECO did not touch. The ECO therefore reroutes the whole design.
 - Antennas (314 nets on route-13, 318 on route-14) and the slew of the diodes on them (1,532 pins at the slow corner on route-13), since diodes after the route need a reroute that keeps wires.
 - Insertion and skew targets (core 6.328 to 9.594 ns at the slow corner against 3.5 and 0.6 ns), core port skew 0.769 ns (6 registers), clock slew 156.6 ps on 16 pins, and idle power (24.3% against 15%).
