@@ -111,7 +111,7 @@ $(BUILD)/eco_spef.md5: $(call hash,$(BUILD)/5_antenna.odb scripts/eco_extract.tc
 	md5sum $(addprefix $(BUILD)/eco_,$(addsuffix .spef,$(ECO_CORNERS))) > $@
 
 eco_session = $(RUN) IN=$(BUILD)/$(1).odb OUT=$(BUILD)/$(2).odb SDC=constraints/$(3).sdc ECO_STEP=$(4) \
-    NETS_IN=$(if $(5),$(BUILD)/$(5).nets) NETS_OUT=$(BUILD)/$(2).nets SPEF_DIR=$(BUILD) $(call timed,$(2)) \
+    NETS_IN=$(if $(5),$(BUILD)/$(5).nets) NETS_OUT=$(BUILD)/$(2).nets SPEF_DIR=$(or $(6),$(BUILD)) ECO_PASS=$(or $(7),1) $(call timed,$(2)) \
     timeout 120m $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl > $(LOGS)/$(2).log 2>&1 && $(call check_log,$(LOGS)/$(2).log)
 
 $(BUILD)/5_eco_shift.odb: $(call hash,$(BUILD)/eco_spef.md5 $(BUILD)/5_antenna.odb scripts/eco.tcl scripts/reroute.tcl scripts/spef_drop_nets.py $(STAGE_HELPERS) $(SDC_FILES))
@@ -123,15 +123,36 @@ $(BUILD)/5_eco.odb: $(call hash,$(BUILD)/5_eco_shift.odb scripts/eco_route.tcl s
 	$(RUN) IN=$(BUILD)/5_eco_shift.odb NETS=$(BUILD)/5_eco_shift.nets OUT=$@ $(call timed,5_eco_route) \
 	    timeout 180m $(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl > $(LOGS)/5_eco_route.log 2>&1
 
-# ECO=0 finishes from the antenna stage, ECO=1 from the timing ECO. On
-# route-14 the ECO met hold at every corner, but its repair buffers, timed
-# with wire-load models, left setup at -5.707 ns against -1.731 without it
-# (runs/15_eco_reroute.rst). route-15, with SPEF and placement estimates
-# in the sessions and the global route's guides kept, routed clean with 56
-# antenna nets, but has no sign-off run yet (runs/16_eco_spef.rst)
+# A second pass on the first pass's routed result (ECO=2): its SPEF holds
+# the wiring of the nets that the first pass built, which its sessions
+# had only estimated, and the diodes of its antenna round. No clock
+# session: the first pass's sizes stand.
+$(BUILD)/eco2/eco_spef.md5: $(call hash,$(BUILD)/5_eco.odb scripts/eco_extract.tcl $(STAGE_HELPERS))
+	@mkdir -p $(dir $@)
+	pids=; for corner in $(ECO_CORNERS); do \
+	    $(RUN) IN=$(BUILD)/5_eco.odb OUT=$(BUILD)/eco2/eco_$$corner.spef ECO_CORNER=$$corner \
+	        $(OPENROAD) $(FLOW_DIR)/scripts/eco_extract.tcl > $(LOGS)/5_eco2_extract_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid; done
+	md5sum $(addprefix $(BUILD)/eco2/eco_,$(addsuffix .spef,$(ECO_CORNERS))) > $@
+
+$(BUILD)/5_eco2_shift.odb: $(call hash,$(BUILD)/eco2/eco_spef.md5 $(BUILD)/5_eco.odb scripts/eco.tcl scripts/reroute.tcl scripts/spef_drop_nets.py $(STAGE_HELPERS) $(SDC_FILES))
+	$(call eco_session,5_eco,5_eco2_func,func,func,,$(BUILD)/eco2,2)
+	$(call eco_session,5_eco2_func,5_eco2_shift,scan_shift,shift,5_eco2_func,$(BUILD)/eco2,2)
+
+$(BUILD)/5_eco2.odb: $(call hash,$(BUILD)/5_eco2_shift.odb scripts/eco_route.tcl scripts/reroute.tcl $(HELPERS))
+	$(RUN) IN=$(BUILD)/5_eco2_shift.odb NETS=$(BUILD)/5_eco2_shift.nets OUT=$@ ECO_PASS=2 $(call timed,5_eco2_route) \
+	    timeout 180m $(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl > $(LOGS)/5_eco2_route.log 2>&1
+
+# ECO=0 finishes from the antenna stage, ECO=1 from the timing ECO's first
+# pass, ECO=2 from its second. On route-14 the ECO met hold at every
+# corner, but its repair buffers, timed with wire-load models, left setup
+# at -5.707 ns against -1.731 without it (runs/15_eco_reroute.rst).
+# route-15 (ECO=1, signoff-7) passed hold at the slow corner, missed by
+# 59 ps at the typical one, left 56 antenna nets and no capacitance miss,
+# but lost setup to -1.914 ns (runs/17_eco_pass2.rst)
 ECO ?= 0
-FINISH_IN := $(if $(filter 1,$(ECO)),$(BUILD)/5_eco.odb,$(BUILD)/5_antenna.odb)
-ROUTE_DRC := $(REPORTS)/$(if $(filter 1,$(ECO)),eco_route_drc.rpt,route_drc.rpt)
+FINISH_IN := $(if $(filter 2,$(ECO)),$(BUILD)/5_eco2.odb,$(if $(filter 1,$(ECO)),$(BUILD)/5_eco.odb,$(BUILD)/5_antenna.odb))
+ROUTE_DRC := $(REPORTS)/$(if $(filter 2,$(ECO)),eco2_route_drc.rpt,$(if $(filter 1,$(ECO)),eco_route_drc.rpt,route_drc.rpt))
 
 # The stage runs again when ECO switches its input, whose content stamp
 # alone would not change
@@ -175,9 +196,10 @@ route-summary:
 	  if test -f $(LOGS)/5_route.log; then \
 	    echo; echo "Detailed route violations by iteration:"; echo; echo '```'; \
 	    grep -E 'Number of violations|DRT-0199|DRT-0198' $(LOGS)/5_route.log | tail -20 || echo 'no iteration lines'; echo '```'; fi; \
-	  if test "$(ECO)" = 1 && test -f $(LOGS)/5_eco_route.log; then \
-	    echo; echo "Reroute after the timing ECO, violations by iteration:"; echo; echo '```'; \
-	    grep -E 'Number of violations|DRT-0199|DRT-0198' $(LOGS)/5_eco_route.log | tail -20 || echo 'no iteration lines'; echo '```'; fi; \
+	  for pass in $(if $(filter 1 2,$(ECO)),1) $(if $(filter 2,$(ECO)),2); do \
+	    log=$(LOGS)/5_eco$$(test $$pass = 1 || echo $$pass)_route.log; test -f $$log || continue; \
+	    echo; echo "Reroute after pass $$pass of the timing ECO, violations by iteration:"; echo; echo '```'; \
+	    grep -E 'Number of violations|DRT-0199|DRT-0198' $$log | tail -20 || echo 'no iteration lines'; echo '```'; done; \
 	  if test -f $(ROUTE_DRC); then \
 	    echo; echo "Final checks: $$(grep -c "violation type" $(ROUTE_DRC) || true) router rule markers after the last iteration, $$(grep -E 'violated|Found' $(LOGS)/final.log | grep -i antenna | tail -1)"; fi; \
 	  for table in $(REPORTS)/clock_func_*.txt $(REPORTS)/clock_scan_shift_*.txt $(REPORTS)/reset_release_*.txt; do \

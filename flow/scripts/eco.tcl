@@ -71,6 +71,59 @@ proc resize_clock_drivers {limit} {
     return $resized
 }
 
+# Chains of setup repair buffers (rebuffer*, each driving the next alone)
+# of at least min_length. The first pass's setup repair strung 13 buf_1
+# in series ahead of the clock gate _78923_, 1.6 ns of the worst path on
+# route-15 (runs/17_eco_pass2.rst); route-13 had chains of 3 to 5.
+# Returns the names of their buffers.
+proc rebuffer_chains {min_length} {
+    set block [ord::get_db_block]
+    set buffers {}
+    foreach inst [$block getInsts] {
+        if {[string match rebuffer* [$inst getName]]
+            && [regexp {^sky130_fd_sc_hd__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+            dict set buffers [$inst getName] $inst
+        }
+    }
+    # The buffer that a buffer alone drives, if it is one of these
+    set next {}
+    dict for {name inst} $buffers {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+            set sinks {}
+            foreach sink [$net getITerms] {
+                if {[$sink isInputSignal]} {
+                    lappend sinks $sink
+                }
+            }
+            if {[llength $sinks] == 1} {
+                set sink [[lindex $sinks 0] getInst]
+                if {[dict exists $buffers [$sink getName]]} {
+                    dict set next $name [$sink getName]
+                }
+            }
+        }
+    }
+    set driven [dict create]
+    dict for {name sink} $next {
+        dict set driven $sink 1
+    }
+    set names {}
+    dict for {name inst} $buffers {
+        if {[dict exists $driven $name]} continue
+        set chain [list $name]
+        while {[dict exists $next [lindex $chain end]]} {
+            lappend chain [dict get $next [lindex $chain end]]
+        }
+        if {[llength $chain] >= $min_length} {
+            lappend names {*}$chain
+        }
+    }
+    return $names
+}
+
 set step $::env(ECO_STEP)
 set corners [dict get {clock {typical} func {slow typical fast} shift {slow typical fast}} $step]
 set libs {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
@@ -88,7 +141,9 @@ set_wire_models
 set corner_name "corners [join $corners {, }]"
 set reports $::env(REPORT_DIR)
 set mode [file rootname [file tail $::env(SDC)]]
-set session eco_$step
+# A later pass (ECO_PASS 2) names its reports apart from the first's
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set session [expr {$pass > 1 ? "eco${pass}_$step" : "eco_$step"}]
 # Twelve threads unless a trial sets THREADS; results repeat at a fixed count
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 12}]
 set_flow_dont_use
@@ -149,13 +204,27 @@ switch $step {
         resize_clock_drivers 0.140
     }
     func {
+        # A later pass first takes out the chains of setup repair buffers
+        # that the pass before it strung, and repairs setup without new
+        # buffers, which would string them again; the first pass's
+        # buffers on long wires stand. remove_buffers with no name would
+        # strip every buffer, the clock trees too.
+        set skip {}
+        if {$pass > 1} {
+            set chains [rebuffer_chains 3]
+            puts "eco: [llength $chains] buffers in chains of three or more rebuffer cells removed"
+            if {[llength $chains]} {
+                remove_buffers {*}$chains
+            }
+            set skip -skip_buffering
+        }
         # With the case analysis on scan_en and test_mode lifted, as at
         # global route: the timer computes no slew on a net it holds
         # constant
         unset_case_analysis [get_ports {scan_en test_mode}]
         repair_design -slew_margin 10 -cap_margin 10
         set_case_analysis 0 [get_ports {scan_en test_mode}]
-        repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 8
+        repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 8 {*}$skip
         repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
     }
     shift {

@@ -21,6 +21,9 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 12}]
 read_technology
 read_db $::env(IN)
 set reports $::env(REPORT_DIR)
+# A later pass (ECO_PASS 2) names its reports apart from the first's
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set prefix [expr {$pass > 1 ? "eco${pass}_route" : "eco_route"}]
 
 set all {}
 foreach net [[ord::get_db_block] getNets] {
@@ -48,7 +51,7 @@ set_global_routing_layer_adjustment met4 0.1
 # with its pins, ports and signal type. Nets that a session removed are
 # gone and are skipped.
 set block [ord::get_db_block]
-set guide_file $reports/eco_route_[pid].guide
+set guide_file $reports/${prefix}_[pid].guide
 set file [open $guide_file w]
 foreach net [$block getNets] {
     set guides [$net getGuides]
@@ -87,10 +90,10 @@ foreach name $names {
     $new rename $name
     incr relaid
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_route_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${prefix}_congestion.rpt
 
 set unguided [unguided_nets]
-set file [open $reports/eco_route_summary.txt w]
+set file [open $reports/${prefix}_summary.txt w]
 puts $file "$cleared wires taken off, every signal net routed again from its guides"
 puts $file "[llength $names] nets listed by the ECO sessions, $relaid of them in the design given new guides"
 puts $file "$unguided unrouted nets without a guide"
@@ -99,7 +102,7 @@ if {$unguided} {
     error "$unguided unrouted nets have no guide and would stay open"
 }
 
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+detailed_route -output_drc $reports/${prefix}_drc.rpt -verbose 1
 set first [file rootname $::env(OUT)]_first.odb
 write_db $first
 
@@ -111,16 +114,16 @@ write_db $first
 # with an error leaves the route before it as the stage's result, and the
 # summary says so.
 set limit [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 1}]
-set file [open $reports/eco_route_antenna_rounds.txt w]
+set file [open $reports/${prefix}_antenna_rounds.txt w]
 set result $::env(OUT)
 for {set round 1} {1} {incr round} {
-    set violations [check_antennas -report_file $reports/eco_route_antennas_round_$round.rpt]
+    set violations [check_antennas -report_file $reports/${prefix}_antennas_round_$round.rpt]
     puts $file "after route [expr {$round - 1}]: $violations nets over an antenna rule"
     flush $file
     if {$violations == 0 || $round > $limit} break
     if {[catch {
         repair_antennas -iterations 1 -ratio_margin 20 -allow_congestion
-        detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+        detailed_route -output_drc $reports/${prefix}_drc.rpt -verbose 1
     } message]} {
         puts $file "round $round stopped: $message; the route before it stands"
         set result $first

@@ -1,0 +1,95 @@
+Timing ECO, sign-off of route-15 and a second pass: route-16
+===========================================================
+
+This record covers the sign-off run signoff-7 on route-15 (the timing ECO of ``16_eco_spef.rst``), the cause of route-15's setup loss, and a second ECO pass on route-15 (``ECO=2``) with its reroute route-16 and sign-off run signoff-8. Nothing before the ECO stage was run again; route-13's database from the antenna stage is the first pass's input, as before.
+
+signoff-7: route-15 signed off
+------------------------------
+
+The finish stage and the GDS of route-15 were made with the committed ``finish.tcl`` and ``gds.py`` of 2aa2cfa, by hand (``ECO=1``), and ``signoff run`` was run on them from the checkout (``runs/signoff-7_excerpt.txt``). The verdict line: ``SIGNOFF FAIL npv_gateway (not signed off): 25 passed; failed: record; open: antenna, slack, clocks, electrical``. The record check fails because hold moved by more than its allowance from the recorded figure (signoff-5's -0.332 ns); the run was made without ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - signoff-5 (route-13)
+     - signoff-7 (route-15)
+   * - setup, ss_100C_1v60
+     - -1.733 ns, 248 endpoints, TNS -138.9 ns
+     - -1.914 ns, 248 endpoints, TNS -145.4 ns; worst ``uplink0.rx_fifo.read_index[0]`` into ``_78923_/GATE``
+   * - hold
+     - -0.332 ns typical, -0.244 ns slow, -0.189 ns fast, 4 to 26 endpoints
+     - -0.059 ns typical (3 endpoints), -0.010 ns fast (1), slow passes; all ``egress1.fifo_data1[23]`` into ``enqueue_last_word[1]`` SCD
+   * - antenna
+     - 314 nets
+     - 56 nets
+   * - slew
+     - 1,532 pins slow, 396 typical, 84 fast
+     - 1,092 pins slow, 32 typical, none fast; worst ``ANTENNA_16925/DIODE`` 2.323 ns against 1.5
+   * - capacitance
+     - 9 pins slow
+     - none
+   * - register clock slew, typical
+     - 156.6 ps on 16 pins
+     - passes (the clock session's ``clkbuf_8`` sized up)
+   * - core port skew
+     - 0.769 ns slow (6 registers)
+     - 0.902 ns slow (6), 0.574 ns typical (2); worst ``down_data1[0]``
+   * - drc, routing, LVS, IR drop, power
+     - pass
+     - pass (power 142.95 mW)
+
+Why route-15 lost setup
+-----------------------
+
+One scratch session read route-15's database at ss_100C_1v60 twice. First, every net was estimated from placement and then the SPEF of route-15's own extraction was read with the sections of the 1,107 nets that the first pass rebuilt or removed dropped, which is how the ECO sessions see the design. Second, the whole SPEF was read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View of route-15
+     - core setup
+     - core hold
+   * - rebuilt nets estimated from placement, all others extracted
+     - -0.677 ns, 17 endpoints, TNS -3.2 ns
+     - -0.295 ns, 7 endpoints
+   * - every net extracted
+     - -1.890 ns, 228 endpoints, TNS -130.4 ns
+     - +0.193 ns
+
+So the reroute of the unchanged nets costs little: the loss is on the nets that the ECO built, where the placement estimate is short. The platform's estimate puts every signal wire on met1 (0.172 fF/um), and it is short for setup and hold alike.
+
+The worst path shows one cause plainly. Between ``_46046_`` and the enable of the clock gate ``_78923_``, the first pass's setup repair strung 13 ``buf_1`` cells in series (``rebuffer44598`` to ``rebuffer44609`` and ``rebuffer38407``), each driving the next alone: 1.59 ns by the estimate and 2.26 ns extracted. A count of such chains of ``rebuffer`` cells in the netlists: route-13 has one each of 3, 4 and 5 cells; route-15 has one of 13, one of 5 and three of 3 (27 buffers). ``signoff help closing`` (ihp-sg13g2, at size) reports the same behaviour of ``repair_timing``.
+
+The second pass
+---------------
+
+``ECO=2`` adds a second pass on the first pass's routed result (``flow/stages.mk``):
+
+- ``eco_extract.tcl`` extracts ``5_eco.odb`` once a corner into ``build/flow/eco2/``. That SPEF holds the real wiring of every net that the first pass built, and the diodes of its antenna round.
+- ``eco.tcl`` runs ``func`` and ``shift`` again (``ECO_PASS=2``), with no clock session. In ``func``, the second pass first removes every buffer in a chain of three or more ``rebuffer`` cells (``rebuffer_chains``), then repairs slew and capacitance as before. Setup is then repaired with ``-skip_buffering``, so that the chains are not strung again; the first pass's long-wire buffers stand.
+- ``eco_route.tcl`` routes the whole design again on the guides of ``5_eco.odb``, with one antenna round, as in the first pass. Its reports are named ``eco2_route_*``.
+
+The first pass is unchanged: its scripts behave as before at ``ECO_PASS`` 1.
+
+The second pass's sessions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Before (SPEF of route-15, all three corners)
+     - Repair
+     - After, by the session's estimate
+   * - func
+     - core setup -1.890 ns (228 endpoints, TNS -130.4 ns); core hold -0.033 ns (2)
+     - 27 chain buffers removed. 124 slew and 7 capacitance misses: 18 resized, 21 buffers. Setup: 31 buffers removed, 144 resized, 10 cloned, 66 pin swaps. 5 hold buffers. 185 new or resized cells, 570 nets rebuilt, 58 removed
+     - core setup -1.636 ns (82 endpoints, TNS -61.2 ns); hold +0.034 ns at every corner
+   * - shift
+     - scan hold -0.306 ns (2)
+     - 2 new or resized cells
+     - scan hold +0.031 ns
+
+The session's figure before repair (-1.890 ns, SPEF from the project's extraction, three corners loaded) lies within 24 ps of signoff-7's -1.914 ns.
+
