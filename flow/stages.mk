@@ -149,8 +149,11 @@ $(BUILD)/5_eco2.odb: $(call hash,$(BUILD)/5_eco2_shift.odb scripts/eco_route.tcl
 # at -5.707 ns against -1.731 without it (runs/15_eco_reroute.rst).
 # route-15 (ECO=1, signoff-7) passed hold at the slow corner, missed by
 # 59 ps at the typical one, left 56 antenna nets and no capacitance miss,
-# but lost setup to -1.914 ns (runs/17_eco_pass2.rst)
-ECO ?= 0
+# but lost setup to -1.914 ns; it passes seven more of the sign-off's items
+# than route-13 and is the flow's result (signoff-8). route-16 (ECO=2) left
+# 29 antenna nets but lost setup again on rerouted long wires
+# (runs/17_eco_pass2.rst)
+ECO ?= 1
 FINISH_IN := $(if $(filter 2,$(ECO)),$(BUILD)/5_eco2.odb,$(if $(filter 1,$(ECO)),$(BUILD)/5_eco.odb,$(BUILD)/5_antenna.odb))
 ROUTE_DRC := $(REPORTS)/$(if $(filter 2,$(ECO)),eco2_route_drc.rpt,$(if $(filter 1,$(ECO)),eco_route_drc.rpt,route_drc.rpt))
 

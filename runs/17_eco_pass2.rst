@@ -1,7 +1,7 @@
 Timing ECO, sign-off of route-15 and a second pass: route-16
-===========================================================
+============================================================
 
-This record covers the sign-off run signoff-7 on route-15 (the timing ECO of ``16_eco_spef.rst``), the cause of route-15's setup loss, and a second ECO pass on route-15 (``ECO=2``) with its reroute route-16 and sign-off run signoff-8. Nothing before the ECO stage was run again; route-13's database from the antenna stage is the first pass's input, as before.
+This record covers the sign-off run signoff-7 on route-15 (the timing ECO of ``16_eco_spef.rst``), the cause of route-15's setup loss, a second ECO pass on route-15 (``ECO=2``) with its reroute route-16, and a second sign-off run of route-15 with ``--record`` (signoff-8). route-15 passes seven more of the sign-off's items than route-13, so the flow's default becomes ``ECO ?= 1`` and route-15 is the design's result. Nothing before the ECO stage was run again; route-13's database from the antenna stage is the first pass's input, as before. The finish stage, GDS and sign-off runs of route-15 were made with the committed scripts by hand, outside make, in the build folder that held route-13's stages.
 
 signoff-7: route-15 signed off
 ------------------------------
@@ -93,3 +93,51 @@ The second pass's sessions
 
 The session's figure before repair (-1.890 ns, SPEF from the project's extraction, three corners loaded) lies within 24 ps of signoff-7's -1.914 ns.
 
+
+route-16
+~~~~~~~~
+
+The second pass's reroute (``5_eco2.odb``) converged to no marker; its detailed route took about 70 minutes at twelve threads, from 129,740 markers at the first iteration. The antenna round found 189 nets over the rule and left 29. The whole stage took 8,291 s, the two sessions 645 s and 140 s.
+
+route-16 was not finished or signed off. Timed in scratch sessions with the flow's extraction, ``func`` mode, one corner a session (not sign-off figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - route-15 (signoff-7)
+     - route-16, before the antenna round
+     - route-16
+   * - core setup, ss_100C_1v60
+     - -1.914 ns, 248 endpoints, TNS -145.4 ns
+     - -2.013 ns, 223 endpoints, TNS -147.6 ns
+     - -1.986 ns, 222 endpoints, TNS -158.4 ns
+   * - core hold
+     - slow passes, -0.010 ns fast, -0.059 ns typical
+     - +0.217 ns slow
+     - -0.098 ns slow (1 endpoint), -0.083 ns fast (2)
+   * - slew pins over, ss_100C_1v60
+     - 1,092
+     - 
+     - 1,145, worst on antenna diodes (2.57 ns against 1.50)
+   * - antenna nets
+     - 56
+     - 189
+     - 29
+
+The chains are gone, but the worst path moved to the receive FIFO read of uplink 0 into ``down_data0``: the net from ``place22952`` to ``place22951`` (two ``clkbuf_16``, 0.41 pF) took 1.773 ns of wire delay on route-16 against 0.770 ns on route-15 and 0.889 ns by the placement estimate. The first pass rebuilt that net (``net22952``) and the second did not; routing the whole design again laid it differently. The placement estimate on this 2 mm net is half the extracted delay, and a reroute of every net moves such long nets from run to run. route-16 is therefore set aside, and ``ECO ?= 1`` (route-15) is the flow's default.
+
+signoff-8
+---------
+
+route-15 was signed off again with ``--record`` from the checkout (``runs/signoff-8_excerpt.txt``), so that ``runs/signoff.csv`` holds its figures and the record check compares with them. The verdict line: ``SIGNOFF OPEN npv_gateway (not signed off): 25 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record``. Every figure and failing item equals signoff-7's; every miss is on the pending list.
+
+The project's own reports on route-15's final database: the clock report (core 6.323 to 9.602 ns, 3.279 ns of skew at ss_100C_1v60), the reset report (all 8,550 asynchronously reset flops in 24 groups, every group passing at the three corners), the handshake skew (request 1.489 ns and response 2.026 ns of data spread at ss_100C_1v60, within 20.325 and 43.374 ns), utilization (54.12% at the end), idle power (24.3%, 23.822 against 98.167 mW, FAIL against 15%) and ``make handoff`` (every view written; the timing model within 0.0 ps of flat timing for setup and hold and 15.9 ps for clock to output at ss_100C_1v60; fails on its three bad views). The four-state restart run passes on route-15's ``final.v`` (40 stops, 337,773 output samples known) and on ``1_synth.v``. The clock report fails on its targets (open, ``clock_targets``) and idle power on its limit (open, ``idle_power``). The routed layout of route-15 is ``runs/route-15_layout.png`` (``make -C flow pictures``' layout target, caption naming flow commit 4ea5ef8, whose flow with ``ECO=1`` builds route-15).
+
+What was not done
+-----------------
+
+- The estimate's shortfall on long nets was measured on one path only; the wire-delay error of the placement estimate on every rebuilt net was not measured (the scratch script that would list it read no wire capacitance from ``report_net`` and was not repaired).
+- No limit on wire length was given to the slew repair in the ECO sessions, which would buffer nets such as ``place22952``'s; that would need a third reroute.
+- route-16 had no finish stage, GDS or sign-off run.
+- A reroute that keeps the unchanged nets' wires, which would keep long nets such as ``place22952``'s as they were, stops on DRT-1231 (``15_eco_reroute.rst``) and was not tried again.

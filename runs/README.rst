@@ -727,7 +727,7 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - n/a
      - 15_eco_reroute.rst
    * - route-15
-     - this record's commit, with ECO=1 (no sign-off run yet)
+     - 2aa2cfa with ECO=1 (the flow's default from the commit that adds signoff-8); the design's result
      - timing ECO on route-13 in three sessions on extracted SPEF with placement estimates on rebuilt nets (clock at typical; func and scan shift at all corners; 454 new or resized cells), then the whole design routed again on the global route stage's guides (rebuilt nets given new guides), no marker; one antenna round
      - -1.912 (scratch session, flow's extraction; the ECO session's estimate was -1.076)
      - -144.9
@@ -736,5 +736,35 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - 0 router markers; 56 antenna nets (323 before the round)
      - n/a
      - 16_eco_spef.rst
+   * - signoff-7
+     - route-15
+     - whole sign-off run without --record: SIGNOFF FAIL, 25 passed; failed record (hold beyond the recorded figure); open antenna, slack, clocks, electrical
+     - -1.914 (sign-off)
+     - -145.4
+     - -0.059 typical (3 endpoints), -0.010 fast (1), slow passes
+     - n/a
+     - drc, routing and LVS pass; 56 antenna nets
+     - n/a
+     - 17_eco_pass2.rst, signoff-7_excerpt.txt
+   * - route-16
+     - 4ea5ef8 with ECO=2 (set aside)
+     - second ECO pass on route-15: chains of setup repair buffers removed, setup repaired without new buffers (185 new or resized cells), whole design routed again on route-15's guides, no marker; one antenna round
+     - -1.986 (scratch session, flow's extraction; the session's estimate was -1.636)
+     - -158.4
+     - -0.098 slow (1 endpoint), -0.083 fast (2) (scratch session)
+     - n/a
+     - 0 router markers; 29 antenna nets (189 before the round)
+     - n/a
+     - 17_eco_pass2.rst
+   * - signoff-8
+     - route-15
+     - whole sign-off run with --record: SIGNOFF OPEN, 25 passed; open antenna, slack, clocks, electrical; figures as signoff-7
+     - -1.914 (sign-off)
+     - -145.4
+     - -0.059 typical (3 endpoints), -0.010 fast (1), slow passes
+     - n/a
+     - drc, routing and LVS pass; 56 antenna nets
+     - n/a
+     - 17_eco_pass2.rst, signoff-8_excerpt.txt
 
 n/a means the stage did not produce the figure. Hold needs the clock tree, and DRC needs detailed routing.
