@@ -111,7 +111,7 @@ $(BUILD)/eco_spef.md5: $(call hash,$(BUILD)/5_antenna.odb scripts/eco_extract.tc
 	md5sum $(addprefix $(BUILD)/eco_,$(addsuffix .spef,$(ECO_CORNERS))) > $@
 
 eco_session = $(RUN) IN=$(BUILD)/$(1).odb OUT=$(BUILD)/$(2).odb SDC=constraints/$(3).sdc ECO_STEP=$(4) \
-    NETS_IN=$(if $(5),$(BUILD)/$(5).nets) NETS_OUT=$(BUILD)/$(2).nets SPEF_DIR=$(or $(6),$(BUILD)) ECO_PASS=$(or $(7),1) $(call timed,$(2)) \
+    NETS_IN=$(if $(5),$(BUILD)/$(5).nets) NETS_OUT=$(BUILD)/$(2).nets SPEF_DIR=$(or $(6),$(BUILD)) ECO_PASS=$(or $(7),1) $(if $(8),THREADS=$(8)) $(call timed,$(2)) \
     timeout 120m $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl > $(LOGS)/$(2).log 2>&1 && $(call check_log,$(LOGS)/$(2).log)
 
 $(BUILD)/5_eco_shift.odb: $(call hash,$(BUILD)/eco_spef.md5 $(BUILD)/5_antenna.odb scripts/eco.tcl scripts/reroute.tcl scripts/spef_drop_nets.py $(STAGE_HELPERS) $(SDC_FILES))
@@ -143,6 +143,16 @@ $(BUILD)/5_eco2.odb: $(call hash,$(BUILD)/5_eco2_shift.odb scripts/eco_route.tcl
 	$(RUN) IN=$(BUILD)/5_eco2_shift.odb NETS=$(BUILD)/5_eco2_shift.nets OUT=$@ ECO_PASS=2 $(call timed,5_eco2_route) \
 	    timeout 180m $(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl > $(LOGS)/5_eco2_route.log 2>&1
 
+# The last hold misses of the first pass's result (route-15, signoff-8:
+# -0.059 ns at tt_025C_1v80 on 3 endpoints) are repaired in one session
+# with every corner loaded, on the SPEF of route-15 (the second pass's
+# extraction), at four threads as in its trial, and only the nets it
+# rebuilt are routed again, every other wire kept (eco_hold_route.tcl)
+$(BUILD)/5_eco_hold.odb: $(call hash,$(BUILD)/eco2/eco_spef.md5 $(BUILD)/5_eco.odb scripts/eco.tcl scripts/eco_hold_route.tcl scripts/reroute.tcl $(STAGE_HELPERS) $(SDC_FILES))
+	$(call eco_session,5_eco,5_eco_hold_func,func,hold,,$(BUILD)/eco2,1,4)
+	$(RUN) IN=$(BUILD)/5_eco_hold_func.odb NETS=$(BUILD)/5_eco_hold_func.nets OUT=$@ LOG=$(LOGS)/5_eco_hold_route.log $(call timed,5_eco_hold_route) \
+	    timeout 120m $(OPENROAD) $(FLOW_DIR)/scripts/eco_hold_route.tcl > $(LOGS)/5_eco_hold_route.log 2>&1
+
 # ECO=0 finishes from the antenna stage, ECO=1 from the timing ECO's first
 # pass, ECO=2 from its second. On route-14 the ECO met hold at every
 # corner, but its repair buffers, timed with wire-load models, left setup
@@ -150,12 +160,13 @@ $(BUILD)/5_eco2.odb: $(call hash,$(BUILD)/5_eco2_shift.odb scripts/eco_route.tcl
 # route-15 (ECO=1, signoff-7) passed hold at the slow corner, missed by
 # 59 ps at the typical one, left 56 antenna nets and no capacitance miss,
 # but lost setup to -1.914 ns; it passes seven more of the sign-off's items
-# than route-13 and is the flow's result (signoff-8). route-16 (ECO=2) left
-# 29 antenna nets but lost setup again on rerouted long wires
+# than route-13 (signoff-8). ECO=1 finishes from its hold repair with the
+# other wires kept (route-17, the flow's result). route-16 (ECO=2) left 29
+# antenna nets but lost setup again on rerouted long wires
 # (runs/17_eco_pass2.rst)
 ECO ?= 1
-FINISH_IN := $(if $(filter 2,$(ECO)),$(BUILD)/5_eco2.odb,$(if $(filter 1,$(ECO)),$(BUILD)/5_eco.odb,$(BUILD)/5_antenna.odb))
-ROUTE_DRC := $(REPORTS)/$(if $(filter 2,$(ECO)),eco2_route_drc.rpt,$(if $(filter 1,$(ECO)),eco_route_drc.rpt,route_drc.rpt))
+FINISH_IN := $(if $(filter 2,$(ECO)),$(BUILD)/5_eco2.odb,$(if $(filter 1,$(ECO)),$(BUILD)/5_eco_hold.odb,$(BUILD)/5_antenna.odb))
+ROUTE_DRC := $(REPORTS)/$(if $(filter 2,$(ECO)),eco2_route_drc.rpt,$(if $(filter 1,$(ECO)),eco_hold_route_drc.rpt,route_drc.rpt))
 
 # The stage runs again when ECO switches its input, whose content stamp
 # alone would not change

@@ -1,7 +1,7 @@
 Timing ECO, sign-off of route-15 and a second pass: route-16
 ============================================================
 
-This record covers the sign-off run signoff-7 on route-15 (the timing ECO of ``16_eco_spef.rst``), the cause of route-15's setup loss, a second ECO pass on route-15 (``ECO=2``) with its reroute route-16, and a second sign-off run of route-15 with ``--record`` (signoff-8). route-15 passes seven more of the sign-off's items than route-13, so the flow's default becomes ``ECO ?= 1`` and route-15 is the design's result. Nothing before the ECO stage was run again; route-13's database from the antenna stage is the first pass's input, as before. The finish stage, GDS and sign-off runs of route-15 were made with the committed scripts by hand, outside make, in the build folder that held route-13's stages.
+This record covers the sign-off run signoff-7 on route-15 (the timing ECO of ``16_eco_spef.rst``), the cause of route-15's setup loss, a second ECO pass on route-15 (``ECO=2``) with its reroute route-16, a second sign-off run of route-15 with ``--record`` (signoff-8), and a hold repair on route-15 that keeps every other wire (route-17, signoff-9). route-15 passes seven more of the sign-off's items than route-13 and route-17 eleven more; the flow's default becomes ``ECO ?= 1``, which finishes from route-17, the design's result. Nothing before the ECO stage was run again; route-13's database from the antenna stage is the first pass's input, as before. The finish stage, GDS and sign-off runs of route-15 were made with the committed scripts by hand, outside make, in the build folder that held route-13's stages.
 
 signoff-7: route-15 signed off
 ------------------------------
@@ -125,7 +125,7 @@ route-16 was not finished or signed off. Timed in scratch sessions with the flow
      - 189
      - 29
 
-The chains are gone, but the worst path moved to the receive FIFO read of uplink 0 into ``down_data0``: the net from ``place22952`` to ``place22951`` (two ``clkbuf_16``, 0.41 pF) took 1.773 ns of wire delay on route-16 against 0.770 ns on route-15 and 0.889 ns by the placement estimate. The first pass rebuilt that net (``net22952``) and the second did not; routing the whole design again laid it differently. The placement estimate on this 2 mm net is half the extracted delay, and a reroute of every net moves such long nets from run to run. route-16 is therefore set aside, and ``ECO ?= 1`` (route-15) is the flow's default.
+The chains are gone, but the worst path moved to the receive FIFO read of uplink 0 into ``down_data0``: the net from ``place22952`` to ``place22951`` (two ``clkbuf_16``, 0.41 pF) took 1.773 ns of wire delay on route-16 against 0.770 ns on route-15 and 0.889 ns by the placement estimate. The first pass rebuilt that net (``net22952``) and the second did not; routing the whole design again laid it differently. The placement estimate on this 2 mm net is half the extracted delay, and a reroute of every net moves such long nets from run to run. route-16 is therefore set aside.
 
 signoff-8
 ---------
@@ -133,6 +133,28 @@ signoff-8
 route-15 was signed off again with ``--record`` from the checkout (``runs/signoff-8_excerpt.txt``), so that ``runs/signoff.csv`` holds its figures and the record check compares with them. The verdict line: ``SIGNOFF OPEN npv_gateway (not signed off): 25 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record``. Every figure and failing item equals signoff-7's; every miss is on the pending list.
 
 The project's own reports on route-15's final database: the clock report (core 6.323 to 9.602 ns, 3.279 ns of skew at ss_100C_1v60), the reset report (all 8,550 asynchronously reset flops in 24 groups, every group passing at the three corners), the handshake skew (request 1.489 ns and response 2.026 ns of data spread at ss_100C_1v60, within 20.325 and 43.374 ns), utilization (54.12% at the end), idle power (24.3%, 23.822 against 98.167 mW, FAIL against 15%) and ``make handoff`` (every view written; the timing model within 0.0 ps of flat timing for setup and hold and 15.9 ps for clock to output at ss_100C_1v60; fails on its three bad views). The four-state restart run passes on route-15's ``final.v`` (40 stops, 337,773 output samples known) and on ``1_synth.v``. The clock report fails on its targets (open, ``clock_targets``) and idle power on its limit (open, ``idle_power``). The routed layout of route-15 is ``runs/route-15_layout.png`` (``make -C flow pictures``' layout target, caption naming flow commit 4ea5ef8, whose flow with ``ECO=1`` builds route-15).
+
+route-17: the last hold misses, with the other wires kept
+---------------------------------------------------------
+
+signoff-8's hold misses (-0.059 ns at tt_025C_1v80 on 3 endpoints, -0.010 ns at ff_n40C_1v95 on 1) are repaired on route-15 as a scripted stage of the flow (``5_eco_hold.odb`` in ``flow/stages.mk``):
+
+- ``eco.tcl`` with ``ECO_STEP=hold`` loads all three corners in functional mode with route-15's SPEF (the second pass's extraction) and repairs hold alone, at four threads: 5 hold buffers, 10 nets rebuilt; hold +0.034 ns by the session's estimate, setup unchanged (-1.890 ns).
+- ``eco_hold_route.tcl`` routes again only the nets that the session rebuilt and keeps every other wire, so that long nets keep their delay (route-16 lost 1 ns on one long net to a whole-design reroute). The router stopped twice with DRT-1231 in a trial, both times on asynchronous reset pins (``RESET_B``) that old wires enter away from the freshly computed access points, at five pins in all. The stage therefore takes the wires off all 323 nets on ``RESET_B`` pins before the route, and routes them again from their guides; should the router stop on another pin, that pin's net loses its wire and the route runs again, a bounded number of times. So run, the route converged to no marker in 12 iterations from 8,194 markers, about 16 minutes for the session at eight threads.
+
+The result of the trial, route-17, was finished with the committed ``finish.tcl`` and ``gds.py`` by hand. The finish stage's own timing: setup -1.914 ns at ss_100C_1v60 (250 endpoints, TNS -145.3 ns), hold +0.185 ns at ss_100C_1v60 and +0.013 ns at ff_n40C_1v95; 56 antenna nets, as on route-15. The committed stage's two commands were then run again outside make in a scratch folder from route-15: the hold session listed the same nets as the trial, and the reroute converged in the same 12 iterations to a database identical byte for byte to the trial's (equal md5 sums). The stage itself has not been run by make. After that run, the guide reload, the remaking of nets and the routing settings of ``eco_route.tcl`` and ``eco_hold_route.tcl`` were moved into procedures of ``reroute.tcl`` with the same commands; no stage was run again after that change, and one short session only read the hold session's database, reloaded its guides, remade two nets under an incremental global route and found no net without a guide.
+
+signoff-9
+---------
+
+route-17 was signed off with ``--record`` from the checkout (``runs/signoff-9_excerpt.txt``). The verdict line: ``SIGNOFF OPEN npv_gateway (not signed off): 25 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record``.
+
+- slack: 41 of 42 items pass. Hold passes at every corner in both modes, with 10.6 ps to spare at the worst. Setup misses at ss_100C_1v60 by 1.916 ns on 250 endpoints (TNS -145.8 ns), worst ``uplink0.rx_fifo.read_index[0]`` into ``_78923_/GATE``.
+- electrical: 1,095 slew pins at ss_100C_1v60 and 32 at tt_025C_1v80, worst on the antenna round's diodes (2.323 ns); no capacitance miss.
+- clocks: core port skew 0.898 ns at ss_100C_1v60 (6 registers) and 0.572 ns at tt_025C_1v80 (2); register clock slew passes.
+- antenna: 56 nets. drc, routing, LVS, IR drop and power (142.95 mW) pass.
+
+The reset report was run again on route-17 (all 8,550 asynchronously reset flops in 24 groups, every group passing at all three corners; core release 9.226 ns, recovery +1.828 ns, removal +1.289 ns at ss_100C_1v60). The clock, handshake, utilization and idle power figures and ``make handoff`` are route-15's; route-17 differs from it by five hold buffers and the routes of 333 nets, and those scripts were not all run again on it (see the README for which).
 
 What was not done
 -----------------

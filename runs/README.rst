@@ -727,7 +727,7 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - n/a
      - 15_eco_reroute.rst
    * - route-15
-     - 2aa2cfa with ECO=1 (the flow's default from the commit that adds signoff-8); the design's result
+     - 2aa2cfa with ECO=1; the input of route-17
      - timing ECO on route-13 in three sessions on extracted SPEF with placement estimates on rebuilt nets (clock at typical; func and scan shift at all corners; 454 new or resized cells), then the whole design routed again on the global route stage's guides (rebuilt nets given new guides), no marker; one antenna round
      - -1.912 (scratch session, flow's extraction; the ECO session's estimate was -1.076)
      - -144.9
@@ -766,5 +766,25 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - drc, routing and LVS pass; 56 antenna nets
      - n/a
      - 17_eco_pass2.rst, signoff-8_excerpt.txt
+   * - route-17
+     - the commit that adds signoff-9, ECO=1: the flow's result
+     - hold repair on route-15 at all three corners (5 buffers, 10 nets rebuilt), then only those nets and the 323 nets on RESET_B pins routed again, every other wire kept: no marker after 12 iterations
+     - -1.914 (finish stage)
+     - -145.3
+     - +0.185 slow, +0.013 fast (finish stage)
+     - n/a
+     - 0 router markers; 56 antenna nets
+     - n/a
+     - 17_eco_pass2.rst
+   * - signoff-9
+     - route-17
+     - whole sign-off run with --record: SIGNOFF OPEN, 25 passed; open antenna, slack (setup only), clocks (port skew), electrical (slew)
+     - -1.916 (sign-off)
+     - -145.8
+     - passes at every corner in both modes
+     - n/a
+     - drc, routing and LVS pass; 56 antenna nets
+     - n/a
+     - 17_eco_pass2.rst, signoff-9_excerpt.txt
 
 n/a means the stage did not produce the figure. Hold needs the clock tree, and DRC needs detailed routing.

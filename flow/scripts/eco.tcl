@@ -15,6 +15,8 @@
 #   func   every corner at once in functional mode: slew and capacitance
 #          with the case analysis lifted, setup, hold
 #   shift  every corner at once in scan shift: hold
+#   hold   every corner at once in functional mode: hold alone, for the
+#          last misses on the routed result (eco_hold_route.tcl)
 # With the corners loaded together, a hold buffer is judged against setup
 # at the slow corner, as at global route (grt_repair.tcl); the design has
 # no generated clock, so no latencies mix.
@@ -125,7 +127,7 @@ proc rebuffer_chains {min_length} {
 }
 
 set step $::env(ECO_STEP)
-set corners [dict get {clock {typical} func {slow typical fast} shift {slow typical fast}} $step]
+set corners [dict get {clock {typical} func {slow typical fast} shift {slow typical fast} hold {slow typical fast}} $step]
 set libs {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
 set ::clock_tree_built 1
 define_corners {*}$corners
@@ -227,7 +229,7 @@ switch $step {
         repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 8 {*}$skip
         repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
     }
-    shift {
+    shift - hold {
         repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
     }
 }

@@ -33,63 +33,21 @@ foreach net [[ord::get_db_block] getNets] {
 }
 set cleared [destroy_wires $all]
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 1
-# As in the global route stage (global_route.tcl)
-set_routing_layers -signal met1-met4 -clock met1-met4
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+reroute_settings
 
-# The global router of a new session starts with no routes, and an
-# incremental global route on it lays nothing: the guides in the database
-# are therefore written to a file and read back into it (read_guides).
-# It then lays again each net created while it is open, and only those
-# (a pin taken off and put back, or a cell moved in place, left the net
-# unrouted in a trial): each rebuilt net is made anew under its own name,
-# with its pins, ports and signal type. Nets that a session removed are
-# gone and are skipped.
+# The global router of a new session starts with no routes: the guides in
+# the database are read back into it (reload_guides). It then lays again
+# each net created while the incremental route is open, so each rebuilt
+# net is made anew under its own name (remake_nets). Nets that a session
+# removed are gone and are skipped.
 set block [ord::get_db_block]
-set guide_file $reports/${prefix}_[pid].guide
-set file [open $guide_file w]
-foreach net [$block getNets] {
-    set guides [$net getGuides]
-    if {![llength $guides]} continue
-    puts $file [$net getName]
-    puts $file "("
-    foreach guide $guides {
-        set box [$guide getBox]
-        puts $file "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
-    }
-    puts $file ")"
-}
-close $file
-read_guides $guide_file
-file delete $guide_file
+reload_guides $reports/${prefix}_[pid].guide
 
 set file [open $::env(NETS)]
 set names [split [string trim [read $file]] \n]
 close $file
 global_route -start_incremental -allow_congestion
-set relaid 0
-foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set new [odb::dbNet_create $block "${name}__eco_relay"]
-    $new setSigType [$net getSigType]
-    foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $new
-    }
-    foreach bterm [$net getBTerms] {
-        $bterm disconnect
-        $bterm connect $new
-    }
-    odb::dbNet_destroy $net
-    $new rename $name
-    incr relaid
-}
+set relaid [remake_nets $names]
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/${prefix}_congestion.rpt
 
 set unguided [unguided_nets]

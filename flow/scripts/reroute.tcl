@@ -385,3 +385,64 @@ proc normalize_wires {} {
     return [list $rewritten $skipped $::patches_dropped]
 }
 
+
+# The global router of a new session starts with no routes, and an
+# incremental global route on it lays nothing: the guides in the database
+# are written to a file and read back into it (read_guides).
+proc reload_guides {guide_file} {
+    set file [open $guide_file w]
+    foreach net [[ord::get_db_block] getNets] {
+        set guides [$net getGuides]
+        if {![llength $guides]} continue
+        puts $file [$net getName]
+        puts $file "("
+        foreach guide $guides {
+            set box [$guide getBox]
+            puts $file "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+        }
+        puts $file ")"
+    }
+    close $file
+    read_guides $guide_file
+    file delete $guide_file
+}
+
+# With an incremental global route open, it lays again each net created
+# while it is open, and only those (a pin taken off and put back, or a cell
+# moved in place, left the net unrouted in a trial): each named net is made
+# anew under its own name, with its pins, ports and signal type. Names of
+# nets no longer in the design are skipped. Returns how many were made.
+proc remake_nets {names} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set new [odb::dbNet_create $block "${name}__eco_relay"]
+        $new setSigType [$net getSigType]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $new
+        }
+        foreach bterm [$net getBTerms] {
+            $bterm disconnect
+            $bterm connect $new
+        }
+        odb::dbNet_destroy $net
+        $new rename $name
+        incr count
+    }
+    return $count
+}
+
+# Placement padding, routing layers and global route adjustments of a
+# reroute, as in the global route stage (global_route.tcl)
+proc reroute_settings {} {
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 1
+    set_routing_layers -signal met1-met4 -clock met1-met4
+    set_global_routing_layer_adjustment met1 0.45
+    set_global_routing_layer_adjustment met2 0.35
+    set_global_routing_layer_adjustment met3 0.1
+    set_global_routing_layer_adjustment met4 0.1
+}

@@ -1,0 +1,95 @@
+# Reroute after the last hold repair on the routed result (ECO_STEP hold in
+# eco.tcl): only the nets that the session rebuilt (NETS) are laid anew,
+# and every other wire is kept, so that the long nets the repair did not
+# touch keep their delay. A whole-design reroute after the second ECO pass
+# laid one such net at twice its former delay (route-16,
+# runs/17_eco_pass2.rst).
+#
+# The router stops with DRT-1231 where an old wire enters a pin away from
+# its freshly computed access points (runs/15_eco_reroute.rst). In a trial
+# on route-15, the five pins it stopped on in two runs were all
+# asynchronous reset pins (RESET_B), so the wires of every net on a RESET_B pin are taken off first and those
+# nets are routed again from their guides. Should the router still stop on
+# a pin, that pin's net loses its wire too and the route is run again, up
+# to ECO_KEEP_TRIES times (8 by default); the stage fails past that, or on
+# a stop that names no pin. LOG must name this session's log, which the
+# router's messages go to.
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/scripts/reroute.tcl
+
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+read_technology
+read_db $::env(IN)
+set reports $::env(REPORT_DIR)
+set block [ord::get_db_block]
+
+reroute_settings
+
+reload_guides $reports/eco_hold_route_[pid].guide
+set file [open $::env(NETS)]
+set names [split [string trim [read $file]] \n]
+close $file
+global_route -start_incremental -allow_congestion
+set relaid [remake_nets $names]
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_hold_route_congestion.rpt
+
+set reset_nets {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] eq "RESET_B" && [$iterm getNet] ne "NULL"} {
+            dict set reset_nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+    }
+}
+set reset_cleared [destroy_wires $reset_nets]
+
+set unguided [unguided_nets]
+set summary [open $reports/eco_hold_route_summary.txt w]
+puts $summary "[llength $names] nets listed by the hold session, $relaid of them given new guides"
+puts $summary "[dict size $reset_nets] nets on RESET_B pins, $reset_cleared wires taken off"
+puts $summary "$unguided unrouted nets without a guide"
+flush $summary
+if {$unguided} {
+    error "$unguided unrouted nets have no guide and would stay open"
+}
+
+set limit [expr {[info exists ::env(ECO_KEEP_TRIES)] ? $::env(ECO_KEEP_TRIES) : 8}]
+set seen 0
+for {set try 1} {1} {incr try} {
+    if {![catch {detailed_route -output_drc $reports/eco_hold_route_drc.rpt -verbose 1} message]} {
+        puts $summary "route $try converged"
+        break
+    }
+    puts $summary "route $try stopped: $message"
+    if {$try >= $limit} {
+        close $summary
+        error "the route stopped $try times"
+    }
+    # The pins named since the last stop
+    set file [open $::env(LOG)]
+    set text [read $file]
+    close $file
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    set pins [lrange $pins $seen end]
+    set seen [expr {$seen + [llength $pins]}]
+    set nets {}
+    foreach {line pin} $pins {
+        set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+        if {$inst eq "NULL"} continue
+        set net [[$inst findITerm [lindex [split $pin /] end]] getNet]
+        if {$net ne "NULL"} {
+            dict set nets [$net getName] $net
+        }
+    }
+    set cleared [destroy_wires $nets]
+    puts $summary "  [dict size $nets] nets named, $cleared wires taken off: [dict keys $nets]"
+    flush $summary
+    if {!$cleared} {
+        close $summary
+        error "the route stopped on no pin that a wire could be taken from"
+    }
+}
+set violations [check_antennas -report_file $reports/eco_hold_route_antennas.rpt]
+puts $summary "$violations nets over an antenna rule"
+close $summary
+write_db $::env(OUT)
