@@ -154,7 +154,7 @@ route-17 was signed off with ``--record`` from the checkout (``runs/signoff-9_ex
 - clocks: core port skew 0.898 ns at ss_100C_1v60 (6 registers) and 0.572 ns at tt_025C_1v80 (2); register clock slew passes.
 - antenna: 56 nets. drc, routing, LVS, IR drop and power (142.95 mW) pass.
 
-The reset report was run again on route-17 (all 8,550 asynchronously reset flops in 24 groups, every group passing at all three corners; core release 9.226 ns, recovery +1.828 ns, removal +1.289 ns at ss_100C_1v60). The clock, handshake, utilization and idle power figures and ``make handoff`` are route-15's; route-17 differs from it by five hold buffers and the routes of 333 nets, and those scripts were not all run again on it (see the README for which).
+The reset report was run again on route-17 (all 8,550 asynchronously reset flops in 24 groups, every group passing at all three corners; core release 9.226 ns, recovery +1.828 ns, removal +1.289 ns at ss_100C_1v60). The four-state restart run passes on route-17's ``final.v`` (40 stops, 337,773 output samples known) and utilization is 54.12% at the end. The clock, handshake and idle power figures and ``make handoff`` are route-15's; route-17 differs from it by five hold buffers and the routes of 333 nets, and those scripts were not run again on it.
 
 What was not done
 -----------------

@@ -19,11 +19,11 @@ The RTL is that of commit d3002d1 and has not changed since. Synthesis changed a
 | D_ID latency | at most 16 core cycles | 14 | bench workload |
 | Sustained downstream | 195 MB/s each, 390 MB/s both (derived) | 206 and 206, 411 MB/s | bench workload |
 | Upstream rate | 212.5 MB/s line rate | 207 and 207 MB/s | bench workload |
-| Clock restart | pass frames within 64 rx cycles of restart, 20 stops each, no unknown output | 40 stops at 20 named points per uplink pass in four states on the RTL, on `1_synth.v` and on route-15's `final.v` (337,773 output samples known) | `make restart`, `make restart-netlist`, route-15 |
+| Clock restart | pass frames within 64 rx cycles of restart, 20 stops each, no unknown output | 40 stops at 20 named points per uplink pass in four states on the RTL, on `1_synth.v` and on route-17's `final.v` (337,773 output samples known) | `make restart`, `make restart-netlist`, route-17 |
 | Coverage | 90% of lines and branches | 99.13% of lines, 98.72% of branches | coverage check |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 by the sign-off's check; of its two survivors, 21 is proved equivalent by induction and 109 is caught by a unit bench of `uplink_tx` that starves the transmit FIFO inside a frame (`make mutant-proofs`) | mutants check, `make mutant-proofs` |
 | Size | about 38,000 placed cells planned (41,400 at FIFO depth 48) | 58,168 cells synthesized; 81,768 after the tree and repair; 116,594 with 28,315 antenna diodes | synth, cts-12, grt-14 |
-| Starting utilization, outline | 47%, 3:2, die area 6.85 to 6.86 mm2 | 46.69%, core 3,179.52 by 2,121.60 um, die 3,199.76 by 2,143.36 um (6.858 mm2); 54.12% at the end | floorplan report, `make utilization` on route-15 |
+| Starting utilization, outline | 47%, 3:2, die area 6.85 to 6.86 mm2 | 46.69%, core 3,179.52 by 2,121.60 um, die 3,199.76 by 2,143.36 um (6.858 mm2); 54.12% at the end | floorplan report, `make utilization` on route-17 |
 | Scan | chains of at most 1,200 flops, one domain each | 24 chains, longest 860 flops, each ending on a reset flop and reaching `scan_out` through an AND with `scan_en`; all 24 shift on place-19 (`scripts/scan_shift.sh`) | place-19 |
 | Skew and insertion | core 0.6 ns and 3.5 ns, others 0.5 ns and 3.0 ns, scan 3.0 ns and 0.5 ns | not met: core 6.323 to 9.602 ns at ss_100C_1v60 (3.279 ns of skew; route-13: 3.266), other clocks 6.6 to 8.8 ns, scan 8.880 to 12.429 ns (`scripts/clock_report.tcl`) | route-15 |
 | Clock slew | 150 ps at registers' clock pins, tt_025C_1v80 | met: the sign-off's clock slew items pass after the ECO sized up one `clkbuf_8` leaf driver (route-13: 156.6 ps on 16 of 17,867 pins) | signoff-9 |
@@ -51,6 +51,7 @@ Open:
 - Setup -1.916 ns on 250 endpoints (route-17; route-13: -1.733 ns). Most are in the receive FIFO read path of each uplink, where one `read_index` selects among 48 rows through four buffer levels into `down_data0`, `down_data1` and the clock gates that load them, and in the remap controller's long wires into `drain_pending`. The ECO's sessions time the nets that they build by placement estimate, which is short on long nets (0.889 ns against 1.773 ns extracted on one 2 mm net of route-16). A second ECO pass (`ECO=2`, route-16) removed the chains of repair buffers and repaired setup without new buffers, but routing the whole design again laid that net longer, and setup came out at -1.986 ns with hold misses at two corners; route-16 is set aside. Paths out of the failing registers have about 9.8 ns to spare (signoff-5), which a later clock at them could use; otherwise this is RTL and placement work.
 - Antennas (56 nets) and the slew of the diodes of the ECO's antenna round (1,095 pins at the slow corner), which come after the ECO's repair. The ECO's first pass reroutes the whole design, which also moves long nets that it did not change; the reroute that keeps wires, which now runs for the hold repair, was not tried for an antenna or setup repair.
 - Insertion and skew targets (core 6.323 to 9.602 ns at the slow corner against 3.5 and 0.6 ns), core port skew 0.898 ns (6 registers), and idle power (24.3% against 15%).
+- The clock report, handshake skew, idle power and `make handoff` last ran on route-15, not on route-17, which differs from it by five hold buffers and the routes of 333 nets; the reset report, utilization and the restart run on `final.v` ran on route-17.
 - Logic in six soft blockages (59 cells, `check-keepout`), and the design review's FR-2 to FR-4. Release 1.0 is not cut.
 
 ## Layout of the repository
