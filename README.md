@@ -33,7 +33,7 @@ The RTL is that of commit d3002d1 and has not changed since. Synthesis changed a
 | Idle power | within 15% of full load | not met: 24.3% (23.822 against 98.167 mW, typical corner) | route-15 |
 | Static IR drop, power | 3% a rail; the workload's power | pass; 142.95 mW | signoff-9 |
 | Routing | met1 to met4, no violation | global route overflow 135 (grt-13); the ECO's reroutes clean, 0 router markers; sign-off's drc, routing and LVS checks pass; 56 nets over the antenna rule (route-13: 314); 1,095 slew pins over their limit at ss_100C_1v60, 32 at tt_025C_1v80, none over capacitance (route-13: 1,532 slew and 9 capacitance pins at the slow corner) | grt-13, route-17, signoff-9 |
-| Hand-off views | GDS, LEF, netlists, SDC, Liberty and SPEF at three corners, with their check | `make handoff` writes every view, its check passes (timing model within 0.0 ps for setup and hold and 15.9 ps for clock to output) and fails on its three bad views | route-15 |
+| Hand-off views | GDS, LEF, netlists, SDC, Liberty and SPEF at three corners, with their check | `make handoff` writes every view, its check passes (timing model within 0.0 ps for setup and hold and 16.0 ps for clock to output) and fails on its three bad views | route-17 |
 | Sign-off | SIGNOFF PASS at every corner | not signed off: `SIGNOFF OPEN npv_gateway (not signed off): 25 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record` (every miss on the pending list; signoff-5 on route-13 passed eleven fewer items of the open checks) | signoff-9 |
 
 ## What is closed and what is open
@@ -51,7 +51,7 @@ Open:
 - Setup -1.916 ns on 250 endpoints (route-17; route-13: -1.733 ns). Most are in the receive FIFO read path of each uplink, where one `read_index` selects among 48 rows through four buffer levels into `down_data0`, `down_data1` and the clock gates that load them, and in the remap controller's long wires into `drain_pending`. The ECO's sessions time the nets that they build by placement estimate, which is short on long nets (0.889 ns against 1.773 ns extracted on one 2 mm net of route-16). A second ECO pass (`ECO=2`, route-16) removed the chains of repair buffers and repaired setup without new buffers, but routing the whole design again laid that net longer, and setup came out at -1.986 ns with hold misses at two corners; route-16 is set aside. Paths out of the failing registers have about 9.8 ns to spare (signoff-5), which a later clock at them could use; otherwise this is RTL and placement work.
 - Antennas (56 nets) and the slew of the diodes of the ECO's antenna round (1,095 pins at the slow corner), which come after the ECO's repair. The ECO's first pass reroutes the whole design, which also moves long nets that it did not change; the reroute that keeps wires, which now runs for the hold repair, was not tried for an antenna or setup repair.
 - Insertion and skew targets (core 6.323 to 9.602 ns at the slow corner against 3.5 and 0.6 ns), core port skew 0.898 ns (6 registers), and idle power (24.3% against 15%).
-- The clock report, handshake skew, idle power and `make handoff` last ran on route-15, not on route-17, which differs from it by five hold buffers and the routes of 333 nets; the reset report, utilization and the restart run on `final.v` ran on route-17.
+- The clock report, handshake skew and idle power last ran on route-15, not on route-17, which differs from it by five hold buffers and the routes of 333 nets; the reset report, utilization, the restart run on `final.v` and `make handoff` ran on route-17.
 - Logic in six soft blockages (59 cells, `check-keepout`), and the design review's FR-2 to FR-4. Release 1.0 is not cut.
 
 ## Layout of the repository
