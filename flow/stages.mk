@@ -153,6 +153,49 @@ $(BUILD)/5_eco_hold.odb: $(call hash,$(BUILD)/eco2/eco_spef.md5 $(BUILD)/5_eco.o
 	$(RUN) IN=$(BUILD)/5_eco_hold_func.odb NETS=$(BUILD)/5_eco_hold_func.nets OUT=$@ LOG=$(LOGS)/5_eco_hold_route.log $(call timed,5_eco_hold_route) \
 	    timeout 120m $(OPENROAD) $(FLOW_DIR)/scripts/eco_hold_route.tcl > $(LOGS)/5_eco_hold_route.log 2>&1
 
+# A third pass on route-17 (ECO=3): its SPEF holds the first pass's nets
+# as routed, the hold repair and the antenna round's diodes. One session
+# in functional mode takes out the chains of setup repair buffers,
+# repairs slew with room for diodes, then setup without new buffers, and
+# hold; one in scan shift repairs hold. Only the nets they rebuilt are
+# routed again, every other wire kept, and up to three antenna rounds
+# follow in the routing session (eco_hold_route.tcl). The sessions run at
+# six threads, as in their trial, and the route at eight.
+$(BUILD)/eco3/eco_spef.md5: $(call hash,$(BUILD)/5_eco_hold.odb scripts/eco_extract.tcl $(STAGE_HELPERS))
+	@mkdir -p $(dir $@)
+	pids=; for corner in $(ECO_CORNERS); do \
+	    $(RUN) IN=$(BUILD)/5_eco_hold.odb OUT=$(BUILD)/eco3/eco_$$corner.spef ECO_CORNER=$$corner \
+	        $(OPENROAD) $(FLOW_DIR)/scripts/eco_extract.tcl > $(LOGS)/5_eco3_extract_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid; done
+	md5sum $(addprefix $(BUILD)/eco3/eco_,$(addsuffix .spef,$(ECO_CORNERS))) > $@
+
+$(BUILD)/5_eco3_shift.odb: $(call hash,$(BUILD)/eco3/eco_spef.md5 $(BUILD)/5_eco_hold.odb scripts/eco.tcl scripts/reroute.tcl scripts/spef_drop_nets.py $(STAGE_HELPERS) $(SDC_FILES))
+	$(call eco_session,5_eco_hold,5_eco3_func,func,func,,$(BUILD)/eco3,3,6)
+	$(call eco_session,5_eco3_func,5_eco3_shift,scan_shift,shift,5_eco3_func,$(BUILD)/eco3,3,6)
+
+$(BUILD)/5_eco3.odb: $(call hash,$(BUILD)/5_eco3_shift.odb scripts/eco_hold_route.tcl scripts/reroute.tcl $(HELPERS))
+	$(RUN) IN=$(BUILD)/5_eco3_shift.odb NETS=$(BUILD)/5_eco3_shift.nets OUT=$@ LOG=$(LOGS)/5_eco3_route.log PREFIX=eco3_route ECO_ANTENNA_ROUNDS=3 $(call timed,5_eco3_route) \
+	    timeout 180m $(OPENROAD) $(FLOW_DIR)/scripts/eco_hold_route.tcl > $(LOGS)/5_eco3_route.log 2>&1
+
+# A fourth pass (ECO=4) repeats the third on the third's routed result
+# (route-18), whose SPEF holds the wiring of the nets that the third pass
+# rebuilt and had timed only by their estimate.
+$(BUILD)/eco4/eco_spef.md5: $(call hash,$(BUILD)/5_eco3.odb scripts/eco_extract.tcl $(STAGE_HELPERS))
+	@mkdir -p $(dir $@)
+	pids=; for corner in $(ECO_CORNERS); do \
+	    $(RUN) IN=$(BUILD)/5_eco3.odb OUT=$(BUILD)/eco4/eco_$$corner.spef ECO_CORNER=$$corner \
+	        $(OPENROAD) $(FLOW_DIR)/scripts/eco_extract.tcl > $(LOGS)/5_eco4_extract_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid; done
+	md5sum $(addprefix $(BUILD)/eco4/eco_,$(addsuffix .spef,$(ECO_CORNERS))) > $@
+
+$(BUILD)/5_eco4_shift.odb: $(call hash,$(BUILD)/eco4/eco_spef.md5 $(BUILD)/5_eco3.odb scripts/eco.tcl scripts/reroute.tcl scripts/spef_drop_nets.py $(STAGE_HELPERS) $(SDC_FILES))
+	$(call eco_session,5_eco3,5_eco4_func,func,func,,$(BUILD)/eco4,4,6)
+	$(call eco_session,5_eco4_func,5_eco4_shift,scan_shift,shift,5_eco4_func,$(BUILD)/eco4,4,6)
+
+$(BUILD)/5_eco4.odb: $(call hash,$(BUILD)/5_eco4_shift.odb scripts/eco_hold_route.tcl scripts/reroute.tcl $(HELPERS))
+	$(RUN) IN=$(BUILD)/5_eco4_shift.odb NETS=$(BUILD)/5_eco4_shift.nets OUT=$@ LOG=$(LOGS)/5_eco4_route.log PREFIX=eco4_route ECO_ANTENNA_ROUNDS=3 $(call timed,5_eco4_route) \
+	    timeout 180m $(OPENROAD) $(FLOW_DIR)/scripts/eco_hold_route.tcl > $(LOGS)/5_eco4_route.log 2>&1
+
 # ECO=0 finishes from the antenna stage, ECO=1 from the timing ECO's first
 # pass, ECO=2 from its second. On route-14 the ECO met hold at every
 # corner, but its repair buffers, timed with wire-load models, left setup
@@ -165,8 +208,8 @@ $(BUILD)/5_eco_hold.odb: $(call hash,$(BUILD)/eco2/eco_spef.md5 $(BUILD)/5_eco.o
 # antenna nets but lost setup again on rerouted long wires
 # (runs/17_eco_pass2.rst)
 ECO ?= 1
-FINISH_IN := $(if $(filter 2,$(ECO)),$(BUILD)/5_eco2.odb,$(if $(filter 1,$(ECO)),$(BUILD)/5_eco_hold.odb,$(BUILD)/5_antenna.odb))
-ROUTE_DRC := $(REPORTS)/$(if $(filter 2,$(ECO)),eco2_route_drc.rpt,$(if $(filter 1,$(ECO)),eco_hold_route_drc.rpt,route_drc.rpt))
+FINISH_IN := $(if $(filter 4,$(ECO)),$(BUILD)/5_eco4.odb,$(if $(filter 3,$(ECO)),$(BUILD)/5_eco3.odb,$(if $(filter 2,$(ECO)),$(BUILD)/5_eco2.odb,$(if $(filter 1,$(ECO)),$(BUILD)/5_eco_hold.odb,$(BUILD)/5_antenna.odb))))
+ROUTE_DRC := $(REPORTS)/$(if $(filter 4,$(ECO)),eco4_route_drc.rpt,$(if $(filter 3,$(ECO)),eco3_route_drc.rpt,$(if $(filter 2,$(ECO)),eco2_route_drc.rpt,$(if $(filter 1,$(ECO)),eco_hold_route_drc.rpt,route_drc.rpt))))
 
 # The stage runs again when ECO switches its input, whose content stamp
 # alone would not change

@@ -212,6 +212,7 @@ switch $step {
         # buffers on long wires stand. remove_buffers with no name would
         # strip every buffer, the clock trees too.
         set skip {}
+        set slew_margin 10
         if {$pass > 1} {
             set chains [rebuffer_chains 3]
             puts "eco: [llength $chains] buffers in chains of three or more rebuffer cells removed"
@@ -220,11 +221,22 @@ switch $step {
             }
             set skip -skip_buffering
         }
+        # A third pass repairs slew with room for the diodes of the
+        # antenna rounds that follow its route: the first pass's round
+        # left pins 0.8 ns over their limit on nets that it gave diodes.
+        # On route-17 at the slow corner this repair alone took setup
+        # from -1.648 ns (chains removed) to -1.416 ns, by sizing the
+        # drivers of slow long wires. Repeaters placed along those wires
+        # did worse in trials, since the estimate times the wires they
+        # cut as short and counts only their stages (runs/18_eco_pass3.rst).
+        if {$pass > 2} {
+            set slew_margin 30
+        }
         # With the case analysis on scan_en and test_mode lifted, as at
         # global route: the timer computes no slew on a net it holds
         # constant
         unset_case_analysis [get_ports {scan_en test_mode}]
-        repair_design -slew_margin 10 -cap_margin 10
+        repair_design -slew_margin $slew_margin -cap_margin 10
         set_case_analysis 0 [get_ports {scan_en test_mode}]
         repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 8 {*}$skip
         repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2

@@ -14,6 +14,14 @@
 # to ECO_KEEP_TRIES times (8 by default); the stage fails past that, or on
 # a stop that names no pin. LOG must name this session's log, which the
 # router's messages go to.
+#
+# The third ECO pass (ECO=3) routes its rebuilt nets the same way, under
+# PREFIX (eco_hold_route by default) for its reports, and then runs up to
+# ECO_ANTENNA_ROUNDS antenna rounds in the same session (none by
+# default): diodes beside the gates of each net over its ratio, then an
+# incremental detailed route with the same bounded retries. The router
+# keeps its view of the design between calls and takes in the diodes as
+# changes (detail_route.tcl).
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/scripts/reroute.tcl
 
@@ -22,16 +30,17 @@ read_technology
 read_db $::env(IN)
 set reports $::env(REPORT_DIR)
 set block [ord::get_db_block]
+set prefix [expr {[info exists ::env(PREFIX)] ? $::env(PREFIX) : "eco_hold_route"}]
 
 reroute_settings
 
-reload_guides $reports/eco_hold_route_[pid].guide
+reload_guides $reports/${prefix}_[pid].guide
 set file [open $::env(NETS)]
 set names [split [string trim [read $file]] \n]
 close $file
 global_route -start_incremental -allow_congestion
 set relaid [remake_nets $names]
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_hold_route_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${prefix}_congestion.rpt
 
 set reset_nets {}
 foreach inst [$block getInsts] {
@@ -44,8 +53,8 @@ foreach inst [$block getInsts] {
 set reset_cleared [destroy_wires $reset_nets]
 
 set unguided [unguided_nets]
-set summary [open $reports/eco_hold_route_summary.txt w]
-puts $summary "[llength $names] nets listed by the hold session, $relaid of them given new guides"
+set summary [open $reports/${prefix}_summary.txt w]
+puts $summary "[llength $names] nets listed by the sessions, $relaid of them given new guides"
 puts $summary "[dict size $reset_nets] nets on RESET_B pins, $reset_cleared wires taken off"
 puts $summary "$unguided unrouted nets without a guide"
 flush $summary
@@ -55,41 +64,56 @@ if {$unguided} {
 
 set limit [expr {[info exists ::env(ECO_KEEP_TRIES)] ? $::env(ECO_KEEP_TRIES) : 8}]
 set seen 0
-for {set try 1} {1} {incr try} {
-    if {![catch {detailed_route -output_drc $reports/eco_hold_route_drc.rpt -verbose 1} message]} {
-        puts $summary "route $try converged"
-        break
-    }
-    puts $summary "route $try stopped: $message"
-    if {$try >= $limit} {
-        close $summary
-        error "the route stopped $try times"
-    }
-    # The pins named since the last stop
-    set file [open $::env(LOG)]
-    set text [read $file]
-    close $file
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    set pins [lrange $pins $seen end]
-    set seen [expr {$seen + [llength $pins]}]
-    set nets {}
-    foreach {line pin} $pins {
-        set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
-        if {$inst eq "NULL"} continue
-        set net [[$inst findITerm [lindex [split $pin /] end]] getNet]
-        if {$net ne "NULL"} {
-            dict set nets [$net getName] $net
+# Routes until the router converges; on a DRT-1231 stop, the nets of the
+# pins it names lose their wires and it runs again, up to limit times
+proc route_kept {what} {
+    global limit seen summary block reports prefix
+    for {set try 1} {1} {incr try} {
+        if {![catch {detailed_route -output_drc $reports/${prefix}_drc.rpt -verbose 1} message]} {
+            puts $summary "$what: route $try converged"
+            flush $summary
+            return
+        }
+        puts $summary "$what: route $try stopped: $message"
+        if {$try >= $limit} {
+            close $summary
+            error "the route stopped $try times"
+        }
+        # The pins named since the last stop
+        set file [open $::env(LOG)]
+        set text [read $file]
+        close $file
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+        set pins [lrange $pins $seen end]
+        set seen [expr {$seen + [llength $pins]}]
+        set nets {}
+        foreach {line pin} $pins {
+            set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+            if {$inst eq "NULL"} continue
+            set net [[$inst findITerm [lindex [split $pin /] end]] getNet]
+            if {$net ne "NULL"} {
+                dict set nets [$net getName] $net
+            }
+        }
+        set cleared [destroy_wires $nets]
+        puts $summary "  [dict size $nets] nets named, $cleared wires taken off: [dict keys $nets]"
+        flush $summary
+        if {!$cleared} {
+            close $summary
+            error "the route stopped on no pin that a wire could be taken from"
         }
     }
-    set cleared [destroy_wires $nets]
-    puts $summary "  [dict size $nets] nets named, $cleared wires taken off: [dict keys $nets]"
-    flush $summary
-    if {!$cleared} {
-        close $summary
-        error "the route stopped on no pin that a wire could be taken from"
-    }
 }
-set violations [check_antennas -report_file $reports/eco_hold_route_antennas.rpt]
-puts $summary "$violations nets over an antenna rule"
+route_kept "first route"
+set rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 0}]
+for {set round 1} {1} {incr round} {
+    set report [expr {$round == 1 ? "$reports/${prefix}_antennas.rpt" : "$reports/${prefix}_antennas_round_[expr {$round - 1}].rpt"}]
+    set violations [check_antennas -report_file $report]
+    puts $summary "$violations nets over an antenna rule after [expr {$round - 1}] antenna rounds"
+    flush $summary
+    if {$violations == 0 || $round > $rounds} break
+    repair_antennas -iterations 1 -ratio_margin 20 -allow_congestion
+    route_kept "antenna round $round"
+}
 close $summary
 write_db $::env(OUT)
