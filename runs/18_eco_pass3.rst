@@ -1,5 +1,5 @@
 Third and fourth ECO passes with the other wires kept: route-18 and route-19
-===========================================================================
+============================================================================
 
 This record covers a third pass of the timing ECO on route-17 (``ECO=3``, route-18) and a fourth on route-18 (``ECO=4``, route-19). Both reroute only the nets that their sessions rebuild, with every other wire kept, as route-17's hold stage does, and both run their antenna rounds in that routing session. Nothing before route-17's hold stage was run again. The stages were run by make (``make -C flow ... ECO=3`` and ``ECO=4``), except the third pass's ``func`` session, whose trial database was kept (below). The build folder held route-17's stages; after ``eco.tcl`` and ``eco_hold_route.tcl`` changed, their content stamps were brought up to date by hand so that make would not run the first pass and the hold stage again. Neither was run again under the changed scripts, whose first-pass and hold-stage branches are unchanged in what they do.
 
