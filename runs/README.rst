@@ -786,5 +786,35 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - drc, routing and LVS pass; 56 antenna nets
      - n/a
      - 17_eco_pass2.rst, signoff-9_excerpt.txt
+   * - route-18
+     - 02c6055, ECO=3
+     - third ECO pass on route-17: chains removed, slew repair at a 30% margin, setup without new buffers, hold; 3,703 nets rebuilt and routed again with every other wire kept, then three antenna rounds in the routing session (223, 31, 7, 4 nets)
+     - -2.742 (scratch, extracted)
+     - -123.5
+     - +0.157 slow, +0.024 fast (scratch)
+     - n/a
+     - 0 router markers; 4 antenna nets
+     - n/a
+     - 18_eco_pass3.rst
+   * - signoff-10
+     - route-18
+     - whole sign-off run with --record: SIGNOFF OPEN, 25 passed; open antenna, slack (setup, and hold -0.005 ns at tt_025C_1v80), clocks (port skew), electrical (slew and capacitance)
+     - -2.755 (sign-off)
+     - -124.2
+     - -0.005 at tt_025C_1v80 (1 endpoint)
+     - n/a
+     - drc, routing and LVS pass; 4 antenna nets
+     - n/a
+     - 18_eco_pass3.rst, signoff-10_excerpt.txt
+   * - route-19
+     - 02c6055, ECO=4
+     - fourth ECO pass on route-18's own extraction: 327 new or resized cells, 945 nets routed again with every other wire kept, three antenna rounds (34, 5, 2, 1 nets)
+     - -2.092 (finish stage)
+     - -45.8
+     - +0.140 slow, +0.023 fast (scratch)
+     - n/a
+     - 0 router markers; 1 antenna net
+     - n/a
+     - 18_eco_pass3.rst
 
 n/a means the stage did not produce the figure. Hold needs the clock tree, and DRC needs detailed routing.
