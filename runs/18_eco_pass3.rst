@@ -144,3 +144,57 @@ Timed in scratch sessions with the flow's extraction as above (not sign-off figu
      - 1
 
 On route-19, 22 of the worst 40 endpoints are ``down_data0`` at -0.89 ns at worst (route-17: -1.53 ns). The worst path is route-18's: the net from ``wire44851`` to ``place22389`` still slews at 4.37 ns at its load (on route-18 it carried 0.777 pF between two cells 1.67 mm apart, about 4.5 mm of wire at the estimate's 0.172 fF/um). The fourth pass's slew repair did not split it. The likely cause, not measured net by net: with every other wire kept, a long net that is laid again finds its tracks taken and detours, which neither the placement estimate nor the repair sees. This is the kept-wire reroute's weakness on long nets, against the whole-design reroute's weakness of moving long nets that no session changed (route-16).
+
+signoff-11 and signoff-12
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+route-19 was finished by ``make -C flow final gds ECO=4``. A first sign-off run of it (signoff-11) was stopped and is void: a report target run beside it without ``ECO=4`` made the finish stage run again from route-17's hold stage (the flow's default, ``ECO ?= 1``), which rewrote ``final.odb``, ``final.def`` and ``final.v`` under the running check. The finish stage was then run again with ``ECO=4``, which wrote the same ``final.odb`` as before (equal size, and the GDS's input ``final.def`` unchanged), and route-19 was signed off with ``--record`` (signoff-12, ``runs/signoff-12_excerpt.txt``). The verdict line: ``SIGNOFF OPEN npv_gateway (not signed off): 25 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record``; drc, routing, LVS, IR drop and power pass. Against signoff-9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - signoff-9 (route-17)
+     - signoff-12 (route-19)
+   * - slack items
+     - 41 of 42
+     - 39 of 42
+   * - setup, ss_100C_1v60
+     - -1.916 ns, 250 endpoints, TNS -145.8 ns
+     - -2.106 ns, 99 endpoints, TNS -46.27 ns; worst ``uplink0.rx_fifo.read_index[2]`` into ``uplink0.ingress.end_word[19]``
+   * - hold
+     - passes at every corner
+     - -0.001 ns at tt_025C_1v80 on one endpoint in both modes (``uplink0.control.sent_seen_code[1]`` into the scan input of ``enqueue_login[2]``)
+   * - electrical items
+     - 15 of 19
+     - 11 of 19
+   * - slew pins over
+     - 1,095 ss, 32 tt, none ff
+     - 313 ss, 198 tt, 47 ff; worst ``place22389/A`` 4.382 ns
+   * - capacitance pins over
+     - none
+     - 4 at ss_100C_1v60, worst ``place26696/X`` 720.7 fF against 585.9
+   * - antenna nets
+     - 56
+     - 1 (``net31686`` on met3, with diodes)
+
+The routed layout of route-19 is ``runs/route-19_layout.png`` (the flow's layout picture target, caption naming 02c6055 with ``ECO=4``).
+
+route-19 misses by less in total (setup TNS a third of route-17's, 71% fewer slew pins at the slow corner, one antenna net against 56), but it fails four items of the sign-off that route-17 passes: hold at the typical corner in both modes, capacitance at the slow corner and slew at the fast one. route-17 therefore stays the design's result, and the flow's default stays ``ECO ?= 1``; ``ECO=4`` builds route-19. The clock report on route-19 gave core 6.307 to 9.640 ns at ss_100C_1v60 (route-17: 6.325 to 9.607 ns).
+
+On route-17 itself, the clock report, the handshake skew and idle power were run again in this pass from a copy of its final database (``REPORT_ODB``, and ``ODB`` for the idle power script): core 6.325 to 9.607 ns (3.282 ns of skew) at ss_100C_1v60 and 2.204 to 3.343 ns at ff_n40C_1v95; handshake data spread 1.489 ns (request) and 2.026 ns (response) at ss_100C_1v60, within 20.325 and 43.374 ns; idle power 23.824 against 98.173 mW, 24.3%, FAIL against 15%.
+
+What the third and fourth passes show
+-------------------------------------
+
+- Antennas close on a routed design with the other wires kept: three rounds in the routing session took 223 nets to 4 (route-18) and 34 to 1 (route-19), against 323 to 56 in the first pass's single round after a whole-design reroute. The last nets already carry diodes (``net31686``: ratio 15,553 against 11,676 with them).
+- Setup does not converge this way. Each pass times the nets that it builds by their placement estimate, and the kept-wire router detours long ones around the kept wiring, so each pass's worst path is a net that the pass before it built: ``place22952`` on route-15 and route-16, ``wire44851`` to ``place22389`` on route-18 and route-19. The fourth pass, which saw that net extracted, did not split it.
+- The remaining paths are the receive FIFO's read multiplexer (``read_index`` through six levels of fan-out buffers and ``mux4`` cells across up to 2.6 mm) and the remap controller's long wires. With the RTL frozen, the ECO's tools reach them only through long wires whose routes they cannot foresee.
+
+Not done
+~~~~~~~~
+
+- The estimate of a rebuilt net was not replaced by one from an incremental global route (``estimate_parasitics -global_routing``), which would see detours; no session was written for it.
+- Repeaters were tried only as the two rules above; a repeater placed by hand on ``wire44851``'s net was not tried.
+- The reset report, utilization, the restart run on ``final.v`` and ``make handoff`` were not run on route-18 or route-19, and the handshake skew on route-19 was stopped unfinished.
+- Core port skew was not worked on (route-18: 0.983 ns, route-19: 0.969 ns at ss_100C_1v60, worst ``down_data1[0]`` on both).

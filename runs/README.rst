@@ -816,5 +816,15 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - 0 router markers; 1 antenna net
      - n/a
      - 18_eco_pass3.rst
+   * - signoff-12
+     - route-19
+     - whole sign-off run with --record (signoff-11, on the same database, was stopped and is void): slack 39 of 42 items, electrical 11 of 19, antenna 1 net; set aside for failing items that route-17 passes
+     - -2.106 (sign-off)
+     - -46.27
+     - -0.001 at tt_025C_1v80 (1 endpoint)
+     - n/a
+     - LVS passes; 1 antenna net
+     - n/a
+     - 18_eco_pass3.rst, signoff-12_excerpt.txt
 
 n/a means the stage did not produce the figure. Hold needs the clock tree, and DRC needs detailed routing.
