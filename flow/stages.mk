@@ -196,6 +196,49 @@ $(BUILD)/5_eco4.odb: $(call hash,$(BUILD)/5_eco4_shift.odb scripts/eco_hold_rout
 	$(RUN) IN=$(BUILD)/5_eco4_shift.odb NETS=$(BUILD)/5_eco4_shift.nets OUT=$@ LOG=$(LOGS)/5_eco4_route.log PREFIX=eco4_route ECO_ANTENNA_ROUNDS=3 $(call timed,5_eco4_route) \
 	    timeout 180m $(OPENROAD) $(FLOW_DIR)/scripts/eco_hold_route.tcl > $(LOGS)/5_eco4_route.log 2>&1
 
+# A fifth pass (ECO=5) on route-19 (ECO=4) changes only what its misses
+# name, so that the long nets that the third and fourth passes laid keep
+# their wires: it sizes up the drivers of nets over their capacitance or
+# slew limit and the gates of nets over an antenna rule, hangs port
+# registers far from their clock's mean on another net of the same clock
+# (or on a clock buffer of their own), and repairs hold. The nets it
+# touches are routed again with every other wire kept, with up to three
+# antenna rounds (eco.tcl, ECO_PASS 5; runs/19_eco_pass5.rst).
+$(BUILD)/eco5/eco_spef.md5: $(call hash,$(BUILD)/5_eco4.odb scripts/eco_extract.tcl $(STAGE_HELPERS))
+	@mkdir -p $(dir $@)
+	pids=; for corner in $(ECO_CORNERS); do \
+	    $(RUN) IN=$(BUILD)/5_eco4.odb OUT=$(BUILD)/eco5/eco_$$corner.spef ECO_CORNER=$$corner \
+	        $(OPENROAD) $(FLOW_DIR)/scripts/eco_extract.tcl > $(LOGS)/5_eco5_extract_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid; done
+	md5sum $(addprefix $(BUILD)/eco5/eco_,$(addsuffix .spef,$(ECO_CORNERS))) > $@
+
+$(BUILD)/5_eco5_shift.odb: $(call hash,$(BUILD)/eco5/eco_spef.md5 $(BUILD)/5_eco4.odb scripts/eco.tcl scripts/reroute.tcl scripts/spef_drop_nets.py $(STAGE_HELPERS) $(SDC_FILES))
+	$(call eco_session,5_eco4,5_eco5_func,func,func,,$(BUILD)/eco5,5,6)
+	$(call eco_session,5_eco5_func,5_eco5_shift,scan_shift,shift,5_eco5_func,$(BUILD)/eco5,5,6)
+
+$(BUILD)/5_eco5.odb: $(call hash,$(BUILD)/5_eco5_shift.odb scripts/eco_hold_route.tcl scripts/reroute.tcl $(HELPERS))
+	$(RUN) IN=$(BUILD)/5_eco5_shift.odb NETS=$(BUILD)/5_eco5_shift.nets OUT=$@ LOG=$(LOGS)/5_eco5_route.log PREFIX=eco5_route ECO_ANTENNA_ROUNDS=3 $(call timed,5_eco5_route) \
+	    timeout 180m $(OPENROAD) $(FLOW_DIR)/scripts/eco_hold_route.tcl > $(LOGS)/5_eco5_route.log 2>&1
+
+# A sixth pass (ECO=6) on route-20 buffers the SRAM inputs on which the
+# routed design still breaks an antenna rule (eco.tcl, ECO_PASS 6), and
+# routes the nets it touches as the fifth pass does.
+$(BUILD)/eco6/eco_spef.md5: $(call hash,$(BUILD)/5_eco5.odb scripts/eco_extract.tcl $(STAGE_HELPERS))
+	@mkdir -p $(dir $@)
+	pids=; for corner in $(ECO_CORNERS); do \
+	    $(RUN) IN=$(BUILD)/5_eco5.odb OUT=$(BUILD)/eco6/eco_$$corner.spef ECO_CORNER=$$corner \
+	        $(OPENROAD) $(FLOW_DIR)/scripts/eco_extract.tcl > $(LOGS)/5_eco6_extract_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid; done
+	md5sum $(addprefix $(BUILD)/eco6/eco_,$(addsuffix .spef,$(ECO_CORNERS))) > $@
+
+$(BUILD)/5_eco6_shift.odb: $(call hash,$(BUILD)/eco6/eco_spef.md5 $(BUILD)/5_eco5.odb scripts/eco.tcl scripts/reroute.tcl scripts/spef_drop_nets.py $(STAGE_HELPERS) $(SDC_FILES))
+	$(call eco_session,5_eco5,5_eco6_func,func,func,,$(BUILD)/eco6,6,6)
+	$(call eco_session,5_eco6_func,5_eco6_shift,scan_shift,shift,5_eco6_func,$(BUILD)/eco6,6,6)
+
+$(BUILD)/5_eco6.odb: $(call hash,$(BUILD)/5_eco6_shift.odb scripts/eco_hold_route.tcl scripts/reroute.tcl $(HELPERS))
+	$(RUN) IN=$(BUILD)/5_eco6_shift.odb NETS=$(BUILD)/5_eco6_shift.nets OUT=$@ LOG=$(LOGS)/5_eco6_route.log PREFIX=eco6_route ECO_ANTENNA_ROUNDS=3 $(call timed,5_eco6_route) \
+	    timeout 180m $(OPENROAD) $(FLOW_DIR)/scripts/eco_hold_route.tcl > $(LOGS)/5_eco6_route.log 2>&1
+
 # ECO=0 finishes from the antenna stage, ECO=1 from the timing ECO's first
 # pass, ECO=2 from its second. On route-14 the ECO met hold at every
 # corner, but its repair buffers, timed with wire-load models, left setup
@@ -208,8 +251,8 @@ $(BUILD)/5_eco4.odb: $(call hash,$(BUILD)/5_eco4_shift.odb scripts/eco_hold_rout
 # antenna nets but lost setup again on rerouted long wires
 # (runs/17_eco_pass2.rst)
 ECO ?= 1
-FINISH_IN := $(if $(filter 4,$(ECO)),$(BUILD)/5_eco4.odb,$(if $(filter 3,$(ECO)),$(BUILD)/5_eco3.odb,$(if $(filter 2,$(ECO)),$(BUILD)/5_eco2.odb,$(if $(filter 1,$(ECO)),$(BUILD)/5_eco_hold.odb,$(BUILD)/5_antenna.odb))))
-ROUTE_DRC := $(REPORTS)/$(if $(filter 4,$(ECO)),eco4_route_drc.rpt,$(if $(filter 3,$(ECO)),eco3_route_drc.rpt,$(if $(filter 2,$(ECO)),eco2_route_drc.rpt,$(if $(filter 1,$(ECO)),eco_hold_route_drc.rpt,route_drc.rpt))))
+FINISH_IN := $(if $(filter 6,$(ECO)),$(BUILD)/5_eco6.odb,$(if $(filter 5,$(ECO)),$(BUILD)/5_eco5.odb,$(if $(filter 4,$(ECO)),$(BUILD)/5_eco4.odb,$(if $(filter 3,$(ECO)),$(BUILD)/5_eco3.odb,$(if $(filter 2,$(ECO)),$(BUILD)/5_eco2.odb,$(if $(filter 1,$(ECO)),$(BUILD)/5_eco_hold.odb,$(BUILD)/5_antenna.odb))))))
+ROUTE_DRC := $(REPORTS)/$(if $(filter 6,$(ECO)),eco6_route_drc.rpt,$(if $(filter 5,$(ECO)),eco5_route_drc.rpt,$(if $(filter 4,$(ECO)),eco4_route_drc.rpt,$(if $(filter 3,$(ECO)),eco3_route_drc.rpt,$(if $(filter 2,$(ECO)),eco2_route_drc.rpt,$(if $(filter 1,$(ECO)),eco_hold_route_drc.rpt,route_drc.rpt))))))
 
 # The stage runs again when ECO switches its input, whose content stamp
 # alone would not change
