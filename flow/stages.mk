@@ -153,6 +153,28 @@ $(BUILD)/5_eco_hold.odb: $(call hash,$(BUILD)/eco2/eco_spef.md5 $(BUILD)/5_eco.o
 	$(RUN) IN=$(BUILD)/5_eco_hold_func.odb NETS=$(BUILD)/5_eco_hold_func.nets OUT=$@ LOG=$(LOGS)/5_eco_hold_route.log $(call timed,5_eco_hold_route) \
 	    timeout 120m $(OPENROAD) $(FLOW_DIR)/scripts/eco_hold_route.tcl > $(LOGS)/5_eco_hold_route.log 2>&1
 
+# An ECO pass N on the routed database IN (kept_pass N IN): the pass's own
+# extraction, one corner a session; its func and shift sessions (eco.tcl,
+# ECO_PASS N) at six threads; and the reroute of the nets they rebuilt with
+# every other wire kept, with up to three antenna rounds, at eight
+define kept_pass
+$$(BUILD)/eco$(1)/eco_spef.md5: $$(call hash,$$(BUILD)/$(2).odb scripts/eco_extract.tcl $$(STAGE_HELPERS))
+	@mkdir -p $$(dir $$@)
+	pids=; for corner in $$(ECO_CORNERS); do \
+	    $$(RUN) IN=$$(BUILD)/$(2).odb OUT=$$(BUILD)/eco$(1)/eco_$$$$corner.spef ECO_CORNER=$$$$corner \
+	        $$(OPENROAD) $$(FLOW_DIR)/scripts/eco_extract.tcl > $$(LOGS)/5_eco$(1)_extract_$$$$corner.log 2>&1 & pids="$$$$pids $$$$!"; \
+	done; for pid in $$$$pids; do wait $$$$pid; done
+	md5sum $$(addprefix $$(BUILD)/eco$(1)/eco_,$$(addsuffix .spef,$$(ECO_CORNERS))) > $$@
+
+$$(BUILD)/5_eco$(1)_shift.odb: $$(call hash,$$(BUILD)/eco$(1)/eco_spef.md5 $$(BUILD)/$(2).odb scripts/eco.tcl scripts/reroute.tcl scripts/spef_drop_nets.py $$(STAGE_HELPERS) $$(SDC_FILES))
+	$$(call eco_session,$(2),5_eco$(1)_func,func,func,,$$(BUILD)/eco$(1),$(1),6)
+	$$(call eco_session,5_eco$(1)_func,5_eco$(1)_shift,scan_shift,shift,5_eco$(1)_func,$$(BUILD)/eco$(1),$(1),6)
+
+$$(BUILD)/5_eco$(1).odb: $$(call hash,$$(BUILD)/5_eco$(1)_shift.odb scripts/eco_hold_route.tcl scripts/reroute.tcl $$(HELPERS))
+	$$(RUN) IN=$$(BUILD)/5_eco$(1)_shift.odb NETS=$$(BUILD)/5_eco$(1)_shift.nets OUT=$$@ LOG=$$(LOGS)/5_eco$(1)_route.log PREFIX=eco$(1)_route ECO_ANTENNA_ROUNDS=3 $$(call timed,5_eco$(1)_route) \
+	    timeout 180m $$(OPENROAD) $$(FLOW_DIR)/scripts/eco_hold_route.tcl > $$(LOGS)/5_eco$(1)_route.log 2>&1
+endef
+
 # A third pass on route-17 (ECO=3): its SPEF holds the first pass's nets
 # as routed, the hold repair and the antenna round's diodes. One session
 # in functional mode takes out the chains of setup repair buffers,
@@ -161,40 +183,12 @@ $(BUILD)/5_eco_hold.odb: $(call hash,$(BUILD)/eco2/eco_spef.md5 $(BUILD)/5_eco.o
 # routed again, every other wire kept, and up to three antenna rounds
 # follow in the routing session (eco_hold_route.tcl). The sessions run at
 # six threads, as in their trial, and the route at eight.
-$(BUILD)/eco3/eco_spef.md5: $(call hash,$(BUILD)/5_eco_hold.odb scripts/eco_extract.tcl $(STAGE_HELPERS))
-	@mkdir -p $(dir $@)
-	pids=; for corner in $(ECO_CORNERS); do \
-	    $(RUN) IN=$(BUILD)/5_eco_hold.odb OUT=$(BUILD)/eco3/eco_$$corner.spef ECO_CORNER=$$corner \
-	        $(OPENROAD) $(FLOW_DIR)/scripts/eco_extract.tcl > $(LOGS)/5_eco3_extract_$$corner.log 2>&1 & pids="$$pids $$!"; \
-	done; for pid in $$pids; do wait $$pid; done
-	md5sum $(addprefix $(BUILD)/eco3/eco_,$(addsuffix .spef,$(ECO_CORNERS))) > $@
-
-$(BUILD)/5_eco3_shift.odb: $(call hash,$(BUILD)/eco3/eco_spef.md5 $(BUILD)/5_eco_hold.odb scripts/eco.tcl scripts/reroute.tcl scripts/spef_drop_nets.py $(STAGE_HELPERS) $(SDC_FILES))
-	$(call eco_session,5_eco_hold,5_eco3_func,func,func,,$(BUILD)/eco3,3,6)
-	$(call eco_session,5_eco3_func,5_eco3_shift,scan_shift,shift,5_eco3_func,$(BUILD)/eco3,3,6)
-
-$(BUILD)/5_eco3.odb: $(call hash,$(BUILD)/5_eco3_shift.odb scripts/eco_hold_route.tcl scripts/reroute.tcl $(HELPERS))
-	$(RUN) IN=$(BUILD)/5_eco3_shift.odb NETS=$(BUILD)/5_eco3_shift.nets OUT=$@ LOG=$(LOGS)/5_eco3_route.log PREFIX=eco3_route ECO_ANTENNA_ROUNDS=3 $(call timed,5_eco3_route) \
-	    timeout 180m $(OPENROAD) $(FLOW_DIR)/scripts/eco_hold_route.tcl > $(LOGS)/5_eco3_route.log 2>&1
+$(eval $(call kept_pass,3,5_eco_hold))
 
 # A fourth pass (ECO=4) repeats the third on the third's routed result
 # (route-18), whose SPEF holds the wiring of the nets that the third pass
 # rebuilt and had timed only by their estimate.
-$(BUILD)/eco4/eco_spef.md5: $(call hash,$(BUILD)/5_eco3.odb scripts/eco_extract.tcl $(STAGE_HELPERS))
-	@mkdir -p $(dir $@)
-	pids=; for corner in $(ECO_CORNERS); do \
-	    $(RUN) IN=$(BUILD)/5_eco3.odb OUT=$(BUILD)/eco4/eco_$$corner.spef ECO_CORNER=$$corner \
-	        $(OPENROAD) $(FLOW_DIR)/scripts/eco_extract.tcl > $(LOGS)/5_eco4_extract_$$corner.log 2>&1 & pids="$$pids $$!"; \
-	done; for pid in $$pids; do wait $$pid; done
-	md5sum $(addprefix $(BUILD)/eco4/eco_,$(addsuffix .spef,$(ECO_CORNERS))) > $@
-
-$(BUILD)/5_eco4_shift.odb: $(call hash,$(BUILD)/eco4/eco_spef.md5 $(BUILD)/5_eco3.odb scripts/eco.tcl scripts/reroute.tcl scripts/spef_drop_nets.py $(STAGE_HELPERS) $(SDC_FILES))
-	$(call eco_session,5_eco3,5_eco4_func,func,func,,$(BUILD)/eco4,4,6)
-	$(call eco_session,5_eco4_func,5_eco4_shift,scan_shift,shift,5_eco4_func,$(BUILD)/eco4,4,6)
-
-$(BUILD)/5_eco4.odb: $(call hash,$(BUILD)/5_eco4_shift.odb scripts/eco_hold_route.tcl scripts/reroute.tcl $(HELPERS))
-	$(RUN) IN=$(BUILD)/5_eco4_shift.odb NETS=$(BUILD)/5_eco4_shift.nets OUT=$@ LOG=$(LOGS)/5_eco4_route.log PREFIX=eco4_route ECO_ANTENNA_ROUNDS=3 $(call timed,5_eco4_route) \
-	    timeout 180m $(OPENROAD) $(FLOW_DIR)/scripts/eco_hold_route.tcl > $(LOGS)/5_eco4_route.log 2>&1
+$(eval $(call kept_pass,4,5_eco3))
 
 # A fifth pass (ECO=5) on route-19 (ECO=4) changes only what its misses
 # name, so that the long nets that the third and fourth passes laid keep
@@ -204,40 +198,12 @@ $(BUILD)/5_eco4.odb: $(call hash,$(BUILD)/5_eco4_shift.odb scripts/eco_hold_rout
 # (or on a clock buffer of their own), and repairs hold. The nets it
 # touches are routed again with every other wire kept, with up to three
 # antenna rounds (eco.tcl, ECO_PASS 5; runs/19_eco_pass5.rst).
-$(BUILD)/eco5/eco_spef.md5: $(call hash,$(BUILD)/5_eco4.odb scripts/eco_extract.tcl $(STAGE_HELPERS))
-	@mkdir -p $(dir $@)
-	pids=; for corner in $(ECO_CORNERS); do \
-	    $(RUN) IN=$(BUILD)/5_eco4.odb OUT=$(BUILD)/eco5/eco_$$corner.spef ECO_CORNER=$$corner \
-	        $(OPENROAD) $(FLOW_DIR)/scripts/eco_extract.tcl > $(LOGS)/5_eco5_extract_$$corner.log 2>&1 & pids="$$pids $$!"; \
-	done; for pid in $$pids; do wait $$pid; done
-	md5sum $(addprefix $(BUILD)/eco5/eco_,$(addsuffix .spef,$(ECO_CORNERS))) > $@
-
-$(BUILD)/5_eco5_shift.odb: $(call hash,$(BUILD)/eco5/eco_spef.md5 $(BUILD)/5_eco4.odb scripts/eco.tcl scripts/reroute.tcl scripts/spef_drop_nets.py $(STAGE_HELPERS) $(SDC_FILES))
-	$(call eco_session,5_eco4,5_eco5_func,func,func,,$(BUILD)/eco5,5,6)
-	$(call eco_session,5_eco5_func,5_eco5_shift,scan_shift,shift,5_eco5_func,$(BUILD)/eco5,5,6)
-
-$(BUILD)/5_eco5.odb: $(call hash,$(BUILD)/5_eco5_shift.odb scripts/eco_hold_route.tcl scripts/reroute.tcl $(HELPERS))
-	$(RUN) IN=$(BUILD)/5_eco5_shift.odb NETS=$(BUILD)/5_eco5_shift.nets OUT=$@ LOG=$(LOGS)/5_eco5_route.log PREFIX=eco5_route ECO_ANTENNA_ROUNDS=3 $(call timed,5_eco5_route) \
-	    timeout 180m $(OPENROAD) $(FLOW_DIR)/scripts/eco_hold_route.tcl > $(LOGS)/5_eco5_route.log 2>&1
+$(eval $(call kept_pass,5,5_eco4))
 
 # A sixth pass (ECO=6) on route-20 buffers the SRAM inputs on which the
 # routed design still breaks an antenna rule (eco.tcl, ECO_PASS 6), and
 # routes the nets it touches as the fifth pass does.
-$(BUILD)/eco6/eco_spef.md5: $(call hash,$(BUILD)/5_eco5.odb scripts/eco_extract.tcl $(STAGE_HELPERS))
-	@mkdir -p $(dir $@)
-	pids=; for corner in $(ECO_CORNERS); do \
-	    $(RUN) IN=$(BUILD)/5_eco5.odb OUT=$(BUILD)/eco6/eco_$$corner.spef ECO_CORNER=$$corner \
-	        $(OPENROAD) $(FLOW_DIR)/scripts/eco_extract.tcl > $(LOGS)/5_eco6_extract_$$corner.log 2>&1 & pids="$$pids $$!"; \
-	done; for pid in $$pids; do wait $$pid; done
-	md5sum $(addprefix $(BUILD)/eco6/eco_,$(addsuffix .spef,$(ECO_CORNERS))) > $@
-
-$(BUILD)/5_eco6_shift.odb: $(call hash,$(BUILD)/eco6/eco_spef.md5 $(BUILD)/5_eco5.odb scripts/eco.tcl scripts/reroute.tcl scripts/spef_drop_nets.py $(STAGE_HELPERS) $(SDC_FILES))
-	$(call eco_session,5_eco5,5_eco6_func,func,func,,$(BUILD)/eco6,6,6)
-	$(call eco_session,5_eco6_func,5_eco6_shift,scan_shift,shift,5_eco6_func,$(BUILD)/eco6,6,6)
-
-$(BUILD)/5_eco6.odb: $(call hash,$(BUILD)/5_eco6_shift.odb scripts/eco_hold_route.tcl scripts/reroute.tcl $(HELPERS))
-	$(RUN) IN=$(BUILD)/5_eco6_shift.odb NETS=$(BUILD)/5_eco6_shift.nets OUT=$@ LOG=$(LOGS)/5_eco6_route.log PREFIX=eco6_route ECO_ANTENNA_ROUNDS=3 $(call timed,5_eco6_route) \
-	    timeout 180m $(OPENROAD) $(FLOW_DIR)/scripts/eco_hold_route.tcl > $(LOGS)/5_eco6_route.log 2>&1
+$(eval $(call kept_pass,6,5_eco5))
 
 # ECO=0 finishes from the antenna stage, ECO=1 from the timing ECO's first
 # pass, ECO=2 from its second. On route-14 the ECO met hold at every
@@ -247,10 +213,14 @@ $(BUILD)/5_eco6.odb: $(call hash,$(BUILD)/5_eco6_shift.odb scripts/eco_hold_rout
 # 59 ps at the typical one, left 56 antenna nets and no capacitance miss,
 # but lost setup to -1.914 ns; it passes seven more of the sign-off's items
 # than route-13 (signoff-8). ECO=1 finishes from its hold repair with the
-# other wires kept (route-17, the flow's result). route-16 (ECO=2) left 29
+# other wires kept (route-17). route-16 (ECO=2) left 29
 # antenna nets but lost setup again on rerouted long wires
-# (runs/17_eco_pass2.rst)
-ECO ?= 1
+# (runs/17_eco_pass2.rst). ECO=3 to ECO=6 finish from the later passes
+# (runs/18_eco_pass3.rst, runs/19_eco_pass5.rst); the sixth pass
+# (route-21, signoff-14) is the flow's result: no antenna net, hold met,
+# and setup, slew and port skew missed by less than on route-17, which
+# passes register clock slew, slew at the fast corner and capacitance.
+ECO ?= 6
 FINISH_IN := $(if $(filter 6,$(ECO)),$(BUILD)/5_eco6.odb,$(if $(filter 5,$(ECO)),$(BUILD)/5_eco5.odb,$(if $(filter 4,$(ECO)),$(BUILD)/5_eco4.odb,$(if $(filter 3,$(ECO)),$(BUILD)/5_eco3.odb,$(if $(filter 2,$(ECO)),$(BUILD)/5_eco2.odb,$(if $(filter 1,$(ECO)),$(BUILD)/5_eco_hold.odb,$(BUILD)/5_antenna.odb))))))
 ROUTE_DRC := $(REPORTS)/$(if $(filter 6,$(ECO)),eco6_route_drc.rpt,$(if $(filter 5,$(ECO)),eco5_route_drc.rpt,$(if $(filter 4,$(ECO)),eco4_route_drc.rpt,$(if $(filter 3,$(ECO)),eco3_route_drc.rpt,$(if $(filter 2,$(ECO)),eco2_route_drc.rpt,$(if $(filter 1,$(ECO)),eco_hold_route_drc.rpt,route_drc.rpt))))))
 

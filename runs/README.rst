@@ -826,5 +826,45 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - LVS passes; 1 antenna net
      - n/a
      - 18_eco_pass3.rst, signoff-12_excerpt.txt
+   * - route-20
+     - d547407, ECO=5
+     - fifth ECO pass on route-19's own extraction: 8 drivers and 1 antenna gate sized up, 5 port registers hung on another net of their clock, 2 clock buffers for the ``down_data1`` chain heads, 6 hold buffers; 46 nets routed again with every other wire kept, three antenna rounds (3, 3, 1, 1 nets)
+     - -1.960 (session, before)
+     - -41.5 (session)
+     - +0.030 (session)
+     - n/a
+     - 0 router markers; 1 antenna net
+     - n/a
+     - 19_eco_pass5.rst
+   * - signoff-13
+     - route-20
+     - whole sign-off run with --record from a worktree of d547407 holding copies of route-20's views: SIGNOFF OPEN, 25 passed; slack 37 of 42 (setup, and hold at tt_025C_1v80 and ff_n40C_1v95), clocks 19 of 22 (port skew at ss_100C_1v60 only, register clock slew at tt_025C_1v80), electrical 11 of 19, antenna 1 net
+     - -2.077 (sign-off)
+     - -45.4
+     - -0.068 at tt_025C_1v80 (3 endpoints)
+     - n/a
+     - drc, routing and LVS pass; 1 antenna net
+     - n/a
+     - 19_eco_pass5.rst, signoff-13_excerpt.txt
+   * - route-21
+     - d547407, ECO=6
+     - sixth ECO pass on route-20's own extraction: a ``buf_8`` at the SRAM input of the last antenna net, 5 hold buffers; 12 nets routed again with every other wire kept; no antenna net after the route
+     - -1.930 (session, before)
+     - -39.3 (session)
+     - +0.033 (session)
+     - n/a
+     - 0 router markers; 0 antenna nets
+     - n/a
+     - 19_eco_pass5.rst
+   * - signoff-14
+     - route-21
+     - whole sign-off run with --record: SIGNOFF FAIL, 25 passed; failed antenna only on its pending row (no antenna net; the row removed, ``--only antenna`` then passed, signoff-14b); open slack (setup only), clocks (port skew at ss_100C_1v60, register clock slew at tt_025C_1v80), electrical (slew at every corner, 1 capacitance pin); taken as the result
+     - -2.077 (sign-off)
+     - -45.37
+     - +0.012 (every corner passes)
+     - n/a
+     - drc, routing and LVS pass; 0 antenna nets
+     - n/a
+     - 19_eco_pass5.rst, signoff-14_excerpt.txt
 
 n/a means the stage did not produce the figure. Hold needs the clock tree, and DRC needs detailed routing.

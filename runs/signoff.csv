@@ -8,16 +8,16 @@ npv_gateway,bench_idle_start_ns,299598
 npv_gateway,bench_sustained_down_mbps,411
 npv_gateway,bench_up0_rate_mbps,207
 npv_gateway,bench_up1_rate_mbps,207
-npv_gateway,cell_area_um2,1.20829e+06
+npv_gateway,cell_area_um2,1.22546e+06
 npv_gateway,core_area_um2,6.74567e+06
 npv_gateway,die_area_um2,6.85824e+06
 npv_gateway,excepted_endpoints,1592
 npv_gateway,exceptions,18
-npv_gateway,hold_slack_ns,0.010578
+npv_gateway,hold_slack_ns,0.011558
 npv_gateway,max_delays_ns,12
 npv_gateway,period_ns,12
-npv_gateway,power_mw,142.955
-npv_gateway,setup_slack_ns,-1.9156
+npv_gateway,power_mw,143.354
+npv_gateway,setup_slack_ns,-2.07674
 npv_gateway,synth_cells,58168
 npv_gateway,timed_endpoints,82015
-npv_gateway,wire_length_um,8.76147e+06
+npv_gateway,wire_length_um,8.87646e+06
