@@ -33,7 +33,7 @@ What the sessions did:
 Trials of the session
 ~~~~~~~~~~~~~~~~~~~~~
 
-Four trials of the ``func`` session were stopped or failed before the one that made the stage's database: the first stopped with EST-0104 in the hold repair (step 4 above came from it); in the second, the rule looked only at leaf nets with registers and found no net within reach for the ``down_data1`` registers; the third found that the clock gate's nets within reach are all late, which led to the buffer of step 3; the fourth failed on a net made with ``make_net``, which the database did not see (the buffer and its net are now made in the database). Its first placement of the buffer beside the source net's driver was dropped before it routed, since it would have driven 1.1 mm of wire into one clock pin, whose slew the sign-off holds to 150 ps.
+Five trials of the ``func`` session were stopped or failed before the one that made the stage's database: the first stopped with EST-0104 in the hold repair (step 4 above came from it); in the second, the rule looked only at leaf nets with registers and found no net within reach for the ``down_data1`` registers; the third found that the clock gate's nets within reach are all late, which led to the buffer of step 3; the fourth failed on a net made with ``make_net``, which the database did not see (the buffer and its net are now made in the database); the fifth placed each buffer beside its source net's driver and was stopped before it routed, since that buffer would have driven 1.1 mm of wire into one clock pin, whose slew the sign-off holds to 150 ps. The stage's database comes from the committed script, run by make.
 
 route-20
 ~~~~~~~~
