@@ -205,6 +205,31 @@ $(eval $(call kept_pass,5,5_eco4))
 # routes the nets it touches as the fifth pass does.
 $(eval $(call kept_pass,6,5_eco5))
 
+# A seventh pass (ECO=7) on route-21 (eco.tcl, ECO_PASS 7;
+# runs/20_eco_pass7.rst) runs a session of the typical corner alone first,
+# which gives register clock pins over the clock slew limit a short wire
+# (a clock buffer beside them, or their own buffer moved to them); then a
+# func session puts repeaters along the long nets over their slew or
+# capacitance limit and shifts clock gates against the failing setup
+# paths, then repairs hold; then the shift session and the route, as in
+# the passes before it
+$(BUILD)/eco7/eco_spef.md5: $(call hash,$(BUILD)/5_eco6.odb scripts/eco_extract.tcl $(STAGE_HELPERS))
+	@mkdir -p $(dir $@)
+	pids=; for corner in $(ECO_CORNERS); do \
+	    $(RUN) IN=$(BUILD)/5_eco6.odb OUT=$(BUILD)/eco7/eco_$$corner.spef ECO_CORNER=$$corner \
+	        $(OPENROAD) $(FLOW_DIR)/scripts/eco_extract.tcl > $(LOGS)/5_eco7_extract_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid; done
+	md5sum $(addprefix $(BUILD)/eco7/eco_,$(addsuffix .spef,$(ECO_CORNERS))) > $@
+
+$(BUILD)/5_eco7_shift.odb: $(call hash,$(BUILD)/eco7/eco_spef.md5 $(BUILD)/5_eco6.odb scripts/eco.tcl scripts/reroute.tcl scripts/spef_drop_nets.py $(STAGE_HELPERS) $(SDC_FILES))
+	$(call eco_session,5_eco6,5_eco7_clock,func,clock,,$(BUILD)/eco7,7,6)
+	$(call eco_session,5_eco7_clock,5_eco7_func,func,func,5_eco7_clock,$(BUILD)/eco7,7,6)
+	$(call eco_session,5_eco7_func,5_eco7_shift,scan_shift,shift,5_eco7_func,$(BUILD)/eco7,7,6)
+
+$(BUILD)/5_eco7.odb: $(call hash,$(BUILD)/5_eco7_shift.odb scripts/eco_hold_route.tcl scripts/reroute.tcl $(HELPERS))
+	$(RUN) IN=$(BUILD)/5_eco7_shift.odb NETS=$(BUILD)/5_eco7_shift.nets OUT=$@ LOG=$(LOGS)/5_eco7_route.log PREFIX=eco7_route ECO_ANTENNA_ROUNDS=3 $(call timed,5_eco7_route) \
+	    timeout 180m $(OPENROAD) $(FLOW_DIR)/scripts/eco_hold_route.tcl > $(LOGS)/5_eco7_route.log 2>&1
+
 # ECO=0 finishes from the antenna stage, ECO=1 from the timing ECO's first
 # pass, ECO=2 from its second. On route-14 the ECO met hold at every
 # corner, but its repair buffers, timed with wire-load models, left setup
@@ -221,8 +246,8 @@ $(eval $(call kept_pass,6,5_eco5))
 # and setup, slew and port skew missed by less than on route-17, which
 # passes register clock slew, slew at the fast corner and capacitance.
 ECO ?= 6
-FINISH_IN := $(if $(filter 6,$(ECO)),$(BUILD)/5_eco6.odb,$(if $(filter 5,$(ECO)),$(BUILD)/5_eco5.odb,$(if $(filter 4,$(ECO)),$(BUILD)/5_eco4.odb,$(if $(filter 3,$(ECO)),$(BUILD)/5_eco3.odb,$(if $(filter 2,$(ECO)),$(BUILD)/5_eco2.odb,$(if $(filter 1,$(ECO)),$(BUILD)/5_eco_hold.odb,$(BUILD)/5_antenna.odb))))))
-ROUTE_DRC := $(REPORTS)/$(if $(filter 6,$(ECO)),eco6_route_drc.rpt,$(if $(filter 5,$(ECO)),eco5_route_drc.rpt,$(if $(filter 4,$(ECO)),eco4_route_drc.rpt,$(if $(filter 3,$(ECO)),eco3_route_drc.rpt,$(if $(filter 2,$(ECO)),eco2_route_drc.rpt,$(if $(filter 1,$(ECO)),eco_hold_route_drc.rpt,route_drc.rpt))))))
+FINISH_IN := $(if $(filter 7,$(ECO)),$(BUILD)/5_eco7.odb,$(if $(filter 6,$(ECO)),$(BUILD)/5_eco6.odb,$(if $(filter 5,$(ECO)),$(BUILD)/5_eco5.odb,$(if $(filter 4,$(ECO)),$(BUILD)/5_eco4.odb,$(if $(filter 3,$(ECO)),$(BUILD)/5_eco3.odb,$(if $(filter 2,$(ECO)),$(BUILD)/5_eco2.odb,$(if $(filter 1,$(ECO)),$(BUILD)/5_eco_hold.odb,$(BUILD)/5_antenna.odb)))))))
+ROUTE_DRC := $(REPORTS)/$(if $(filter 7,$(ECO)),eco7_route_drc.rpt,$(if $(filter 6,$(ECO)),eco6_route_drc.rpt,$(if $(filter 5,$(ECO)),eco5_route_drc.rpt,$(if $(filter 4,$(ECO)),eco4_route_drc.rpt,$(if $(filter 3,$(ECO)),eco3_route_drc.rpt,$(if $(filter 2,$(ECO)),eco2_route_drc.rpt,$(if $(filter 1,$(ECO)),eco_hold_route_drc.rpt,route_drc.rpt)))))))
 
 # The stage runs again when ECO switches its input, whose content stamp
 # alone would not change

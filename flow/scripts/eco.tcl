@@ -558,6 +558,685 @@ proc rehang_port_registers {limit window reach} {
     return $moved
 }
 
+# Macro outlines with a margin, in database units
+proc macro_boxes {margin} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set m [expr {int($margin * $dbu)}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set b [$inst getBBox]
+        lappend boxes [list [expr {[$b xMin] - $m}] [expr {[$b yMin] - $m}] [expr {[$b xMax] + $m}] [expr {[$b yMax] + $m}]]
+    }
+    return $boxes
+}
+
+# A point moved out of any box it lies in, to the nearest edge
+proc off_macros {x y boxes} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set best [list [expr {$x - $x0}] $x0 $y]
+        foreach cand [list [list [expr {$x1 - $x}] $x1 $y] [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]] {
+            if {[lindex $cand 0] < [lindex $best 0]} { set best $cand }
+        }
+        return [lrange $best 1 2]
+    }
+    return [list $x $y]
+}
+
+proc inst_center {inst} {
+    set b [$inst getBBox]
+    return [list [expr {([$b xMin] + [$b xMax]) / 2}] [expr {([$b yMin] + [$b yMax]) / 2}]]
+}
+
+# Worst slack over every path group of a search, or "" if it finds none
+proc worst_slack {args} {
+    set worst ""
+    foreach path [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Nets over their slew or capacitance limit at a loaded corner, by name
+proc overloaded_nets {} {
+    global reports session
+    set file_name $reports/${session}_overloaded_[pid].txt
+    report_check_types -max_slew -max_capacitance -violators > $file_name
+    set file [open $file_name]
+    set text [read $file]
+    close $file
+    file delete $file_name
+    set nets {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        dict set nets [$net getName] $net
+    }
+    return $nets
+}
+
+# The seventh pass (ECO_PASS 7). On route-21 the worst setup path crossed
+# a net of 1.67 mm between two buf_16 of the third pass, 3.65 ns of wire
+# delay at the slow corner, and most of the 245 pins over their slew limit
+# lay on such nets, some with 55 antenna diodes (runs/20_eco_pass7.rst).
+# A signal net over its slew or capacitance limit whose loads lie within
+# spread um of their centre (or a quarter of their distance), at least
+# spacing um from its driver, gets buf_8 repeaters at even steps on the
+# line from the driver to the loads, each at most spacing um from the
+# last. A net whose loads lie nearer or wider, driven by a logic cell or
+# a register, gets a buf_16 beside its driver that takes every load. Each
+# such net loses its diodes: the antenna rounds after the route give the
+# shorter nets what they need. Clock nets, nets of ports and nets of a
+# buffer with loads near or wide are left. Returns the buffers inserted.
+set ::repeaters 0
+proc repeat_long_nets {spacing spread} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes [macro_boxes 8]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+    set inserted {}
+    set diodes_removed 0
+    dict for {name net} [overloaded_nets] {
+        if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
+            puts "eco: net $name left: a clock or port net"
+            continue
+        }
+        set driver ""
+        set loads {}
+        set diodes {}
+        set clocked 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set cell [[$inst getMaster] getName]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[string match *diode* $cell]} {
+                lappend diodes $inst
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+                if {[regexp {^(CLK|CLK_N|GATE|GATE_N|clk[0-9])$} [[$iterm getMTerm] getName]]} {
+                    set clocked 1
+                }
+            }
+        }
+        if {$driver eq "" || [llength $loads] == 0 || $clocked} {
+            puts "eco: net $name left: no driver or load, or a load on a clock path"
+            continue
+        }
+        set cx 0.0
+        set cy 0.0
+        foreach iterm $loads {
+            lassign [inst_center [$iterm getInst]] x y
+            set cx [expr {$cx + $x}]
+            set cy [expr {$cy + $y}]
+        }
+        set cx [expr {$cx / [llength $loads]}]
+        set cy [expr {$cy / [llength $loads]}]
+        set far 0.0
+        foreach iterm $loads {
+            lassign [inst_center [$iterm getInst]] x y
+            set far [expr {max($far, (abs($x - $cx) + abs($y - $cy)) / double($dbu))}]
+        }
+        lassign [inst_center [$driver getInst]] dx dy
+        set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu)}]
+        set count [expr {int(ceil($distance / $spacing)) - 1}]
+        set driver_cell [[[$driver getInst] getMaster] getName]
+        if {$count < 1 || $far > max($spread, $distance / 4)} {
+            # loads near the driver or spread wide: a logic driver gets a
+            # buf_16 beside it that takes every load
+            if {[regexp {__(clk)?buf_} $driver_cell]} {
+                puts [format "eco: net %s left: loads within %.0f um, %.0f um from the driver %s" $name $far $distance $driver_cell]
+                continue
+            }
+            set count 0
+        }
+        foreach inst $diodes {
+            odb::dbInst_destroy $inst
+            incr diodes_removed
+        }
+        set load_pins {}
+        foreach iterm $loads {
+            set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            lappend load_pins $pin
+            disconnect_pin $name $pin
+        }
+        set previous $name
+        if {$count == 0} {
+            incr ::repeaters
+            set buffer repeat_buffer_$::repeaters
+            set buffer_net repeat_net_$::repeaters
+            odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16] $buffer
+            odb::dbNet_create $block $buffer_net
+            connect_pin $previous $buffer/A
+            connect_pin $buffer_net $buffer/X
+            set new [$block findInst $buffer]
+            $new setLocation $dx $dy
+            $new setPlacementStatus PLACED
+            lappend inserted $buffer
+            set previous $buffer_net
+        }
+        for {set step 1} {$step <= $count} {incr step} {
+            incr ::repeaters
+            set buffer repeat_buffer_$::repeaters
+            set buffer_net repeat_net_$::repeaters
+            odb::dbInst_create $block $master $buffer
+            odb::dbNet_create $block $buffer_net
+            connect_pin $previous $buffer/A
+            connect_pin $buffer_net $buffer/X
+            set fraction [expr {double($step) / ($count + 1)}]
+            lassign [off_macros [expr {int($dx + $fraction * ($cx - $dx))}] [expr {int($dy + $fraction * ($cy - $dy))}] $boxes] x y
+            set new [$block findInst $buffer]
+            $new setLocation $x $y
+            $new setPlacementStatus PLACED
+            lappend inserted $buffer
+            set previous $buffer_net
+        }
+        foreach pin $load_pins {
+            connect_pin $previous $pin
+        }
+        if {$count == 0} {
+            puts [format "eco: net %s: a buf_16 beside its driver %s, %.0f um from %d loads within %.0f um, %d diodes removed" \
+                      $name $driver_cell $distance [llength $loads] $far [llength $diodes]]
+        } else {
+            puts [format "eco: net %s: %d repeaters over %.0f um to %d loads within %.0f um, %d diodes removed" \
+                      $name $count $distance [llength $loads] $far [llength $diodes]]
+        }
+    }
+    puts "eco: [llength $inserted] repeaters inserted, $diodes_removed diodes removed"
+    return $inserted
+}
+
+# Register clock pins over limit of slew in a session of the typical corner
+# alone, where the sign-off holds them to 150 ps (SRAM clock pins aside):
+# where the clock buffer that drives them drives no other register, it
+# moves to within spread/2 um of them; otherwise those of one net within
+# spread um of each other get a clkbuf_4 at their centre, on the same net,
+# so that the wire to them is short. On route-21 four pins read 175 ps at
+# the end of long wires from the clock buffers and leaf nets that the fifth
+# pass gave them. Returns the buffers inserted or moved.
+set ::clock_pin_buffers 0
+set ::eco_moved {}
+proc buffer_slow_clock_pins {limit spread} {
+    global reports session
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set by_net {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $limit} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] isBlock]} continue
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        puts [format "eco: register clock pin %s at %.1f ps" [get_full_name $pin] [expr {[get_property $pin slew_max] * 1000}]]
+        dict lappend by_net [$net getName] [list [$inst getName] [lindex [split [get_full_name $pin] /] end]]
+    }
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+    set inserted {}
+    dict for {net_name pins} $by_net {
+        # one buffer to each group of pins within spread of the group's first
+        while {[llength $pins]} {
+            lassign [lindex $pins 0] first
+            lassign [inst_center [$block findInst $first]] fx fy
+            set group {}
+            set rest {}
+            foreach entry $pins {
+                lassign [inst_center [$block findInst [lindex $entry 0]]] x y
+                if {(abs($x - $fx) + abs($y - $fy)) / double($dbu) <= $spread} {
+                    lappend group $entry
+                } else {
+                    lappend rest $entry
+                }
+            }
+            set pins $rest
+            # A clock buffer that drives these pins alone moves to them
+            set net [$block findNet $net_name]
+            set driver ""
+            set others 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } elseif {[$iterm isInputSignal] && [[$iterm getInst] getName] ni [lmap entry $group {lindex $entry 0}]
+                          && ![is_clock_buffer [[[$iterm getInst] getMaster] getName]]
+                          && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+                    incr others
+                }
+            }
+            set cx 0
+            set cy 0
+            foreach entry $group {
+                lassign [inst_center [$block findInst [lindex $entry 0]]] x y
+                set cx [expr {$cx + $x / [llength $group]}]
+                set cy [expr {$cy + $y / [llength $group]}]
+            }
+            if {$driver ne "" && $others == 0 && [is_clock_buffer [[$driver getMaster] getName]]} {
+                lassign [inst_center $driver] x y
+                set distance [expr {(abs($x - $cx) + abs($y - $cy)) / double($dbu)}]
+                if {$distance > $spread} {
+                    set fraction [expr {1.0 - $spread / 2.0 / $distance}]
+                    $driver setLocation [expr {int($x + $fraction * ($cx - $x))}] [expr {int($y + $fraction * ($cy - $y))}]
+                    $driver setPlacementStatus PLACED
+                    lappend ::eco_moved [$driver getName]
+                    lappend inserted [$driver getName]
+                    puts [format "eco: clock buffer %s, %.0f um from the %d register clock pins it drives alone, moved to them" [$driver getName] $distance [llength $group]]
+                    continue
+                }
+            }
+            incr ::clock_pin_buffers
+            set buffer clock_pin_buffer_$::clock_pin_buffers
+            set buffer_net clock_pin_net_$::clock_pin_buffers
+            odb::dbInst_create $block $master $buffer
+            odb::dbNet_create $block $buffer_net
+            [$block findNet $buffer_net] setSigType CLOCK
+            connect_pin $net_name $buffer/A
+            connect_pin $buffer_net $buffer/X
+            foreach entry $group {
+                lassign $entry inst_name pin_name
+                disconnect_pin $net_name $inst_name/$pin_name
+                connect_pin $buffer_net $inst_name/$pin_name
+            }
+            set new [$block findInst $buffer]
+            $new setLocation [expr {int($cx)}] [expr {int($cy)}]
+            $new setPlacementStatus PLACED
+            lappend inserted $buffer
+            puts "eco: [llength $group] register clock pins on $net_name given $buffer: [lmap entry $group {lindex $entry 0}]"
+        }
+    }
+    puts "eco: [llength $inserted] clock buffers inserted or moved for register clock pins over [expr {$limit * 1000}] ps at the typical corner"
+    return $inserted
+}
+
+# Registers on port paths of a clock, as the sign-off counts them for port
+# skew: the ends of timed paths from input ports and the starts of timed
+# paths to output ports. Clock ports, the constant scan_en and test_mode
+# and the reset ports do not count. The fifth pass's port_registers,
+# through buffers alone, found 177 of the sign-off's 256 core port
+# registers on route-19. Returns a dict of name and clock pin.
+proc port_path_registers {clock_name} {
+    set block [ord::get_db_block]
+    set found {}
+    set inputs {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {[string match clk_* $name] || [string match rst_* $name] || $name in {scan_en test_mode}} continue
+        lappend inputs $port
+    }
+    foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set pin [$end pin]
+        if {[get_property $pin is_port]} continue
+        dict set found [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+    }
+    foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+        set pin [get_property $end startpoint]
+        if {[get_property $pin is_port]} continue
+        dict set found [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+    }
+    set clocked {}
+    foreach name [dict keys $found] {
+        set inst [$block findInst $name]
+        # flip-flops only: the ends of clock gates' enables and the SRAMs
+        # are not counted
+        if {$inst eq "NULL" || ![regexp {^sky130_fd_sc_hd__s?df} [[$inst getMaster] getName]]} continue
+        set pin [clock_pin_of $name]
+        if {$pin eq ""} continue
+        if {$clock_name in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+            dict set clocked $name $pin
+        }
+    }
+    return $clocked
+}
+
+# Port registers of clock core clocked more than limit before the mean
+# clock arrival of all its registers get pads of pad_delay ahead of their
+# clock pin, enough to bring them to within limit / 2 of it. A register
+# whose clock net this pass has changed (this session or one before it)
+# is timed by an estimate and left.
+# On route-21 the sign-off found downstream.queue_tail[0] 0.545 ns early
+# against 0.5. Returns the registers padded.
+proc pad_early_port_registers {limit pad_delay} {
+    set ports [port_path_registers core]
+    global dropped
+    set estimated {}
+    foreach name [concat $dropped [touched_nets]] {
+        dict set estimated $name 1
+    }
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -clock core] {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    set mean [expr {$total / $count}]
+    puts [format "eco: %d registers on core port paths; mean core clock arrival %.3f ns" [dict size $ports] $mean]
+    set padded {}
+    set block [ord::get_db_block]
+    dict for {name pin} $ports {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival >= $mean - $limit} continue
+        set clock_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {[dict exists $estimated [$clock_net getName]]} {
+            puts [format "eco: port register %s at %.3f ns, %.3f before the mean, on a clock net of this pass: left" $name $arrival [expr {$mean - $arrival}]]
+            continue
+        }
+        set pads [expr {max(1, int(round(($mean - $limit / 2.0 - $arrival) / $pad_delay)))}]
+        insert_clock_pads [$block findInst $name] [lindex [split [get_full_name $pin] /] end] $pads
+        lappend padded $name
+        puts [format "eco: port register %s at %.3f ns, %.3f before the mean: %d pads ahead" $name $arrival [expr {$mean - $arrival}] $pads]
+    }
+    return $padded
+}
+
+# The timer's cells of database names, one name a search: a list of names
+# with escaped brackets, given at once, matches none of them
+proc cells_of {names} {
+    set cells {}
+    foreach name $names {
+        lappend cells {*}[get_cells $name]
+    }
+    return $cells
+}
+
+proc is_clock_gate {master} {
+    return [regexp {^sky130_fd_sc_hd__s?dlclkp_[0-9]+$} $master]
+}
+
+# Input pins of a net other than antenna diodes
+proc net_loads {net} {
+    set loads {}
+    if {$net eq "NULL" || $net eq ""} {
+        return $loads
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc net_driver {net} {
+    if {$net eq "NULL" || $net eq ""} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The clock gate that clocks a register through clock buffers alone, or ""
+proc clock_gate_of {name} {
+    set pin [clock_pin_of $name]
+    if {$pin eq ""} {
+        return ""
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    for {set level 0} {$level < 40} {incr level} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[is_clock_gate $master]} {
+            return $inst
+        }
+        if {![is_clock_buffer $master]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# Every instance that a clock gate clocks through clock buffers and
+# further gates: registers, SRAMs and the gates themselves
+proc gate_sinks {gate} {
+    set sinks {}
+    set todo [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $todo]} {
+        set net [lindex $todo 0]
+        set todo [lrange $todo 1 end]
+        foreach iterm [net_loads $net] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[is_clock_buffer $master]} {
+                lappend todo [[$inst findITerm X] getNet]
+            } elseif {[is_clock_gate $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                dict set sinks [$inst getName] $inst
+                lappend todo [[$inst findITerm GCLK] getNet]
+            } else {
+                dict set sinks [$inst getName] $inst
+            }
+        }
+    }
+    return $sinks
+}
+
+# The buffers ahead of a gate that each drive one load, nearest first
+proc pad_chain {gate} {
+    set chain {}
+    set net [[$gate findITerm CLK] getNet]
+    for {set level 0} {$level < 40} {incr level} {
+        if {[llength [net_loads $net]] != 1 || [llength [$net getBTerms]]} break
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_clock_buffer [[[$driver getInst] getMaster] getName]]} break
+        lappend chain [$driver getInst]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $chain
+}
+
+proc pin_arrival {inst term} {
+    return [get_property [get_pins "[$inst getName]/$term"] arrival_max_rise]
+}
+
+# pads clkbuf_2 cells put ahead of a clock pin, beside its instance
+set ::skew_pads 0
+proc insert_clock_pads {inst term pads} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
+    set net_name [[[$inst findITerm $term] getNet] getName]
+    set pin "[$inst getName]/$term"
+    disconnect_pin $net_name $pin
+    lassign [inst_center $inst] x y
+    set previous $net_name
+    for {set i 0} {$i < $pads} {incr i} {
+        incr ::skew_pads
+        set pad clock_skew_pad_$::skew_pads
+        set pad_net clock_skew_net_$::skew_pads
+        odb::dbInst_create $block $master $pad
+        odb::dbNet_create $block $pad_net
+        [$block findNet $pad_net] setSigType CLOCK
+        connect_pin $previous $pad/A
+        connect_pin $pad_net $pad/X
+        set new [$block findInst $pad]
+        $new setLocation $x $y
+        $new setPlacementStatus PLACED
+        set previous $pad_net
+    }
+    connect_pin $previous $pin
+}
+
+# Clock skew by clock gate (useful skew). On route-21 the failing setup
+# paths start at a few registers clocked late behind chains of pad buffers
+# ahead of their gates (the receive FIFOs' read_index, 1.5 ns of pads
+# ahead of its gate), with 3 to 9 ns to spare on the paths into them. A
+# gate whose registers start a failing path is clocked earlier by taking
+# out pads ahead of it, by no more than the paths into its registers and
+# itself can spare less margin; then a gate (or an ungated register) whose
+# registers end a failing path is clocked later by pads ahead of it, by no
+# more than the paths out of them and their hold at each corner can spare
+# (pad delay at the typical and fast corners taken as 0.55 and 0.36 of the
+# slow one's). A port register keeps within port_limit of the mean clock
+# arrival. The hold repair that follows mends the hold of the paths out of
+# the registers clocked earlier. Returns the changes.
+proc shift_gate_clocks {margin pad_delay port_limit} {
+    set block [ord::get_db_block]
+    set ports [port_path_registers core]
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -clock core] {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    set mean [expr {$total / $count}]
+    set rows {}
+    foreach end [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        set start [get_property $end startpoint]
+        if {[get_property [$end pin] is_port]} continue
+        lappend rows [list [sta::sta_to_db_inst [get_cells -of_objects [$end pin]]] \
+                          [expr {[get_property $start is_port] ? "" : [sta::sta_to_db_inst [get_cells -of_objects $start]]}] \
+                          [sta::time_sta_ui [$end slack]]]
+    }
+    puts [format "eco: %d failing setup endpoints; mean core clock arrival %.3f ns" [llength $rows] $mean]
+    set changes {}
+    set shifted {}
+    # earlier: gates of startpoints
+    set start_gates {}
+    foreach row $rows {
+        lassign $row end start slack
+        if {$start eq ""} continue
+        set gate [clock_gate_of [$start getName]]
+        if {$gate ne ""} {
+            dict set start_gates [$gate getName] $gate
+        }
+    }
+    dict for {gate_name gate} $start_gates {
+        set sinks [gate_sinks $gate]
+        set cells [cells_of [dict keys $sinks]]
+        set out [worst_slack -from $cells -path_delay max -corner slow]
+        if {$out eq "" || $out >= 0} continue
+        set in [worst_slack -to [concat $cells [get_cells $gate_name]] -path_delay max -corner slow]
+        set room [expr {$in eq "" ? 10.0 : $in - $margin}]
+        dict for {name inst} $sinks {
+            if {[dict exists $ports $name]} {
+                set arrival [get_property [dict get $ports $name] arrival_max_rise]
+                set room [expr {min($room, $arrival - ($mean - $port_limit))}]
+            }
+        }
+        set want [expr {min(-$out + $margin, $room)}]
+        set chain [pad_chain $gate]
+        set at [pin_arrival $gate CLK]
+        set take 0
+        set gain 0.0
+        for {set i 0} {$i < [llength $chain]} {incr i} {
+            set earlier [expr {$at - [pin_arrival [lindex $chain $i] A]}]
+            if {$earlier > $want + 0.05} break
+            set take [expr {$i + 1}]
+            set gain $earlier
+        }
+        if {$take == 0} {
+            puts [format "eco: gate %s: out %.3f in %.3f ns, %d pads ahead, none taken" $gate_name $out $in [llength $chain]]
+            continue
+        }
+        set source [[[lindex $chain [expr {$take - 1}]] findITerm A] getNet]
+        set old [[$gate findITerm CLK] getNet]
+        disconnect_pin [$old getName] $gate_name/CLK
+        connect_pin [$source getName] $gate_name/CLK
+        foreach pad [lrange $chain 0 [expr {$take - 1}]] {
+            set pad_net [[$pad findITerm X] getNet]
+            odb::dbInst_destroy $pad
+            if {[llength [$pad_net getITerms]] == 0} {
+                odb::dbNet_destroy $pad_net
+            }
+        }
+        dict set shifted $gate_name 1
+        lappend changes [format "%s -%.3f" $gate_name $gain]
+        puts [format "eco: gate %s (%d sinks): out %.3f in %.3f ns; %d of %d pads ahead taken out, %.3f ns earlier" \
+                  $gate_name [dict size $sinks] $out $in $take [llength $chain] $gain]
+    }
+    # later: gates (or registers) of endpoints
+    set end_groups {}
+    foreach row $rows {
+        lassign $row inst start slack
+        set end_name [$inst getName]
+        if {[[$inst getMaster] isBlock]} continue
+        set gate [clock_gate_of $end_name]
+        if {$gate ne ""} {
+            dict set end_groups [$gate getName] [list gate $gate]
+        } elseif {[clock_pin_of $end_name] ne ""} {
+            dict set end_groups $end_name [list register $inst]
+        }
+    }
+    dict for {group_name group} $end_groups {
+        if {[catch {delay_group $group_name $group $shifted $ports $mean $margin $pad_delay $port_limit} change]} {
+            puts "eco: $group_name left: $change ($::errorInfo)"
+            continue
+        }
+        if {$change ne ""} {
+            lappend changes $change
+        }
+    }
+    return $changes
+}
+
+# One group of shift_gate_clocks clocked later; returns the change or ""
+proc delay_group {group_name group shifted ports mean margin pad_delay port_limit} {
+    lassign $group kind inst
+    if {[dict exists $shifted $group_name]} {
+        return ""
+    }
+    if {$kind eq "gate"} {
+        set sinks [gate_sinks $inst]
+    } else {
+        set sinks [dict create $group_name $inst]
+    }
+    set macro 0
+    dict for {name sink} $sinks {
+        if {[[$sink getMaster] isBlock]} {
+            set macro 1
+        }
+    }
+    if {$macro} {
+        return ""
+    }
+    set cells [cells_of [dict keys $sinks]]
+    set in [worst_slack -to $cells -path_delay max -corner slow]
+    if {$in eq "" || $in >= 0} {
+        return ""
+    }
+    set out [worst_slack -from $cells -path_delay max -corner slow]
+    set room [expr {$out eq "" ? 10.0 : $out - $margin}]
+    foreach {corner ratio} {slow 1.0 typical 0.55 fast 0.36} {
+        set hold [worst_slack -to $cells -path_delay min -corner $corner]
+        if {$hold ne ""} {
+            set room [expr {min($room, ($hold - 0.05) / $ratio)}]
+        }
+    }
+    dict for {name sink} $sinks {
+        if {[dict exists $ports $name]} {
+            set arrival [get_property [dict get $ports $name] arrival_max_rise]
+            set room [expr {min($room, $mean + $port_limit - $arrival)}]
+        }
+    }
+    set delay [expr {min(-$in + $margin, $room)}]
+    set pads [expr {int(round($delay / $pad_delay))}]
+    if {$pads * $pad_delay > $room} {
+        incr pads -1
+    }
+    if {$pads < 1} {
+        puts [format "eco: %s %s: in %.3f out %.3f ns, room %.3f: no pad" $kind $group_name $in $out $room]
+        return ""
+    }
+    set term [expr {$kind eq "gate" ? "CLK" : [lindex [split [get_full_name [clock_pin_of $group_name]] /] end]}]
+    insert_clock_pads $inst $term $pads
+    puts [format "eco: %s %s (%d sinks): in %.3f out %.3f ns, room %.3f; %d pads ahead" \
+              $kind $group_name [dict size $sinks] $in $out $room $pads]
+    return [format "%s +%d" $group_name $pads]
+}
+
 set step $::env(ECO_STEP)
 set corners [dict get {clock {typical} func {slow typical fast} shift {slow typical fast} hold {slow typical fast}} $step]
 set libs {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
@@ -640,6 +1319,19 @@ foreach net [$block getNets] {
     }
 }
 
+# Nets that the session has removed, whose sections the SPEF still holds
+proc removed_nets {} {
+    global pins_before
+    set block [ord::get_db_block]
+    set names {}
+    foreach name [dict keys $pins_before] {
+        if {[$block findNet $name] eq "NULL"} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+
 # Nets of new or resized cells and nets whose pins changed since the
 # session began
 proc touched_nets {} {
@@ -648,7 +1340,8 @@ proc touched_nets {} {
     set names {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]
+            || $name in $::eco_moved} {
             foreach iterm [$inst getITerms] {
                 if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
                     dict set names [[$iterm getNet] getName] 1
@@ -668,10 +1361,34 @@ proc touched_nets {} {
 
 switch $step {
     clock {
-        resize_clock_drivers 0.140
+        if {$pass == 7} {
+            buffer_slow_clock_pins 0.140 60
+        } else {
+            resize_clock_drivers 0.140
+        }
     }
     func {
-        if {$pass == 6} {
+        if {$pass == 7} {
+            # Repeaters on long nets over their limits, with the case
+            # analysis lifted as at global route; then clock skew by gate
+            # against the failing setup paths, timed with the nets that the
+            # repeaters changed estimated; then hold. The clock session
+            # before it has mended the register clock pins' slew.
+            unset_case_analysis [get_ports {scan_en test_mode}]
+            repeat_long_nets 400 150
+            set_case_analysis 0 [get_ports {scan_en test_mode}]
+            set touched [touched_nets]
+            puts "eco: [llength $touched] nets changed by repeaters, timed from placement"
+            load_parasitics [lsort -unique [concat $dropped $touched]]
+            report_slack_table $reports/${session}_repeated.txt "After repeaters on long nets ($mode), before clock changes"
+            shift_gate_clocks 0.15 0.17 0.35
+            pad_early_port_registers 0.40 0.17
+            set touched [touched_nets]
+            puts "eco: [llength $touched] nets changed in all, timed from placement"
+            load_parasitics [lsort -unique [concat $dropped $touched [removed_nets]]]
+            report_slack_table $reports/${session}_skewed.txt "After clock changes ($mode), before hold repair"
+            repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+        } elseif {$pass == 6} {
             # Only the SRAM inputs that break an antenna rule, then hold
             buffer_macro_antenna_pins
             set touched [touched_nets]
@@ -742,7 +1459,8 @@ set changed {}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+        && $name ni $::eco_moved} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
