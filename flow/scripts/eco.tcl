@@ -702,6 +702,22 @@ proc repeat_long_nets {spacing spread} {
             odb::dbInst_destroy $inst
             incr diodes_removed
         }
+        # A long wire into an SRAM input breaks the antenna rule however
+        # many diodes its net gets (the SRAM views give each input 0.06 um2
+        # of gate area), so the last repeater of a net into one stands
+        # beside the pin and the others at even steps before it
+        set macro_pin ""
+        foreach iterm $loads {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set macro_pin $iterm
+            }
+        }
+        if {$macro_pin ne "" && $count > 0} {
+            set box [$macro_pin getBBox]
+            set cx [$box xMin]
+            set cy [$box yMin]
+            set count [expr {max(1, int(ceil(((abs($cx - $dx) + abs($cy - $dy)) / double($dbu)) / $spacing)))}]
+        }
         set load_pins {}
         foreach iterm $loads {
             set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -731,8 +747,12 @@ proc repeat_long_nets {spacing spread} {
             odb::dbNet_create $block $buffer_net
             connect_pin $previous $buffer/A
             connect_pin $buffer_net $buffer/X
-            set fraction [expr {double($step) / ($count + 1)}]
-            lassign [off_macros [expr {int($dx + $fraction * ($cx - $dx))}] [expr {int($dy + $fraction * ($cy - $dy))}] $boxes] x y
+            set fraction [expr {$macro_pin ne "" ? double($step) / $count : double($step) / ($count + 1)}]
+            set x [expr {int($dx + $fraction * ($cx - $dx))}]
+            set y [expr {int($dy + $fraction * ($cy - $dy))}]
+            if {$macro_pin eq "" || $step < $count} {
+                lassign [off_macros $x $y $boxes] x y
+            }
             set new [$block findInst $buffer]
             $new setLocation $x $y
             $new setPlacementStatus PLACED
