@@ -105,6 +105,42 @@ proc route_kept {what} {
     }
 }
 route_kept "first route"
+
+# repair_antennas names each new diode ANTENNA_ and the count of diodes in
+# the design plus one. A pass that takes diodes out (the seventh) leaves
+# gaps below the highest number, so that the name exists, the diode is not
+# made, and the repair stops (SIGSEGV in RepairAntennas::setDiodeLoc, in
+# two trials of route-22). The diodes with numbers above the count take
+# the free numbers first; a design whose diodes are numbered without gaps
+# keeps every name.
+proc compact_diode_names {} {
+    set taken {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+            dict set taken $number $inst
+        }
+    }
+    set count [dict size $taken]
+    set free {}
+    for {set number 1} {$number <= $count} {incr number} {
+        if {![dict exists $taken $number]} {
+            lappend free $number
+        }
+    }
+    set high {}
+    foreach number [lsort -integer -decreasing [dict keys $taken]] {
+        if {$number > $count} {
+            lappend high $number
+        }
+    }
+    foreach number $free other $high {
+        if {$number eq "" || $other eq ""} break
+        [dict get $taken $other] rename ANTENNA_$number
+    }
+    return [llength $free]
+}
+puts $summary "[compact_diode_names] diodes renamed into free numbers below the count of diodes"
+flush $summary
 set rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 0}]
 for {set round 1} {1} {incr round} {
     set report [expr {$round == 1 ? "$reports/${prefix}_antennas.rpt" : "$reports/${prefix}_antennas_round_[expr {$round - 1}].rpt"}]
