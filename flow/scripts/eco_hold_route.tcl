@@ -104,7 +104,6 @@ proc route_kept {what} {
         }
     }
 }
-route_kept "first route"
 
 # repair_antennas names each new diode ANTENNA_ and the count of diodes in
 # the design plus one. A pass that takes diodes out (the seventh) leaves
@@ -112,7 +111,9 @@ route_kept "first route"
 # made, and the repair stops (SIGSEGV in RepairAntennas::setDiodeLoc, in
 # two trials of route-22). The diodes with numbers above the count take
 # the free numbers first; a design whose diodes are numbered without gaps
-# keeps every name.
+# keeps every name. The names change before the first route, since the
+# router keeps its own view of the design between calls and finds an
+# instance by its name (DRT-0297 in the third trial, renamed between them).
 proc compact_diode_names {} {
     set taken {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -141,6 +142,7 @@ proc compact_diode_names {} {
 }
 puts $summary "[compact_diode_names] diodes renamed into free numbers below the count of diodes"
 flush $summary
+route_kept "first route"
 set rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 0}]
 for {set round 1} {1} {incr round} {
     set report [expr {$round == 1 ? "$reports/${prefix}_antennas.rpt" : "$reports/${prefix}_antennas_round_[expr {$round - 1}].rpt"}]
