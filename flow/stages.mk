@@ -245,6 +245,10 @@ $(BUILD)/5_eco7.odb: $(call hash,$(BUILD)/5_eco7_shift.odb scripts/eco_hold_rout
 # (route-21, signoff-14) is the flow's result: no antenna net, hold met,
 # and setup, slew and port skew missed by less than on route-17, which
 # passes register clock slew, slew at the fast corner and capacitance.
+# ECO=7 finishes from the seventh pass (route-22, runs/20_eco_pass7.rst),
+# which the sign-off has judged only in a run of its timing, clock,
+# electrical and antenna checks (signoff-15), so the sixth stays the
+# default until a whole sign-off run has judged it.
 ECO ?= 6
 FINISH_IN := $(if $(filter 7,$(ECO)),$(BUILD)/5_eco7.odb,$(if $(filter 6,$(ECO)),$(BUILD)/5_eco6.odb,$(if $(filter 5,$(ECO)),$(BUILD)/5_eco5.odb,$(if $(filter 4,$(ECO)),$(BUILD)/5_eco4.odb,$(if $(filter 3,$(ECO)),$(BUILD)/5_eco3.odb,$(if $(filter 2,$(ECO)),$(BUILD)/5_eco2.odb,$(if $(filter 1,$(ECO)),$(BUILD)/5_eco_hold.odb,$(BUILD)/5_antenna.odb)))))))
 ROUTE_DRC := $(REPORTS)/$(if $(filter 7,$(ECO)),eco7_route_drc.rpt,$(if $(filter 6,$(ECO)),eco6_route_drc.rpt,$(if $(filter 5,$(ECO)),eco5_route_drc.rpt,$(if $(filter 4,$(ECO)),eco4_route_drc.rpt,$(if $(filter 3,$(ECO)),eco3_route_drc.rpt,$(if $(filter 2,$(ECO)),eco2_route_drc.rpt,$(if $(filter 1,$(ECO)),eco_hold_route_drc.rpt,route_drc.rpt)))))))

@@ -866,5 +866,25 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - drc, routing and LVS pass; 0 antenna nets
      - n/a
      - 19_eco_pass5.rst, signoff-14_excerpt.txt
+   * - route-22
+     - 7324506, ECO=7
+     - seventh ECO pass on route-21's own extraction: a typical-corner session gives 4 register clock pins a short wire (a moved buffer, 2 ``clkbuf_4``); 48 repeaters on 16 long nets over their slew or capacitance limit, 197 diodes removed; clock gates earlier by 0.2 to 0.72 ns (3 gates) and registers and gates later by 1 to 5 pads (9), core port registers padded (3); hold repair; 150 nets routed again with every other wire kept; three earlier trials of the route stopped in the antenna round (an SRAM input, then diode names)
+     - -1.391 (session, after)
+     - -7.05 (session)
+     - +0.030 (session)
+     - n/a
+     - 0 router markers; 0 antenna nets after three rounds
+     - n/a
+     - 20_eco_pass7.rst
+   * - signoff-15
+     - route-22
+     - sign-off run of parasitics, corners, slack, clocks, electrical and antenna alone (``--only``, no sign-off): SIGNOFF PARTIAL, 3 passed (antenna, parasitics, corners); open slack (setup; hold at tt_025C_1v80 and ff_n40C_1v95 on 2 scan inputs), clocks 21 of 22 (core port skew 0.6626 ns at ss_100C_1v60), electrical 15 of 19 (slew 36 and 30 pins at ss and tt); not taken as the result
+     - -1.4195 (sign-off)
+     - -9.62
+     - -0.0425 at tt_025C_1v80 (2 endpoints)
+     - n/a
+     - drc, routing and LVS not run; 0 antenna nets
+     - n/a
+     - 20_eco_pass7.rst, signoff-15_excerpt.txt
 
 n/a means the stage did not produce the figure. Hold needs the clock tree, and DRC needs detailed routing.

@@ -8,7 +8,7 @@ The block is hardened flat in sky130hd at 83.33 MHz (12.0 ns) with nine SRAM mac
 
 ## Targets and results
 
-The RTL is that of commit d3002d1 and has not changed since. Synthesis changed at commit 0f0eade (bus ports kept whole, clock gates inferred for load-enable flops). The design's figures come from route-21 and its sign-off run signoff-14: place-21, cts-12, grt-13 and grt-14 and the detailed route route-13 of the flow of commit 226aa23; the timing ECO stage's first pass (the flow of 2aa2cfa) with its reroute route-15 and its hold repair route-17; the third and fourth passes (route-18, route-19, the flow of 02c6055); and a fifth and a sixth pass that change only the cells their misses name (route-20 and route-21, the flow of d547407). Every ECO pass after the first routes only the nets that it rebuilds, with every other wire kept. The flow finishes from the sixth pass by default (`ECO ?= 6`) from the commit that records signoff-14. route-17's stages were run with the committed scripts by hand, outside make, and the passes after it by make, in a build folder that held the earlier stages, not from an empty one. `ECO=1` finishes route-17 (signoff-9), `ECO=0` route-13 (signoff-5), and `ECO=2` to `ECO=5` the other passes (route-16 set aside; route-18, route-19 and route-20 signed off as signoff-10, signoff-12 and signoff-13). Every row that cites a run before route-21 was not measured again. Each row names its run; `runs/` holds the records (`runs/19_eco_pass5.rst` for the fifth and sixth passes, `runs/18_eco_pass3.rst` for the third and fourth, `runs/17_eco_pass2.rst` for route-15, the second pass and route-17, `runs/16_eco_spef.rst` for the ECO stage) and the run table.
+The RTL is that of commit d3002d1 and has not changed since. Synthesis changed at commit 0f0eade (bus ports kept whole, clock gates inferred for load-enable flops). The design's figures come from route-21 and its sign-off run signoff-14: place-21, cts-12, grt-13 and grt-14 and the detailed route route-13 of the flow of commit 226aa23; the timing ECO stage's first pass (the flow of 2aa2cfa) with its reroute route-15 and its hold repair route-17; the third and fourth passes (route-18, route-19, the flow of 02c6055); and a fifth and a sixth pass that change only the cells their misses name (route-20 and route-21, the flow of d547407). Every ECO pass after the first routes only the nets that it rebuilds, with every other wire kept. The flow finishes from the sixth pass by default (`ECO ?= 6`) from the commit that records signoff-14. route-17's stages were run with the committed scripts by hand, outside make, and the passes after it by make, in a build folder that held the earlier stages, not from an empty one. `ECO=1` finishes route-17 (signoff-9), `ECO=0` route-13 (signoff-5), and `ECO=2` to `ECO=5` the other passes (route-16 set aside; route-18, route-19 and route-20 signed off as signoff-10, signoff-12 and signoff-13). Every row that cites a run before route-21 was not measured again. Each row names its run; `runs/` holds the records (`runs/20_eco_pass7.rst` for the seventh pass, route-22, which the table does not yet take as the result, `runs/19_eco_pass5.rst` for the fifth and sixth passes, `runs/18_eco_pass3.rst` for the third and fourth, `runs/17_eco_pass2.rst` for route-15, the second pass and route-17, `runs/16_eco_spef.rst` for the ECO stage) and the run table.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -39,6 +39,8 @@ The RTL is that of commit d3002d1 and has not changed since. Synthesis changed a
 ## What is closed and what is open
 
 The design is **not signed off**. Every miss stands in `signoff/pending` with its figure, its attempts and what limits it. The figures below come from the commit that records signoff-14 (route-21, `ECO=6`).
+
+A seventh ECO pass (`ECO=7`, route-22, `runs/20_eco_pass7.rst`) has been judged only by a run of the sign-off's parasitics, corners, slack, clocks, electrical and antenna checks (signoff-15, `--only`, so no sign-off); its drc, routing, LVS, power, IR and the other checks have not run on it, so the flow's default stays `ECO ?= 6` and the figures above stay route-21's. The pass puts repeaters along the long nets that the third and fourth passes laid around kept wiring, shifts the clocks of the gates and registers at the ends of the failing setup paths within the slack and hold that their other paths leave (useful skew, by pad buffers ahead of the gates), pads early core port registers and gives register clock pins over the clock slew limit a short wire. On route-22, signoff-15 reads: setup -1.4195 ns on 29 endpoints (TNS -9.62 ns) against route-21's -2.077 ns on 95 (TNS -45.37 ns); slew pins over 36, 30 and 0 at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 against 245, 190 and 47, and no capacitance pin; the antenna check passes; but hold, which route-21 meets, misses by 42.5 ps at tt_025C_1v80 and 16.5 ps at ff_n40C_1v95 on two scan inputs (`down_data1[6]` and `[8]`), which the pass's own extraction read at +30 ps; register clock slew at tt_025C_1v80 passes, while core port skew misses by more (0.6626 ns at ss_100C_1v60, `down_data1[0]` late, padded on an estimate). Electrical passes 15 of 19 items against 11, slack 37 of 42 against 41, clocks 21 of 22 against 19.
 
 Closed in this pass (`runs/19_eco_pass5.rst`):
 - Antennas: no net breaks a rule on route-21 (route-17: 56). A fifth ECO pass sized up the gate of route-19's last antenna net, and a sixth gave the SRAM input of the last one after it a `buf_8` beside the pin, since the SRAM views give each input 0.06 um2 of gate area and no number of diodes mends a long wire into one.
