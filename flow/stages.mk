@@ -230,6 +230,29 @@ $(BUILD)/5_eco7.odb: $(call hash,$(BUILD)/5_eco7_shift.odb scripts/eco_hold_rout
 	$(RUN) IN=$(BUILD)/5_eco7_shift.odb NETS=$(BUILD)/5_eco7_shift.nets OUT=$@ LOG=$(LOGS)/5_eco7_route.log PREFIX=eco7_route ECO_ANTENNA_ROUNDS=3 $(call timed,5_eco7_route) \
 	    timeout 180m $(OPENROAD) $(FLOW_DIR)/scripts/eco_hold_route.tcl > $(LOGS)/5_eco7_route.log 2>&1
 
+# An eighth pass (ECO=8) on route-22 (eco.tcl, ECO_PASS 8): its
+# extraction takes the kit's cut resistances (KIT_CUTS=1); a func session
+# hangs the core port registers far from their clock's mean on another net
+# of their clock, takes out the clock buffers left idle, sizes up the
+# drivers of nets over their slew or capacitance limit and repairs hold
+# with a margin of 0.05 ns; a shift session repairs hold with the same
+# margin; then the route, as in the passes before it
+$(BUILD)/eco8/eco_spef.md5: $(call hash,$(BUILD)/5_eco7.odb scripts/eco_extract.tcl $(STAGE_HELPERS))
+	@mkdir -p $(dir $@)
+	pids=; for corner in $(ECO_CORNERS); do \
+	    $(RUN) IN=$(BUILD)/5_eco7.odb OUT=$(BUILD)/eco8/eco_$$corner.spef ECO_CORNER=$$corner KIT_CUTS=1 \
+	        $(OPENROAD) $(FLOW_DIR)/scripts/eco_extract.tcl > $(LOGS)/5_eco8_extract_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid; done
+	md5sum $(addprefix $(BUILD)/eco8/eco_,$(addsuffix .spef,$(ECO_CORNERS))) > $@
+
+$(BUILD)/5_eco8_shift.odb: $(call hash,$(BUILD)/eco8/eco_spef.md5 $(BUILD)/5_eco7.odb scripts/eco.tcl scripts/reroute.tcl scripts/spef_drop_nets.py $(STAGE_HELPERS) $(SDC_FILES))
+	$(call eco_session,5_eco7,5_eco8_func,func,func,,$(BUILD)/eco8,8,6)
+	$(call eco_session,5_eco8_func,5_eco8_shift,scan_shift,shift,5_eco8_func,$(BUILD)/eco8,8,6)
+
+$(BUILD)/5_eco8.odb: $(call hash,$(BUILD)/5_eco8_shift.odb scripts/eco_hold_route.tcl scripts/reroute.tcl $(HELPERS))
+	$(RUN) IN=$(BUILD)/5_eco8_shift.odb NETS=$(BUILD)/5_eco8_shift.nets OUT=$@ LOG=$(LOGS)/5_eco8_route.log PREFIX=eco8_route ECO_ANTENNA_ROUNDS=3 $(call timed,5_eco8_route) \
+	    timeout 180m $(OPENROAD) $(FLOW_DIR)/scripts/eco_hold_route.tcl > $(LOGS)/5_eco8_route.log 2>&1
+
 # ECO=0 finishes from the antenna stage, ECO=1 from the timing ECO's first
 # pass, ECO=2 from its second. On route-14 the ECO met hold at every
 # corner, but its repair buffers, timed with wire-load models, left setup
@@ -248,10 +271,11 @@ $(BUILD)/5_eco7.odb: $(call hash,$(BUILD)/5_eco7_shift.odb scripts/eco_hold_rout
 # ECO=7 finishes from the seventh pass (route-22, runs/20_eco_pass7.rst),
 # which the sign-off has judged only in a run of its timing, clock,
 # electrical and antenna checks (signoff-15), so the sixth stays the
-# default until a whole sign-off run has judged it.
+# default until a whole sign-off run has judged it. ECO=8 finishes from
+# the eighth pass, which has not run yet.
 ECO ?= 6
-FINISH_IN := $(if $(filter 7,$(ECO)),$(BUILD)/5_eco7.odb,$(if $(filter 6,$(ECO)),$(BUILD)/5_eco6.odb,$(if $(filter 5,$(ECO)),$(BUILD)/5_eco5.odb,$(if $(filter 4,$(ECO)),$(BUILD)/5_eco4.odb,$(if $(filter 3,$(ECO)),$(BUILD)/5_eco3.odb,$(if $(filter 2,$(ECO)),$(BUILD)/5_eco2.odb,$(if $(filter 1,$(ECO)),$(BUILD)/5_eco_hold.odb,$(BUILD)/5_antenna.odb)))))))
-ROUTE_DRC := $(REPORTS)/$(if $(filter 7,$(ECO)),eco7_route_drc.rpt,$(if $(filter 6,$(ECO)),eco6_route_drc.rpt,$(if $(filter 5,$(ECO)),eco5_route_drc.rpt,$(if $(filter 4,$(ECO)),eco4_route_drc.rpt,$(if $(filter 3,$(ECO)),eco3_route_drc.rpt,$(if $(filter 2,$(ECO)),eco2_route_drc.rpt,$(if $(filter 1,$(ECO)),eco_hold_route_drc.rpt,route_drc.rpt)))))))
+FINISH_IN := $(if $(filter 8,$(ECO)),$(BUILD)/5_eco8.odb,$(if $(filter 7,$(ECO)),$(BUILD)/5_eco7.odb,$(if $(filter 6,$(ECO)),$(BUILD)/5_eco6.odb,$(if $(filter 5,$(ECO)),$(BUILD)/5_eco5.odb,$(if $(filter 4,$(ECO)),$(BUILD)/5_eco4.odb,$(if $(filter 3,$(ECO)),$(BUILD)/5_eco3.odb,$(if $(filter 2,$(ECO)),$(BUILD)/5_eco2.odb,$(if $(filter 1,$(ECO)),$(BUILD)/5_eco_hold.odb,$(BUILD)/5_antenna.odb))))))))
+ROUTE_DRC := $(REPORTS)/$(if $(filter 8,$(ECO)),eco8_route_drc.rpt,$(if $(filter 7,$(ECO)),eco7_route_drc.rpt,$(if $(filter 6,$(ECO)),eco6_route_drc.rpt,$(if $(filter 5,$(ECO)),eco5_route_drc.rpt,$(if $(filter 4,$(ECO)),eco4_route_drc.rpt,$(if $(filter 3,$(ECO)),eco3_route_drc.rpt,$(if $(filter 2,$(ECO)),eco2_route_drc.rpt,$(if $(filter 1,$(ECO)),eco_hold_route_drc.rpt,route_drc.rpt))))))))
 
 # The stage runs again when ECO switches its input, whose content stamp
 # alone would not change

@@ -419,10 +419,14 @@ proc same_clock_nets {net} {
 # move. Returns the registers moved.
 set ::port_clock_buffers 0
 set ::port_clock_sources {}
-proc rehang_port_registers {limit window reach} {
+proc rehang_port_registers {limit window reach {registers ""}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set registers [port_registers core]
+    # the registers found by structure (port_registers), unless the caller
+    # gives its own (the eighth pass: those on timed port paths)
+    if {$registers eq ""} {
+        set registers [port_registers core]
+    }
     if {[dict size $registers] == 0} {
         error "no port register of clock core"
     }
@@ -1257,6 +1261,78 @@ proc delay_group {group_name group shifted ports mean margin pad_delay port_limi
     return [format "%s +%d" $group_name $pads]
 }
 
+# The eighth pass (ECO_PASS 8) on route-22. signoff-15 found core port
+# skew over its limit on down_data1[0], late at 8.081 ns against a mean of
+# 7.419 ns: the seventh pass had padded it on an arrival that it read from
+# an estimate, behind a clock buffer that its clock session had moved; and
+# hold 42.5 ps short at tt_025C_1v80 on two scan inputs (down_data1[6] and
+# [8]) that the seventh pass's own extraction read at +30 ps. The pass
+# reads its extraction with the kit's cut resistances (KIT_CUTS in
+# eco_extract.tcl), hangs port registers far from the mean on another net
+# of their clock (rehang_port_registers, on the registers of timed port
+# paths, as the sign-off counts them), takes out the pad and clock buffers
+# that are then left driving nothing, sizes up the drivers of nets over
+# their slew or capacitance limit, and repairs hold with a margin of
+# 0.05 ns.
+
+# The numbered names of the earlier passes' cells continue from the
+# highest in the design, so that a new cell never takes an existing name
+proc continue_name_counters {} {
+    set block [ord::get_db_block]
+    set counters {port_clock_buffer_ port_clock_buffers repeat_buffer_ repeaters
+        clock_pin_buffer_ clock_pin_buffers clock_skew_pad_ skew_pads}
+    foreach {prefix counter} $counters {
+        set ::$counter 0
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        foreach {prefix counter} $counters {
+            if {[regexp "^${prefix}(\\d+)\$" $name -> number] && $number > [set ::$counter]} {
+                set ::$counter $number
+            }
+        }
+    }
+    foreach {prefix counter} $counters {
+        puts "eco: ${prefix}N continues after [set ::$counter]"
+    }
+}
+
+# Clock buffers and pads of the ECO passes whose output drives no cell but
+# antenna diodes, after a register was hung elsewhere, are taken out with
+# their nets and diodes, up the chain while the buffer ahead is left idle
+# too. Returns the cells removed.
+proc remove_idle_clock_buffers {} {
+    set block [ord::get_db_block]
+    set removed {}
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![regexp {^(port_clock_buffer|clock_pin_buffer|clock_skew_pad)_[0-9]+$} $name]} continue
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL" && [llength [net_loads $out]]} continue
+            if {$out ne "NULL"} {
+                foreach iterm [$out getITerms] {
+                    set load [$iterm getInst]
+                    if {$load ne $inst && [string match *diode* [[$load getMaster] getName]]} {
+                        odb::dbInst_destroy $load
+                    }
+                }
+            }
+            odb::dbInst_destroy $inst
+            if {$out ne "NULL"} {
+                odb::dbNet_destroy $out
+            }
+            lappend removed $name
+            set again 1
+            break
+        }
+    }
+    puts "eco: [llength $removed] idle clock buffers removed: [join $removed {, }]"
+    return $removed
+}
+
 set step $::env(ECO_STEP)
 set corners [dict get {clock {typical} func {slow typical fast} shift {slow typical fast} hold {slow typical fast}} $step]
 set libs {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
@@ -1277,6 +1353,10 @@ set mode [file rootname [file tail $::env(SDC)]]
 # A later pass (ECO_PASS 2) names its reports apart from the first's
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
 set session [expr {$pass > 1 ? "eco${pass}_$step" : "eco_$step"}]
+# Hold is repaired to 0.03 ns over the limit, and to 0.05 ns from the
+# eighth pass on: on route-22 the sign-off read two scan inputs 72 ps
+# below the seventh pass's own figure
+set hold_margin [expr {$pass >= 8 ? 0.05 : 0.03}]
 # Twelve threads unless a trial sets THREADS; results repeat at a fixed count
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 12}]
 set_flow_dont_use
@@ -1388,7 +1468,19 @@ switch $step {
         }
     }
     func {
-        if {$pass == 7} {
+        if {$pass == 8} {
+            continue_name_counters
+            rehang_port_registers 0.40 0.30 600 [port_path_registers core]
+            remove_idle_clock_buffers
+            unset_case_analysis [get_ports {scan_en test_mode}]
+            upsize_overloaded_drivers
+            set_case_analysis 0 [get_ports {scan_en test_mode}]
+            set touched [touched_nets]
+            puts "eco: [llength $touched] nets changed by clock moves and sizing, timed from placement"
+            load_parasitics [lsort -unique [concat $dropped $touched [removed_nets]]]
+            report_slack_table $reports/${session}_rehung.txt "After the port registers' clock nets and sizing ($mode), before hold repair"
+            repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+        } elseif {$pass == 7} {
             # Repeaters on long nets over their limits, with the case
             # analysis lifted as at global route; then clock skew by gate
             # against the failing setup paths, timed with the nets that the
@@ -1470,7 +1562,7 @@ switch $step {
         }
     }
     shift - hold {
-        repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
     }
 }
 report_slack_table $reports/${session}_repaired.txt "After the ECO session $step ($mode), before legalization; new nets estimated from placement"

@@ -14,6 +14,38 @@ read_db $::env(IN)
 set_wire_models
 # As in the ECO sessions, which must name the nets as this file does
 separate_net_names
+# With KIT_CUTS=1 (the eighth ECO pass on), each cut layer takes the
+# resistance that the kit's technology LEF gives it, in place of the
+# platform's estimates that set_wire_models wrote into the database (via3
+# 0.377 and via4 0.0058 ohm against the kit's 3.41 and 0.38): the
+# sign-off's parasitics take the kit's via resistance.
+if {[info exists ::env(KIT_CUTS)] && $::env(KIT_CUTS)} {
+    set tlef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+    set file [open $tlef]
+    set layer ""
+    set type ""
+    set cuts 0
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set type ""
+        } elseif {[regexp {^\s*TYPE\s+(\S+)\s*;} $line -> kind]} {
+            set type $kind
+        } elseif {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            set tech_layer [[ord::get_db_tech] findLayer $layer]
+            if {$tech_layer eq "NULL"} {
+                error "cut layer $layer of $tlef is not in the database"
+            }
+            puts "eco_extract: $layer [$tech_layer getResistance] -> $ohms ohm"
+            $tech_layer setResistance $ohms
+            incr cuts
+        }
+    }
+    close $file
+    if {$cuts != 5} {
+        error "$cuts cut resistances read from $tlef, 5 expected (mcon, via, via2, via3, via4)"
+    }
+}
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
 write_spef $::env(OUT).tmp
 file rename -force $::env(OUT).tmp $::env(OUT)
