@@ -3,7 +3,7 @@ SIGNOFF_CONFIG := signoff/npv_gateway.toml
 .DELETE_ON_ERROR:
 DOCS := $(filter-out doc/index.rst,$(wildcard doc/*.rst)) model/README.rst $(wildcard runs/*.rst)
 
-.PHONY: ci bench flow-ci early docs model place four-state restart restart-netlist scan-shift idle-power utilization mutant-proofs signoff clean
+.PHONY: ci bench flow-ci early docs model place four-state restart restart-netlist scan-shift idle-power utilization clock-reach mutant-proofs signoff clean
 
 # What CI runs: lock, design rules, bench and mutants; the flow through global
 # placement with its checks; early sign-off on the placed database; documents
@@ -76,6 +76,12 @@ idle-power:
 	scripts/idle_power.sh
 	CASE=tests/cases/idle_power_load_as_idle.sh scripts/idle_power.sh | grep -q 'idle_power: FAIL, idle .* 100.0% of full load'
 	CASE=tests/cases/idle_power_stale_enables.sh scripts/idle_power.sh | grep -q 'idle_power: FAIL, .*enable flops found in the database'
+
+# Reach of each clock tree on the clock tree stage's placement, for the
+# insertion budget of the specification (a measurement, not a check)
+clock-reach:
+	env FLOW_DIR=$(CURDIR)/flow MACRO_DIR=$(CURDIR)/build/flow/macros ODB=build/flow/4_cts_tree.odb \
+	    openroad -no_init -exit -threads 2 scripts/clock_reach.tcl
 
 # Outline and utilization at the floorplan and at the end, and the same check
 # seen to fail on a widened die

@@ -154,7 +154,7 @@ The floorplan change that closed the south channel to logic and spread the pins 
    * - FR-4
      - The clock insertion derivation still uses the earlier outline and pin positions. 3,478 of the 13,940 core flops lie more than 3.0 mm from ``clk_core`` at (1,597.7, 0), and the farthest is 3.69 mm away (2,926 flops and 3.66 mm in place-8). At the plan's 0.34 to 0.46 ns/mm this gives 2.82 to 3.29 ns, against the 3.0 ns scan target. The scan feed to the cfg mux is now 1.51 mm, because ``clk_cfg`` moved from x 960 to x 40. The feeds to the three uplink muxes are 1.51 to 1.53 mm. The plan assumes about 1.2 mm. At the slow end the feed takes 0.70 ns, and a tree built to the plan's 2.45 ns then reaches 3.15 ns.
      - medium
-     - Derive the budget again from the fixed outline and the placed pins. The core trunk must run at no more than 0.38 ns/mm ((3.0 - 0.49 - 0.65 - 0.45) / 3.69), or the far groups drop the buffer level after their gate. The cfg, up0_rx, up1_rx and up_tx trees must be built to at most 2.29 ns from their muxes.
+     - Derive the budget again from the fixed outline and the placed pins. The core trunk must run at no more than 0.38 ns/mm ((3.0 - 0.49 - 0.65 - 0.45) / 3.69), or the far groups drop the buffer level after their gate. The cfg, up0_rx, up1_rx and up_tx trees must be built to at most 2.29 ns from their muxes. The specification's Clock insertion section now derives the budget from place-21 with the root muxes at their pins, as measured by ``scripts/clock_reach.tcl`` (``make clock-reach``) on the tree stage of cts-12: 3,186 of the 13,949 core registers lie more than 3.0 mm from ``clk_core`` and the farthest 3.71 mm away, so the core trunk must run at no more than 0.38 ns/mm; the scan feeds to the other muxes are 1.51 to 1.57 mm, so those trees are built to at most 2.28 ns from their muxes. The tree as built does not meet that budget (clock report on route-21; ``clock_targets`` in ``signoff/pending``).
      - clock report in scan_shift at the slow corner on the next tree
    * - FR-5
      - The specification places the core reset synchronizer in the vertical channel nearest the die centre, but those channels are closed to logic. It was placed at (436, 615) in the west strip (place-8: (2,221, 716), in the channel over the east column). Its release reaches the farthest core flop, at (2,750, 520) in the east strip, at 7.56 ns. Recovery slack is +4.14 ns, against +4.74 ns in place-8. The one-period rule still holds, but neither the stated place nor the reason for it matches what is built.

@@ -469,7 +469,7 @@ The insertion targets are 3.5 ns for core and 3.0 ns for the other clocks at the
 
 A macro covers the die centre, so no gate can sit in the middle of the core tree. The core tree is therefore an ungated trunk from the south-centre pins up the vertical channels and along the horizontal channels, then regional clock gates, each beside a group of about 250 flops, and one buffer level after each gate. The budget uses slow-corner delays of 0.49 ns for the mux, 0.65 ns for a gate, 0.43 to 0.45 ns for a buffer level and 0.34 to 0.46 ns for each mm of trunk.
 
-The farthest core groups are at the north ends of the logic strips. From the clock pins at (1,520, 0) to the inner edge of the west strip at (395, 1,930) is 1.13 + 1.93 = 3.06 mm of trunk.
+The reach of each tree is measured on the placed design by ``scripts/clock_reach.tcl`` (``make clock-reach``), with the root muxes where the clock tree stage puts them, beside their pins. On the tree stage of cts-12 (place-21, rebuilt from an empty build folder with the same placement slack), the core pins are at (1,597.8, 0.5) um and the farthest core register, in the upstream queue table's frame information at the north-east corner (3,176, 2,128), is 3.71 mm of Manhattan distance from them; 3,186 of the 13,949 core registers lie more than 3.0 mm away. The trunk runs that distance in the worst case.
 
 .. list-table::
    :header-rows: 1
@@ -480,9 +480,9 @@ The farthest core groups are at the north ends of the logic strips. From the clo
    * - Clock mux
      - 0.49 ns
      - 0.49 ns
-   * - Trunk, 3.06 mm
-     - 1.04 ns
-     - 1.41 ns
+   * - Trunk, 3.71 mm
+     - 1.26 ns
+     - 1.71 ns
    * - Regional gate
      - 0.65 ns
      - 0.65 ns
@@ -490,12 +490,12 @@ The farthest core groups are at the north ends of the logic strips. From the clo
      - 0.43 ns
      - 0.45 ns
    * - Total
-     - 2.61 ns
-     - 3.00 ns
+     - 2.83 ns
+     - 3.30 ns
 
-The core meets 3.5 ns with 0.5 ns to spare, but the scan clock's 3.0 ns bar falls exactly at the slow end of the trunk's range. The gate of each corner group is therefore placed at the side of its group nearest the trunk, which keeps the trunk under 3.0 mm and leaves the last buffer level to cover the group. Nearer groups are padded at their gates' inputs, so that every core flop sees 2.5 to 3.0 ns, which also keeps the core skew within 0.6 ns.
+The core meets its own 3.5 ns at either end of the trunk's range, but the scan clock, which enters the core tree through the core mux 0.02 mm from ``clk_scan``, is held to 3.0 ns: the trunk to the farthest groups must therefore run at no more than (3.0 - 0.49 - 0.65 - 0.45) / 3.71 = 0.38 ns/mm, or those groups drop the buffer level after their gate, which allows (3.0 - 0.49 - 0.65) / 3.71 = 0.50 ns/mm. The gate of each far group is placed at the side of its group nearest the trunk, and the last buffer level covers the group. Nearer groups are padded at their gates' inputs, so that every core register sees 2.5 to 3.0 ns, which also keeps the core skew within 0.6 ns.
 
-The other trees are shorter. The cfg logic sits in the south-west corner, at the south end of the west strip and in the open west end of the south channel, near its pins, and the uplink logic in the east strip with its clock pins at the south edge's east end. Their muxes sit at their pins, so the scan clock reaches them through a feed of about 1.2 mm from the centre, 0.41 to 0.55 ns. Each of these trees is therefore built to 2.0 to 2.45 ns from its mux, which keeps the scan path through it within 2.5 to 3.0 ns and its functional insertion under 3.0 ns. For up0_rx, whose pins are furthest north, this means keeping its receive logic in the middle of the east strip, within about 1.8 mm of trunk from its clock pin.
+The other trees are shorter. The cfg logic sits in the south-west corner, at the south end of the west strip and in the open west end of the south channel, near its pins, and the uplink logic in the east strip with its clock pins at the south edge's east end. Their muxes sit at their pins, so the scan clock reaches them through a feed of 1.51 to 1.57 mm from ``clk_scan`` (cfg 1.57, up0_rx 1.51, up1_rx 1.53 and up_tx 1.55 mm), 0.51 to 0.72 ns at 0.34 to 0.46 ns/mm. Each of these trees is therefore built to at most 2.28 ns from its mux, which keeps the scan path through it within 3.0 ns and its functional insertion under 3.0 ns. Their farthest registers are 0.94 mm (cfg), 1.45 mm (up0_rx), 0.99 mm (up1_rx) and 2.51 mm (up_tx, a transmit FIFO synchronizer of uplink 0 in the east strip) from their pins; at the slowest trunk rate the up_tx tree reaches 0.49 + 1.15 + 0.45 = 2.09 ns without a gate, and the others leave room for a gate level.
 
 These are estimates. The clock tree stage and the project's insertion and skew script measure each clock at each corner (DR-9).
 
