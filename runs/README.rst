@@ -886,5 +886,15 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - drc, routing and LVS not run; 0 antenna nets
      - n/a
      - 20_eco_pass7.rst, signoff-15_excerpt.txt
+   * - rebuild-1
+     - 130ec67 (flow), d3002d1 (RTL)
+     - the flow from an empty build folder on a new machine, through the first ECO pass's sessions (its reroute unfinished): place-21, cts-12, grt-13, grt-14, route-13 and the first pass's sessions give their recorded figures; on route-13 the ECO's extraction with the kit's cut resistances equals the sign-off's SPEF, and the flow's own, whose vias count for nothing, reads setup 0.09 ns better at ss_100C_1v60
+     - -1.076 (session, as recorded)
+     - -36.08 (session)
+     - +0.030 (session)
+     - 135 (grt-13)
+     - route-13: 0 router markers, 314 antenna nets (as recorded)
+     - 116,594 cells (grt-14)
+     - 21_rebuild.rst
 
 n/a means the stage did not produce the figure. Hold needs the clock tree, and DRC needs detailed routing.

@@ -15,10 +15,15 @@ set_wire_models
 # As in the ECO sessions, which must name the nets as this file does
 separate_net_names
 # With KIT_CUTS=1 (the eighth ECO pass on), each cut layer takes the
-# resistance that the kit's technology LEF gives it, in place of the
-# platform's estimates that set_wire_models wrote into the database (via3
-# 0.377 and via4 0.0058 ohm against the kit's 3.41 and 0.38): the
-# sign-off's parasitics take the kit's via resistance.
+# resistance that the kit's technology LEF gives it (mcon 9.30, via 4.50,
+# via2 and via3 3.41, via4 0.38 ohm), as the sign-off's parasitics do.
+# Without it the cuts keep what set_wire_models wrote: in this session,
+# which reads no Liberty, the platform's figures in kilohms are taken as
+# ohms (mcon 0.0092 ohm, via3 0.00038 ohm), so that the vias count for
+# nothing. On route-13 at ss_100C_1v60, the SPEF with the kit's cuts
+# equals the sign-off's byte for byte, while the one without them reads
+# setup 0.09 ns better and clock arrivals up to 0.054 ns earlier
+# (runs/21_rebuild.rst).
 if {[info exists ::env(KIT_CUTS)] && $::env(KIT_CUTS)} {
     set tlef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
     set file [open $tlef]

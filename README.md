@@ -8,7 +8,7 @@ The block is hardened flat in sky130hd at 83.33 MHz (12.0 ns) with nine SRAM mac
 
 ## Targets and results
 
-The RTL is that of commit d3002d1 and has not changed since. Synthesis changed at commit 0f0eade (bus ports kept whole, clock gates inferred for load-enable flops). The design's figures come from route-21 and its sign-off run signoff-14: place-21, cts-12, grt-13 and grt-14 and the detailed route route-13 of the flow of commit 226aa23; the timing ECO stage's first pass (the flow of 2aa2cfa) with its reroute route-15 and its hold repair route-17; the third and fourth passes (route-18, route-19, the flow of 02c6055); and a fifth and a sixth pass that change only the cells their misses name (route-20 and route-21, the flow of d547407). Every ECO pass after the first routes only the nets that it rebuilds, with every other wire kept. The flow finishes from the sixth pass by default (`ECO ?= 6`) from the commit that records signoff-14. route-17's stages were run with the committed scripts by hand, outside make, and the passes after it by make, in a build folder that held the earlier stages, not from an empty one. `ECO=1` finishes route-17 (signoff-9), `ECO=0` route-13 (signoff-5), and `ECO=2` to `ECO=5` the other passes (route-16 set aside; route-18, route-19 and route-20 signed off as signoff-10, signoff-12 and signoff-13). Every row that cites a run before route-21 was not measured again. Each row names its run; `runs/` holds the records (`runs/20_eco_pass7.rst` for the seventh pass, route-22, which the table does not yet take as the result, `runs/19_eco_pass5.rst` for the fifth and sixth passes, `runs/18_eco_pass3.rst` for the third and fourth, `runs/17_eco_pass2.rst` for route-15, the second pass and route-17, `runs/16_eco_spef.rst` for the ECO stage) and the run table.
+The RTL is that of commit d3002d1 and has not changed since. Synthesis changed at commit 0f0eade (bus ports kept whole, clock gates inferred for load-enable flops). The design's figures come from route-21 and its sign-off run signoff-14: place-21, cts-12, grt-13 and grt-14 and the detailed route route-13 of the flow of commit 226aa23; the timing ECO stage's first pass (the flow of 2aa2cfa) with its reroute route-15 and its hold repair route-17; the third and fourth passes (route-18, route-19, the flow of 02c6055); and a fifth and a sixth pass that change only the cells their misses name (route-20 and route-21, the flow of d547407). Every ECO pass after the first routes only the nets that it rebuilds, with every other wire kept. The flow finishes from the sixth pass by default (`ECO ?= 6`) from the commit that records signoff-14. route-17's stages were run with the committed scripts by hand, outside make, and the passes after it by make, in a build folder that held the earlier stages, not from an empty one. `ECO=1` finishes route-17 (signoff-9), `ECO=0` route-13 (signoff-5), and `ECO=2` to `ECO=5` the other passes (route-16 set aside; route-18, route-19 and route-20 signed off as signoff-10, signoff-12 and signoff-13). Every row that cites a run before route-21 was not measured again. Each row names its run; `runs/` holds the records (`runs/21_rebuild.rst` for a rebuild from an empty build folder and the ECO's extraction against the sign-off's, `runs/20_eco_pass7.rst` for the seventh pass, route-22, which the table does not yet take as the result, `runs/19_eco_pass5.rst` for the fifth and sixth passes, `runs/18_eco_pass3.rst` for the third and fourth, `runs/17_eco_pass2.rst` for route-15, the second pass and route-17, `runs/16_eco_spef.rst` for the ECO stage) and the run table.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -42,6 +42,10 @@ The design is **not signed off**. Every miss stands in `signoff/pending` with it
 
 A seventh ECO pass (`ECO=7`, route-22, `runs/20_eco_pass7.rst`) has been judged only by a run of the sign-off's parasitics, corners, slack, clocks, electrical and antenna checks (signoff-15, `--only`, so no sign-off); its drc, routing, LVS, power, IR and the other checks have not run on it, so the flow's default stays `ECO ?= 6` and the figures above stay route-21's. The pass puts repeaters along the long nets that the third and fourth passes laid around kept wiring, shifts the clocks of the gates and registers at the ends of the failing setup paths within the slack and hold that their other paths leave (useful skew, by pad buffers ahead of the gates), pads early core port registers and gives register clock pins over the clock slew limit a short wire. On route-22, signoff-15 reads: setup -1.4195 ns on 29 endpoints (TNS -9.62 ns) against route-21's -2.077 ns on 95 (TNS -45.37 ns); slew pins over 36, 30 and 0 at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 against 245, 190 and 47, and no capacitance pin; the antenna check passes; but hold, which route-21 meets, misses by 42.5 ps at tt_025C_1v80 and 16.5 ps at ff_n40C_1v95 on two scan inputs (`down_data1[6]` and `[8]`), which the pass's own extraction read at +30 ps; register clock slew at tt_025C_1v80 passes, while core port skew misses by more (0.6626 ns at ss_100C_1v60, `down_data1[0]` late, padded on an estimate). Electrical passes 15 of 19 items against 11, slack 37 of 42 against 41, clocks 21 of 22 against 19.
 
+An eighth pass (`ECO=8`, on route-22) is in the flow but has not run: its extraction takes the kit's cut resistances, it hangs core port registers far from their clock's mean on another net of the clock, takes out the clock pads left idle, sizes up drivers of nets over their slew or capacitance limit and repairs hold with 0.05 ns of margin (`flow/stages.mk`). The reason for its extraction (`runs/21_rebuild.rst`): every earlier pass extracted with the vias at nearly zero ohms (the platform's kilohm figures written as ohms in a session without Liberty), and on route-13 that extraction reads setup 0.09 ns better and clock arrivals up to 0.054 ns earlier than the sign-off's, while the same script with the kit's cut resistances writes the sign-off's SPEF byte for byte.
+
+A rebuild from an empty build folder on a new machine (rebuild-1, `runs/21_rebuild.rst`) reproduced every recorded figure it reached: place-21, cts-12, grt-13, grt-14, route-13 and the first ECO pass's sessions. It had not reached route-21 when the commit that records it was made, so the build of the figures above from an empty folder is still not shown end to end.
+
 Closed in this pass (`runs/19_eco_pass5.rst`):
 - Antennas: no net breaks a rule on route-21 (route-17: 56). A fifth ECO pass sized up the gate of route-19's last antenna net, and a sixth gave the SRAM input of the last one after it a `buf_8` beside the pin, since the SRAM views give each input 0.06 um2 of gate area and no number of diodes mends a long wire into one.
 - Core port skew at tt_025C_1v80 (route-17: 0.572 ns), by hanging port registers on other nets of their clock.
@@ -59,7 +63,7 @@ Open:
 - Clocks: core port skew 0.545 ns at ss_100C_1v60 (2 registers, worst `downstream.queue_tail[0]`, early), and register clock slew at tt_025C_1v80 on the fifth pass's two clock buffers.
 - Insertion and skew targets (core 6.309 to 9.642 ns at the slow corner against 3.5 and 0.6 ns) and idle power (24.0% against 15%).
 - Every project report named in the table ran on route-21: the clock report, reset report, handshake skew, utilization, idle power, the restart run on `final.v` and `make handoff`.
-- Logic in six soft blockages (59 cells, `check-keepout`), and the design review's FR-2 to FR-4. Release 1.0 is not cut.
+- Logic in six soft blockages (59 cells, `check-keepout`), and the design review's FR-2 and FR-3 (port registers behind their pins, the west strip's track budget). FR-4's insertion budget is derived again from the placed pins (`make clock-reach`, specification, Clock insertion); the tree as built does not meet it (above). Release 1.0 is not cut.
 
 ## Layout of the repository
 
@@ -91,10 +95,11 @@ The project needs the machine's `signoff` command (the sign-off: only `SIGNOFF P
 | `make restart` | four-state restart run on the RTL, 20 stop points per uplink, with its failing case (`make restart-netlist` on the synthesized and final netlists) |
 | `make scan-shift` | shift simulation of every scan chain on the placed netlist (about 7 minutes) |
 | `make idle-power` | idle against full-load standard-cell power on the final database, with its failing case |
+| `make clock-reach` | reach of each clock tree on the tree stage's placement, for the insertion budget (a measurement) |
 | `make utilization` | outline and utilization at the floorplan and at the end, with its failing case |
 | `make mutant-proofs` | induction proof that mutant 21 is equivalent to the design, and the same proof failing on two bad inputs; the unit bench of `uplink_tx`, passing on the RTL and failing on mutant 109 (about two seconds) |
 | `make -C flow check-keepout` | logic cells inside the soft blockages of the placed design (open: fails on place-21); CI runs its failing case |
 | `make -C flow handshake-skew` | skew of the cfg and core handshake fields at three corners, with two failing cases |
-| `make signoff` | the whole flow to GDS (with six passes of the timing ECO, `ECO ?= 6`), every script above, the clock, reset and handshake reports, and the full sign-off run. Not timed end to end from an empty build folder: by the stages' own times (`build/flow/reports/stage_times.txt`), the clock tree to the first pass's hold repair add up to about 4.7 hours at twelve threads, of which the first pass's reroute is 2.2, and the third to sixth passes about 3.2 hours more at six and eight threads (their extractions are not timed there); synthesis and placement are not timed there; the sign-off run takes about 60 minutes at eight |
+| `make signoff` | the whole flow to GDS (with six passes of the timing ECO, `ECO ?= 6`), every script above, the clock, reset and handshake reports, and the full sign-off run. Not timed end to end: from an empty build folder, rebuild-1 took 3.5 hours to the end of the first pass's sessions (placement 8 minutes, the tree 19, global route and repair 54, detailed route 99, at up to twelve threads); with the later stages' recorded times (the first pass's reroute 2.2 hours, the later passes about 4 hours at six and eight threads, the sign-off run about an hour at eight) the whole command takes 12 hours or more (`runs/21_rebuild.rst`) |
 
 `build/` holds every result. It is not committed and can be a link to a cache folder.
