@@ -86,7 +86,12 @@ On route-13 (``5_antenna.odb``), at ss_100C_1v60:
 - ``eco_extract.tcl`` with ``KIT_CUTS=1``, which sets each cut to the kit's figure, wrote a SPEF equal to the sign-off's (``signoff run --only parasitics`` on the same database) in every byte after the header's date.
 - A timing session at the slow corner alone with each SPEF: core setup -1.52 ns (TNS -15.70 ns) with the flow's extraction against -1.61 ns (TNS -19.05 ns) with the kit's cuts; the mean core clock arrival 7.727 ns against 7.742 ns, and each of the 13,958 core register clock pins 0.003 ns earlier to 0.054 ns later with the kit's cuts (mean 0.015 ns), the latest change at ``upstream_pages.macro_pair[0].low_half.data1[17]``.
 
-So the passes have judged setup about 0.09 ns better than the sign-off on route-13 and clock arrivals up to 0.054 ns apart, which accounts for part of the hold gap of the seventh pass; the rest is the placement estimate of the nets that a pass changes. The earlier passes keep the flow's extraction, so that the flow rebuilds route-21 and route-22 as recorded; the eighth pass (``ECO=8``, not run) extracts with ``KIT_CUTS=1``. The 0.36 ns by which the passes' mean arrival stood above the sign-off's reference is not explained by the vias (0.015 ns) and was not looked into further. The finish stage and the project's reports read Liberty before ``set_wire_models``, so their via resistances are the platform's (via3 0.377 and via4 0.0058 ohm against the kit's 3.41 and 0.38), which was not measured.
+So the passes have judged setup about 0.09 ns better than the sign-off on route-13 and clock arrivals up to 0.054 ns apart, which accounts for part of the hold gap of the seventh pass; the rest is the placement estimate of the nets that a pass changes. The earlier passes keep the flow's extraction, so that the flow rebuilds route-21 and route-22 as recorded; the eighth pass (``ECO=8``, not run) extracts with ``KIT_CUTS=1``. The 0.36 ns by which the passes' mean clock arrival stood above the sign-off's (``19_eco_pass5.rst``) is not the vias (0.015 ns): the passes take each register's late arrival, and the sign-off's clocks check the mean of its early and late arrivals. On route-13 with the sign-off's SPEF that mean is 7.371 ns against 7.742 ns for the late arrivals, a ratio of 1.050, the SDC's 5% derate. A port register's distance from the mean therefore reads about 5% larger in a pass than in the sign-off. The finish stage and the project's reports read Liberty before ``set_wire_models``, so their via resistances are the platform's (via3 0.377 and via4 0.0058 ohm against the kit's 3.41 and 0.38), which was not measured.
+
+The eighth pass's session, tried on route-13
+--------------------------------------------
+
+The eighth pass's ``func`` session (``ECO_PASS=8``, four threads) was run once on route-13 (``5_antenna.odb``, with the first pass's SPEF of the flow's extraction) into a scratch folder, to try its code on a routed database; its figures say nothing of route-22, whose port registers the seventh pass has already padded. It ran through. With no bound, ``rehang_port_registers`` moved 88 of the 256 port registers and put 40 of them on one ``clkbuf_8`` leaf (``clknet_3_0__leaf__38921__local_1_net32684``), each chosen by that net's arrival before any was added, which would slow the leaf and its slew; the pass now hangs at most four registers on any one net (``::rehang_cap``, 0 and so unbounded for the fifth pass). Run again, it moved 49, at most four a net, and left 38 with no net in reach. ``upsize_overloaded_drivers`` sized up 84 of 115 drivers, and hold repair ended at +0.051 ns; core setup went from -1.712 ns (233 endpoints) to -1.490 ns (191), by the session's estimate. No idle clock buffer was left, since route-13 has none of the seventh pass's pads.
 
 Clock insertion budget
 ----------------------
@@ -99,3 +104,4 @@ What was not run
 - The first pass's reroute did not finish in this record; the hold repair, the third to sixth passes, the seventh (route-22) and the eighth pass, the finish stage and the sign-off did not run on the rebuild.
 - ``make signoff`` was therefore still not timed end to end; the figure above adds recorded stage times.
 - The finish stage's and the reports' via resistances (the platform's, in ohms) were not compared with the sign-off's.
+- The content stamps of ``eco.tcl`` and ``eco_extract.tcl`` in the build folder were rewritten by hand, with their times kept, after the eighth pass's bound and the corrected comment went into those files while the rebuild's first pass was running: the first to seventh passes take none of the changed lines, and without that the next ``make`` would run every pass again from the first. The stamps of any other build folder follow the files' content as usual.

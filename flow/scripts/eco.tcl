@@ -419,6 +419,12 @@ proc same_clock_nets {net} {
 # move. Returns the registers moved.
 set ::port_clock_buffers 0
 set ::port_clock_sources {}
+# At most this many registers are hung on any one net (0: no bound). The
+# eighth pass sets 4: in a trial of its session on route-13, with no
+# bound, 40 registers went onto one clkbuf_8 leaf, each chosen by that
+# net's arrival before any of them was added.
+set ::rehang_cap 0
+set ::rehang_added {}
 proc rehang_port_registers {limit window reach {registers ""}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -486,6 +492,8 @@ proc rehang_port_registers {limit window reach {registers ""}} {
             dict set drivers $net_name $place
             if {abs($at - $mean) > $window} continue
             if {$distance > $reach} continue
+            if {$::rehang_cap > 0 && [dict exists $::rehang_added $net_name]
+                && [dict get $::rehang_added $net_name] >= $::rehang_cap} continue
             if {$best eq "" || $distance < $best_distance} {
                 set best $net
                 set best_distance $distance
@@ -555,6 +563,7 @@ proc rehang_port_registers {limit window reach {registers ""}} {
         }
         disconnect_pin [$old_net getName] $name/$pin_name
         connect_pin [$best getName] $name/$pin_name
+        dict incr ::rehang_added [$best getName]
         lappend moved $name
         puts [format "eco: port register %s at %.3f ns moved from %s to %s (registers there at %.3f ns, driver %.0f um away)" \
                   $name $arrival [$old_net getName] [$best getName] $best_at $best_distance]
@@ -1270,10 +1279,13 @@ proc delay_group {group_name group shifted ports mean margin pad_delay port_limi
 # reads its extraction with the kit's cut resistances (KIT_CUTS in
 # eco_extract.tcl), hangs port registers far from the mean on another net
 # of their clock (rehang_port_registers, on the registers of timed port
-# paths, as the sign-off counts them), takes out the pad and clock buffers
-# that are then left driving nothing, sizes up the drivers of nets over
-# their slew or capacitance limit, and repairs hold with a margin of
-# 0.05 ns.
+# paths, as the sign-off counts them, at most four on any one net), takes
+# out the pad and clock buffers that are then left driving nothing, sizes
+# up the drivers of nets over their slew or capacitance limit, and repairs
+# hold with a margin of 0.05 ns. The sign-off's mean is that of each
+# register's early and late arrival, the session's that of the late one
+# (about 5% later, the derate), so a limit of 0.40 ns here is about 0.38
+# ns there, against the sign-off's 0.5.
 
 # The numbered names of the earlier passes' cells continue from the
 # highest in the design, so that a new cell never takes an existing name
@@ -1470,6 +1482,7 @@ switch $step {
     func {
         if {$pass == 8} {
             continue_name_counters
+            set ::rehang_cap 4
             rehang_port_registers 0.40 0.30 600 [port_path_registers core]
             remove_idle_clock_buffers
             unset_case_analysis [get_ports {scan_en test_mode}]
