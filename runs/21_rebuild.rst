@@ -39,7 +39,7 @@ Every stage that finished gave the figures of its run record, where the record h
      - func: core setup -1.712 ns on 233 endpoints before, -1.076 ns on 80 (TNS -36.076 ns) after; 419 new or resized cells, 977 nets rebuilt, 61 removed. shift: 34 new or resized cells; 1,107 nets unrouted or removed in all
      - the same (``16_eco_spef.rst``)
 
-The first pass's reroute (``5_eco.odb``, route-15) was still running when this record was written; the later passes did not run.
+The first pass's reroute (``5_eco.odb``, route-15) converged to no marker and its check found 323 nets over the antenna rule, as recorded in ``16_eco_spef.rst``; its antenna round was still running when this record was written, 2 hours 10 minutes into the stage, and the later passes did not run.
 
 Stage times
 -----------
@@ -72,7 +72,7 @@ Wall time of each stage on this machine (``build/flow/reports/stage_times.txt``,
      - about 1 minute, 229 s, 857 s, 154 s
    * - first ECO pass: reroute
      - 12
-     - not finished here; 8,084 s in ``16_eco_spef.rst``
+     - route converged to no marker between 85 and 106 minutes into the stage (the log was read at those two times); the whole stage not finished here (8,084 s in ``16_eco_spef.rst``)
 
 From an empty build folder to the end of the first pass's sessions took 3.5 hours (15:53 to 19:22 by the files' times). Adding the later stages' times from their records (the first pass's reroute 2.2 hours, its hold repair and reroute about 20 minutes, the third pass about 1.3 hours, the fourth about 1 hour, the fifth and sixth about 1.2 hours together; their extractions take about a minute), the flow to route-21 takes about 10 hours, and a whole ``make signoff`` 12 hours or more with the finish stage, the project's reports and the sign-off run (about an hour at eight threads). A build from an empty folder therefore runs for about half a day. The detailed route here took 99 minutes where ``14_scan_hops.rst`` gives 69 for its detailed part alone; the stage's time includes its antenna repair.
 
