@@ -1,7 +1,7 @@
 A rebuild from an empty build folder, and the ECO's extraction against the sign-off's
 =====================================================================================
 
-This record covers a rebuild of the flow from an empty build folder on a new machine, with ``make -C flow all`` at the flow's default (``ECO=6``), from synthesis through the first pass of the timing ECO, and a comparison of the ECO stage's extraction with the sign-off's on route-13. The flow of the stages that ran is that of commit 130ec67: the eighth pass's changes to ``eco.tcl`` and ``eco_extract.tcl`` (commit a1ed89f) add branches that the earlier passes do not take. Nothing was signed off.
+This record covers a rebuild of the flow from an empty build folder on a new machine, with ``make -C flow all`` at the flow's default (``ECO=6``), from synthesis through the first pass of the timing ECO and its hold repair (route-17), and a comparison of the ECO stage's extraction with the sign-off's on route-13. The flow of the stages that ran is that of commit 130ec67: the eighth pass's changes to ``eco.tcl`` and ``eco_extract.tcl`` (commit a1ed89f) add branches that the earlier passes do not take. Nothing was signed off.
 
 What the rebuild reproduced
 ---------------------------
@@ -39,7 +39,7 @@ Every stage that finished gave the figures of its run record, where the record h
      - func: core setup -1.712 ns on 233 endpoints before, -1.076 ns on 80 (TNS -36.076 ns) after; 419 new or resized cells, 977 nets rebuilt, 61 removed. shift: 34 new or resized cells; 1,107 nets unrouted or removed in all
      - the same (``16_eco_spef.rst``)
 
-The first pass's reroute (``5_eco.odb``, route-15) converged to no marker and its check found 323 nets over the antenna rule, as recorded in ``16_eco_spef.rst``; its antenna round was still running when this record was written, 2 hours 10 minutes into the stage, and the later passes did not run.
+The first pass's reroute (``5_eco.odb``, route-15) converged to no marker and its check found 323 nets over the antenna rule, as recorded in ``16_eco_spef.rst``; its antenna round then left 56 nets over the rule, as recorded, and the stage took 10,324 s (8,084 s in the record). The hold repair that makes route-17 (``5_eco_hold.odb``) then ran, its session in 453 s at four threads and its route in 877 s at eight; the rebuild was stopped at the third pass's extraction, and the later passes did not run.
 
 Stage times
 -----------
@@ -72,9 +72,9 @@ Wall time of each stage on this machine (``build/flow/reports/stage_times.txt``,
      - about 1 minute, 229 s, 857 s, 154 s
    * - first ECO pass: reroute
      - 12
-     - route converged to no marker between 85 and 106 minutes into the stage (the log was read at those two times); the whole stage not finished here (8,084 s in ``16_eco_spef.rst``)
+     - 10,324 s for the stage (8,084 s in ``16_eco_spef.rst``); the route converged to no marker between 85 and 106 minutes in (the log was read at those two times)
 
-From an empty build folder to the end of the first pass's sessions took 3.5 hours (15:53 to 19:22 by the files' times). Adding the later stages' times from their records (the first pass's reroute 2.2 hours, its hold repair and reroute about 20 minutes, the third pass about 1.3 hours, the fourth about 1 hour, the fifth and sixth about 1.2 hours together; their extractions take about a minute), the flow to route-21 takes about 10 hours, and a whole ``make signoff`` 12 hours or more with the finish stage, the project's reports and the sign-off run (about an hour at eight threads). A build from an empty folder therefore runs for about half a day. The detailed route here took 99 minutes where ``14_scan_hops.rst`` gives 69 for its detailed part alone; the stage's time includes its antenna repair.
+From an empty build folder to the end of the first pass's sessions took 3.5 hours (15:53 to 19:22 by the files' times), and to route-17 6.6 hours. Adding the later stages' times from their records (the third pass about 1.3 hours, the fourth about 1 hour, the fifth and sixth about 1.2 hours together; their extractions take about a minute), the flow to route-21 takes about 10 hours, and a whole ``make signoff`` 12 hours or more with the finish stage, the project's reports and the sign-off run (about an hour at eight threads). A build from an empty folder therefore runs for about half a day. The detailed route here took 99 minutes where ``14_scan_hops.rst`` gives 69 for its detailed part alone; the stage's time includes its antenna repair.
 
 The ECO's extraction against the sign-off's
 -------------------------------------------
@@ -101,7 +101,7 @@ Clock insertion budget
 What was not run
 ----------------
 
-- The first pass's reroute did not finish in this record; the hold repair, the third to sixth passes, the seventh (route-22) and the eighth pass, the finish stage and the sign-off did not run on the rebuild.
+- The third to sixth passes, the seventh (route-22) and the eighth pass, the finish stage and the sign-off did not run on the rebuild.
 - ``make signoff`` was therefore still not timed end to end; the figure above adds recorded stage times.
 - The finish stage's and the reports' via resistances (the platform's, in ohms) were not compared with the sign-off's.
 - The content stamps of ``eco.tcl`` and ``eco_extract.tcl`` in the build folder were rewritten by hand, with their times kept, after the eighth pass's bound and the corrected comment went into those files while the rebuild's first pass was running: the first to seventh passes take none of the changed lines, and without that the next ``make`` would run every pass again from the first. The stamps of any other build folder follow the files' content as usual.

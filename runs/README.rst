@@ -888,7 +888,7 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - 20_eco_pass7.rst, signoff-15_excerpt.txt
    * - rebuild-1
      - 130ec67 (flow), d3002d1 (RTL)
-     - the flow from an empty build folder on a new machine, through the first ECO pass's sessions (its reroute unfinished): place-21, cts-12, grt-13, grt-14, route-13 and the first pass's sessions give their recorded figures; on route-13 the ECO's extraction with the kit's cut resistances equals the sign-off's SPEF, and the flow's own, whose vias count for nothing, reads setup 0.09 ns better at ss_100C_1v60
+     - the flow from an empty build folder on a new machine, through the first ECO pass and its hold repair (route-17), stopped at the third pass: place-21, cts-12, grt-13, grt-14, route-13, the first pass's sessions and route-15's 56 antenna nets are as recorded; on route-13 the ECO's extraction with the kit's cut resistances equals the sign-off's SPEF, and the flow's own, whose vias count for nothing, reads setup 0.09 ns better at ss_100C_1v60
      - -1.076 (session, as recorded)
      - -36.08 (session)
      - +0.030 (session)

@@ -44,7 +44,7 @@ A seventh ECO pass (`ECO=7`, route-22, `runs/20_eco_pass7.rst`) has been judged 
 
 An eighth pass (`ECO=8`, on route-22) is in the flow but has not run: its extraction takes the kit's cut resistances, it hangs core port registers far from their clock's mean on another net of the clock, takes out the clock pads left idle, sizes up drivers of nets over their slew or capacitance limit and repairs hold with 0.05 ns of margin (`flow/stages.mk`). The reason for its extraction (`runs/21_rebuild.rst`): every earlier pass extracted with the vias at nearly zero ohms (the platform's kilohm figures written as ohms in a session without Liberty), and on route-13 that extraction reads setup 0.09 ns better and clock arrivals up to 0.054 ns earlier than the sign-off's, while the same script with the kit's cut resistances writes the sign-off's SPEF byte for byte.
 
-A rebuild from an empty build folder on a new machine (rebuild-1, `runs/21_rebuild.rst`) reproduced every recorded figure it reached: place-21, cts-12, grt-13, grt-14, route-13 and the first ECO pass's sessions. Its first ECO pass's reroute had converged to no marker with the recorded 323 antenna nets, and was in its antenna round, when the commit that records it was made; it had not reached route-21, so the build of the figures above from an empty folder is still not shown end to end. CI (`.ci/run`, empty HOME) passed on this machine at the commit that adds the eighth pass's bound.
+A rebuild from an empty build folder on a new machine (rebuild-1, `runs/21_rebuild.rst`) reproduced every recorded figure it reached: place-21, cts-12, grt-13, grt-14, route-13 and the first ECO pass's sessions. It went on through the first pass's reroute (route-15: no marker, 56 antenna nets after its round, as recorded) and hold repair (route-17) and was stopped at the third pass; it had not reached route-21, so the build of the figures above from an empty folder is still not shown end to end. CI (`.ci/run`, empty HOME) passed on this machine at the commit that adds the eighth pass's bound.
 
 Closed in this pass (`runs/19_eco_pass5.rst`):
 - Antennas: no net breaks a rule on route-21 (route-17: 56). A fifth ECO pass sized up the gate of route-19's last antenna net, and a sixth gave the SRAM input of the last one after it a `buf_8` beside the pin, since the SRAM views give each input 0.06 um2 of gate area and no number of diodes mends a long wire into one.
