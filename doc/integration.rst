@@ -65,7 +65,7 @@ It may start a frame from server port p only while ``srv_in_port_ready[p]`` is s
 Configuration
 -------------
 
-The AXI4-Lite slave decodes a 16-bit byte address, so the chip's interconnect gives the block a 64 KB window. Within it the registers are at 0x0000 to 0x013C, the forward table at 0x1000 to 0x13FC and the reverse table at 0x2000 to 0x27FC. Other addresses return DECERR. The register map and the table entry formats are in the Registers and Table entries sections of *Interface of npv_gateway*. ``cfg_irq`` is a level, registered on ``clk_cfg``.
+The AXI4-Lite slave decodes a 16-bit byte address, so the chip's interconnect gives the block a 64 KB window. Within it the registers are at the addresses that the interface lists between 0x0000 and 0x013C, the forward table at 0x1000 to 0x13FC and the reverse table at 0x2000 to 0x27FC. Every other address, the gaps between the registers included, returns DECERR. The register map and the table entry formats are in the Registers and Table entries sections of *Interface of npv_gateway*. ``cfg_irq`` is a level, registered on ``clk_cfg``.
 
 Pins
 ----

@@ -79,7 +79,7 @@ A transmission word is 32 bits with one K flag for each byte. Byte ``[31:24]`` i
      - EOFt ``BC 95 75 75``, EOFn ``BC 95 D5 D5``, EOFni ``BC 8A D5 D5``, EOFa ``BC 95 F5 F5``
      - third byte ``75``, ``D5`` or ``F5``
 
-Other ordered sets (link primitives) are ignored on receive. Words with no K flag are data. A word with a K flag anywhere other than as above is ignored outside a frame and taken as data inside one. The gateway sends EOFs in their negative running disparity form shown above, and the PCS picks the form that its running disparity needs.
+Other ordered sets (link primitives) are ignored on receive. Words with no K flag are data. A word with a K flag anywhere other than as above is ignored outside a frame and taken as data inside one. The EOFs that the gateway makes (EOFa, EOFni) are in the negative running disparity form shown above. Every other SOF and EOF passes through as given in both directions, and the PCS picks the form that its running disparity needs.
 
 A frame is its SOF, a 24-byte header (six words), a payload of 0 to 528 words, a CRC word and its EOF, so 9 to 537 words. Header word 0 holds R_CTL and D_ID (``[23:0]``), and header word 1 holds CS_CTL and S_ID (``[23:0]``).
 
@@ -189,9 +189,9 @@ Upstream admission. The upstream buffer holds 128 pages of 8 bus words, and a ma
 Downstream path
 ---------------
 
-A frame from uplink u is looked up in the reverse table at index ``{u, D_ID[7:0]}``. If the entry is invalid the frame is discarded and counted in ``DOWN_LOOKUP_ERRORS``. Otherwise its D_ID becomes ``{PREFIX[15:0], login}``, its CRC is regenerated, and it is passed to ``srv_out`` with ``srv_out_port`` set to the entry's server port. The frame is passed cut-through. Its first word can leave before its end has arrived, and the D_ID word leaves ``srv_out`` at most 16 core cycles after the edge of ``clk_upN_rx`` that sampled it, when ``srv_out`` is free and ready.
+A frame from uplink u is looked up in the reverse table at index ``{u, D_ID[7:0]}``. If the entry is invalid the frame is discarded and counted in ``DOWN_LOOKUP_ERRORS`` alone, whatever its length. Otherwise its D_ID becomes ``{PREFIX[15:0], login}``, its CRC is regenerated, and it is passed to ``srv_out`` with ``srv_out_port`` set to the entry's server port. The frame is passed cut-through. Its first word can leave before its end has arrived, and the D_ID word leaves ``srv_out`` at most 16 core cycles after the edge of ``clk_upN_rx`` that sampled it, when ``srv_out`` is free and ready.
 
-The received CRC is known to be bad only at the EOF. Such a frame leaves with EOFni (``BC 8A D5 D5``) and with the one's complement of its regenerated CRC, and is counted in ``DOWN_CRC_ERRORS``. A frame that is cut by a loss or clear of its uplink, or is shorter than 9 words, ends with EOFa (``BC 95 F5 F5``) and is counted in ``DOWN_ABORTED``. Words of a frame beyond its 536th are dropped and the frame ends with EOFa. A frame of one or two words carries no D_ID, so nothing of it reaches ``srv_out``. It is counted in ``DOWN_ABORTED`` and not in ``DOWN_FRAMES``, and its R_RDY is returned. An SOF that arrives inside an open frame breaks the credit rule of the fabric. The open frame then ends with EOFa, and the count and the new frame's outcome are not specified.
+The received CRC is known to be bad only at the EOF. Such a frame leaves with EOFni (``BC 8A D5 D5``) and with the one's complement of its regenerated CRC, and is counted in ``DOWN_CRC_ERRORS``. A frame that arrives with a good CRC and ends in EOFa or EOFni keeps that EOF and gets its regenerated CRC, and it is counted in neither ``DOWN_ABORTED`` nor ``DOWN_CRC_ERRORS``. A frame that is cut by a loss or clear of its uplink, or is shorter than 9 words, ends with EOFa (``BC 95 F5 F5``) and is counted in ``DOWN_ABORTED``. Words of a frame beyond its 536th are dropped and the frame ends with EOFa. A frame of one or two words carries no D_ID, so nothing of it reaches ``srv_out``. It is counted in ``DOWN_ABORTED`` and not in ``DOWN_FRAMES``, and its R_RDY is returned. An SOF that arrives inside an open frame breaks the credit rule of the fabric. The open frame then ends with EOFa, and the count and the new frame's outcome are not specified.
 
 Frames of one uplink leave ``srv_out`` in the order in which they arrived. Between the two uplinks, frames leave in the order in which their first words reached the buffer, and a frame that is waiting does not hold the other uplink's frames for longer than one frame.
 
@@ -207,7 +207,7 @@ Configuration port
 
 The configuration port is an AXI4-Lite slave on ``clk_cfg`` with a 16-bit byte address and 32-bit data. Ports: ``cfg_awvalid``, ``cfg_awready``, ``cfg_awaddr[15:0]``, ``cfg_wvalid``, ``cfg_wready``, ``cfg_wdata[31:0]``, ``cfg_wstrb[3:0]``, ``cfg_bvalid``, ``cfg_bready``, ``cfg_bresp[1:0]``, ``cfg_arvalid``, ``cfg_arready``, ``cfg_araddr[15:0]``, ``cfg_rvalid``, ``cfg_rready``, ``cfg_rdata[31:0]``, ``cfg_rresp[1:0]`` and the interrupt ``cfg_irq``. Address bits ``[1:0]`` are ignored.
 
-The slave serves one access at a time. A write needs both its address and its data, which may come in either order. When a read and a complete write are both waiting in one cycle, the read goes first. Registers and tables are in the core domain, so each access crosses to the core and back, and takes about 10 cfg cycles. Responses are OKAY (0), SLVERR (2) for a refused write or a table write with a strobe other than ``4'b1111``, and DECERR (3) for an unmapped address, whose reads return 0. Register writes honour the byte strobes.
+The slave serves one access at a time. A write needs both its address and its data, which may come in either order. When a read and a complete write are both waiting in one cycle, the read goes first. Registers and tables are in the core domain, so each access crosses to the core and back, and takes about 10 cfg cycles. Responses are OKAY (0), SLVERR (2) for a refused write or a table write with a strobe other than ``4'b1111``, and DECERR (3) for an unmapped address, whose reads return 0. A table write with a strobe other than ``4'b1111`` is not made, and it is not counted in ``REFUSED_WRITES`` or ``IRQ_STATUS[5]``. Register writes honour the byte strobes.
 
 ``cfg_irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. It is a registered output on ``clk_cfg`` and follows the core by a few cycles.
 
@@ -258,7 +258,7 @@ All registers are 32 bits. Bits not listed read as 0 and ignore writes. Counters
      - ``REMAP``
      - WO
      - 
-     - ``[7:0]`` login to hold. Reads return 0.
+     - ``[7:0]`` login to hold. A write whose strobe leaves out byte 0 has no effect. Reads return 0.
    * - ``0x0040``
      - ``UP_FRAMES``
      - RO
@@ -278,7 +278,7 @@ All registers are 32 bits. Bits not listed read as 0 and ignore writes. Counters
      - ``UP_FORMAT_ERRORS``
      - RO
      - 0
-     - Upstream frames discarded for their length or delimiters.
+     - Upstream frames discarded for their length or for a SOF inside them, and each word outside a frame.
    * - ``0x0050``
      - ``UP_SENT0``
      - RO
@@ -303,7 +303,7 @@ All registers are 32 bits. Bits not listed read as 0 and ignore writes. Counters
      - ``DOWN_CRC_ERRORS``
      - RO
      - 0
-     - Downstream frames passed with EOFni.
+     - Downstream frames passed with EOFni for a bad received CRC.
    * - ``0x0064``
      - ``DOWN_LOOKUP_ERRORS``
      - RO
@@ -313,7 +313,7 @@ All registers are 32 bits. Bits not listed read as 0 and ignore writes. Counters
      - ``DOWN_ABORTED``
      - RO
      - 0
-     - Downstream frames ended with EOFa.
+     - Downstream frames that the gateway ends with EOFa, and frames of one or two words.
    * - ``0x006C``
      - ``REFUSED_WRITES``
      - RO
@@ -404,6 +404,8 @@ Requests that meet
      - Order is free between uplinks, and each uplink keeps its own order.
    * - Logins ready for the same uplink
      - Round robin, order between logins is free.
+   * - An R_RDY owed to one uplink and the link-up of the other, both waiting for room for one maximum frame in the downstream buffer
+     - Either goes first, by its turn in the buffer's fixed cycle, and the other waits until there is room again. Both are never granted beyond the room.
 
 Resets
 ------
@@ -414,7 +416,7 @@ Resets
    * - Reset alone
      - What it does
    * - ``rst_core_n``
-     - Clears queues, pages, tables, registers and counters, and both uplinks go down as in Uplink operation. ``srv_in_ready``, ``srv_in_port_ready`` and ``srv_out_valid`` are low during the reset and until the tables are cleared (512 cycles after release). A frame partly out on ``srv_out`` is cut, with no EOF. AXI accesses wait until the core is out of reset, and table accesses until the clear is done. The cfg domain is not reset.
+     - Clears queues, pages, tables, registers and counters, and both uplinks go down as in Uplink operation. ``srv_in_ready``, ``srv_in_port_ready`` and ``srv_out_valid`` are low during the reset and until the tables are cleared (512 cycles after release). A frame partly out on ``srv_out`` is cut, with no EOF. AXI accesses wait until the core is out of reset, and table accesses until the clear is done. The cfg domain is not reset. Neither the uplinks' fall nor the frames that the reset takes show afterwards in ``IRQ_STATUS`` or ``FRAMES_LOST``.
    * - ``rst_cfg_n``
      - Resets the AXI slave. An access in progress is lost, but a write that has reached the core takes effect. ``cfg_irq`` is low during the reset. The core and its registers are not affected.
    * - ``rst_upN_rx_n``

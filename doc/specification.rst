@@ -339,7 +339,7 @@ When the buffer is full, the ``down_ingress`` pipeline stops with a word in each
 
 The lag of the Gray pointers does not add to this. The writer sees the read pointer about 3 receive cycles late (one Gray register in the core and two synchronizer flops), so it counts as occupied the words read in those cycles. Those words and the ones still in the FIFO were all among the words left outside the buffer when it filled, which the credit rule limits to the 43 above. No new credit is granted before the buffer has drained to 269 words, long after the FIFO has emptied, so the count that the writer sees stays within 43 as well.
 
-We choose ``UPLINK_FIFO_DEPTH`` = 48, the top of the accepted range of 16 to 48. It keeps the FIFO lossless for a pipeline that holds as few as 3 words when stalled, so the result does not hang on the stage count of ``down_ingress``, and it would still leave 2 entries if the writer's lag of 3 were counted on top of 43. A depth of 48 needs Gray pointers over 96 states (7 bits). The first synthesis gives the cell count that this depth costs, and the stall run shows that no word is lost.
+``UPLINK_FIFO_DEPTH`` is 48. The credit accounting below takes its room of 26 bus words for one uplink from the depth, as (48 + 4) / 2. At a smaller depth it lets only one uplink at a time hold a frame of credit, so an uplink stays in link reset while the other is up with its login credit. The depth of 48 also keeps the FIFO lossless for a pipeline that holds as few as 3 words when stalled, so the result does not hang on the stage count of ``down_ingress``, and it would still leave 2 entries if the writer's lag of 3 were counted on top of 43. A depth of 48 needs Gray pointers over 96 states (7 bits). The first synthesis gives the cell count that this depth costs, and the stall run shows that no word is lost.
 
 Downstream credit accounting
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -357,7 +357,7 @@ A frame whose SOF has reached the buffer counts the rest of its maximum size (26
 
 The term 26 is the room of one uplink's receive FIFO and ingress pipeline in bus words, the 51 transmission words derived above.
 
-Rules 2 and 3 keep committed <= 538 at all times, and nothing else raises it. A word arriving moves one word from owed to held, a word leaving ``srv_out`` lowers it, and a frame that ends short gives back its unused words. Whenever the buffer is full, the words of both uplinks that are still outside it total at most 538 - 512 = 26 bus words, however they are split between the uplinks, so each uplink's FIFO and pipeline hold them. The fabric never sends without credit, so no word is lost (DR-3). The R_RDYs cross to ``uplink_tx`` as a Gray count of owed R_RDYs, and the received R_RDYs cross to the core as a Gray count, so neither waits behind frame words in a stalled FIFO (DR-4).
+Rules 2 and 3 keep committed <= 538 at all times, and nothing else raises it. A word arriving moves one word from owed to held, a word read out of the buffer lowers it, and a frame that ends short gives back its unused words. Whenever the buffer is full, the words of both uplinks that are still outside it total at most 538 - 512 = 26 bus words, however they are split between the uplinks, so each uplink's FIFO and pipeline hold them. The fabric never sends without credit, so no word is lost (DR-3). The R_RDYs cross to ``uplink_tx`` as a Gray count of owed R_RDYs, and the received R_RDYs cross to the core as a Gray count, so neither waits behind frame words in a stalled FIFO (DR-4).
 
 Cancelling the owed R_RDYs matters as much as the check. A link reset restores one frame of credit at both ends, so an R_RDY from before the reset would give the fabric a second frame that committed does not count.
 
@@ -395,7 +395,7 @@ For example, take ``srv_out`` stalled, the buffer empty, uplink 0 up and uplink 
      - 269
      - 0
      - 269
-     - R_RDY for B: 269 + 269 <= 538, granted, committed 538
+     - R_RDY for B: 269 + 269 <= 538, granted, committed 538. Uplink 1's link-up could equally go first, and the R_RDY would then wait.
    * - ``srv_out`` takes B
      - 0
      - 269
@@ -688,7 +688,7 @@ Figures, derived and measured
      - derived
      - workload run
    * - ``UPLINK_FIFO_DEPTH``
-     - 48, lossless from 43
+     - 48
      - derived
      - stall run, first synthesis
    * - Sustained downstream rate
