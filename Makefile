@@ -3,11 +3,11 @@ SIGNOFF_CONFIG := signoff/npv_gateway.toml
 .DELETE_ON_ERROR:
 DOCS := $(filter-out doc/index.rst,$(wildcard doc/*.rst)) model/README.rst $(wildcard runs/*.rst)
 
-.PHONY: ci bench flow-ci early docs model place four-state restart restart-netlist scan-shift idle-power utilization clock-reach mutant-proofs signoff clean
+.PHONY: ci bench flow-ci early docs model place four-state restart reset-ports reset-split restart-netlist scan-shift idle-power utilization clock-reach mutant-proofs signoff clean
 
 # What CI runs: lock, design rules, bench and mutants; the flow through global
 # placement with its checks; early sign-off on the placed database; documents
-ci: bench flow-ci early four-state restart mutant-proofs docs
+ci: bench flow-ci early four-state restart reset-ports reset-split mutant-proofs docs
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_bench
@@ -43,6 +43,24 @@ restart:
 	mkdir -p build/restart_four_state
 	! scripts/restart_four_state.sh --case tests/cases/restart_unreset_link_request.patch > build/restart_four_state/case.log
 	grep -q '^restart_four_state: up0_tx_link_reset unknown' build/restart_four_state/case.log
+
+# Registers that an uplink reset port clears, all on uplink clocks and taken
+# into clk_core only by synchronizers, and the same check seen to fail with
+# the raw ports clearing the core halves again
+reset-ports:
+	python3 scripts/reset_ports.py
+	mkdir -p build/reset_ports
+	! python3 scripts/reset_ports.py --case tests/cases/reset_ports_raw_core_clear.patch > build/reset_ports/case.log
+	grep -q '^reset_ports: FAIL, [0-9]* clk_core register bits cleared by an uplink reset port' build/reset_ports/case.log
+
+# Each uplink reset alone at 48 points of the core period, an edge that meets a
+# change of trigger split between state and request, and the same sweep seen
+# to fail with the raw ports clearing the core halves again
+reset-split:
+	scripts/reset_split.sh
+	mkdir -p build/reset_split
+	! scripts/reset_split.sh --case tests/cases/reset_ports_raw_core_clear.patch > build/reset_split/case.log
+	grep -q '^reset_split: FAIL, [0-9]* of 192 points, [1-9][0-9]* split edges' build/reset_split/case.log
 
 # The same restart run on the synthesized and the final netlist
 restart-netlist:

@@ -105,7 +105,10 @@
       "+test=resets",
       "+test=errors",
       "+test=stalls",
-      "+test=registers"
+      "+test=registers",
+      "+test=admission",
+      "+test=overlong",
+      "+test=clears"
     ]
   },
   "spec": "doc/specification.rst",

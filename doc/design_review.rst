@@ -15,7 +15,7 @@ The plan was reviewed before design work by working concrete cases through it, a
    * - DR-1
      - The up0_rx clock stops with both FIFO pointers at 23. The hold clears the write pointer alone, so the core sees 41 stale words and replays old frames and unwritten entries. A core or up_tx reset alone does the same, and a frames-sent count that restarts at 0 leaves a drain that never completes.
      - serious
-     - Both halves of every crossing, counts included, are cleared together by the core reset, the uplink's own reset or the monitor's hold, and each half waits for the other. The toggle flop is reset only by ``rst_upN_rx_n``.
+     - Both halves of every crossing, counts included, are cleared by the core reset, the uplink's own reset or the monitor's hold, and each half waits for the other. The uplink's own reset reaches the core half through a synchronizer, a few core cycles after the uplink half. The toggle flop is reset only by ``rst_upN_rx_n``.
      - restart run, resets run
    * - DR-2
      - An owed R_RDY is lost in an ``rst_up_tx_n`` pulse. The fabric has no credit left, and nothing restores it because the receive clock never stopped.

@@ -184,7 +184,7 @@ A frame from ``srv_in`` belongs to the login given by ``S_ID[7:0]``. It is accep
 
 Queued frames are sent round robin over the logins that have frames queued, are not held, and whose uplink is up with credit. When a frame is taken from its queue, its forward entry is read. The S_ID is replaced by the entry's fabric FCID, the CRC is regenerated and the frame is sent on the entry's uplink. If the entry has been made invalid meanwhile (under a hold), the frame is discarded and counted in ``UP_LOGIN_ERRORS``. The pages of a frame are freed as the egress reads them, so the next frame of the same uplink can be written while the previous one is still being sent. Frames of one login leave in the order in which they were accepted. Order between logins is free.
 
-Upstream admission. The upstream buffer holds 128 pages of 8 bus words, and a maximum frame takes 34 pages. The pages that each uplink's logins hold, in queued frames and in the frame being written, are limited to 60, so the other uplink always has 68. Bit p of ``srv_in_port_ready`` is set only while every uplink that a valid login of port p names has at least 34 pages left in its share. A frame is counted against the uplink of its login's entry at the time it is accepted. If a port block starts a frame from a port whose bit is clear, the frame waits on ``srv_in_ready`` until there is room. At 269 words, a maximum frame is taken in 269 core cycles when pages are free.
+Upstream admission. The upstream buffer holds 128 pages of 8 bus words, and a maximum frame takes 34 pages. The pages that each uplink's logins hold, in queued frames and in the frame being written, are limited to 60, so the other uplink always has 68. Bit p of ``srv_in_port_ready`` is set only while every uplink that a valid login of port p names has at least 34 pages left in its share. A frame is counted against the uplink of its login's entry at the time it is accepted. Until its login is checked, a frame holds the shares of every uplink that a login of its port names. A frame therefore shows in the bits by the cycle after its EOF is taken, when the port block may start the next one. If a port block starts a frame from a port whose bit is clear, the frame waits on ``srv_in_ready`` until there is room. At 269 words, a maximum frame is taken in 269 core cycles when pages are free.
 
 Downstream path
 ---------------
@@ -405,7 +405,7 @@ Requests that meet
    * - Logins ready for the same uplink
      - Round robin, order between logins is free.
    * - An R_RDY owed to one uplink and the link-up of the other, both waiting for room for one maximum frame in the downstream buffer
-     - Either goes first, by its turn in the buffer's fixed cycle, and the other waits until there is room again. Both are never granted beyond the room.
+     - Either can go first, by the phase of the buffer's turns, and the other waits until there is room again. The buffer never grants both beyond its room.
 
 Resets
 ------

@@ -57,7 +57,7 @@ Wrappers
 
 ``reset_sync (clk, rst_in_n, test_mode, rst_out_n)``: asynchronous assertion, two-flop release. ``rst_out_n`` is forced high while ``test_mode`` is 1.
 
-``bit_sync #(WIDTH) (clk, rst_n, d, q)``: two flops for each bit, reset to 0. Used only on levels, Gray counts and handshake signals.
+``bit_sync #(WIDTH, STAGES) (clk, rst_n, d, q)``: two flops for each bit, or three when ``STAGES`` is 3, reset to 0. Used only on levels, Gray counts and handshake signals. The Gray codes that the core reads from an uplink half take three flops (see Clocks and resets in the specification).
 
 ``clock_gate (clk, enable, test_enable, gclk)``: ``sky130_fd_sc_hd__sdlclkp_4``. ``test_enable`` is tied to ``test_mode`` so every gate is open during scan shift. A gated register that needs its reset value has ``~rst_n`` in its enable, so that the gate is open while reset is asserted.
 
@@ -70,7 +70,7 @@ Wrappers
 Clocks, resets and test
 -----------------------
 
-``npv_gateway`` passes each functional clock through a ``clock_mux`` to ``clk_scan`` when ``test_mode`` is 1 and gives every unit the muxed root (``clk_core_root``, ``clk_cfg_root``, ``clk_up0_rx_root``, ``clk_up1_rx_root``, ``clk_up_tx_root``). It synchronizes ``rst_core_n`` into ``core_rst_n`` and ``rst_cfg_n`` into ``cfg_rst_n``. The uplink domains' resets are made inside ``uplink_port``, which gets the raw ``rst_core_n``, ``rst_upN_rx_n`` and ``rst_up_tx_n`` because a clear from any of them must reach both halves of each crossing. Every unit that has clock gates or SRAMs gets ``test_mode``.
+``npv_gateway`` passes each functional clock through a ``clock_mux`` to ``clk_scan`` when ``test_mode`` is 1 and gives every unit the muxed root (``clk_core_root``, ``clk_cfg_root``, ``clk_up0_rx_root``, ``clk_up1_rx_root``, ``clk_up_tx_root``). It synchronizes ``rst_core_n`` into ``core_rst_n`` and ``rst_cfg_n`` into ``cfg_rst_n``. The uplink domains' resets are made inside ``uplink_port``, which gets the raw ``rst_core_n``, ``rst_upN_rx_n`` and ``rst_up_tx_n`` because a clear from any of them must reach both halves of each crossing. The uplink ports reach only the uplink-clock halves directly. The core halves follow the uplink halves' resets through a ``bit_sync`` each (``rx_uplink_sync``, ``tx_uplink_sync``). Every unit that has clock gates or SRAMs gets ``test_mode``.
 
 Large register groups whose load enable is mostly idle (FIFO storage, page links, login vectors, datapath pipeline registers) are clocked through a ``clock_gate`` with that enable, so that the block's idle power stays within 15% of its full-load power.
 

@@ -77,7 +77,7 @@ Clocks and resets
 
 Hold uncertainty is 0.05 ns for every clock. The uncertainties are 3% of each period. All clocks are asynchronous to one another for sign-off, each pair in one clock group, the cfg and core pair included (see Timing exceptions).
 
-Each domain has its own reset port, asserted asynchronously and released by a two-flop ``reset_sync`` in that domain. The core reset synchronizer is placed by the placer like the rest of the logic. It was first planned for the vertical channel nearest the die centre, but the vertical channels are soft blockages that keep logic out (see Floorplan). The placer puts its two flops in the west strip beside the low half of the downstream buffer, about 500 um above the south edge in place-21, and place-12 put them in the west strip too. Its output is buffered as a tree so that the release reaches every core flop within one 12.0 ns period. The reset report checks this rule at each corner (9.93 ns at the slow corner on route-11). The uplink domains take their resets inside ``uplink_port``, where a clear from the core reset, ``rst_upN_rx_n``, ``rst_up_tx_n``, a stopped receive clock or a fall of ``upN_rx_link_active`` reaches both halves of every crossing of that uplink. Each half leaves the clear through its own synchronizer and takes no word until a synchronized status shows that the other half runs too. What each reset alone does at the ports is given in the Resets section of *Interface of npv_gateway*.
+Each domain has its own reset port, asserted asynchronously and released by a two-flop ``reset_sync`` in that domain. The core reset synchronizer is placed by the placer like the rest of the logic. It was first planned for the vertical channel nearest the die centre, but the vertical channels are soft blockages that keep logic out (see Floorplan). The placer puts its two flops in the west strip beside the low half of the downstream buffer, about 500 um above the south edge in place-21, and place-12 put them in the west strip too. Its output is buffered as a tree so that the release reaches every core flop within one 12.0 ns period. The reset report checks this rule at each corner (9.93 ns at the slow corner on route-11). The uplink domains take their resets inside ``uplink_port``. A clear from the core reset, ``rst_upN_rx_n``, ``rst_up_tx_n``, a stopped receive clock or a fall of ``upN_rx_link_active`` reaches both halves of every crossing of that uplink. The uplink half takes ``rst_upN_rx_n`` or ``rst_up_tx_n`` directly, so it is cleared even without its clock. The core half never sees those ports. It is cleared by the core reset, by the core's own hold, or by the uplink half's reset taken into ``clk_core`` through a ``bit_sync``, so every core flop changes in step with the core clock. The uplink half's reset stays low for at least one uplink cycle (18.82 ns), longer than a core cycle, so even a short pulse on a port reaches the core half. While the core half still runs, it must not mistake the uplink half's jump to its reset state for traffic. A Gray code that the core reads from the uplink half (the receive FIFO's write pointer, the received R_RDY count, the frames-sent count, the transmit FIFO's read pointer) therefore passes three flops, one more than the status of that half, and the core takes it only while the status shows the half running. Each half leaves the clear through its own synchronizer and takes no word until a synchronized status shows that the other half runs too. What each reset alone does at the ports is given in the Resets section of *Interface of npv_gateway*.
 
 The core watches each receive clock with a toggle monitor, whose toggle flop is reset only by ``rst_upN_rx_n``. After 8 core cycles without a toggle the core holds that receive domain in reset and takes the uplink down. The order in which an uplink clear is handled follows from two rules:
 
@@ -299,32 +299,32 @@ A downstream frame's rewritten D_ID must leave ``srv_out`` at most 16 core cycle
      - core
      - 12 ns
      - 49.64 ns
-   * - Two synchronizer flops on the write pointer
+   * - Three synchronizer flops on the write pointer
      - core
-     - 24 ns
-     - 73.64 ns
+     - 36 ns
+     - 85.64 ns
    * - FIFO read, packed with the SOF word
      - core
      - 12 ns
-     - 85.64 ns
+     - 97.64 ns
    * - Reverse table address, read, capture flop
      - core
      - 24 ns
-     - 109.64 ns
+     - 121.64 ns
    * - D_ID rewrite register
      - core
      - 12 ns
-     - 121.64 ns
+     - 133.64 ns
    * - Buffer write and read back, or bypass
      - core
      - 24 ns
-     - 145.64 ns
+     - 157.64 ns
    * - ``srv_out`` register
      - core
      - 12 ns
-     - 157.64 ns
+     - 169.64 ns
 
-The sum is 157.6 ns, 13.1 core cycles, against 16. The 2.9 cycles left cover one more register stage if one is needed in closing timing (for example between the Gray decode and the FIFO read mux), and the loss of one arbitration to the other uplink, which the limit excludes. The latency is measured by the bench in the workload run.
+The sum is 169.6 ns, 14.1 core cycles, against 16. The write pointer takes a third flop so that its jump to the start value when the receive half is reset arrives after that half's status (Clocks and resets). The 1.9 cycles left cover the loss of one arbitration to the other uplink, which the limit excludes. The latency is measured by the bench in the workload run.
 
 Lossless receive FIFO depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -357,7 +357,7 @@ A frame whose SOF has reached the buffer counts the rest of its maximum size (26
 
 The term 26 is the room of one uplink's receive FIFO and ingress pipeline in bus words, the 51 transmission words derived above.
 
-Rules 2 and 3 keep committed <= 538 at all times, and nothing else raises it. A word arriving moves one word from owed to held, a word read out of the buffer lowers it, and a frame that ends short gives back its unused words. Whenever the buffer is full, the words of both uplinks that are still outside it total at most 538 - 512 = 26 bus words, however they are split between the uplinks, so each uplink's FIFO and pipeline hold them. The fabric never sends without credit, so no word is lost (DR-3). The R_RDYs cross to ``uplink_tx`` as a Gray count of owed R_RDYs, and the received R_RDYs cross to the core as a Gray count, so neither waits behind frame words in a stalled FIFO (DR-4).
+Rules 2 and 3 keep committed <= 538 at all times, and nothing else raises it. A word arriving moves one word from owed to held, a word read out of the buffer lowers it, and a frame that ends short gives back its unused words. Whenever the buffer is full, the words of both uplinks that are still outside it total at most 538 - 512 = 26 bus words, however they are split between the uplinks, so each uplink's FIFO and pipeline hold them. The fabric never sends without credit, so no word is lost (DR-3). The bound counts a frame at its maximum size, so ``uplink_rx`` writes at most 537 words of a frame into the receive FIFO and after that only its EOF. The 537th word, when it is not the EOF, tells ``down_ingress`` to cut the frame, and the kept EOF ends its discard and earns its R_RDY. The R_RDYs cross to ``uplink_tx`` as a Gray count of owed R_RDYs, and the received R_RDYs cross to the core as a Gray count, so neither waits behind frame words in a stalled FIFO (DR-4).
 
 Cancelling the owed R_RDYs matters as much as the check. A link reset restores one frame of credit at both ends, so an R_RDY from before the reset would give the fabric a second frame that committed does not count.
 
@@ -684,7 +684,7 @@ Figures, derived and measured
      - derived, limit
      - workload run
    * - D_ID latency
-     - 13.1 core cycles, limit 16
+     - 14.1 core cycles, limit 16
      - derived
      - workload run
    * - ``UPLINK_FIFO_DEPTH``

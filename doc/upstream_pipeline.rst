@@ -78,7 +78,7 @@ All four may fall in one cycle, and the changes add. ``room[u] <= (used'[u] <= 2
 
 The pages taken at any time are at most ``used[0] + used[1]`` plus the one page that the ingress takes ahead of a login check (see Ingress), so at most 121, and at least 7 pages stay free.
 
-``srv_in_port_ready[p]`` is registered as ``queue_ready & AND over u of (~port_uplink_used[2p + u] | room[u])``.
+``srv_in_port_ready[p]`` is registered as ``queue_ready & AND over u of (~port_uplink_used[2p + u] | admit[u])``, where ``admit[u]`` is ``room[u]`` unless a frame is waiting for its reservation. From the cycle after its SOF is taken in stage A until its login check (``frame_waiting``, with ``in_frame`` set and neither ``reserved`` nor ``login_failed``), a frame clears ``admit`` of every uplink that a login of its port names. In the cycle of ``frame_start`` it clears ``admit`` of its share uplink, and from the next cycle ``room`` holds its reservation. A 5-word frame whose SOF is accepted in cycle c is in stage A in c+1 and clears the bits from c+3, before the port block can start the next frame in c+5.
 
 Ingress
 -------

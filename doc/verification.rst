@@ -1,7 +1,7 @@
 Verification of npv_gateway
 ===========================
 
-The gateway is verified at its ports. The self-checking testbench ``npv_gateway_tb`` drives the server stream, two fabric ports with their PCS and the AXI4-Lite master, and compares everything that leaves the gateway with the transaction-level reference model, which was written from *Interface of npv_gateway*. Every frame carries a tag in header word 5, so the model finds it again at the far side and checks its rewritten S_ID or D_ID, its regenerated CRC, its order within its login or uplink, and whether it was allowed to be lost. The sign-off command runs the bench on the RTL and on the netlists, measures coverage and draws mutants. The restart run is repeated in Icarus Verilog, so that unknown values are seen. One unit bench, of ``uplink_tx``, covers a condition that the ports cannot reach (see Mutants).
+The gateway is verified at its ports. The self-checking testbench ``npv_gateway_tb`` drives the server stream, two fabric ports with their PCS and the AXI4-Lite master, and compares everything that leaves the gateway with the transaction-level reference model, which was written from *Interface of npv_gateway*. Every frame carries a tag in header word 5, so the model finds it again at the far side and checks its rewritten S_ID or D_ID, its regenerated CRC, its order within its login or uplink, and whether it was allowed to be lost. The sign-off command runs the bench on the RTL and on the netlists, measures coverage and draws mutants. The restart run is repeated in Icarus Verilog, so that unknown values are seen. Two unit benches cover conditions that the ports cannot reach: one of ``uplink_tx`` (see Mutants) and one of ``uplink_port`` for the uplink resets (see Uplink resets).
 
 Runs
 ----
@@ -25,6 +25,12 @@ Runs
      - a stalled ``srv_out`` at link-up, a full buffer, late link active, over-long frames
    * - ``registers``
      - every register and table entry, requests that meet, every login through holds and moves
+   * - ``admission``
+     - ``srv_in_port_ready`` in the cycle after the EOF of a short frame that leaves uplink 0's share with 33 pages while uplink 0 is down, with a port block that starts the oldest waiting frame whose bit is set, and frames of another port on uplink 1 meanwhile
+   * - ``overlong``
+     - downstream frames of 567 and 591 words against a full buffer, both ways of the credit example, each ending with EOFa after its 536th word and earning exactly one R_RDY
+   * - ``clears``
+     - a fall of link active, ``rst_upN_rx_n`` or ``rst_up_tx_n`` in quarter-word steps around the start of a downstream frame on each uplink (114 points), with no frame left open on ``srv_out`` and the uplink back up after each
 
 Clock restart
 -------------
@@ -188,6 +194,13 @@ The bench and its model use classes and queues that Icarus cannot compile, so ``
      - 9 s with the build
 
 Run times are on the project machine with the flow running beside, one thread. The failure on ``final.v`` is in the design, not the bench. After stitching, each ``scan_out`` bit is the output of its chain's last flop, and 17 of the 24 chains end on flops without a reset, most of them transmit and receive FIFO storage (for example ``uplink0.tx_fifo.rows[12].word[3]`` on chain 2). Those bits stay unknown until the row is written. *Interface of npv_gateway*, section "Resets", promises a known ``scan_out`` after any reset, and the self-checking bench expects it low in functional mode, which no stitched netlist will give. Either the chains end on reset flops or the interface and the bench's check change. The bus-port netlist of the next synthesis has not been run. Since place-17 every chain ends on a flop with an asynchronous reset, and since place-19 each ``scan_out`` is the AND of its chain's last flop with ``scan_en``; route-11's ``final.v`` passes.
+
+Uplink resets
+-------------
+
+``rst_upN_rx_n`` and ``rst_up_tx_n`` may be asserted at any phase of ``clk_core``, and RTL simulation has no metastability, so two checks stand in for it. ``make reset-ports`` reads the RTL into Yosys, lists every register that an uplink reset port clears and every core register that such a register feeds, and fails if a register on ``clk_core`` is cleared from a port through logic alone, or if an uplink register cleared by a port feeds a core register other than a synchronizer's first flop. On the RTL it finds 430 register bits cleared by the three ports, all on the uplink clocks, and 58 core register bits fed by them, each the first flop of a synchronizer. ``make reset-split`` runs ``tb/uplink_reset_tb.v``, one ``uplink_port`` in Icarus Verilog, and asserts each reset alone at 48 points of the core period. At a core edge that comes less than 1 ns after a change of the next value of ``state`` or ``request`` in ``uplink_control`` that no edge caused, the bench holds one of them at its old value for that edge, as a flop that misses its setup window would. After each point the uplink must go down, pass through the transmit hold and come back up. Both checks are seen to fail on ``tests/cases/reset_ports_raw_core_clear.patch``, which lets the raw ports clear the core halves again (246 core register bits found, and 16 of 192 points with the uplink stuck or the transmit hold skipped).
+
+The split bench models only ``state`` and ``request``, with the link idle. The other core registers that once took the raw clears (``down_ingress``, the egress, the remap controller's counts) are covered by the structural check alone.
 
 Mutants
 -------

@@ -7,13 +7,19 @@
 // sent XORed with the code of the start value, so a synchronizer still in reset
 // (all zeros) reads as the start value. Each half has its own reset and neither
 // moves until a synchronized status shows the other half out of reset too.
+//
+// A half that can be reset while the other runs has its code taken through three
+// flops on the other side, one more than the status, so the jump of its code to
+// the start value is never seen before the status has fallen.
 `default_nettype none
 
 /* verilator lint_off SYNCASYNCNET */
 module async_fifo #(
-  parameter DEPTH         = 48,
-  parameter WIDTH         = 34,
-  parameter POINTER_WIDTH = (2 * DEPTH > 64) ? 7 : ((2 * DEPTH > 32) ? 6 : 5)
+  parameter DEPTH              = 48,
+  parameter WIDTH              = 34,
+  parameter WRITE_CODE_STAGES  = 2,
+  parameter READ_CODE_STAGES   = 2,
+  parameter POINTER_WIDTH      = (2 * DEPTH > 64) ? 7 : ((2 * DEPTH > 32) ? 6 : 5)
 ) (
   input  wire             test_mode,
 
@@ -130,14 +136,14 @@ module async_fifo #(
   wire [POINTER_WIDTH-1:0] read_code_seen;
   wire [POINTER_WIDTH-1:0] write_code_seen;
 
-  bit_sync #(.WIDTH(POINTER_WIDTH)) read_code_sync (
+  bit_sync #(.WIDTH(POINTER_WIDTH), .STAGES(READ_CODE_STAGES)) read_code_sync (
     .clk   (write_clk),
     .rst_n (write_rst_n),
     .d     (read_code),
     .q     (read_code_seen)
   );
 
-  bit_sync #(.WIDTH(POINTER_WIDTH)) write_code_sync (
+  bit_sync #(.WIDTH(POINTER_WIDTH), .STAGES(WRITE_CODE_STAGES)) write_code_sync (
     .clk   (read_clk),
     .rst_n (read_rst_n),
     .d     (write_code),

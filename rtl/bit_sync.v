@@ -1,8 +1,9 @@
-// Two-flop synchronizer for levels, Gray counts and handshakes
+// Two- or three-flop synchronizer for levels, Gray counts and handshakes
 `default_nettype none
 
 module bit_sync #(
-  parameter WIDTH = 1
+  parameter WIDTH  = 1,
+  parameter STAGES = 2
 ) (
   input  wire             clk,
   input  wire             rst_n,
@@ -10,8 +11,9 @@ module bit_sync #(
   output wire [WIDTH-1:0] q
 );
 
-  reg [WIDTH-1:0] meta;
-  reg [WIDTH-1:0] sync;
+  reg  [WIDTH-1:0] meta;
+  reg  [WIDTH-1:0] sync;
+  wire [WIDTH-1:0] settled;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -19,9 +21,28 @@ module bit_sync #(
       sync <= {WIDTH{1'b0}};
     end else begin
       meta <= d;
-      sync <= meta;
+      sync <= settled;
     end
   end
+
+  // Third stage, for a Gray count that must arrive after its peer's status
+  generate
+    if (STAGES > 2) begin : third
+      reg [WIDTH-1:0] settle;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          settle <= {WIDTH{1'b0}};
+        end else begin
+          settle <= meta;
+        end
+      end
+
+      assign settled = settle;
+    end else begin : direct
+      assign settled = meta;
+    end
+  endgenerate
 
   assign q = sync;
 

@@ -162,7 +162,7 @@ module down_ingress #(
   wire entry_here;
 
   assign too_long = (word_count == MAX_BEFORE_EOF);
-  assign start_fire = (state == STATE_START) & ~out_valid & ~high_valid;
+  assign start_fire = (state == STATE_START) & ~out_valid & ~high_valid & ~clear;
   assign entry_here = lookup_wait[1];
 
   // Packer input

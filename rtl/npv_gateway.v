@@ -350,6 +350,8 @@ module npv_gateway #(
   // Upstream ingress and queues
   wire        frame_start;
   wire        frame_start_uplink;
+  wire        frame_waiting;
+  wire [3:0]  frame_waiting_port;
   wire        page_request;
   wire [6:0]  page_number;
   wire        enqueue;
@@ -385,6 +387,8 @@ module npv_gateway #(
     .login_port         (login_port),
     .queue_ready        (queue_ready),
     .share_room         (share_room),
+    .frame_waiting      (frame_waiting),
+    .frame_waiting_port (frame_waiting_port),
     .frame_start        (frame_start),
     .frame_start_uplink (frame_start_uplink),
     .page_request       (page_request),
@@ -439,6 +443,8 @@ module npv_gateway #(
     .tables_ready         (tables_ready),
     .frame_start          (frame_start),
     .frame_start_uplink   (frame_start_uplink),
+    .frame_waiting        (frame_waiting),
+    .frame_waiting_port   (frame_waiting_port),
     .page_request         (page_request),
     .page_number          (page_number),
     .enqueue              (enqueue),

@@ -18,6 +18,8 @@ module queue_manager (
   // up_ingress
   input  wire          frame_start,
   input  wire          frame_start_uplink,
+  input  wire          frame_waiting,
+  input  wire [3:0]    frame_waiting_port,
   input  wire          page_request,
   output wire [6:0]    page_number,
   input  wire          enqueue,
@@ -423,6 +425,14 @@ module queue_manager (
   assign used0_next = {1'b0, used0} + add0 - remove0;
   assign used1_next = {1'b0, used1} + add1 - remove1;
 
+  // Admission also waits for a frame whose reservation is not yet in used
+  wire [1:0] waiting_uplinks;
+  wire [1:0] reserving;
+  wire [1:0] admit;
+  assign waiting_uplinks = {port_uplink_odd[frame_waiting_port], port_uplink_even[frame_waiting_port]} & {2{frame_waiting}};
+  assign reserving = {frame_start & frame_start_uplink, frame_start & ~frame_start_uplink};
+  assign admit = share_room & ~waiting_uplinks & ~reserving;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       used0 <= 6'd0;
@@ -441,7 +451,7 @@ module queue_manager (
       end else if (reserve_end) begin
         reserve_active <= 1'b0;
       end
-      srv_in_port_ready <= {16{queue_ready}} & (~port_uplink_even | {16{share_room[0]}}) & (~port_uplink_odd | {16{share_room[1]}});
+      srv_in_port_ready <= {16{queue_ready}} & (~port_uplink_even | {16{admit[0]}}) & (~port_uplink_odd | {16{admit[1]}});
     end
   end
 

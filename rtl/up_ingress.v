@@ -4,7 +4,8 @@
 // the CRC check and the page writes happen. The login in S_ID is checked against
 // the forward table shadow two cycles after header word 1, and a good login
 // reserves 34 pages of its uplink's share or stalls stage A until the share has
-// room. At EOF the frame is handed to the queue manager or discarded.
+// room. Until then the open frame holds the shares of every uplink its port uses.
+// At EOF the frame is handed to the queue manager or discarded.
 `default_nettype none
 
 module up_ingress (
@@ -29,6 +30,8 @@ module up_ingress (
   // queue manager
   input  wire          queue_ready,
   input  wire [1:0]    share_room,
+  output wire          frame_waiting,
+  output wire [3:0]    frame_waiting_port,
   output reg           frame_start,
   output reg           frame_start_uplink,
   output wire          page_request,
@@ -221,6 +224,11 @@ module up_ingress (
       end
     end
   end
+
+  // A frame taken but not yet reserved still counts against its port's uplinks,
+  // so srv_in_port_ready shows it by the cycle after its EOF
+  assign frame_waiting = in_frame & ~reserved & ~login_failed;
+  assign frame_waiting_port = frame_port;
 
   // Frame end
   wire       length_ok;

@@ -198,7 +198,9 @@ module uplink_control (
   reg  [3:0] rrdy_counted;
   reg        rrdy_pulse;
 
-  bit_sync #(.WIDTH(4)) rrdy_sync (
+  // Three flops and counted only while the receive half runs, so the count's
+  // jump to zero when that half is reset never shows as R_RDYs
+  bit_sync #(.WIDTH(4), .STAGES(3)) rrdy_sync (
     .clk   (clk),
     .rst_n (rx_core_rst_n),
     .d     (rrdy_code),
@@ -218,7 +220,7 @@ module uplink_control (
       rrdy_pulse <= 1'b0;
     end else begin
       rrdy_pulse <= 1'b0;
-      if (rrdy_total != rrdy_counted) begin
+      if (rx_running & (rrdy_total != rrdy_counted)) begin
         rrdy_counted <= rrdy_counted + 4'd1;
         rrdy_pulse <= 1'b1;
       end
@@ -231,7 +233,8 @@ module uplink_control (
   reg  [3:0] sent_counted;
   reg        sent_pulse;
 
-  bit_sync #(.WIDTH(4)) sent_sync (
+  // Likewise for the frames-sent count and the transmit half
+  bit_sync #(.WIDTH(4), .STAGES(3)) sent_sync (
     .clk   (clk),
     .rst_n (tx_core_rst_n),
     .d     (sent_code),
@@ -251,7 +254,7 @@ module uplink_control (
       sent_pulse <= 1'b0;
     end else begin
       sent_pulse <= 1'b0;
-      if (sent_total != sent_counted) begin
+      if (tx_running & (sent_total != sent_counted)) begin
         sent_counted <= sent_counted + 4'd1;
         sent_pulse <= 1'b1;
       end

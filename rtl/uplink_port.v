@@ -1,11 +1,13 @@
 // One uplink: receive and transmit paths, their crossings, clock monitor and link control
 //
-// The port owns every crossing of its uplink, so it also owns their resets. Each
-// crossing group is cleared by one combined reset that reaches both of its halves
-// at once, and each half then leaves reset through its own synchronizer. The
+// The port owns every crossing of its uplink, so it also owns their resets. The
 // receive group (rx FIFO, received R_RDY count) is cleared by the core reset, the
 // uplink's rx reset or a hold from the core, the transmit group (tx FIFO, owed
-// R_RDY count, frames-sent count) by the core reset, the tx reset or a hold.
+// R_RDY count, frames-sent count) by the core reset, the tx reset or a hold. The
+// uplink half of a group takes the reset port directly, so it is cleared without a
+// clock. The core half sees the port only through the uplink half's own reset,
+// taken into the core clock by a synchronizer, so every core flop changes in step
+// with clk_core. Each half leaves reset through its own reset_sync.
 `default_nettype none
 
 module uplink_port #(
@@ -109,9 +111,24 @@ module uplink_port #(
     .rst_out_n (rx_rst_n)
   );
 
+  // The core half follows the uplink half's reset, seen in the core clock. That
+  // reset stays low for at least one uplink cycle, longer than a core cycle, so
+  // even a short pulse on the port reaches the core.
+  wire rx_uplink_running;
+  wire rx_core_clear_n;
+
+  bit_sync #(.WIDTH(1)) rx_uplink_sync (
+    .clk   (clk_core_root),
+    .rst_n (core_rst_n),
+    .d     (rx_rst_n),
+    .q     (rx_uplink_running)
+  );
+
+  assign rx_core_clear_n = rst_core_n & rx_uplink_running & ~rx_hold;
+
   reset_sync rx_core_reset (
     .clk       (clk_core_root),
-    .rst_in_n  (rx_clear_n),
+    .rst_in_n  (rx_core_clear_n),
     .test_mode (test_mode),
     .rst_out_n (rx_core_rst_n)
   );
@@ -138,9 +155,21 @@ module uplink_port #(
     .rst_out_n (tx_rst_n)
   );
 
+  wire tx_uplink_running;
+  wire tx_core_clear_n;
+
+  bit_sync #(.WIDTH(1)) tx_uplink_sync (
+    .clk   (clk_core_root),
+    .rst_n (core_rst_n),
+    .d     (tx_rst_n),
+    .q     (tx_uplink_running)
+  );
+
+  assign tx_core_clear_n = rst_core_n & tx_uplink_running & ~tx_hold;
+
   reset_sync tx_core_reset (
     .clk       (clk_core_root),
-    .rst_in_n  (tx_clear_n),
+    .rst_in_n  (tx_core_clear_n),
     .test_mode (test_mode),
     .rst_out_n (tx_core_rst_n)
   );
@@ -179,8 +208,9 @@ module uplink_port #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   async_fifo #(
-    .DEPTH (UPLINK_FIFO_DEPTH),
-    .WIDTH (34)
+    .DEPTH             (UPLINK_FIFO_DEPTH),
+    .WIDTH             (34),
+    .WRITE_CODE_STAGES (3)
   ) rx_fifo (
     .test_mode    (test_mode),
     .write_clk    (clk_up_rx_root),
@@ -293,8 +323,9 @@ module uplink_port #(
   assign tx_ready = tx_write_ready & link_release;
 
   async_fifo #(
-    .DEPTH (UPLINK_FIFO_DEPTH),
-    .WIDTH (36)
+    .DEPTH            (UPLINK_FIFO_DEPTH),
+    .WIDTH            (36),
+    .READ_CODE_STAGES (3)
   ) tx_fifo (
     .test_mode    (test_mode),
     .write_clk    (clk_core_root),

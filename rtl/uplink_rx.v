@@ -29,6 +29,8 @@ module uplink_rx (
   output wire [3:0]  rrdy_code
 );
 
+  localparam [9:0] MAX_WORDS = 10'd537;
+
   // Link state and clock toggle
   reg link_active_q;
   reg toggle;
@@ -76,24 +78,40 @@ module uplink_rx (
   assign is_sof = ordered & (word[23:16] == 8'hB5) & ~eof_byte;
 
   // Framing
-  reg  in_frame;
-  wire accept;
-  wire take_sof;
-  wire take_word;
+  reg  [9:0] frame_words;
+  reg        in_frame;
+  wire       accept;
+  wire       frame_word;
+  wire       overlong;
+  wire       take_sof;
+  wire       take_word;
 
   assign accept = link_active_q & fifo_active;
+  assign frame_word = accept & in_frame & ~is_sof & ~is_idle & ~is_rrdy;
   assign take_sof = accept & is_sof;
-  assign take_word = accept & in_frame & ~is_sof & ~is_idle & ~is_rrdy;
+
+  // Past its 537th word a frame writes only its EOF, because the R_RDY accounting
+  // bounds a frame to 537 words and the ingress cuts it at the 537th anyway
+  assign overlong = (frame_words == MAX_WORDS);
+  assign take_word = frame_word & (~overlong | is_eof);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_frame <= 1'b0;
+      frame_words <= 10'd0;
     end else if (!accept) begin
       in_frame <= 1'b0;
+      frame_words <= 10'd0;
     end else if (is_sof) begin
       in_frame <= 1'b1;
-    end else if (is_eof) begin
-      in_frame <= 1'b0;
+      frame_words <= 10'd1;
+    end else begin
+      if (is_eof) begin
+        in_frame <= 1'b0;
+      end
+      if (frame_word & ~overlong) begin
+        frame_words <= frame_words + 10'd1;
+      end
     end
   end
 

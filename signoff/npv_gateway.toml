@@ -86,13 +86,13 @@ reason = "request (cfg to core) and acknowledge, core running and interrupt (cor
 [[crossing]]
 scheme = "synchroniser"
 from = ["uplink0.rx_fifo.write_code", "uplink0.rx_fifo.read_code", "uplink0.tx_fifo.write_code", "uplink0.tx_fifo.read_code", "uplink1.rx_fifo.write_code", "uplink1.rx_fifo.read_code", "uplink1.tx_fifo.write_code", "uplink1.tx_fifo.read_code"]
-reason = "Gray pointer codes of the four async_fifo instances. Each code is a register that changes one bit a step, the wrap included, and each bit enters its own two-flop bit_sync on the other side (Specification of npv_gateway, Timing exceptions)"
+reason = "Gray pointer codes of the four async_fifo instances. Each code is a register that changes one bit a step, the wrap included, and each bit enters its own bit_sync on the other side, of three flops where the core reads a code of an uplink half (rx write code, tx read code) and two elsewhere (Specification of npv_gateway, Timing exceptions and Clocks and resets)"
 
 # R_RDY and frames-sent counts
 [[crossing]]
 scheme = "synchroniser"
 from = ["uplink0.control.rrdy_code", "uplink0.control.owed_code", "uplink0.control.sent_code", "uplink1.control.rrdy_code", "uplink1.control.owed_code", "uplink1.control.sent_code"]
-reason = "the received R_RDY count (upN_rx to core), the owed R_RDY count (core to up_tx) and the frames-sent count (up_tx to core) cross as registered Gray counts, one bit changing a step, each bit through a two-flop bit_sync (Specification of npv_gateway, Downstream credit accounting and Timing exceptions)"
+reason = "the received R_RDY count (upN_rx to core), the owed R_RDY count (core to up_tx) and the frames-sent count (up_tx to core) cross as registered Gray counts, one bit changing a step, each bit through a bit_sync of three flops into the core and two into up_tx (Specification of npv_gateway, Downstream credit accounting and Timing exceptions)"
 
 # Uplink status levels
 [[crossing]]
@@ -104,13 +104,13 @@ reason = "registered levels, each taken through a two-flop bit_sync: link active
 [[crossing]]
 scheme = "synchroniser"
 from = ["uplink0.rx_reset.sync_n", "uplink0.rx_core_reset.sync_n", "uplink0.tx_reset.sync_n", "uplink0.tx_core_reset.sync_n", "uplink1.rx_reset.sync_n", "uplink1.rx_core_reset.sync_n", "uplink1.tx_reset.sync_n", "uplink1.tx_core_reset.sync_n"]
-reason = "the released reset of each FIFO half is read by the other half as a data level through its own two-flop bit_sync (write_peer_sync, read_peer_sync), so that neither half takes a word until the other runs (Specification of npv_gateway, Clocks and resets)"
+reason = "the released reset of each FIFO half is read by the other half as a data level through its own two-flop bit_sync (write_peer_sync, read_peer_sync), so that neither half takes a word until the other runs, and the uplink half's released reset clears the core half through a two-flop bit_sync (rx_uplink_sync, tx_uplink_sync) (Specification of npv_gateway, Clocks and resets)"
 
 # Reset ports
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n", "rst_up0_rx_n", "rst_up1_rx_n", "rst_up_tx_n"]
-reason = "each reset port is asserted asynchronously and released by a two-flop reset_sync in every domain that it clears. rst_core_n, rst_upN_rx_n and rst_up_tx_n also clear both halves of their uplink's crossing groups, each half through its own reset_sync (Specification of npv_gateway, Clocks and resets)"
+reason = "each reset port is asserted asynchronously and released by a two-flop reset_sync in every domain that it clears. rst_upN_rx_n and rst_up_tx_n reach only reset_syncs clocked by their uplink clock; the core halves of their crossing groups are cleared from the uplink half's released reset after a two-flop bit_sync in the core (rx_uplink_sync, tx_uplink_sync), so no core flop takes these ports without a synchronizer. rst_core_n clears both halves of every crossing group, each half through its own reset_sync (Specification of npv_gateway, Clocks and resets)"
 
 # Uplink clears from the core
 [[crossing]]

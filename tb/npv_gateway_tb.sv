@@ -23,6 +23,20 @@
         tb_error($sformatf("%s: not seen after %0.0f ns", what, $realtime - wait_start)); \
     end
 
+// Wait for an edge of clk_core at which a condition holds, for at most a number of cycles
+`define WAIT_EDGE(condition, cycles, what) \
+    begin \
+      int edge_count; \
+      edge_count = 0; \
+      @(posedge clk_core); \
+      while (!(condition) && edge_count < (cycles)) begin \
+        @(posedge clk_core); \
+        edge_count++; \
+      end \
+      if (!(condition)) \
+        tb_error($sformatf("%s: not seen in %0d core cycles", what, cycles)); \
+    end
+
 module npv_gateway_tb;
   import npv_reference_pkg::*;
 
@@ -277,6 +291,7 @@ module npv_gateway_tb;
   realtime in_eof_time;
   int      in_frames_taken;
   bit      in_offer_pending;
+  bit      in_oldest_first = 0;
 
   function automatic int beats_of(fc_frame frame);
     if (frame.stray)
@@ -314,6 +329,7 @@ module npv_gateway_tb;
 
   initial begin : srv_in_driver
     int p;
+    int oldest;
     forever begin
       @(posedge clk_core);
       if (srv_in_valid && srv_in_ready && rst_core_n) begin
@@ -338,7 +354,17 @@ module npv_gateway_tb;
       #1;
       // a flag, not the handle, marks the frame in progress
       if (!in_active && rst_core_n) begin
-        for (int i = 0; i < 16 && !in_active; i++) begin
+        // a port block that takes its frames in arrival order among the ports whose bit is set
+        oldest = -1;
+        for (int i = 0; i < 16 && in_oldest_first; i++)
+          if (port_queue[i].size() > 0 && srv_in_port_ready[i] === 1'b1 &&
+              (oldest < 0 || port_queue[i][0].tag < port_queue[oldest][0].tag))
+            oldest = i;
+        if (oldest >= 0) begin
+          in_frame = port_queue[oldest].pop_front();
+          in_active = 1;
+        end
+        for (int i = 0; i < 16 && !in_active && !in_oldest_first; i++) begin
           p = (in_port_next + i) % 16;
           if (port_queue[p].size() > 0 && srv_in_port_ready[p] === 1'b1) begin
             in_frame = port_queue[p].pop_front();
@@ -2639,6 +2665,301 @@ module npv_gateway_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // admission: srv_in_port_ready while the share of a down uplink fills
+  realtime     port_ready_rise[16];
+  logic [15:0] port_ready_last = 16'h0;
+
+  always @(posedge clk_core) begin
+    for (int p = 0; p < 16; p++)
+      if (srv_in_port_ready[p] === 1'b1 && port_ready_last[p] !== 1'b1)
+        port_ready_rise[p] = $realtime;
+    port_ready_last = srv_in_port_ready;
+  end
+
+  function automatic logic [31:0] port_entry(int login, int uplink, int port);
+    return {1'b1, 1'(uplink), 4'(port), 2'b00, fabric_fcid(login, uplink)};
+  endfunction
+
+  // Uplink 0 stays down from power-on, so its share only fills. Port 3 has login 100 on
+  // uplink 0 and port 4 has login 101 on uplink 1.
+  task automatic run_admission();
+    fc_frame last_small;
+    fc_frame maximum;
+    int delivered;
+    int taken;
+    realtime restored;
+    realtime first_eof;
+    write_prefix(16'h7A31);
+    write_forward(100, port_entry(100, 0, 3));
+    write_forward(101, port_entry(101, 1, 4));
+    wait_link(1, 20000);
+    in_oldest_first = 1;
+
+    // 26 frames of one page each leave 34 pages in the share, so bit 3 stays set
+    $display("%0.0f ns: 26 frames of one page from port 3 for uplink 0, which is down", $realtime);
+    taken = in_frames_taken;
+    for (int i = 0; i < 26; i++)
+      send_up(100, $urandom_range(16, 9), 0, 3);
+    `WAIT_COUNT(in_frames_taken, taken + 26, 20000, "frames of port 3 taken")
+    #500;
+    if (srv_in_port_ready[3] !== 1'b1 || srv_in_port_ready[4] !== 1'b1)
+      tb_error($sformatf("srv_in_port_ready %04h with 26 pages of uplink 0's share used, expected bits 3 and 4 set",
+                         srv_in_port_ready));
+
+    // A 27th frame of 5 bus words leaves 33 pages. The maximum frame of port 3 behind it
+    // must then wait for its bit, and the port 4 frames go ahead of it.
+    $display("%0.0f ns: a 27th frame of 5 bus words, then a maximum frame of port 3 and four of port 4", $realtime);
+    send_up(100, 9 + $urandom_range(1, 0), 0, 3);
+    last_small = port_queue[3][port_queue[3].size() - 1];
+    send_up(100, 537, 0, 3);
+    maximum = port_queue[3][port_queue[3].size() - 1];
+    `WAIT_EDGE(in_active && in_frame == last_small, 1000, "27th frame of port 3 started")
+    delivered = fabric[1].frames_delivered;
+    for (int i = 0; i < 4; i++)
+      send_up(101, $urandom_range(40, 9), 0, 4);
+
+    // the cycle after the EOF is taken, in which the port block picks its next frame
+    `WAIT_EDGE(srv_in_valid && srv_in_ready && srv_in_eof && in_frame == last_small, 100, "EOF of the 27th frame taken")
+    #1;
+    $display("%0.0f ns: 27th frame taken in %0d cycles, srv_in_port_ready %04h in the next cycle", $realtime,
+             int'(($realtime - 1.0 - in_sof_time) / core_period) + 1, srv_in_port_ready);
+    if (srv_in_port_ready[3] !== 1'b0)
+      tb_error("srv_in_port_ready[3] set in the cycle after the EOF of a frame that leaves 33 pages in the share of uplink 0");
+    `WAIT_COUNT(fabric[1].frames_delivered, delivered + 4, 20000, "frames of port 4 on uplink 1 while uplink 0 is down")
+    if (in_active && in_frame == maximum)
+      tb_error("maximum frame of port 3 started with 33 pages left in the share of uplink 0");
+
+    // Room returns once uplink 0 sends, and bit 3 rises when the first frame's page is read
+    $display("%0.0f ns: uplink 0 comes up", $realtime);
+    restored = $realtime;
+    fabric[0].fail_link = 0;
+    wait_link(0, 20000);
+    delivered = fabric[0].frames_delivered;
+    `WAIT_COUNT(fabric[0].frames_delivered, delivered + 1, 20000, "first frame of port 3 on uplink 0")
+    first_eof = fabric[0].last_eof_time;
+    `WAIT_UNTIL(port_ready_rise[3] > restored, 20000, "srv_in_port_ready[3] set again once uplink 0 sends")
+    if (port_ready_rise[3] > first_eof + 1000.0)
+      tb_error($sformatf("srv_in_port_ready[3] set again %0.0f ns after the first frame for uplink 0 left",
+                         port_ready_rise[3] - first_eof));
+    wait_quiet(100000, "admission");
+    check_counters("admission");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // overlong: frames beyond 536 words that wait behind a full downstream buffer
+  task automatic run_overlong();
+    int rrdy_before[2];
+    int frames_before;
+    fc_frame overlong;
+    configure(8);
+    wait_link(0, 20000);
+    wait_link(1, 20000);
+
+    // Worked example of the credit accounting, with B over the maximum: A fills 269 words of
+    // the buffer and earns its R_RDY, B fills the rest and its tail waits outside the buffer
+    $display("%0.0f ns: frames of 537 and 567 words on uplink 0 into a stalled server port, uplink 1 in link reset", $realtime);
+    rst_up1_rx_n = 1'b0;
+    `WAIT_UNTIL(!fabric[1].active && up1_tx_link_reset === 1'b1, 20000, "uplink 1 in link reset")
+    #2000;
+    rrdy_before[0] = fabric[0].rrdy_received;
+    send_down(0, 1, 537);
+    send_down(0, 2, 567);
+    overlong = fabric[0].send_queue[1];
+    overlong.expect_abort = 1;
+    `WAIT_UNTIL(fabric[0].send_queue.size() == 0 && !fabric[0].sending, 60000, "frames of 537 and 567 words sent on uplink 0")
+    #2000;
+    if (fabric[0].rrdy_received != rrdy_before[0] + 1)
+      tb_error($sformatf("%0d R_RDYs on up0_tx with the buffer full, expected one for the frame of 537 words",
+                         fabric[0].rrdy_received - rrdy_before[0]));
+    frames_before = out_frames;
+    srv_out_hold = 0;
+    `WAIT_COUNT(out_frames, frames_before + 2, 20000, "frames of 537 and 567 words on srv_out")
+    `WAIT_UNTIL(fabric[0].rrdy_received >= rrdy_before[0] + 2, 2000, "R_RDY for the frame of 567 words on up0_tx")
+    #5000;
+    if (fabric[0].rrdy_received != rrdy_before[0] + 2)
+      tb_error($sformatf("%0d R_RDYs on up0_tx for two frames", fabric[0].rrdy_received - rrdy_before[0]));
+
+    // A lost R_RDY leaves uplink 0 without credit, and a receive reset gives the login credit back
+    if (fabric[0].fabric_credit == 0) begin
+      $display("%0.0f ns: uplink 0 has no credit, receive reset", $realtime);
+      rst_up0_rx_n = 1'b0;
+      #300;
+      rst_up0_rx_n = 1'b1;
+      wait_link(0, 20000);
+    end
+    send_down(0, 3, 40);
+    rst_up1_rx_n = 1'b1;
+    wait_link(1, 20000);
+    wait_quiet(40000, "overlong frame into a full buffer");
+    check_counters("overlong frame into a full buffer");
+
+    // srv_out stalls after the SOF word of a short frame of uplink 1, so a frame of 591 words
+    // on uplink 0 is placed behind that frame's reservation and its writes stop at the ring's end
+    $display("%0.0f ns: srv_out stalls after a SOF of uplink 1, then a frame of 591 words on uplink 0", $realtime);
+    #1000;
+    rrdy_before[0] = fabric[0].rrdy_received;
+    rrdy_before[1] = fabric[1].rrdy_received;
+    send_down(1, 9, 100);
+    `WAIT_EDGE(srv_out_valid && srv_out_ready && srv_out_sof, 2000, "SOF word of uplink 1's frame on srv_out")
+    srv_out_hold = 1;
+    if (srv_out_port !== 4'(login_port(9)))
+      tb_error($sformatf("frame on port %0d on srv_out, expected uplink 1's on port %0d", srv_out_port, login_port(9)));
+    send_down(0, 2, 591);
+    overlong = fabric[0].send_queue[0];
+    overlong.expect_abort = 1;
+    `WAIT_UNTIL(fabric[0].send_queue.size() == 0 && !fabric[0].sending, 40000, "frame of 591 words sent on uplink 0")
+    #2000;
+    frames_before = out_frames;
+    srv_out_hold = 0;
+    `WAIT_COUNT(out_frames, frames_before + 2, 20000, "frames of 100 and 591 words on srv_out")
+    `WAIT_UNTIL(fabric[0].rrdy_received >= rrdy_before[0] + 1, 2000, "R_RDY for the frame of 591 words on up0_tx")
+    #5000;
+    for (int u = 0; u < 2; u++)
+      if (fabric[u].rrdy_received != rrdy_before[u] + 1)
+        tb_error($sformatf("%0d R_RDYs on up%0d_tx for one frame", fabric[u].rrdy_received - rrdy_before[u], u));
+    send_down(0, 3, 40);
+    send_down(1, 10, 40);
+    wait_quiet(40000, "overlong frame behind a reservation");
+    check_counters("overlong frame behind a reservation");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // clears: one clear of an uplink at quarter-word points after a downstream SOF
+  localparam int CLEAR_LINK = 0;
+  localparam int CLEAR_RX = 1;
+  localparam int CLEAR_TX = 2;
+
+  // Swept points in quarter words from the edge that drives the SOF at upN_rx_data
+  localparam int CLEAR_FIRST[3] = '{4, 20, 16};
+  localparam int CLEAR_LAST[3] = '{18, 40, 36};
+
+  function automatic string clear_name(int kind, int uplink);
+    case (kind)
+      CLEAR_LINK: return $sformatf("up%0d_rx_link_active low", uplink);
+      CLEAR_RX:   return $sformatf("rst_up%0d_rx_n", uplink);
+      default:    return "rst_up_tx_n";
+    endcase
+  endfunction
+
+  task automatic apply_clear(int uplink, int kind);
+    case (kind)
+      // the PCS drops link active with its receive clock still running
+      CLEAR_LINK: begin
+        if (uplink == 0)
+          loss0 = 1'b1;
+        else
+          loss1 = 1'b1;
+        #600;
+        if (uplink == 0)
+          loss0 = 1'b0;
+        else
+          loss1 = 1'b0;
+      end
+      CLEAR_RX: begin
+        if (uplink == 0)
+          rst_up0_rx_n = 1'b0;
+        else
+          rst_up1_rx_n = 1'b0;
+        #300;
+        if (uplink == 0)
+          rst_up0_rx_n = 1'b1;
+        else
+          rst_up1_rx_n = 1'b1;
+      end
+      default: pulse_tx_reset(300);
+    endcase
+  endtask
+
+  // Only the core reset brings back a server port left inside a frame
+  task automatic clear_recover();
+    rst_core_n = 1'b0;
+    model.core_reset();
+    fabric[0].send_queue.delete();
+    fabric[1].send_queue.delete();
+    #200;
+    @(posedge clk_core);
+    #1;
+    rst_core_n = 1'b1;
+    wait_tables_ready();
+    configure(4);
+    wait_link(0, 40000);
+    wait_link(1, 40000);
+  endtask
+
+  // One point: the frame that started ends with EOFa or leaves nothing, the uplink comes
+  // back and its next frame passes
+  task automatic clear_point(int uplink, int kind, int quarter, int words, output bit failed);
+    int login;
+    int delivered;
+    realtime sof_time;
+    realtime start;
+    string   where;
+    failed = 0;
+    login = (uplink == 0) ? 0 : 8;
+    where = $sformatf("uplink %0d, %s %0.2f words after the SOF", uplink, clear_name(kind, uplink), quarter / 4.0);
+    send_down(uplink, login, words);
+    start = $realtime;
+    rx_edge(uplink);
+    while (!(fabric[uplink].sending && fabric[uplink].send_index == 1) && $realtime - start < 20000)
+      rx_edge(uplink);
+    sof_time = $realtime - 1.0;
+    #(sof_time + quarter * uplink_period / 4.0 - $realtime);
+
+    // by 1 us after the clear the frame has ended on srv_out, or nothing of it has left
+    fork
+      apply_clear(uplink, kind);
+      begin
+        #1000;
+        if (out_open) begin
+          tb_error($sformatf("%s: srv_out left inside a frame after %0d words, with no EOFa", where, out_words.size()));
+          failed = 1;
+        end
+      end
+    join
+    if (failed)
+      return;
+    wait_link(uplink, 20000);
+    if (kind == CLEAR_TX)
+      wait_link(1 - uplink, 20000);
+    delivered = model.down_delivered;
+    send_down(uplink, login, 20);
+    start = $realtime;
+    while (model.down_delivered == delivered && $realtime - start < 10000)
+      #50;
+    if (model.down_delivered == delivered) begin
+      tb_error($sformatf("%s: no downstream frame after the clear", where));
+      failed = 1;
+    end
+  endtask
+
+  task automatic run_clears();
+    int points;
+    int failures;
+    bit failed;
+    configure(4);
+    wait_link(0, 20000);
+    wait_link(1, 20000);
+    points = 0;
+    failures = 0;
+    for (int kind = 0; kind < 3; kind++)
+      for (int uplink = 0; uplink < 2; uplink++) begin
+        $display("%0.0f ns: %s from %0.2f to %0.2f words after a SOF on uplink %0d", $realtime, clear_name(kind, uplink),
+                 CLEAR_FIRST[kind] / 4.0, CLEAR_LAST[kind] / 4.0, uplink);
+        for (int quarter = CLEAR_FIRST[kind]; quarter <= CLEAR_LAST[kind]; quarter++) begin
+          clear_point(uplink, kind, quarter, 29 + (37 * points) % 281, failed);
+          points++;
+          if (failed) begin
+            failures++;
+            clear_recover();
+          end
+        end
+      end
+    $display("clears: %0d of %0d points failed", failures, points);
+    wait_quiet(40000, "uplink clears");
+    check_counters("uplink clears");
+  endtask
+
+  // ---------------------------------------------------------------------------
   initial begin
     real period;
     model = new;
@@ -2661,6 +2982,9 @@ module npv_gateway_tb;
       "errors":    seed += 500;
       "stalls":    seed += 600;
       "registers": seed += 700;
+      "admission": seed += 800;
+      "overlong":  seed += 900;
+      "clears":    seed += 1000;
       default: begin
         $display("unknown test %s", test_name);
         $display("BENCH FAIL");
@@ -2672,8 +2996,13 @@ module npv_gateway_tb;
       watchdog_ns = 2500000;
     $display("test %s, seed %0d, core period %0.2f ns", test_name, seed, core_period);
 
-    if (test_name == "stalls")
+    if (test_name == "stalls" || test_name == "overlong")
       srv_out_hold = 1;
+    // uplink 0 stays down from power-on, once the fabric models have made their state
+    if (test_name == "admission") begin
+      #1;
+      fabric[0].fail_link = 1;
+    end
     power_on();
     case (test_name)
       "workload":  run_workload();
@@ -2686,6 +3015,9 @@ module npv_gateway_tb;
                      run_stalls();
                    end
       "registers": run_registers();
+      "admission": run_admission();
+      "overlong":  run_overlong();
+      "clears":    run_clears();
       default: ;
     endcase
     if (error_count == 0)
