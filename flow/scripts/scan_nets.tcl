@@ -89,8 +89,46 @@ proc order_chains {members count} {
             set direction [expr {$band_a % 2 ? -1 : 1}]
             return [expr {$direction * ([lindex $a 1] - [lindex $b 1])}]
         }}} $part]
-        set chain [lmap entry $ordered {lindex $entry 0}]
+        lappend chains [lmap entry $ordered {lindex $entry 0}]
+    }
 
+    # A slice of FIFO storage alone has no flop with a reset. It trades its
+    # last flop for the nearest reset flop of a slice that has two or more.
+    for {set index 0} {$index < [llength $chains]} {incr index} {
+        set chain [lindex $chains $index]
+        if {[llength [end_positions $chain]] > 0} continue
+        set last [expr {[llength $chain] - 1}]
+        lassign [[lindex $chain $last] getLocation] x y
+        set best {}
+        set best_distance {}
+        for {set other 0} {$other < [llength $chains]} {incr other} {
+            if {$other == $index} continue
+            set donor [lindex $chains $other]
+            set ends [end_positions $donor]
+            if {[llength $ends] < 2} continue
+            foreach position $ends {
+                lassign [[lindex $donor $position] getLocation] dx dy
+                set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best [list $other $position]
+                    set best_distance $distance
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "no flop with a reset to end a chain of [llength $chain]"
+        }
+        lassign $best other position
+        set donor [lindex $chains $other]
+        set taken [lindex $donor $position]
+        lset donor $position [lindex $chain $last]
+        lset chain $last $taken
+        lset chains $other $donor
+        lset chains $index $chain
+    }
+
+    set result {}
+    foreach chain $chains {
         set last [expr {[llength $chain] - 1}]
         for {set i $last} {$i >= 0 && ![chain_end [lindex $chain $last]]} {incr i -1} {
             if {[chain_end [lindex $chain $i]]} {
@@ -102,9 +140,19 @@ proc order_chains {members count} {
         if {![chain_end [lindex $chain $last]]} {
             error "no flop with a reset to end a chain of [llength $chain]"
         }
-        lappend chains $chain
+        lappend result $chain
     }
-    return $chains
+    return $result
+}
+
+proc end_positions {chain} {
+    set positions {}
+    for {set i 0} {$i < [llength $chain]} {incr i} {
+        if {[chain_end [lindex $chain $i]]} {
+            lappend positions $i
+        }
+    }
+    return $positions
 }
 
 # A buffer of the library, from A to X, of any drive or delay
