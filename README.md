@@ -88,7 +88,7 @@ The project needs the machine's `signoff` command (the sign-off: only `SIGNOFF P
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: lock, design rules, bench, coverage and mutants through `signoff`, the flow through global placement with the floorplan check and its failing cases, the keep-out check's failing case, `signoff run --early` on the placed database, the four-state reset simulation with its failing cases, the proof of mutant 21 with its two failing cases, the unit bench of `uplink_tx` on the RTL and on mutant 109, and a render of every document |
+| `make ci` | the test command that CI runs: lock, design rules, bench, coverage and mutants through `signoff`, the flow through global placement with the floorplan check and its failing cases, the keep-out check's failing case, `signoff run --early` on the placed database, the four-state reset simulation with its failing cases, the uplink reset checks (`make reset-ports`, `make reset-split`) with their failing case, the proof of mutant 21 with its two failing cases, the unit bench of `uplink_tx` on the RTL and on mutant 109, and a render of every document |
 | `make model` | both Murphi models and their seeded faults (outside CI, about 7 minutes) |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make four-state` | Icarus four-state simulation: no control output unknown after any reset |
@@ -97,6 +97,8 @@ The project needs the machine's `signoff` command (the sign-off: only `SIGNOFF P
 | `make idle-power` | idle against full-load standard-cell power on the final database, with its failing case |
 | `make clock-reach` | reach of each clock tree on the tree stage's placement, for the insertion budget (a measurement) |
 | `make utilization` | outline and utilization at the floorplan and at the end, with its failing case |
+| `make reset-ports` | registers that the uplink reset ports clear and the core registers they feed, from the RTL in Yosys (`runs/reset_ports.txt`), with its failing case |
+| `make reset-split` | unit bench of `uplink_port` with each uplink reset alone at 48 points of the core period and a core edge split between `state` and `request`, with its failing case |
 | `make mutant-proofs` | induction proof that mutant 21 is equivalent to the design, and the same proof failing on two bad inputs; the unit bench of `uplink_tx`, passing on the RTL and failing on mutant 109 (about two seconds) |
 | `make -C flow check-keepout` | logic cells inside the soft blockages of the placed design (open: fails on place-21); CI runs its failing case |
 | `make -C flow handshake-skew` | skew of the cfg and core handshake fields at three corners, with two failing cases |
