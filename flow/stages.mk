@@ -253,29 +253,43 @@ $(BUILD)/5_eco8.odb: $(call hash,$(BUILD)/5_eco8_shift.odb scripts/eco_hold_rout
 	$(RUN) IN=$(BUILD)/5_eco8_shift.odb NETS=$(BUILD)/5_eco8_shift.nets OUT=$@ LOG=$(LOGS)/5_eco8_route.log PREFIX=eco8_route ECO_ANTENNA_ROUNDS=3 $(call timed,5_eco8_route) \
 	    timeout 180m $(OPENROAD) $(FLOW_DIR)/scripts/eco_hold_route.tcl > $(LOGS)/5_eco8_route.log 2>&1
 
-# ECO=0 finishes from the antenna stage, ECO=1 from the timing ECO's first
-# pass, ECO=2 from its second. On route-14 the ECO met hold at every
-# corner, but its repair buffers, timed with wire-load models, left setup
-# at -5.707 ns against -1.731 without it (runs/15_eco_reroute.rst).
-# route-15 (ECO=1, signoff-7) passed hold at the slow corner, missed by
-# 59 ps at the typical one, left 56 antenna nets and no capacitance miss,
-# but lost setup to -1.914 ns; it passes seven more of the sign-off's items
-# than route-13 (signoff-8). ECO=1 finishes from its hold repair with the
-# other wires kept (route-17). route-16 (ECO=2) left 29
-# antenna nets but lost setup again on rerouted long wires
-# (runs/17_eco_pass2.rst). ECO=3 to ECO=6 finish from the later passes
-# (runs/18_eco_pass3.rst, runs/19_eco_pass5.rst); the sixth pass
-# (route-21, signoff-14) is the flow's result: no antenna net, hold met,
-# and setup, slew and port skew missed by less than on route-17, which
-# passes register clock slew, slew at the fast corner and capacitance.
-# ECO=7 finishes from the seventh pass (route-22, runs/20_eco_pass7.rst),
-# which the sign-off has judged only in a run of its timing, clock,
-# electrical and antenna checks (signoff-15), so the sixth stays the
-# default until a whole sign-off run has judged it. ECO=8 finishes from
-# the eighth pass, which has not run yet.
-ECO ?= 6
-FINISH_IN := $(if $(filter 8,$(ECO)),$(BUILD)/5_eco8.odb,$(if $(filter 7,$(ECO)),$(BUILD)/5_eco7.odb,$(if $(filter 6,$(ECO)),$(BUILD)/5_eco6.odb,$(if $(filter 5,$(ECO)),$(BUILD)/5_eco5.odb,$(if $(filter 4,$(ECO)),$(BUILD)/5_eco4.odb,$(if $(filter 3,$(ECO)),$(BUILD)/5_eco3.odb,$(if $(filter 2,$(ECO)),$(BUILD)/5_eco2.odb,$(if $(filter 1,$(ECO)),$(BUILD)/5_eco_hold.odb,$(BUILD)/5_antenna.odb))))))))
-ROUTE_DRC := $(REPORTS)/$(if $(filter 8,$(ECO)),eco8_route_drc.rpt,$(if $(filter 7,$(ECO)),eco7_route_drc.rpt,$(if $(filter 6,$(ECO)),eco6_route_drc.rpt,$(if $(filter 5,$(ECO)),eco5_route_drc.rpt,$(if $(filter 4,$(ECO)),eco4_route_drc.rpt,$(if $(filter 3,$(ECO)),eco3_route_drc.rpt,$(if $(filter 2,$(ECO)),eco2_route_drc.rpt,$(if $(filter 1,$(ECO)),eco_hold_route_drc.rpt,route_drc.rpt))))))))
+# One pass straight on the detailed route (ECO=direct), as the third pass
+# ran on route-17 (eco.tcl, ECO_PASS 3): the extraction with the kit's
+# cut resistances; a typical-corner session that sizes the drivers of
+# register clock pins over the clock slew limit; a func session that takes
+# out chains of setup repair buffers, repairs slew with room for diodes,
+# setup without new buffers and hold; a shift session that repairs hold;
+# then only the nets they rebuilt are routed again, every other wire kept,
+# with up to three antenna rounds. Sessions at six threads, the route at
+# eight.
+$(BUILD)/direct/eco_spef.md5: $(call hash,$(BUILD)/5_antenna.odb scripts/eco_extract.tcl $(STAGE_HELPERS))
+	@mkdir -p $(dir $@)
+	pids=; for corner in $(ECO_CORNERS); do \
+	    $(RUN) IN=$(BUILD)/5_antenna.odb OUT=$(BUILD)/direct/eco_$$corner.spef ECO_CORNER=$$corner KIT_CUTS=1 \
+	        $(OPENROAD) $(FLOW_DIR)/scripts/eco_extract.tcl > $(LOGS)/5_direct_extract_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid; done
+	md5sum $(addprefix $(BUILD)/direct/eco_,$(addsuffix .spef,$(ECO_CORNERS))) > $@
+
+$(BUILD)/5_direct_shift.odb: $(call hash,$(BUILD)/direct/eco_spef.md5 $(BUILD)/5_antenna.odb scripts/eco.tcl scripts/reroute.tcl scripts/spef_drop_nets.py $(STAGE_HELPERS) $(SDC_FILES))
+	$(call eco_session,5_antenna,5_direct_clock,func,clock,,$(BUILD)/direct,3,6)
+	$(call eco_session,5_direct_clock,5_direct_func,func,func,5_direct_clock,$(BUILD)/direct,3,6)
+	$(call eco_session,5_direct_func,5_direct_shift,scan_shift,shift,5_direct_func,$(BUILD)/direct,3,6)
+
+$(BUILD)/5_direct.odb: $(call hash,$(BUILD)/5_direct_shift.odb scripts/eco_hold_route.tcl scripts/reroute.tcl $(HELPERS))
+	$(RUN) IN=$(BUILD)/5_direct_shift.odb NETS=$(BUILD)/5_direct_shift.nets OUT=$@ LOG=$(LOGS)/5_direct_route.log PREFIX=direct_route ECO_ANTENNA_ROUNDS=3 $(call timed,5_direct_route) \
+	    timeout 180m $(OPENROAD) $(FLOW_DIR)/scripts/eco_hold_route.tcl > $(LOGS)/5_direct_route.log 2>&1
+
+# ECO=0 finishes from the antenna stage, ECO=direct from the one pass
+# above. The passes ECO=1 to ECO=8 below ran on the layout of the RTL of
+# commit d3002d1 (route-15 to route-22, signed off as signoff-7 to
+# signoff-15, the flow of commit 9381469) and name its cells and nets in
+# part. They are kept for that layout and are not run on the present RTL.
+# ECO=1 finishes from the first pass's hold repair (route-17), ECO=2 from
+# its second pass (route-16), ECO=3 to ECO=8 from the later passes
+# (runs/17_eco_pass2.rst to runs/21_rebuild.rst).
+ECO ?= 0
+FINISH_IN := $(if $(filter direct,$(ECO)),$(BUILD)/5_direct.odb,$(if $(filter 8,$(ECO)),$(BUILD)/5_eco8.odb,$(if $(filter 7,$(ECO)),$(BUILD)/5_eco7.odb,$(if $(filter 6,$(ECO)),$(BUILD)/5_eco6.odb,$(if $(filter 5,$(ECO)),$(BUILD)/5_eco5.odb,$(if $(filter 4,$(ECO)),$(BUILD)/5_eco4.odb,$(if $(filter 3,$(ECO)),$(BUILD)/5_eco3.odb,$(if $(filter 2,$(ECO)),$(BUILD)/5_eco2.odb,$(if $(filter 1,$(ECO)),$(BUILD)/5_eco_hold.odb,$(BUILD)/5_antenna.odb)))))))))
+ROUTE_DRC := $(REPORTS)/$(if $(filter direct,$(ECO)),direct_route_drc.rpt,$(if $(filter 8,$(ECO)),eco8_route_drc.rpt,$(if $(filter 7,$(ECO)),eco7_route_drc.rpt,$(if $(filter 6,$(ECO)),eco6_route_drc.rpt,$(if $(filter 5,$(ECO)),eco5_route_drc.rpt,$(if $(filter 4,$(ECO)),eco4_route_drc.rpt,$(if $(filter 3,$(ECO)),eco3_route_drc.rpt,$(if $(filter 2,$(ECO)),eco2_route_drc.rpt,$(if $(filter 1,$(ECO)),eco_hold_route_drc.rpt,route_drc.rpt)))))))))
 
 # The stage runs again when ECO switches its input, whose content stamp
 # alone would not change
