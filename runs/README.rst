@@ -896,5 +896,85 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - route-13: 0 router markers, 314 antenna nets (as recorded)
      - 116,594 cells (grt-14)
      - 21_rebuild.rst
+   * - place-22
+     - 5c21fdb (RTL), 35491d5 (flow)
+     - placement of the RTL that mends the four port defects, from an empty build folder; the scan stage trades the last flop of a slice of FIFO storage for a reset flop
+     - -2.071
+     - -39.5
+     - n/a
+     - n/a
+     - n/a
+     - 46.73% at the floorplan
+     - 22_port_defects.rst
+   * - cts-13
+     - 5c21fdb, 35491d5
+     - clock tree and repair
+     - -1.943
+     - -3.9
+     - +0.050 slow
+     - n/a
+     - n/a
+     - n/a
+     - 22_port_defects.rst
+   * - grt-15
+     - 5c21fdb, 35491d5
+     - global route
+     - -5.368 (before repair)
+     - -168.7
+     - -1.068 slow
+     - 0
+     - n/a
+     - n/a
+     - 22_port_defects.rst
+   * - grt-16
+     - 5c21fdb, 35491d5
+     - repair at global route, every corner (global-route parasitics)
+     - -2.356
+     - -5.2
+     - -0.049 (all corners)
+     - 0 (grt-15)
+     - n/a
+     - 112,792 cells
+     - 22_port_defects.rst
+   * - route-23
+     - 5c21fdb, 35491d5, ECO=0
+     - detailed route, 35 iterations (6,153 s at twelve threads), finished without a timing ECO
+     - -4.347 (finish, platform extraction)
+     - -65.5
+     - -0.154 slow
+     - n/a
+     - 113,365 markers at the first iteration, 0 at the end; 273 antenna nets
+     - 53.69% at the end
+     - 22_port_defects.rst
+   * - signoff-16
+     - route-23
+     - whole sign-off run with --record: SIGNOFF OPEN, 25 passed; open antenna (273 nets), slack (setup, hold at every corner, removal at tt_025C_1v80), clocks (port skew), electrical (slew at ss and tt, 5 capacitance pins); taken as the result
+     - -4.35 (sign-off)
+     - -62.42
+     - -0.235 at tt_025C_1v80
+     - n/a
+     - drc, routing and LVS pass; 273 antenna nets
+     - 1,178,713 um2
+     - 22_port_defects.rst, signoff-16_excerpt.txt
+   * - route-24
+     - 164d42e, ECO=direct
+     - one kept-wiring ECO pass straight on route-23 (as the third pass, with the kit's cut resistances): 1,265 cells in func and 179 in shift, 3,839 nets routed again with every other wire kept, three antenna rounds (432, 70, 23, 9 nets); finished by hand into a separate folder
+     - -3.009 (session, after)
+     - -5.9 (session)
+     - +0.030 (session)
+     - n/a
+     - 0 router markers; 9 antenna nets
+     - n/a
+     - 22_port_defects.rst
+   * - signoff-17
+     - route-24
+     - sign-off run of parasitics, corners, slack, clocks, electrical and antenna alone (``--only``, a copy of the configuration naming route-24's database): SIGNOFF FAIL, 2 passed; worse than route-23 in setup, hold, slew, capacitance and port skew; not taken as the result
+     - -6.417 (sign-off)
+     - -84.25
+     - -0.708 at ss_100C_1v60
+     - n/a
+     - drc, routing and LVS not run; 9 antenna nets
+     - n/a
+     - 22_port_defects.rst, signoff-17_excerpt.txt
 
 n/a means the stage did not produce the figure. Hold needs the clock tree, and DRC needs detailed routing.

@@ -1,23 +1,23 @@
 name,figure,value
-npv_gateway,bench_did_latency_cycles,14
+npv_gateway,bench_did_latency_cycles,15
 npv_gateway,bench_down0_rate_mbps,206
 npv_gateway,bench_down1_rate_mbps,206
 npv_gateway,bench_frame_cycles,269
-npv_gateway,bench_idle_end_ns,309598
-npv_gateway,bench_idle_start_ns,299598
+npv_gateway,bench_idle_end_ns,288406
+npv_gateway,bench_idle_start_ns,278406
 npv_gateway,bench_sustained_down_mbps,411
 npv_gateway,bench_up0_rate_mbps,207
 npv_gateway,bench_up1_rate_mbps,207
-npv_gateway,cell_area_um2,1.22546e+06
+npv_gateway,cell_area_um2,1.17871e+06
 npv_gateway,core_area_um2,6.74567e+06
 npv_gateway,die_area_um2,6.85824e+06
-npv_gateway,excepted_endpoints,1592
+npv_gateway,excepted_endpoints,1786
 npv_gateway,exceptions,18
-npv_gateway,hold_slack_ns,0.011558
+npv_gateway,hold_slack_ns,-0.27292
 npv_gateway,max_delays_ns,12
 npv_gateway,period_ns,12
-npv_gateway,power_mw,143.354
-npv_gateway,setup_slack_ns,-2.07674
-npv_gateway,synth_cells,58168
-npv_gateway,timed_endpoints,82015
-npv_gateway,wire_length_um,8.87646e+06
+npv_gateway,power_mw,144.411
+npv_gateway,setup_slack_ns,-4.35
+npv_gateway,synth_cells,58510
+npv_gateway,timed_endpoints,82468
+npv_gateway,wire_length_um,8.02554e+06
