@@ -102,7 +102,7 @@ The project's own reports ran on route-23's ``final.odb`` (``ECO=0``):
      - fail at tt_025C_1v80: removal -0.089 ns from ``core_reset_sync``; pass at the slow and fast corners (core release 9.205 ns against 12.0 at ss_100C_1v60); 8,622 asynchronous pins in 24 groups
      - pass
    * - ``make -C flow handshake-skew``
-     - pass at all three corners: data spread 1.683 ns (command) and 0.952 ns (response) at ss_100C_1v60, against bounds of 19.468 and 43.769 ns
+     - pass at all three corners: data spread 1.683 ns (command) and 0.952 ns (response) at ss_100C_1v60, against bounds of 19.468 and 43.769 ns; fails on its two bad cases
      - pass
 
 A pass straight on the detailed route: route-24, not taken

@@ -30,7 +30,7 @@ Every earlier layout (route-1 to route-22, signoff-1 to signoff-15) is of the RT
 | Skew and insertion | core 0.6 ns and 3.5 ns, others 0.5 ns and 3.0 ns, scan 3.0 ns and 0.5 ns | not met: core 6.576 to 10.950 ns at ss_100C_1v60 (4.374 ns of skew), other clocks 6.2 to 8.7 ns, scan 7.685 to 12.176 ns (`make -C flow clock-report`) | route-23 |
 | Clock slew | 150 ps at registers' clock pins, tt_025C_1v80 | met: 147.2 ps worst | signoff-16 |
 | Clock port skew | port registers within 0.5 ns of the mean (core, with macros) | not met: 1.374 ns at ss_100C_1v60 (207 of 256 core port registers outside, worst `forward_write_entry[19]`, late) and 0.799 ns at tt_025C_1v80; scan 1.408 ns against 1.2 | signoff-16 |
-| Handshake skew | fields within the bound derived from the synchronizer's latency and the measured clock arrivals, at each corner | pass at all three corners: 1.683 and 0.952 ns of data spread at ss_100C_1v60 against bounds of 19.468 and 43.769 ns (command, response); the check's two bad cases were last seen to fail on route-21 | route-23 |
+| Handshake skew | fields within the bound derived from the synchronizer's latency and the measured clock arrivals, at each corner | pass at all three corners: 1.683 and 0.952 ns of data spread at ss_100C_1v60 against bounds of 19.468 and 43.769 ns (command, response); the check fails on its two bad cases | route-23 |
 | Reset release | recovery and removal at every corner, release within one period | not met: removal -0.089 ns at tt_025C_1v80 from `core_reset_sync` (the sign-off's -0.092 ns); passes at the slow and fast corners, core release 9.205 ns against 12.0 at ss_100C_1v60 (recovery +0.913 ns, removal +0.008 ns); all 8,622 asynchronously reset pins in 24 groups, none left out | route-23 |
 | Idle power | within 15% of full load | not met: 24.8% (24.333 against 98.275 mW, typical corner) | route-23 |
 | Static IR drop, power | 3% a rail; the workload's power | pass: 0.056% on VDD; 144.4 mW | signoff-16 |
