@@ -306,6 +306,35 @@ $(BUILD)/5_eco9.odb: $(call hash,$(BUILD)/5_eco9_shift.odb scripts/eco_hold_rout
 	$(RUN) IN=$(BUILD)/5_eco9_shift.odb NETS=$(BUILD)/5_eco9_shift.nets OUT=$@ LOG=$(LOGS)/5_eco9_route.log PREFIX=eco9_route ECO_ANTENNA_ROUNDS=1 $(call timed,5_eco9_route) \
 	    timeout 180m $(OPENROAD) $(FLOW_DIR)/scripts/eco_hold_route.tcl > $(LOGS)/5_eco9_route.log 2>&1
 
+# A tenth pass (ECO=10) on route-25, the ninth pass's routed result
+# (eco.tcl, ECO_PASS 10; runs/24_closure.rst): the extraction of route-25
+# with the kit's cut resistances, so that every net the pass leaves, the
+# clock nets among them, is timed by its own wiring; a func session that
+# mends the antenna pins that diodes alone would not (sizes up the gate or
+# buffers the pin), sizes up the drivers of the nets over their slew or
+# capacitance limit, repairs setup by sizing alone and hold with a margin
+# of 0.08 ns; a shift session that repairs hold with the same margin; then
+# the route of the nets they rebuilt, every other wire kept, with up to
+# three antenna rounds that give each pin over a rule, SRAM inputs too,
+# the diodes its ratio asks for on the wires as routed (antenna_fix.tcl).
+# Sessions at six threads, the route at eight.
+$(BUILD)/eco10/eco_spef.md5: $(call hash,$(BUILD)/5_eco9.odb scripts/eco_extract.tcl $(STAGE_HELPERS))
+	@mkdir -p $(dir $@)
+	pids=; for corner in $(ECO_CORNERS); do \
+	    $(RUN) IN=$(BUILD)/5_eco9.odb OUT=$(BUILD)/eco10/eco_$$corner.spef ECO_CORNER=$$corner KIT_CUTS=1 \
+	        $(OPENROAD) $(FLOW_DIR)/scripts/eco_extract.tcl > $(LOGS)/5_eco10_extract_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid; done
+	md5sum $(addprefix $(BUILD)/eco10/eco_,$(addsuffix .spef,$(ECO_CORNERS))) > $@
+
+$(BUILD)/5_eco10_shift.odb: $(call hash,$(BUILD)/eco10/eco_spef.md5 $(BUILD)/5_eco9.odb scripts/eco.tcl scripts/antenna_fix.tcl scripts/reroute.tcl scripts/spef_drop_nets.py $(STAGE_HELPERS) $(SDC_FILES))
+	$(call eco_session,5_eco9,5_eco10_func,func,func,,$(BUILD)/eco10,10,6)
+	$(call eco_session,5_eco10_func,5_eco10_shift,scan_shift,shift,5_eco10_func,$(BUILD)/eco10,10,6)
+
+$(BUILD)/5_eco10.odb: $(call hash,$(BUILD)/5_eco10_shift.odb scripts/eco_hold_route.tcl scripts/antenna_fix.tcl scripts/reroute.tcl $(HELPERS))
+	$(RUN) IN=$(BUILD)/5_eco10_shift.odb NETS=$(BUILD)/5_eco10_shift.nets OUT=$@ LOG=$(LOGS)/5_eco10_route.log PREFIX=eco10_route \
+	    ECO_ANTENNA_ROUNDS=3 ECO_ANTENNA_REPAIR=diodes ECO_ANTENNA_MACROS=1 $(call timed,5_eco10_route) \
+	    timeout 240m $(OPENROAD) $(FLOW_DIR)/scripts/eco_hold_route.tcl > $(LOGS)/5_eco10_route.log 2>&1
+
 # The flow finishes from the ninth pass (ECO ?= 9, route-25). ECO=0
 # finishes from the antenna stage (route-23) and ECO=direct from the one
 # pass straight on it (route-24, run at commit 164d42e). The passes ECO=1
@@ -317,8 +346,8 @@ $(BUILD)/5_eco9.odb: $(call hash,$(BUILD)/5_eco9_shift.odb scripts/eco_hold_rout
 # to runs/21_rebuild.rst). make signoff and CI run neither them nor
 # ECO=direct.
 ECO ?= 9
-FINISH_IN := $(if $(filter 9,$(ECO)),$(BUILD)/5_eco9.odb,$(if $(filter direct,$(ECO)),$(BUILD)/5_direct.odb,$(if $(filter 8,$(ECO)),$(BUILD)/5_eco8.odb,$(if $(filter 7,$(ECO)),$(BUILD)/5_eco7.odb,$(if $(filter 6,$(ECO)),$(BUILD)/5_eco6.odb,$(if $(filter 5,$(ECO)),$(BUILD)/5_eco5.odb,$(if $(filter 4,$(ECO)),$(BUILD)/5_eco4.odb,$(if $(filter 3,$(ECO)),$(BUILD)/5_eco3.odb,$(if $(filter 2,$(ECO)),$(BUILD)/5_eco2.odb,$(if $(filter 1,$(ECO)),$(BUILD)/5_eco_hold.odb,$(BUILD)/5_antenna.odb))))))))))
-ROUTE_DRC := $(REPORTS)/$(if $(filter 9,$(ECO)),eco9_route_drc.rpt,$(if $(filter direct,$(ECO)),direct_route_drc.rpt,$(if $(filter 8,$(ECO)),eco8_route_drc.rpt,$(if $(filter 7,$(ECO)),eco7_route_drc.rpt,$(if $(filter 6,$(ECO)),eco6_route_drc.rpt,$(if $(filter 5,$(ECO)),eco5_route_drc.rpt,$(if $(filter 4,$(ECO)),eco4_route_drc.rpt,$(if $(filter 3,$(ECO)),eco3_route_drc.rpt,$(if $(filter 2,$(ECO)),eco2_route_drc.rpt,$(if $(filter 1,$(ECO)),eco_hold_route_drc.rpt,route_drc.rpt))))))))))
+FINISH_IN := $(if $(filter 10,$(ECO)),$(BUILD)/5_eco10.odb,$(if $(filter 9,$(ECO)),$(BUILD)/5_eco9.odb,$(if $(filter direct,$(ECO)),$(BUILD)/5_direct.odb,$(if $(filter 8,$(ECO)),$(BUILD)/5_eco8.odb,$(if $(filter 7,$(ECO)),$(BUILD)/5_eco7.odb,$(if $(filter 6,$(ECO)),$(BUILD)/5_eco6.odb,$(if $(filter 5,$(ECO)),$(BUILD)/5_eco5.odb,$(if $(filter 4,$(ECO)),$(BUILD)/5_eco4.odb,$(if $(filter 3,$(ECO)),$(BUILD)/5_eco3.odb,$(if $(filter 2,$(ECO)),$(BUILD)/5_eco2.odb,$(if $(filter 1,$(ECO)),$(BUILD)/5_eco_hold.odb,$(BUILD)/5_antenna.odb)))))))))))
+ROUTE_DRC := $(REPORTS)/$(if $(filter 10,$(ECO)),eco10_route_drc.rpt,$(if $(filter 9,$(ECO)),eco9_route_drc.rpt,$(if $(filter direct,$(ECO)),direct_route_drc.rpt,$(if $(filter 8,$(ECO)),eco8_route_drc.rpt,$(if $(filter 7,$(ECO)),eco7_route_drc.rpt,$(if $(filter 6,$(ECO)),eco6_route_drc.rpt,$(if $(filter 5,$(ECO)),eco5_route_drc.rpt,$(if $(filter 4,$(ECO)),eco4_route_drc.rpt,$(if $(filter 3,$(ECO)),eco3_route_drc.rpt,$(if $(filter 2,$(ECO)),eco2_route_drc.rpt,$(if $(filter 1,$(ECO)),eco_hold_route_drc.rpt,route_drc.rpt)))))))))))
 
 # The stage runs again when ECO switches its input, whose content stamp
 # alone would not change

@@ -29,6 +29,7 @@
 # then routes the design again.
 source $::env(FLOW_DIR)/scripts/corners.tcl
 source $::env(FLOW_DIR)/scripts/reroute.tcl
+source $::env(FLOW_DIR)/scripts/antenna_fix.tcl
 
 # The sign-off holds every register clock pin to 150 ps of slew at the
 # typical corner. signoff-5 found 16 pins at up to 156.6 ps, all on one
@@ -1585,6 +1586,106 @@ proc center_port_gates {limit margin pad_delay} {
     return $changes
 }
 
+# The tenth pass (ECO_PASS 10) on route-25, the ninth pass's routed
+# result. signoff-18 found 49 nets over an antenna rule, most at one pin
+# that a diode or two would mend, and eleven at pins that already had
+# diodes and lacked 1.0 to 1.6 times the ratio (a long met3 wire into a
+# flop's data input: net20787 into frames_lost_add[6]/D at 23,139 against
+# 14,076); hold up to 0.414 ns short, where the ninth pass had rebuilt the
+# trunk net clock_trunk_core_20_net, which its session had timed by the
+# Steiner estimate, and the route laid its far end into the gate _79500_
+# with 2.13 ns of slew at tt_025C_1v80 against 1.52 on route-23
+# (runs/24_closure.rst). This pass changes no clock net that it can leave,
+# so that every clock arrival is timed by the extraction of route-25.
+#
+# Pins over an antenna rule that ask for more than max_diodes diodes at
+# the margin (antenna_fix.tcl), and every SRAM input over a rule, are
+# mended here: a gate whose own family has a size with gate area enough
+# at that pin is sized up to its largest (clock buffers to clkbuf_16),
+# else the pin gets a buffer beside it (buf_8 for an SRAM input, as in
+# buffer_macro_antenna_pins, and buf_16 for a cell) and the long wire ends
+# on the buffer's larger gate. Pins that fewer diodes mend are left to the
+# route's antenna rounds, which judge the new wiring. A clock pin that no
+# size mends is listed and left. Returns the changes.
+set ::antenna_gate_buffers 0
+proc mend_heavy_antenna_pins {margin max_diodes} {
+    global reports session
+    set block [ord::get_db_block]
+    set violations [antenna_violations $reports/${session}_antennas.rpt]
+    set tables [antenna_tables]
+    set areas [antenna_pin_areas]
+    set diode_area [dict get $areas sky130_fd_sc_hd__diode_2/DIODE]
+    # The violation of each pin that asks for the most diodes
+    set worst {}
+    foreach violation $violations {
+        set pin [dict get $violation pin]
+        set count [diodes_needed $violation $margin $tables $diode_area]
+        if {![dict exists $worst $pin] || [lindex [dict get $worst $pin] 0] < $count} {
+            dict set worst $pin [list $count $violation]
+        }
+    }
+    set changes {}
+    set left {}
+    dict for {pin entry} $worst {
+        lassign $entry count violation
+        lassign [report_pin $pin] inst iterm
+        set macro [[$inst getMaster] isBlock]
+        if {!$macro && $count <= $max_diodes} continue
+        set master [[$inst getMaster] getName]
+        set term [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        set ratio [dict get $violation ratio]
+        set required [dict get $violation required]
+        if {!$macro && [dict exists $areas $master/$term]} {
+            set best ""
+            if {[regexp {^sky130_fd_sc_hd__clkbuf_([0-9]+)$} $master -> size] && $size < 16} {
+                set best sky130_fd_sc_hd__clkbuf_16
+            } elseif {[regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
+                set best [largest_of_family $family $size]
+            }
+            if {$best ne "" && [dict exists $areas $best/$term]} {
+                set after [expr {$ratio * [dict get $areas $master/$term] / [dict get $areas $best/$term]}]
+                if {$after * $margin <= $required} {
+                    replace_cell [get_cells [$inst getName]] $best
+                    lappend changes "$pin $master -> $best, ratio $ratio -> [format %.0f $after] against $required"
+                    continue
+                }
+            }
+        }
+        if {[$net getSigType] eq "CLOCK" || [is_clock_buffer [$inst getMaster]]} {
+            lappend left "$pin ($master, clock, ratio $ratio against $required, $count diodes)"
+            continue
+        }
+        set cell [expr {$macro ? "sky130_fd_sc_hd__buf_8" : "sky130_fd_sc_hd__buf_16"}]
+        while {[$block findInst antenna_gate_buffer_$::antenna_gate_buffers] ne "NULL"
+               || [$block findNet antenna_gate_net_$::antenna_gate_buffers] ne "NULL"} {
+            incr ::antenna_gate_buffers
+        }
+        set buffer antenna_gate_buffer_$::antenna_gate_buffers
+        set buffer_net antenna_gate_net_$::antenna_gate_buffers
+        incr ::antenna_gate_buffers
+        set new [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $buffer]
+        set new_net [odb::dbNet_create $block $buffer_net]
+        $iterm disconnect
+        [$new findITerm A] connect $net
+        $iterm connect $new_net
+        [$new findITerm X] connect $new_net
+        set box [$iterm getBBox]
+        $new setLocation [$box xMin] [$box yMin]
+        $new setPlacementStatus PLACED
+        lappend changes "$pin ($master) behind $buffer ($cell), ratio $ratio against $required"
+    }
+    puts "eco: [llength $changes] antenna pins mended in the session:"
+    foreach line $changes {
+        puts "eco:   $line"
+    }
+    puts "eco: [llength $left] antenna pins left:"
+    foreach line $left {
+        puts "eco:   $line"
+    }
+    return $changes
+}
+
 set step $::env(ECO_STEP)
 set corners [dict get {clock {typical} func {slow typical fast} shift {slow typical fast} hold {slow typical fast}} $step]
 set libs {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
@@ -1606,9 +1707,12 @@ set mode [file rootname [file tail $::env(SDC)]]
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
 set session [expr {$pass > 1 ? "eco${pass}_$step" : "eco_$step"}]
 # Hold is repaired to 0.03 ns over the limit, and to 0.05 ns from the
-# eighth pass on: on route-22 the sign-off read two scan inputs 72 ps
-# below the seventh pass's own figure
-set hold_margin [expr {$pass >= 8 ? 0.05 : 0.03}]
+# eighth pass on (on route-22 the sign-off read two scan inputs 72 ps
+# below the seventh pass's own figure), and to 0.08 ns from the tenth
+# pass on: the tenth pass
+# rebuilds no clock net it can leave, so that its misses come from the
+# estimate of the new data nets alone
+set hold_margin [expr {$pass >= 10 ? 0.08 : ($pass >= 8 ? 0.05 : 0.03)}]
 # Twelve threads unless a trial sets THREADS; results repeat at a fixed count
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 12}]
 set_flow_dont_use
@@ -1720,7 +1824,29 @@ switch $step {
         }
     }
     func {
-        if {$pass == 9} {
+        if {$pass == 10} {
+            # Antenna pins that diodes alone would not mend; drivers of
+            # the nets over their slew or capacitance limit sized up (case
+            # analysis lifted); setup by sizing alone, no new buffer and
+            # none taken out, so that no new long net is timed by its
+            # estimate; then hold
+            continue_name_counters
+            mend_heavy_antenna_pins 1.2 4
+            unset_case_analysis [get_ports {scan_en test_mode}]
+            upsize_overloaded_drivers
+            set_case_analysis 0 [get_ports {scan_en test_mode}]
+            set touched [touched_nets]
+            puts "eco: [llength $touched] nets changed by antenna gates and driver sizes, timed from placement"
+            load_parasitics [lsort -unique [concat $dropped $touched [removed_nets]]]
+            report_slack_table $reports/${session}_sized.txt "After antenna gates and drivers sized ($mode), before setup repair"
+            repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 8 \
+                -skip_buffering -skip_gate_cloning -skip_buffer_removal
+            set touched [touched_nets]
+            puts "eco: [llength $touched] nets changed by setup repair and before, timed from placement"
+            load_parasitics [lsort -unique [concat $dropped $touched [removed_nets]]]
+            report_slack_table $reports/${session}_setup.txt "After setup repair by sizing ($mode), before hold repair"
+            repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+        } elseif {$pass == 9} {
             # SRAM inputs over an antenna rule buffered; repeaters on the
             # long nets over their limits (case analysis lifted); detours of
             # the failing setup paths cut short; then, timed with the

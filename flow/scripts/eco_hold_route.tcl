@@ -24,6 +24,7 @@
 # changes (detail_route.tcl).
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/scripts/reroute.tcl
+source $::env(FLOW_DIR)/scripts/antenna_fix.tcl
 
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 read_technology
@@ -144,13 +145,38 @@ puts $summary "[compact_diode_names] diodes renamed into free numbers below the 
 flush $summary
 route_kept "first route"
 set rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 0}]
+# With ECO_ANTENNA_REPAIR=diodes (the tenth pass on), each round gives
+# every pin over a rule the diodes that its ratio asks for at a margin of
+# 1.2, up to eight a pin, judged on the wires as routed (antenna_fix.tcl);
+# otherwise repair_antennas, which judges the global router's segments
+set own [expr {[info exists ::env(ECO_ANTENNA_REPAIR)] && $::env(ECO_ANTENNA_REPAIR) eq "diodes"}]
+# and with ECO_ANTENNA_MACROS=1 SRAM inputs take diodes too
+set macros [expr {[info exists ::env(ECO_ANTENNA_MACROS)] && $::env(ECO_ANTENNA_MACROS)}]
 for {set round 1} {1} {incr round} {
     set report [expr {$round == 1 ? "$reports/${prefix}_antennas.rpt" : "$reports/${prefix}_antennas_round_[expr {$round - 1}].rpt"}]
-    set violations [check_antennas -report_file $report]
+    if {$own} {
+        set found [antenna_violations $report]
+        set violations [llength [lsort -unique [lmap violation $found {dict get $violation net}]]]
+    } else {
+        set violations [check_antennas -report_file $report]
+    }
     puts $summary "$violations nets over an antenna rule after [expr {$round - 1}] antenna rounds"
     flush $summary
     if {$violations == 0 || $round > $rounds} break
-    repair_antennas -iterations 1 -ratio_margin 20 -allow_congestion
+    if {$own} {
+        # Inside an incremental global route, so that the nets given
+        # diodes get new guides and the router lays their new pins: made
+        # in plain odb alone, the diodes of a first trial were left
+        # unconnected by a route that converged at once
+        set counts [diode_counts $found 1.2 8 $macros]
+        global_route -start_incremental -allow_congestion
+        set made [insert_diodes $counts antenna_diode_]
+        global_route -end_incremental -allow_congestion
+        puts $summary "antenna round $round: [llength $made] diodes at [dict size $counts] pins"
+        flush $summary
+    } else {
+        repair_antennas -iterations 1 -ratio_margin 20 -allow_congestion
+    }
     route_kept "antenna round $round"
 }
 close $summary
