@@ -290,13 +290,16 @@ $(BUILD)/5_direct.odb: $(call hash,$(BUILD)/5_direct_shift.odb scripts/eco_hold_
 # the same margin; then only the nets they rebuilt are routed again, every
 # other wire kept, with one antenna round. Sessions at six threads, the
 # route at eight.
+# The extraction of a routed database $(1) for the ECO pass whose folder
+# is $(2), each corner a session, with the kit's cut resistances
+eco_extraction = mkdir -p $(BUILD)/$(2) && pids= && for corner in $(ECO_CORNERS); do \
+	    $(RUN) IN=$(BUILD)/$(1).odb OUT=$(BUILD)/$(2)/eco_$$corner.spef ECO_CORNER=$$corner KIT_CUTS=1 \
+	        $(OPENROAD) $(FLOW_DIR)/scripts/eco_extract.tcl > $(LOGS)/5_$(2)_extract_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid; done; \
+	md5sum $(addprefix $(BUILD)/$(2)/eco_,$(addsuffix .spef,$(ECO_CORNERS))) > $@
+
 $(BUILD)/eco9/eco_spef.md5: $(call hash,$(BUILD)/5_antenna.odb scripts/eco_extract.tcl $(STAGE_HELPERS))
-	@mkdir -p $(dir $@)
-	pids=; for corner in $(ECO_CORNERS); do \
-	    $(RUN) IN=$(BUILD)/5_antenna.odb OUT=$(BUILD)/eco9/eco_$$corner.spef ECO_CORNER=$$corner KIT_CUTS=1 \
-	        $(OPENROAD) $(FLOW_DIR)/scripts/eco_extract.tcl > $(LOGS)/5_eco9_extract_$$corner.log 2>&1 & pids="$$pids $$!"; \
-	done; for pid in $$pids; do wait $$pid; done
-	md5sum $(addprefix $(BUILD)/eco9/eco_,$(addsuffix .spef,$(ECO_CORNERS))) > $@
+	$(call eco_extraction,5_antenna,eco9)
 
 $(BUILD)/5_eco9_shift.odb: $(call hash,$(BUILD)/eco9/eco_spef.md5 $(BUILD)/5_antenna.odb scripts/eco.tcl scripts/reroute.tcl scripts/spef_drop_nets.py $(STAGE_HELPERS) $(SDC_FILES))
 	$(call eco_session,5_antenna,5_eco9_func,func,func,,$(BUILD)/eco9,9,6)
@@ -319,25 +322,45 @@ $(BUILD)/5_eco9.odb: $(call hash,$(BUILD)/5_eco9_shift.odb scripts/eco_hold_rout
 # the diodes its ratio asks for on the wires as routed (antenna_fix.tcl).
 # Sessions at six threads, the route at eight.
 $(BUILD)/eco10/eco_spef.md5: $(call hash,$(BUILD)/5_eco9.odb scripts/eco_extract.tcl $(STAGE_HELPERS))
-	@mkdir -p $(dir $@)
-	pids=; for corner in $(ECO_CORNERS); do \
-	    $(RUN) IN=$(BUILD)/5_eco9.odb OUT=$(BUILD)/eco10/eco_$$corner.spef ECO_CORNER=$$corner KIT_CUTS=1 \
-	        $(OPENROAD) $(FLOW_DIR)/scripts/eco_extract.tcl > $(LOGS)/5_eco10_extract_$$corner.log 2>&1 & pids="$$pids $$!"; \
-	done; for pid in $$pids; do wait $$pid; done
-	md5sum $(addprefix $(BUILD)/eco10/eco_,$(addsuffix .spef,$(ECO_CORNERS))) > $@
+	$(call eco_extraction,5_eco9,eco10)
 
 $(BUILD)/5_eco10_shift.odb: $(call hash,$(BUILD)/eco10/eco_spef.md5 $(BUILD)/5_eco9.odb scripts/eco.tcl scripts/antenna_fix.tcl scripts/reroute.tcl scripts/spef_drop_nets.py $(STAGE_HELPERS) $(SDC_FILES))
 	$(call eco_session,5_eco9,5_eco10_func,func,func,,$(BUILD)/eco10,10,6)
 	$(call eco_session,5_eco10_func,5_eco10_shift,scan_shift,shift,5_eco10_func,$(BUILD)/eco10,10,6)
 
-$(BUILD)/5_eco10.odb: $(call hash,$(BUILD)/5_eco10_shift.odb scripts/eco_hold_route.tcl scripts/antenna_fix.tcl scripts/reroute.tcl $(HELPERS))
-	$(RUN) IN=$(BUILD)/5_eco10_shift.odb NETS=$(BUILD)/5_eco10_shift.nets OUT=$@ LOG=$(LOGS)/5_eco10_route.log PREFIX=eco10_route \
-	    ECO_ANTENNA_ROUNDS=3 ECO_ANTENNA_REPAIR=diodes ECO_ANTENNA_MACROS=1 $(call timed,5_eco10_route) \
-	    timeout 240m $(OPENROAD) $(FLOW_DIR)/scripts/eco_hold_route.tcl > $(LOGS)/5_eco10_route.log 2>&1
+# The route of a pass's sessions (the tenth on): the nets that they
+# rebuilt, every other wire kept, and up to three antenna rounds of
+# diodes judged on the wires as routed, SRAM inputs too ($(1): the pass's
+# folder name, eco10 and on)
+eco_diode_route = $(RUN) IN=$(BUILD)/5_$(1)_shift.odb NETS=$(BUILD)/5_$(1)_shift.nets OUT=$@ LOG=$(LOGS)/5_$(1)_route.log PREFIX=$(1)_route \
+	    ECO_ANTENNA_ROUNDS=3 ECO_ANTENNA_REPAIR=diodes ECO_ANTENNA_MACROS=1 $(call timed,5_$(1)_route) \
+	    timeout 240m $(OPENROAD) $(FLOW_DIR)/scripts/eco_hold_route.tcl > $(LOGS)/5_$(1)_route.log 2>&1
 
-# The flow finishes from the ninth pass (ECO ?= 9, route-25). ECO=0
-# finishes from the antenna stage (route-23) and ECO=direct from the one
-# pass straight on it (route-24, run at commit 164d42e). The passes ECO=1
+$(BUILD)/5_eco10.odb: $(call hash,$(BUILD)/5_eco10_shift.odb scripts/eco_hold_route.tcl scripts/antenna_fix.tcl scripts/reroute.tcl $(HELPERS))
+	$(call eco_diode_route,eco10)
+
+# An eleventh pass (ECO=11) on route-26, the tenth pass's routed result
+# (runs/24_closure.rst): signoff-19 found hold 27 ps short at
+# ff_n40C_1v95 and 9 ps at tt_025C_1v80, into registers clocked behind
+# the leaf net clknet_3_7_0__39135_, whose clock buffer the tenth pass had
+# sized up for an antenna rule and whose wiring its session had
+# estimated. The extraction of route-26; hold alone in func (ECO_STEP
+# hold) and in scan shift with the margin of 0.08 ns; the same route.
+$(BUILD)/eco11/eco_spef.md5: $(call hash,$(BUILD)/5_eco10.odb scripts/eco_extract.tcl $(STAGE_HELPERS))
+	$(call eco_extraction,5_eco10,eco11)
+
+$(BUILD)/5_eco11_shift.odb: $(call hash,$(BUILD)/eco11/eco_spef.md5 $(BUILD)/5_eco10.odb scripts/eco.tcl scripts/antenna_fix.tcl scripts/reroute.tcl scripts/spef_drop_nets.py $(STAGE_HELPERS) $(SDC_FILES))
+	$(call eco_session,5_eco10,5_eco11_hold,func,hold,,$(BUILD)/eco11,11,6)
+	$(call eco_session,5_eco11_hold,5_eco11_shift,scan_shift,shift,5_eco11_hold,$(BUILD)/eco11,11,6)
+
+$(BUILD)/5_eco11.odb: $(call hash,$(BUILD)/5_eco11_shift.odb scripts/eco_hold_route.tcl scripts/antenna_fix.tcl scripts/reroute.tcl $(HELPERS))
+	$(call eco_diode_route,eco11)
+
+# The flow finishes from the tenth pass (ECO ?= 10, route-26). ECO=9
+# finishes from the ninth pass (route-25), ECO=11 from the eleventh
+# (hold alone on route-26), ECO=0 from the antenna stage (route-23) and
+# ECO=direct from the one pass straight on it (route-24, run at commit
+# 164d42e). The passes ECO=1
 # to ECO=8 below ran on the layout of the RTL of commit d3002d1 (route-15
 # to route-22, signed off as signoff-7 to signoff-15, the flow of commit
 # 9381469) and name its cells and nets in part: ECO=1 finishes from the
@@ -345,9 +368,9 @@ $(BUILD)/5_eco10.odb: $(call hash,$(BUILD)/5_eco10_shift.odb scripts/eco_hold_ro
 # (route-16), ECO=3 to ECO=8 from the later passes (runs/17_eco_pass2.rst
 # to runs/21_rebuild.rst). make signoff and CI run neither them nor
 # ECO=direct.
-ECO ?= 9
-FINISH_IN := $(if $(filter 10,$(ECO)),$(BUILD)/5_eco10.odb,$(if $(filter 9,$(ECO)),$(BUILD)/5_eco9.odb,$(if $(filter direct,$(ECO)),$(BUILD)/5_direct.odb,$(if $(filter 8,$(ECO)),$(BUILD)/5_eco8.odb,$(if $(filter 7,$(ECO)),$(BUILD)/5_eco7.odb,$(if $(filter 6,$(ECO)),$(BUILD)/5_eco6.odb,$(if $(filter 5,$(ECO)),$(BUILD)/5_eco5.odb,$(if $(filter 4,$(ECO)),$(BUILD)/5_eco4.odb,$(if $(filter 3,$(ECO)),$(BUILD)/5_eco3.odb,$(if $(filter 2,$(ECO)),$(BUILD)/5_eco2.odb,$(if $(filter 1,$(ECO)),$(BUILD)/5_eco_hold.odb,$(BUILD)/5_antenna.odb)))))))))))
-ROUTE_DRC := $(REPORTS)/$(if $(filter 10,$(ECO)),eco10_route_drc.rpt,$(if $(filter 9,$(ECO)),eco9_route_drc.rpt,$(if $(filter direct,$(ECO)),direct_route_drc.rpt,$(if $(filter 8,$(ECO)),eco8_route_drc.rpt,$(if $(filter 7,$(ECO)),eco7_route_drc.rpt,$(if $(filter 6,$(ECO)),eco6_route_drc.rpt,$(if $(filter 5,$(ECO)),eco5_route_drc.rpt,$(if $(filter 4,$(ECO)),eco4_route_drc.rpt,$(if $(filter 3,$(ECO)),eco3_route_drc.rpt,$(if $(filter 2,$(ECO)),eco2_route_drc.rpt,$(if $(filter 1,$(ECO)),eco_hold_route_drc.rpt,route_drc.rpt)))))))))))
+ECO ?= 10
+FINISH_IN := $(if $(filter 11,$(ECO)),$(BUILD)/5_eco11.odb,$(if $(filter 10,$(ECO)),$(BUILD)/5_eco10.odb,$(if $(filter 9,$(ECO)),$(BUILD)/5_eco9.odb,$(if $(filter direct,$(ECO)),$(BUILD)/5_direct.odb,$(if $(filter 8,$(ECO)),$(BUILD)/5_eco8.odb,$(if $(filter 7,$(ECO)),$(BUILD)/5_eco7.odb,$(if $(filter 6,$(ECO)),$(BUILD)/5_eco6.odb,$(if $(filter 5,$(ECO)),$(BUILD)/5_eco5.odb,$(if $(filter 4,$(ECO)),$(BUILD)/5_eco4.odb,$(if $(filter 3,$(ECO)),$(BUILD)/5_eco3.odb,$(if $(filter 2,$(ECO)),$(BUILD)/5_eco2.odb,$(if $(filter 1,$(ECO)),$(BUILD)/5_eco_hold.odb,$(BUILD)/5_antenna.odb))))))))))))
+ROUTE_DRC := $(REPORTS)/$(if $(filter 11,$(ECO)),eco11_route_drc.rpt,$(if $(filter 10,$(ECO)),eco10_route_drc.rpt,$(if $(filter 9,$(ECO)),eco9_route_drc.rpt,$(if $(filter direct,$(ECO)),direct_route_drc.rpt,$(if $(filter 8,$(ECO)),eco8_route_drc.rpt,$(if $(filter 7,$(ECO)),eco7_route_drc.rpt,$(if $(filter 6,$(ECO)),eco6_route_drc.rpt,$(if $(filter 5,$(ECO)),eco5_route_drc.rpt,$(if $(filter 4,$(ECO)),eco4_route_drc.rpt,$(if $(filter 3,$(ECO)),eco3_route_drc.rpt,$(if $(filter 2,$(ECO)),eco2_route_drc.rpt,$(if $(filter 1,$(ECO)),eco_hold_route_drc.rpt,route_drc.rpt))))))))))))
 
 # The stage runs again when ECO switches its input, whose content stamp
 # alone would not change

@@ -171,7 +171,7 @@ for {set round 1} {1} {incr round} {
         set counts [diode_counts $found 1.2 8 $macros]
         global_route -start_incremental -allow_congestion
         set made [insert_diodes $counts antenna_diode_]
-        global_route -end_incremental -allow_congestion
+        global_route -end_incremental -allow_congestion -congestion_report_file $reports/${prefix}_congestion_round_$round.rpt
         puts $summary "antenna round $round: [llength $made] diodes at [dict size $counts] pins"
         flush $summary
     } else {
