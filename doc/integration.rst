@@ -34,7 +34,7 @@ Clocks
      - 25 MHz
      - scan shift only
 
-The specification's targets are 3.5 ns of insertion on core and 3.0 ns on the others at the slow corner, to match the neighbours. The trees built so far miss them (on route-25, the current result, the core's registers arrive from 6.287 to 11.796 ns at ss_100C_1v60 and from 2.189 to 4.123 ns at ff_n40C_1v95, the other clocks from 6.2 to 8.7 ns at the slow corner), so the figures that a neighbour balances against must come from the signed-off database's clock report, which does not exist yet. All five functional clocks are asynchronous for sign-off, the cfg and core pair included, because the chip gives no bound on their phase. The chip therefore needs no balancing between them. Every crossing inside the block is synchronized, and none crosses the block's edge.
+The specification's targets are 3.5 ns of insertion on core and 3.0 ns on the others at the slow corner, to match the neighbours. The trees built so far miss them (on route-27, the current result, the core's registers arrive from 6.202 to 11.780 ns at ss_100C_1v60 and from 2.163 to 4.118 ns at ff_n40C_1v95, the other clocks from 6.2 to 8.7 ns at the slow corner), so the figures that a neighbour balances against must come from the signed-off database's clock report, which does not exist yet. All five functional clocks are asynchronous for sign-off, the cfg and core pair included, because the chip gives no bound on their phase. The chip therefore needs no balancing between them. Every crossing inside the block is synchronized, and none crosses the block's edge.
 
 The server ports are timed on ``clk_core`` with 4.8 ns in and out, the uplink ports on their own clocks with 7.5 ns, and the AXI4-Lite ports on ``clk_cfg`` with 12 ns. These delays are the neighbours' logic and wire, counted from the mean clock arrival at the block's port registers, so the neighbour must meet them from its own registers with a matching insertion.
 
@@ -141,4 +141,4 @@ The model carries no on-chip variation derate, because ``write_timing_model`` se
 
 The hand-off check holds the model to flat timing of the hand-off netlist and SPEF at the same corner. Setup and hold must agree within 10 ps, because both sides come from the same netlist, parasitics and corner and differ by rounding alone. Clock to output must agree within 60 ps at the 10 fF boundary load, because the model drives the outside load through the output driver's table and leaves out the resistance of the wire from the driver to the pin. No port wire is longer than the block's half perimeter (5.3 mm), which is 5.3 kOhm in minimum-width met2 at the max RC corner, or 53 ps at 10 fF. The check also holds the LEF's pins to the GDS labels and to both netlists' ports, and the LEF's outline to the GDS. It was seen to fail on a swapped pin pair, a renamed pin and a shifted setup arc.
 
-The views and the check were last run on route-25 (the flow of commit de3e4e7 with ``ECO=9``): every part of the check passed, with differences of 0.0 ps for setup and hold and up to 29.3 ps (ss_100C_1v60), 22.4 ps (tt_025C_1v80) and 17.2 ps (ff_n40C_1v95) for clock to output, model early. route-25 is not signed off, so no view of a signed-off database has been delivered (see the README for what is open).
+The views and the check were last run on route-27 (the flow of commit a699d91 with ``ECO=11``): every part of the check passed, with differences of 0.0 ps for setup and hold and up to 29.3 ps (ss_100C_1v60), 22.4 ps (tt_025C_1v80) and 17.2 ps (ff_n40C_1v95) for clock to output, model early. route-27 is not signed off, so no view of a signed-off database has been delivered (see the README for what is open).

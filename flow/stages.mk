@@ -356,9 +356,9 @@ $(BUILD)/5_eco11_shift.odb: $(call hash,$(BUILD)/eco11/eco_spef.md5 $(BUILD)/5_e
 $(BUILD)/5_eco11.odb: $(call hash,$(BUILD)/5_eco11_shift.odb scripts/eco_hold_route.tcl scripts/antenna_fix.tcl scripts/reroute.tcl $(HELPERS))
 	$(call eco_diode_route,eco11)
 
-# The flow finishes from the tenth pass (ECO ?= 10, route-26). ECO=9
-# finishes from the ninth pass (route-25), ECO=11 from the eleventh
-# (hold alone on route-26), ECO=0 from the antenna stage (route-23) and
+# The flow finishes from the eleventh pass (ECO ?= 11, route-27, hold
+# alone on route-26). ECO=10 finishes from the tenth pass (route-26),
+# ECO=9 from the ninth (route-25), ECO=0 from the antenna stage (route-23) and
 # ECO=direct from the one pass straight on it (route-24, run at commit
 # 164d42e). The passes ECO=1
 # to ECO=8 below ran on the layout of the RTL of commit d3002d1 (route-15
@@ -368,7 +368,7 @@ $(BUILD)/5_eco11.odb: $(call hash,$(BUILD)/5_eco11_shift.odb scripts/eco_hold_ro
 # (route-16), ECO=3 to ECO=8 from the later passes (runs/17_eco_pass2.rst
 # to runs/21_rebuild.rst). make signoff and CI run neither them nor
 # ECO=direct.
-ECO ?= 10
+ECO ?= 11
 FINISH_IN := $(if $(filter 11,$(ECO)),$(BUILD)/5_eco11.odb,$(if $(filter 10,$(ECO)),$(BUILD)/5_eco10.odb,$(if $(filter 9,$(ECO)),$(BUILD)/5_eco9.odb,$(if $(filter direct,$(ECO)),$(BUILD)/5_direct.odb,$(if $(filter 8,$(ECO)),$(BUILD)/5_eco8.odb,$(if $(filter 7,$(ECO)),$(BUILD)/5_eco7.odb,$(if $(filter 6,$(ECO)),$(BUILD)/5_eco6.odb,$(if $(filter 5,$(ECO)),$(BUILD)/5_eco5.odb,$(if $(filter 4,$(ECO)),$(BUILD)/5_eco4.odb,$(if $(filter 3,$(ECO)),$(BUILD)/5_eco3.odb,$(if $(filter 2,$(ECO)),$(BUILD)/5_eco2.odb,$(if $(filter 1,$(ECO)),$(BUILD)/5_eco_hold.odb,$(BUILD)/5_antenna.odb))))))))))))
 ROUTE_DRC := $(REPORTS)/$(if $(filter 11,$(ECO)),eco11_route_drc.rpt,$(if $(filter 10,$(ECO)),eco10_route_drc.rpt,$(if $(filter 9,$(ECO)),eco9_route_drc.rpt,$(if $(filter direct,$(ECO)),direct_route_drc.rpt,$(if $(filter 8,$(ECO)),eco8_route_drc.rpt,$(if $(filter 7,$(ECO)),eco7_route_drc.rpt,$(if $(filter 6,$(ECO)),eco6_route_drc.rpt,$(if $(filter 5,$(ECO)),eco5_route_drc.rpt,$(if $(filter 4,$(ECO)),eco4_route_drc.rpt,$(if $(filter 3,$(ECO)),eco3_route_drc.rpt,$(if $(filter 2,$(ECO)),eco2_route_drc.rpt,$(if $(filter 1,$(ECO)),eco_hold_route_drc.rpt,route_drc.rpt))))))))))))
 

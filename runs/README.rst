@@ -996,5 +996,45 @@ Each row is one run of the flow that decided something. Timing is setup at the s
      - drc, routing and LVS pass; 49 antenna nets
      - 1,189,115 um2
      - 23_closure.rst, signoff-18_excerpt.txt
+   * - route-26
+     - dfbab9b (flow), ECO=10
+     - tenth ECO pass on route-25, on its own extraction: 10 antenna pins sized up or buffered, 5 drivers sized up, setup repaired by sizing alone (130 cells, 25 pin swaps), 369 hold buffers in func and 80 cells in shift, no clock net rebuilt but one leaf buffer sized up; 1,677 nets routed again with every other wire kept (converged in 7 iterations), three diode rounds judged on the routed wires (56 nets, then 6, 1, 0); 3,352 s at eight threads, after three trials (runs/24_closure.rst)
+     - -2.835 (finish, platform extraction)
+     - -17.0
+     - -0.026 fast
+     - n/a
+     - 0 router markers; no antenna net
+     - 53.91% at the end
+     - 24_closure.rst
+   * - signoff-19
+     - route-26
+     - whole sign-off run with --record: SIGNOFF FAIL, 25 passed; failed antenna on its stale pending row alone (no net over a rule); open slack (setup; hold one endpoint each at tt_025C_1v80 and ff_n40C_1v95), clocks (port skew), electrical (slew at every corner, 3 capacitance pins)
+     - -2.843 (sign-off)
+     - -16.87
+     - -0.027 at ff_n40C_1v95
+     - n/a
+     - drc, routing and LVS pass; no antenna net
+     - 1,193,760 um2
+     - 24_closure.rst, signoff-19_excerpt.txt
+   * - route-27
+     - a699d91 (flow), ECO=11
+     - eleventh ECO pass on route-26, hold alone on its own extraction: 2 hold buffers in func and 10 in shift; 117 nets and the 340 reset nets routed again with every other wire kept, two diode rounds (2 nets, then 1, 0); 1,859 s at eight threads
+     - -2.832 (finish, platform extraction)
+     - -17.0
+     - +0.042 fast
+     - n/a
+     - 0 router markers; no antenna net
+     - 53.91% at the end
+     - 24_closure.rst
+   * - signoff-20
+     - route-27
+     - whole sign-off run with --record: SIGNOFF FAIL, 25 passed; hold, removal, recovery and antenna met (the antenna check failed only on its stale pending row, and passed alone once the row was taken out); open slack (setup alone), clocks (port skew), electrical (slew at every corner, 3 capacitance pins); taken as the result
+     - -2.839 (sign-off)
+     - -16.84
+     - +0.077 at tt_025C_1v80
+     - n/a
+     - drc, routing and LVS pass; no antenna net
+     - 1,194,063 um2
+     - 24_closure.rst, signoff-20_excerpt.txt
 
 n/a means the stage did not produce the figure. Hold needs the clock tree, and DRC needs detailed routing.

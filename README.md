@@ -4,54 +4,53 @@
 
 The block is hardened flat in sky130hd at 83.33 MHz (12.0 ns) with nine SRAM macros.
 
-![routed layout of route-25](runs/route-25_layout.png)
+![routed layout of route-27](runs/route-27_layout.png)
 
 ## Targets and results
 
-The RTL is that of commit 5c21fdb. It mends four defects at the ports of the RTL of commit d3002d1: `srv_in_port_ready` now shows a frame by the cycle after its EOF, an overlong downstream frame keeps its EOF and earns its R_RDY against a full buffer, an uplink clear in the cycle that a downstream frame starts no longer leaves `srv_out` open, and the uplink reset ports reach the core only through synchronizers (`runs/22_port_defects.rst`). The design's figures come from route-25 and its sign-off run signoff-18: route-23 (place-22, cts-13, grt-15, grt-16 and the detailed route, built by make from an empty build folder with the flow of commit 35491d5) repaired by the ninth pass of the timing ECO on the routed database (`ECO ?= 9`, flow of commit de3e4e7 with one antenna round; `runs/23_closure.rst`).
+The RTL is that of commit 5c21fdb. It mends four defects at the ports of the RTL of commit d3002d1: `srv_in_port_ready` now shows a frame by the cycle after its EOF, an overlong downstream frame keeps its EOF and earns its R_RDY against a full buffer, an uplink clear in the cycle that a downstream frame starts no longer leaves `srv_out` open, and the uplink reset ports reach the core only through synchronizers (`runs/22_port_defects.rst`). The design's figures come from route-27 and its sign-off run signoff-20: route-23 (place-22, cts-13, grt-15, grt-16 and the detailed route, built by make from an empty build folder with the flow of commit 35491d5) repaired by three passes of the timing ECO on the routed database, each on the extraction of the route before it: the ninth (route-25, flow of commit de3e4e7; `runs/23_closure.rst`), the tenth (route-26, flow of commit dfbab9b) and the eleventh, hold alone (route-27, `ECO=11`, flow of commit a699d91; `runs/24_closure.rst`).
 
 Every earlier layout (route-1 to route-22, signoff-1 to signoff-15) is of the RTL of d3002d1, and the run table keeps their figures. The timing ECO's passes that made route-15 to route-22 (`ECO=1` to `ECO=8` in `flow/stages.mk`, records `runs/15_eco_reroute.rst` to `runs/21_rebuild.rst`) ran with the flow of commit 9381469 on that layout; they name some of its cells and nets. The one pass straight on route-23 (`ECO=direct`, route-24) ran at commit 164d42e. Those passes stay in the tree; neither `make signoff` nor CI runs them.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 12.0 ns at ss_100C_1v60 | not met: setup -3.366 ns on 142 endpoints (TNS -80.74 ns), worst `registers.remap_request` into `remap.drain_pending`, the remap controller's path over long wires (route-23: -4.35 ns on 149, TNS -62.42 ns) | signoff-18 |
-| Other clocks | 24.0 ns cfg, 18.82 ns uplinks | met: no cfg, uplink or up_tx path among the sign-off's misses (up_tx +0.306 ns at ss_100C_1v60) | signoff-18 |
-| Hold | 50 ps uncertainty, every corner | not met: -0.374, -0.414 and -0.204 ns at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 in func (18, 49 and 29 endpoints), -0.427 ns at tt_025C_1v80 in scan shift; worse than route-23 (-0.154, -0.235, -0.125 ns): the ECO pass repaired hold by its estimate of the nets it rebuilt, and the route laid them otherwise. Removal passes at every corner | signoff-18 |
+| Core clock | 12.0 ns at ss_100C_1v60 | not met: setup -2.839 ns on 49 endpoints (TNS -16.84 ns), worst `registers.remap_request` into `remap.drain_pending`, the remap controller's path over long wires (route-25: -3.366 ns on 142, TNS -80.74 ns; route-21 on the earlier RTL: -2.077 ns) | signoff-20 |
+| Other clocks | 24.0 ns cfg, 18.82 ns uplinks | met: no cfg, uplink or up_tx path among the sign-off's misses | signoff-20 |
+| Hold | 50 ps uncertainty, every corner | met at every corner in both modes: worst +0.077 ns at tt_025C_1v80 and +0.078 ns at ff_n40C_1v95 among the reported paths; removal passes at every corner | signoff-20 |
 | `frame_cycles` | at most 269 | 269 | bench workload |
 | D_ID latency | at most 16 core cycles | 15 (14.1 by the specification's budget, with three flops on the receive write pointer) | bench workload |
 | Sustained downstream | 195 MB/s each, 390 MB/s both (derived) | 206 and 206, 411 MB/s | bench workload |
 | Upstream rate | 212.5 MB/s line rate | 207 and 207 MB/s | bench workload |
-| Clock restart | pass frames within 64 rx cycles of restart, 20 stops each, no unknown output | 40 stops at 20 named points per uplink pass in four states on the RTL, on `1_synth.v` and on route-25's `final.v` | `make restart`, `make restart-netlist` |
+| Clock restart | pass frames within 64 rx cycles of restart, 20 stops each, no unknown output | 40 stops at 20 named points per uplink pass in four states on the RTL, on `1_synth.v` and on route-27's `final.v` | `make restart`, `make restart-netlist` |
 | Coverage | 90% of lines and branches | 98.45% of lines, 98.34% of branches | coverage check |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 by the sign-off's check; of its two survivors, 21 is proved equivalent by induction and 109 is caught by a unit bench of `uplink_tx` that starves the transmit FIFO inside a frame (`make mutant-proofs`) | mutants check, `make mutant-proofs` |
-| Size | about 38,000 placed cells planned (41,400 at FIFO depth 48) | 58,510 cells synthesized (sign-off's count); 112,792 placed cells after the repair at global route and 114,682 after the ECO pass, diodes included | signoff-18, grt-16 |
-| Starting utilization, outline | 47%, 3:2, die area 6.85 to 6.86 mm2 | 46.73%, core 3,179.52 by 2,121.60 um, die 3,199.76 by 2,143.36 um (6.858 mm2); 53.84% at the end | `make utilization` on route-25 |
-| Scan | chains of at most 1,200 flops, one domain each | 24 chains, longest 865 flops, each ending on a reset flop and reaching `scan_out` through an AND with `scan_en`; the shift simulation (`make scan-shift`) last ran on place-19, not on place-22 | place-22 |
-| Skew and insertion | core 0.6 ns and 3.5 ns, others 0.5 ns and 3.0 ns, scan 3.0 ns and 0.5 ns | not met: core 6.287 to 11.796 ns at ss_100C_1v60 (5.508 ns of skew; route-23: 6.576 to 10.950 ns), other clocks 6.2 to 8.7 ns, scan 7.417 to 13.043 ns (`make -C flow clock-report`); the pads that the ECO pass put ahead of late endpoints add to the latest arrivals | route-25 |
-| Clock slew | 150 ps at registers' clock pins, tt_025C_1v80 | met: 146.8 ps worst | signoff-18 |
-| Clock port skew | port registers within 0.5 ns of the mean (core, with macros) | not met: 1.979 ns at ss_100C_1v60 (43 of 256 core port registers outside, against 207 on route-23; worst `forward_write_entry[19]`, late, 0.67 ns later than on route-23), 1.176 ns at tt_025C_1v80 and 0.637 ns at ff_n40C_1v95; scan 2.033 ns at ss_100C_1v60 and 1.218 ns at tt_025C_1v80 against 1.2 | signoff-18 |
-| Handshake skew | fields within the bound derived from the synchronizer's latency and the measured clock arrivals, at each corner | pass at all three corners: 1.683 and 1.102 ns of data spread at ss_100C_1v60 against bounds of 19.303 and 43.769 ns (command, response); the check fails on its two bad cases | route-25 |
-| Reset release | recovery and removal at every corner, release within one period | met: the reset report passes at all three corners (core release 9.455 ns against 12.0 at ss_100C_1v60, recovery +0.387 ns, removal +0.779, +0.410 and +0.265 ns at ss, tt and ff; all 8,622 asynchronously reset pins in 24 groups, none left out), and the sign-off's recovery and removal checks pass | route-25, signoff-18 |
-| Idle power | within 15% of full load | not met: 24.7% (24.358 against 98.734 mW, typical corner; route-23: 24.8%) | route-25 |
-| Static IR drop, power | 3% a rail; the workload's power | pass: 0.055% on VDD; 144.7 mW | signoff-18 |
-| Routing | met1 to met4, no violation | global route overflow 0 (grt-15); 0 router markers after the ECO's route; the sign-off's drc, routing and LVS checks pass; 49 nets over the antenna rule (route-23: 273); 275 slew pins over their limit at ss_100C_1v60, 101 at tt_025C_1v80 and 43 at ff_n40C_1v95, 2 pins over capacitance | grt-15, route-25, signoff-18 |
-| Hand-off views | GDS, LEF, netlists, SDC, Liberty and SPEF at three corners, with their check | made for route-25 (`make handoff`): the check passes (outline, 486 signal pins, obstructions, ports, both modes' constraints in plain OpenSTA, SPEF and timing model at three corners) and fails on its three bad cases | route-25 |
-| Sign-off | SIGNOFF PASS at every corner | not signed off: `SIGNOFF OPEN npv_gateway (not signed off): 25 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record`; every miss is on the pending list | signoff-18 |
+| Size | about 38,000 placed cells planned (41,400 at FIFO depth 48) | 58,510 cells synthesized (sign-off's count); 112,792 placed cells after the repair at global route and 115,580 after the ECO passes, diodes included | signoff-20, grt-16 |
+| Starting utilization, outline | 47%, 3:2, die area 6.85 to 6.86 mm2 | 46.73%, core 3,179.52 by 2,121.60 um, die 3,199.76 by 2,143.36 um (6.858 mm2); 53.91% at the end | `make utilization` on route-27 |
+| Scan | chains of at most 1,200 flops, one domain each | 24 chains, longest 865 flops, each ending on a reset flop and reaching `scan_out` through an AND with `scan_en`; the shift simulation (`make scan-shift`) on place-22: every chain shifts its 1,024 pattern bits intact, and a cut chain fails | place-22 |
+| Skew and insertion | core 0.6 ns and 3.5 ns, others 0.5 ns and 3.0 ns, scan 3.0 ns and 0.5 ns | not met: core 6.202 to 11.780 ns at ss_100C_1v60 (5.579 ns of skew; route-25: 6.287 to 11.796 ns), other clocks 6.2 to 8.7 ns, scan 7.324 to 13.019 ns (`make -C flow clock-report`); the pads that the ninth ECO pass put ahead of late endpoints add to the latest arrivals | route-27 |
+| Clock slew | 150 ps at registers' clock pins, tt_025C_1v80 | met: the sign-off's register clock slew items pass | signoff-20 |
+| Clock port skew | port registers within 0.5 ns of the mean (core, with macros) | not met: 1.858 ns at ss_100C_1v60 (53 of 256 core port registers outside; route-25: 1.979 ns, 43 outside; worst `forward_write_entry[14]`, late, at 9.99 ns against a mean of 8.133), 1.105 ns at tt_025C_1v80 and 0.596 ns at ff_n40C_1v95; scan 1.905 ns at ss_100C_1v60 against 1.2 (7 of 537 outside), met at tt_025C_1v80 | signoff-20 |
+| Handshake skew | fields within the bound derived from the synchronizer's latency and the measured clock arrivals, at each corner | pass at all three corners: 1.691 and 1.102 ns of data spread at ss_100C_1v60 against bounds of 19.303 and 43.769 ns (command, response); the check fails on its two bad cases | route-27 |
+| Reset release | recovery and removal at every corner, release within one period | met: the reset report passes at all three corners (core release 9.598 ns against 12.0 at ss_100C_1v60, recovery +0.387 ns, removal at least +0.293, +0.138 and +0.086 ns at ss, tt and ff; all 8,622 asynchronously reset pins in 24 groups, none left out), and the sign-off's recovery and removal checks pass | route-27, signoff-20 |
+| Idle power | within 15% of full load | not met: 24.6% (24.356 against 98.890 mW, typical corner; route-25: 24.7%; route-21 on the earlier RTL: 24.0%) | route-27 |
+| Static IR drop, power | 3% a rail; the workload's power | pass: 0.055% on VDD (0.989 mV); 144.8 mW | signoff-20 |
+| Routing | met1 to met4, no violation | global route overflow 0 (grt-15); 0 router markers after each ECO route; the sign-off's drc, routing and LVS checks pass; no net over the antenna rule; 318 slew pins over their limit at ss_100C_1v60, 103 at tt_025C_1v80 and 46 at ff_n40C_1v95 (route-25: 275, 101, 43), 3 pins over capacitance (route-25: 2) | grt-15, route-27, signoff-20 |
+| Hand-off views | GDS, LEF, netlists, SDC, Liberty and SPEF at three corners, with their check | made for route-27 (`make handoff`): the check passes (outline, 486 signal pins, obstructions, ports, both modes' constraints in plain OpenSTA, SPEF and timing model at three corners, clock to output within 29.3, 22.4 and 17.2 ps of flat timing) and fails on its three bad cases | route-27 |
+| Sign-off | SIGNOFF PASS at every corner | not signed off: `SIGNOFF FAIL npv_gateway (not signed off): 25 passed; failed: antenna; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record`. The antenna check failed only on its pending row, which had nothing left to cover: no net breaks a rule, and with the row taken out `signoff run --only antenna` passes (1 of 1 items). Every other miss is on the pending list | signoff-20 |
 
 ## What is closed and what is open
 
-The design is **not signed off**. Every miss stands in `signoff/pending` with its figure and what limits it. The figures above come from the commit that records signoff-18 (route-25, `ECO ?= 9`).
+The design is **not signed off**. Every miss stands in `signoff/pending` with its figure and what limits it. The figures above come from the commit that records signoff-20 (route-27, `ECO ?= 11`).
 
-Closed on this RTL (`runs/22_port_defects.rst`, `runs/23_closure.rst`): the four defects at the ports, each with a bench run or check that fails on the RTL of d3002d1 (`admission`, `overlong`, `clears`, `make reset-ports`, `make reset-split`); the global route without overflow (grt-15); register clock slew at tt_025C_1v80; recovery and removal at every corner; the hand-off views and their check. CI (`.ci/run`, empty HOME, a fresh clone) passed at commit fd4b6f8: 9 passed, 0 failed; the commit after it changes only the README and record 23.
+Closed on this RTL (`runs/22_port_defects.rst`, `runs/23_closure.rst`, `runs/24_closure.rst`): the four defects at the ports, each with a bench run or check that fails on the RTL of d3002d1 (`admission`, `overlong`, `clears`, `make reset-ports`, `make reset-split`); the global route without overflow (grt-15); hold at every corner in both modes; recovery and removal at every corner; no net over the antenna rule; register clock slew at tt_025C_1v80; the hand-off views and their check; the scan shift simulation on place-22. CI (`.ci/run`, empty HOME, a fresh clone) passed at commit a699d91: 9 passed, 0 failed; the commit after it changes the flow's default pass to `ECO ?= 11`, the README, the integration notes and the run records.
 
-What the ninth ECO pass changed against route-23 (signoff-16), by the sign-off: setup -4.35 to -3.366 ns (142 endpoints against 149, but TNS -62.42 to -80.74 ns), antenna nets 273 to 49, slew pins at ss_100C_1v60 438 to 275, capacitance pins 5 to 2, core port registers outside their window 207 to 43, removal met. Worse: hold at every corner (-0.235 to -0.414 ns worst), slew pins at tt_025C_1v80 and ff_n40C_1v95 (66 to 101, 0 to 43), and the worst core port skew (1.374 to 1.979 ns).
+What the tenth and eleventh ECO passes changed against route-25 (signoff-18), by the sign-off: hold met at every corner (was -0.414 ns worst on 49 endpoints), antenna nets 49 to 0, setup -3.366 to -2.839 ns (142 to 49 endpoints, TNS -80.74 to -16.84 ns), core port skew 1.979 to 1.858 ns at ss_100C_1v60 (but 53 port registers outside against 43), scan port skew met at tt_025C_1v80. Worse: slew pins at ss_100C_1v60 275 to 318 (tt and ff 101 to 103 and 43 to 46) and capacitance pins 2 to 3.
 
-Open, against the figures of route-21 on the earlier RTL (signoff-14), which this layout does not yet reach on any of these rows:
-- Hold at every corner in both modes (route-21: met). The pass repaired hold to +0.05 ns by its estimate of the nets it rebuilt; a hold pass on route-25's own extraction is the next step, as the first pass's hold repair was on the earlier layout.
-- Setup -3.366 ns (route-21: -2.077 ns). The remap controller's path into `remap.drain_pending` is still the worst; its nets are long and laid mostly on met1.
-- 49 antenna nets (route-21: none); more antenna rounds on the routed design cost about 50 minutes or more each, and a second round did not converge in 46 iterations.
-- Slew 275, 101 and 43 pins (route-21: 245, 190 and 47), 2 capacitance pins (route-21: 1), core port skew 1.979 ns (route-21: 0.545 ns), insertion, idle power 24.7% (route-21: 24.0%) and logic in the soft blockages (64 cells in 9 blockages on place-22, route-21's placement: 59 in 6; a placement property that no ECO changes).
-- Design review FR-2 and FR-3 (port registers behind their pins, the west strip's track budget) and FR-4's insertion budget (`make clock-reach` on cts-13: 3,129 of 14,001 core registers beyond 3.0 mm of `clk_core`, the farthest 3.67 mm). The scan shift simulation has not been run on this placement. Release 1.0 is not cut.
+Open, against the figures of route-21 on the earlier RTL (signoff-14), which this layout does not reach on these rows:
+- Setup -2.839 ns (route-21: -2.077 ns). The remap controller's path into `remap.drain_pending` is still the worst; the tenth pass's sizing read -1.553 ns in its session, and the nets it rebuilt came out slower once routed.
+- Slew 318, 103 and 46 pins (route-21: 245, 190 and 47) and 3 capacitance pins (route-21: 1): most on the clock trunk net `clock_trunk_core_20_net` and leaf `clknet_2_3_0__39230_`, which want a repeater that changes their loads' clock arrivals, and on long nets that keep the ninth pass's diodes.
+- Core port skew 1.858 ns at ss_100C_1v60 and 1.105 and 0.596 ns at tt and ff (route-21: 0.545 ns, met at tt and ff), scan port skew 1.905 ns at ss_100C_1v60 (route-21: met), core insertion up to 11.780 ns (route-21: 9.642 ns), idle power 24.6% (route-21: 24.0%) and logic in the soft blockages (64 cells in 9 blockages on place-22, route-21's placement: 59 in 6; a placement property that no ECO changes).
+- Design review FR-2 and FR-3 (port registers behind their pins, the west strip's track budget) and FR-4's insertion budget (`make clock-reach` on cts-13: 3,129 of 14,001 core registers beyond 3.0 mm of `clk_core`, the farthest 3.67 mm). The scan shift simulation of the routed netlist has not been run. Release 1.0 is not cut.
 
 ## Layout of the repository
 
@@ -90,6 +89,6 @@ The project needs the machine's `signoff` command (the sign-off: only `SIGNOFF P
 | `make mutant-proofs` | induction proof that mutant 21 is equivalent to the design, and the same proof failing on two bad inputs; the unit bench of `uplink_tx`, passing on the RTL and failing on mutant 109 (about two seconds) |
 | `make -C flow check-keepout` | logic cells inside the soft blockages of the placed design (open: fails on place-22); CI runs its failing case |
 | `make -C flow handshake-skew` | skew of the cfg and core handshake fields at three corners, with two failing cases |
-| `make signoff` | the whole flow to GDS (finished from the ninth ECO pass, `ECO ?= 9`), every script above, the clock, reset and handshake reports, and the full sign-off run. Not timed end to end: for route-23 from an empty build folder, synthesis to placement took about 9 minutes, the tree 16, global route and repair 38, detailed route 103 (twelve threads) and the finish 5, about 2.9 hours; the ninth ECO pass's extraction and sessions took about 22 minutes (six threads) and its route 67 minutes (eight threads), about 4.2 hours in all; the sign-off run took about 40 minutes at six to ten threads (`runs/22_port_defects.rst`, `runs/23_closure.rst`) |
+| `make signoff` | the whole flow to GDS (finished from the eleventh ECO pass, `ECO ?= 11`, after the ninth and tenth), every script above, the clock, reset and handshake reports, and the full sign-off run. Not timed end to end: for route-23 from an empty build folder, synthesis to placement took about 9 minutes, the tree 16, global route and repair 38, detailed route 103 (twelve threads) and the finish 5, about 2.9 hours; the three ECO passes' extractions and sessions took about 60 minutes (six threads) and their routes 67, 56 and 31 minutes (eight threads), about 5.3 hours in all; the sign-off run took about 40 to 55 minutes at eight to ten threads (`runs/22_port_defects.rst`, `runs/23_closure.rst`, `runs/24_closure.rst`) |
 
 `build/` holds every result. It is not committed and can be a link to a cache folder.
